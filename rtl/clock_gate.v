@@ -1,0 +1,17 @@
+// Integrated clock gate; test_en forces the clock on during scan shift.
+
+module clock_gate (
+    input  clk,
+    input  enable,
+    input  test_en,
+    output gated_clk
+);
+
+    ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,27 @@
+// Simulation model of the 2048x39 single-port SRAM: synchronous read and
+// write, read data is undefined after a cycle without a read, so the model inverts it
+// there to expose any design that relies on it.
+
+module fakeram7_2048x39 (
+    input             clk,
+    input             ce_in,
+    input             we_in,
+    input      [10:0] addr_in,
+    input      [38:0] wd_in,
+    output reg [38:0] rd_out
+);
+
+    reg [38:0] mem [0:2047];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+        else begin
+            rd_out <= ~rd_out;
+        end
+    end
+
+endmodule
