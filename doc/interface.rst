@@ -1,0 +1,195 @@
+PRACH receive front end: interface
+==================================
+
+This is what the chip sees of ``prach_fe``: its ports, the configuration ring,
+the registers and what each reset does. The numerics and the occasion rules
+are in the specification (PRACH receive front end: specification).
+
+Ports
+-----
+
+=====  ===================  ====  =====  ========================================================
+edge   port                 dir   width  function
+=====  ===================  ====  =====  ========================================================
+west   ``core_clk``         in    1      core clock, 1.125 GHz
+west   ``core_rst_n``       in    1      core reset, active low, synchronized inside
+west   ``s_axis_tdata``     in    32     sample, I in [15:0], Q in [31:16], two's complement
+west   ``s_axis_tuser``     in    3      antenna of the sample
+west   ``s_axis_tvalid``    in    1      sample valid; there is no TREADY
+west   ``sf_strobe``        in    1      one-cycle subframe strobe, every 1 ms
+east   ``m_axis_tdata``     out   32     bin, I in [15:0], Q in [31:16], saturated
+east   ``m_axis_tuser``     out   17     antenna [2:0], bin index [12:3], block exponent [16:13]
+east   ``m_axis_tvalid``    out   1      bin valid
+east   ``m_axis_tlast``     out   1      last bin of an antenna
+east   ``m_axis_tready``    in    1      from the framer
+north  ``ring_clk``         in    1      ring clock, 100 MHz, asynchronous to ``core_clk``
+north  ``ring_rst_n``       in    1      ring reset, active low, synchronized inside
+north  ``ring_in_frame``    in    1      frame marker from the previous node
+north  ``ring_in_data``     in    8      ring byte from the previous node
+north  ``ring_out_frame``   out   1      frame marker to the next node
+north  ``ring_out_data``    out   8      ring byte to the next node
+south  ``scan_en``          in    1      scan shift enable, 0 in functional mode
+south  ``scan_mode``        in    1      test mode, 0 in functional mode
+south  ``scan_in``          in    8      scan chain inputs
+south  ``scan_out``         out   8      scan chain outputs
+=====  ===================  ====  =====  ========================================================
+
+All outputs come straight from flops. Inputs are sampled by flops at the pins.
+
+Sample input
+~~~~~~~~~~~~
+
+A sample is taken in every cycle in which ``s_axis_tvalid`` is high. Samples
+of one antenna may arrive in any cycle pattern, and antennas in any order.
+Samples that arrive when no occasion is capturing are dropped, and so are all
+samples while the core is in reset. ``sf_strobe`` is high for one cycle per
+subframe. A strobe and a sample in the same cycle belong together: that sample
+is the first one of an occasion that the strobe opens.
+
+Bin output
+~~~~~~~~~~
+
+Bins follow AXI4-Stream rules. A bin is transferred in a cycle in which
+``m_axis_tvalid`` and ``m_axis_tready`` are both high, and ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` stay unchanged while ``m_axis_tvalid`` is
+high and ``m_axis_tready`` is low. Each antenna of an occasion is one packet of
+839 or 139 bins in order of bin index, ending with ``m_axis_tlast``. Packets
+never interleave. Within an engine they leave in occasion order and then in
+antenna order. Packets of different engines may leave in either order, since
+the engines take turns per packet. ``m_axis_tready`` may stay low for any time
+and no bin is lost or repeated. While bins wait, later occasions that need a
+busy region are dropped (see the specification, section Occasions).
+
+Configuration ring
+------------------
+
+The ring is a chain of nodes on ``ring_clk``. Each node passes every byte on to
+the next with one cycle of delay, so ``ring_out_frame`` and ``ring_out_data``
+are ``ring_in_frame`` and ``ring_in_data`` one cycle later, except for the
+bytes that this node changes.
+
+A frame is four consecutive bytes with ``ring_in_frame`` high, and frames are
+separated by at least one cycle with ``ring_in_frame`` low.
+
+====  ==========  ================================================================
+byte  name        meaning
+====  ==========  ================================================================
+0     hop         the number of nodes still to pass; 0 means this node
+1     command     0x01 write, 0x02 read, other values do nothing
+2     address     register address
+3     data        write data, or the read value on its way back
+====  ==========  ================================================================
+
+Every node forwards the hop byte decremented by one (modulo 256). The node that
+receives a hop of 0 executes the frame. A write stores the data byte in the
+addressed register and forwards the frame unchanged otherwise. A read replaces
+the data byte with the register's value. Because the node forwards a hop of
+255, nodes further on ignore the frame, and the controller sees it come back
+around the ring with the result.
+
+After a ring reset the node holds ``ring_out_frame`` low and ignores its input
+until it has seen ``ring_in_frame`` low for one cycle, so it never joins a
+frame in the middle. A frame whose first byte arrives in the cycle after that
+low cycle is taken normally.
+
+Registers
+---------
+
+Writes land in shadow registers on ``ring_clk``. Writing COMMIT copies the
+shadow registers into the staging registers and starts a transfer to the core,
+which loads them into its active registers at the next strobe.
+
+=======  ==========  ====  ==========  ==================================================
+address  name        dir   reset       bits
+=======  ==========  ====  ==========  ==================================================
+0x00     PERIOD      rw    0x00        strobes between occasions; 0 opens none
+0x01     FORMAT      rw    0x10        [1:0] RATE, [2] SHORT, [7:4] REPS
+0x02     SKIP_LO     rw    0x00        samples to skip, bits 7:0
+0x03     SKIP_HI     rw    0x00        samples to skip, bits 15:8
+0x04     FREQ_0      rw    0x00        phase step, bits 7:0
+0x05     FREQ_1      rw    0x00        phase step, bits 15:8
+0x06     FREQ_2      rw    0x00        phase step, bits 23:16
+0x07     FREQ_3      rw    0x00        phase step, bits 31:24
+0x08     COMMIT      w     0x00        a write of any value starts a commit
+0x09     STATUS      r     0x00        [0] commit in flight, [1] core was reset
+0x0A     DROPS       r     0x00        dropped antenna occasions, saturating at 255
+0x0B     SAT_LO      r     0x00        saturated output values, bits 7:0
+0x0C     SAT_HI      r     0x00        saturated output values, bits 15:8, saturating
+0x0F     ID          r     0xA7        block identity
+=======  ==========  ====  ==========  ==================================================
+
+Reads of PERIOD to FREQ_3 return the shadow registers. Reads of COMMIT and of
+unused addresses return 0, and writes to read-only or unused addresses do
+nothing. Bit 3 of FORMAT is unused and reads as written.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+The handshake is four-phase. On a COMMIT write with no commit in flight the
+ring side copies the shadow registers into the staging registers and raises
+its request. The staging registers then hold still until the acknowledge has
+fallen again. The core samples the synchronized request at each strobe, and at
+the first strobe that finds it high (and its own acknowledge low) it loads the
+staging registers into its active registers and raises its acknowledge. That
+strobe is strobe 0 of the new settings: an occasion opens there if PERIOD is
+not zero. The ring side drops its request when it sees the acknowledge, and
+the core drops its acknowledge when it sees the request low. STATUS bit 0 is
+high from the COMMIT write until the ring side has seen the acknowledge fall.
+
+A COMMIT write while a commit is in flight is remembered, and starts a new
+commit (copying the shadow registers as they are then) once the first has
+finished. Further COMMIT writes in that time add nothing. Writes to the shadow
+registers during a commit never change the staging registers.
+
+Status crosses the other way by its own four-phase handshake. The core copies
+DROPS, SAT and its reset flag into status staging registers, raises a request,
+and repeats once the ring has acknowledged and the request has fallen, so the
+ring's copy is at most a few microseconds old. A ring read returns the ring's
+copy.
+
+Resets
+------
+
+Each reset is synchronized into its own domain by two flops and acts
+synchronously, two to three cycles after the pin falls, and ends two to three
+cycles after the pin rises.
+
+A core reset alone clears the core domain: active settings return to their
+reset values (PERIOD 0, so no occasion opens), every occasion in progress is
+abandoned, all regions become free, the output FIFO is emptied and
+``m_axis_tvalid`` is low. Samples are dropped while the reset lasts. STATUS
+bit 1 (core was reset) is set and stays set until the core loads a commit. A
+commit whose request is still high when the core leaves reset is loaded at the
+next strobe, as any other. The ring side and its registers are untouched.
+
+A ring reset alone clears the shadow registers, the ring's status copy and the
+ring side of both handshakes. The staging registers have no reset, so they
+cannot change while the core may be loading them. ``ring_out_frame`` is low
+during the reset and until the node has seen ``ring_in_frame`` low for a
+cycle. The core keeps running on its active settings. A commit in flight is
+either completed (if the core had already loaded it) or never loaded (if not);
+after the reset the ring side waits for the acknowledge to be low before it
+accepts a new commit.
+
+In the first cycle after a reset ends, a port accepts traffic as usual: a
+sample with a strobe in that cycle opens an occasion if the active settings
+say so, and a ring frame that starts then is taken if the input had been low
+for a cycle.
+
+Requests that meet
+------------------
+
+============================================  ==================================================
+case                                          outcome
+============================================  ==================================================
+capture and engine on one buffer port         capture wins, the engine waits one cycle
+two engines with bins ready                   whole packets in turn, starting with engine 0
+                                              after a reset
+commit request and strobe in the same cycle   the request is seen at a later strobe, after it
+                                              has passed the synchronizer
+ring write during a commit in flight          goes to the shadow register only
+COMMIT during a commit in flight              remembered once, started after the first ends
+occasion finds its region busy                not captured for that antenna, one drop counted
+opening strobe while capturing                no occasion, one drop per antenna counted
+engine queue full at occasion end             that engine's antennas dropped and counted
+============================================  ==================================================

@@ -1,0 +1,320 @@
+PRACH receive front end: specification
+======================================
+
+``prach_fe`` takes eight interleaved antenna streams at 122.88 Msps, shifts the
+PRACH band to DC, decimates it to 1.92, 3.84 or 7.68 Msps, removes the cyclic
+prefix, combines the repetitions of each antenna into its own sequence buffer,
+and transforms each buffer in place to select the PRACH bins. It is one flat
+hard macro on ASAP7, closed at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. A chip
+carries four of them, so everything here is for one block serving eight
+receive paths. The ports, the configuration ring and the registers are in the
+interface specification (PRACH receive front end: interface).
+
+The block is flat. There is no partition, no abstract inside it and no
+hierarchical budget, so the sign-off timing of the block is its flat timing.
+
+Data flow
+---------
+
+Samples arrive in any antenna order, at most one per cycle. At 122.88 Msps for
+each of eight antennas they fill 87% of the core cycles. Every stage up to the
+buffers is shared by the antennas in time and keeps a state for each antenna.
+
+.. code-block:: text
+
+   s_axis -> sample_in -> nco_mixer -> cic_decim -> fir_array -> seq_capture
+                                                    (u_dline_0, u_dline_1)  |
+                                                                           v
+   m_axis <- bin_out <- xform_engine (x NUM_ENGINES) <-> u_seqbuf_0 .. u_seqbuf_7
+
+================  ==========================================================  =====================
+unit              function                                                    rate per antenna
+================  ==========================================================  =====================
+``sample_in``     registers the bus and the strobe at the pins                122.88 Msps
+``nco_mixer``     phase accumulator, quarter-wave table, complex multiply     122.88 Msps
+``cic_decim``     fourth-order CIC, decimation by 8                           122.88 in, 15.36 out
+``fir_array``     three halfbands and a droop compensator on one MAC array    7.68, 3.84 or 1.92 out
+``seq_capture``   occasion timing, CP removal, repetition combining           as the format
+``xform_engine``  bank control, in-place transform, block floating point      one antenna at a time
+``bin_out``       arbitration, output rounding, saturation, output FIFO       up to one bin a cycle
+``cfg_ring``      ring node, shadow and staging registers (``ring_clk``)      ring clock
+``cfg_sync``      active settings, handshakes to and from the ring            at the strobe
+================  ==========================================================  =====================
+
+Formats
+-------
+
+The format is not decoded in hardware. Software writes the sample rate, the
+transform size, the repetition count and the number of samples to skip, and
+the block follows them. The table gives the values for the NR formats. Skip
+counts are at the output rate and hold the cyclic prefix alone. Software adds
+the occasion's offset from the strobe and the filter delay to them.
+
+======  ============  =====  =====  ====  ======  ========  ======
+format  spacing       RATE   SHORT  REPS  CP       sequence  bins
+======  ============  =====  =====  ====  ======  ========  ======
+0       1.25 kHz      0      0      1     198      1536      839
+1       1.25 kHz      0      0      2     1314     1536      839
+2       1.25 kHz      0      0      4     293      1536      839
+3       5 kHz         2      0      4     792      1536      839
+A1      15 kHz        1      1      2     36       256       139
+A2      15 kHz        1      1      4     72       256       139
+A3      15 kHz        1      1      6     108      256       139
+B1      15 kHz        1      1      2     27       256       139
+B4      15 kHz        1      1      12    117      256       139
+C0      15 kHz        1      1      1     155      256       139
+C2      15 kHz        1      1      4     256      256       139
+A1-B4   30 kHz        2      1      as at 15 kHz                    
+======  ============  =====  =====  ====  ======  ========  ======
+
+RATE selects the output rate: 0 gives 1.92 Msps, 1 gives 3.84 Msps and 2 gives
+7.68 Msps (3 is taken as 2). SHORT selects 1536 points and 839 bins (0) or 256
+points and 139 bins (1). REPS is the number of repetitions, 1 to 15 (0 is
+taken as 1).
+
+Numerics
+--------
+
+Every value is a two's-complement integer. ``rhe(v, s)`` is ``v / 2**s``
+rounded to the nearest integer, with ties to the even integer. No stage
+saturates or wraps except the CIC integrators, which wrap by design, and the
+output, which saturates. The widths below are chosen so that no other stage can
+overflow for any input, which the bounds in each subsection show.
+
+Input
+~~~~~
+
+``s_axis_tdata[15:0]`` is I and ``s_axis_tdata[31:16]`` is Q, 16 bits each.
+``s_axis_tuser`` is the antenna. For each antenna ``a`` the samples of an
+occasion are numbered ``n = 0, 1, 2, ...`` in arrival order, starting with the
+first sample of that antenna that arrives at the pins in the same cycle as the
+strobe that opens the occasion, or later.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+Each antenna has a 32-bit phase ``phase[a]``, set to 0 at the strobe that opens
+an occasion. Sample ``n`` uses the phase before it is advanced, and the phase
+then advances by FREQ modulo ``2**32``. The phase index is ``p =
+phase[31:22]`` (1024 steps per turn), split into quadrant ``q = p[9:8]`` and
+step ``k = p[7:0]``. The quarter-wave table is
+
+    ``S[k] = round(131071 * sin(2*pi*(k + 0.5) / 1024))``, k = 0 to 255,
+
+(18-bit, 0 < S[k] < 131072, no ties occur), and the sine and cosine of the
+phase are
+
+=====  ===============  ===============
+q      ``sin``          ``cos``
+=====  ===============  ===============
+0      ``S[k]``         ``S[255-k]``
+1      ``S[255-k]``     ``-S[k]``
+2      ``-S[k]``        ``-S[255-k]``
+3      ``-S[255-k]``    ``S[k]``
+=====  ===============  ===============
+
+The mixer multiplies by ``exp(-j*phase)``:
+
+    ``yI = rhe(xI*cos + xQ*sin, 16)``, ``yQ = rhe(xQ*cos - xI*sin, 16)``
+
+The sums are at most ``sqrt(2) * 32768 * 131071``, so ``|y| <= 92682`` fits
+18 bits.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Each antenna has four 30-bit integrators, cleared at the opening strobe. For
+every input sample ``y`` of that antenna each integrator adds the value of the
+one before it as it was before this sample, and the first adds ``y``:
+
+    ``I4 += I3``, ``I3 += I2``, ``I2 += I1``, ``I1 += y`` (all old values,
+    modulo ``2**30``)
+
+so each integrator is one 30-bit add that is read and written in one cycle.
+After sample ``n`` with ``n mod 8 = 7`` the comb takes the new ``I4``. The comb
+has four differentiators of 30 bits, cleared at the opening strobe, each
+subtracting its own previous input, modulo ``2**30``. The decimator's output
+is ``rhe(C4, 15)`` on 16 bits. The DC gain is ``8**4 = 2**12``, so the output
+is at most ``92682 * 2**12 / 2**15 = 11585`` and the integrators' wrap cancels
+in the comb.
+
+Halfband and droop filters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three halfbands (HB1 from 15.36 to 7.68 Msps, HB2 to 3.84, HB3 to 1.92) and a
+droop compensator at the output rate share one coefficient set each.
+
+=========  ============================================================
+filter     coefficients ``h[0]`` to ``h[N-1]`` (symmetric)
+=========  ============================================================
+halfband   69, 0, -823, 0, 3348, 0, -10182, 0, 40345, 65536, 40345, 0,
+           -10182, 0, 3348, 0, -823, 0, 69
+droop 0    2, -16, 82, -513, 115576, -513, 82, -16, 2
+droop 1    9, -68, 350, -2104, 118314, -2104, 350, -68, 9
+droop 2    46, -354, 1774, -9336, 130428, -9336, 1774, -354, 46
+=========  ============================================================
+
+The stages in use follow RATE: RATE 0 runs HB1, HB2, HB3 and droop 0; RATE 1
+runs HB1, HB2 and droop 1; RATE 2 runs HB1 and droop 2. Each stage's own input
+samples are numbered from 0 at the opening strobe, and samples before 0 are
+zero. A halfband produces an output after each input with an odd number ``m``,
+and the droop filter after every input:
+
+    ``out[m] = rhe(sum(h[i] * x[m - i] for i = 0 to N-1), 17)`` on 16 bits
+
+The halfband's taps add to 1.3357 in absolute value and the droop filters' to
+0.8911, 0.9413 and 1.1707. The largest chain, RATE 0, therefore stays within
+``11585 * 1.3357**3 * 0.8911 = 24667``, and every stage's output fits 16 bits.
+The halfband has 0.012 dB of passband ripple up to 0.137 of its input rate and
+60 dB of rejection from 0.363. The droop filters flatten the CIC's passband to
+within 0.001 dB up to 0.27 of the output rate, at a gain of 0.875.
+
+Capture and repetition combining
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``v[m]`` be the droop filter's output for one antenna, N the transform size
+(1536 or 256) and R the repetition count. The first SKIP samples are dropped,
+and sample ``m = SKIP + r*N + t`` with ``0 <= r < R`` and ``0 <= t < N`` adds to
+word ``t`` of the antenna's buffer region:
+
+    ``w[t] = sum over r of u[r, t]``, where ``u = v`` for R <= 8 and
+    ``u = rhe(v, 1)`` for R > 8
+
+Each word holds ``w`` as 19-bit I in bits 18:0 and 19-bit Q in bits 37:19, and
+bit 38 is written as zero. With ``|v| <= 24667``, eight repetitions stay within
+197,336 and fifteen halved repetitions within 185,010, both below ``2**18``.
+The first repetition writes the word and later ones read, add and write it.
+The capture unit also records ``M0``, the largest ``|I|`` or ``|Q|`` that it
+writes in the last repetition, for the transform's first scaling.
+
+Transform
+~~~~~~~~~
+
+The transform is an in-place decimation-in-frequency FFT of size N over the
+words of the region in natural order. 1536 uses the radices 3, 4, 4, 4, 4, 2 in
+that order, and 256 uses 4, 4, 4, 4. In pass ``p`` with radix ``r`` and span
+``L`` (the product of this and all later radices), ``S = L / r``, and for every
+block base ``b`` (a multiple of L) and every ``j < S`` the words ``b + j + m*S``
+(``m = 0 .. r-1``) are read as ``x[m]``, combined by the butterfly into
+``y[k]``, multiplied by the twiddle ``W(j*k, L)``, and written back to ``b + j +
+k*S``.
+
+Before each pass the engine picks a right shift ``s`` from ``M``, the largest
+``|I|`` or ``|Q|`` in the region (``M0`` for the first pass, and for later
+passes the largest value that the previous pass wrote). With ``bits(M)`` the
+number of bits of M (``bits(0) = 0``),
+
+    ``s = max(0, bits(M) + 3 - 18)`` for radix 3 and 4, ``s = max(0, bits(M) +
+    2 - 18)`` for radix 2
+
+and each input is scaled as it is read: ``x = rhe(word, s)``, on I and Q
+alike. The butterflies, with ``c = 113512`` (``round(2**17 * sqrt(3) / 2)``):
+
+- radix 2: ``y0 = x0 + x1``, ``y1 = x0 - x1``
+- radix 4: ``y0 = x0 + x1 + x2 + x3``, ``y1 = x0 - j*x1 - x2 + j*x3``,
+  ``y2 = x0 - x1 + x2 - x3``, ``y3 = x0 + j*x1 - x2 - j*x3``
+- radix 3: ``y0 = x0 + x1 + x2``, and with ``sI, sQ`` the sum and ``dI, dQ``
+  the difference of ``x1`` and ``x2``:
+
+  ``y1I = rhe(2**17*x0I - 2**16*sI + c*dQ, 17)``,
+  ``y1Q = rhe(2**17*x0Q - 2**16*sQ - c*dI, 17)``,
+  ``y2I = rhe(2**17*x0I - 2**16*sI - c*dQ, 17)``,
+  ``y2Q = rhe(2**17*x0Q - 2**16*sQ + c*dI, 17)``
+
+The twiddle ``W(e, L)`` is ``exp(-2*pi*j*e/L)``, taken from a table of 1536
+entries at ``t = e * 1536 / L``:
+
+    ``WR[t] = rhe(2**17 * cos(2*pi*t/1536))``, ``WI[t] = rhe(-2**17 *
+    sin(2*pi*t/1536))``, computed exactly and rounded half to even
+
+Because ``e`` is below ``3L/4``, ``t`` is below 1152, so only ``t = 0`` gives a
+value of ``2**17`` (``WR[0]``), and every other entry fits 18 bits (``WI[384]``
+is ``-2**17``). A twiddle with ``e = 0`` is an exact multiplication by one. Any
+other is
+
+    ``zI = rhe(yI*WR - yQ*WI, 17)``, ``zQ = rhe(yI*WI + yQ*WR, 17)``
+
+The shift keeps every input below ``2**15``, so a butterfly output is below
+``4 * sqrt(2) * 2**15`` in magnitude and every written value fits 19 bits.
+The block exponent of the antenna is the sum of the shifts of all passes, plus
+one when R > 8. It fits 4 bits (the largest found for any input is given in
+the verification plan below), and the engine saturates it at 15.
+
+After the last pass, frequency ``f`` (``0 <= f < N``) is at the digit-reversed
+address. For 1536, with ``f = d0 + 3*d1 + 12*d2 + 48*d3 + 192*d4 + 768*d5``
+(``d0 < 3``, ``d1..d4 < 4``, ``d5 < 2``), the address is ``512*d0 + 128*d1 +
+32*d2 + 8*d3 + 2*d4 + d5``. For 256, with ``f = d0 + 4*d1 + 16*d2 + 64*d3``,
+it is ``64*d0 + 16*d1 + 4*d2 + d3``.
+
+Bin selection and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bin ``k`` (``0 <= k < K``, K = 839 or 139) is frequency ``f = (k - (K-1)/2)
+mod N``, so bin 419 of a long sequence (69 of a short one) is DC. The bins of an
+antenna leave in the order of k. The output value is ``sat16(rhe(X, 3))`` on I
+and Q, where ``sat16`` clamps to -32768 and 32767, and ``TUSER`` carries the
+antenna, k and the block exponent E. The bin's value against the combined
+sequence ``w`` is therefore ``out * 2**(E + 3)``.
+
+Occasions
+---------
+
+The timing unit's ``sf_strobe`` marks every subframe (1 ms). The block counts
+strobes, and the strobe at which a committed setting is loaded is strobe 0
+(see the interface specification, section Configuration). An occasion opens at
+every strobe whose count is a multiple of PERIOD, when PERIOD is not zero.
+PERIOD 0, the value after a core reset, opens none.
+
+An occasion takes a copy of RATE, SHORT, REPS, SKIP and FREQ at the strobe that
+opens it, so settings loaded at a later strobe only apply to occasions that
+open at that strobe or later. The NCO phases, the CIC and the filter state are
+cleared at that strobe, and the front end then runs until every captured
+antenna has filled its region. A strobe that would open an occasion while the
+previous one is still capturing opens none, and counts as one drop for every
+antenna.
+
+Each antenna's buffer has three regions: the long region (words 0 to 1535) and
+two short halves (1536 to 1791 and 1792 to 2047). A long occasion uses the long
+region. Short occasions take the halves in turn, starting with the first after
+a core reset. A region is busy for an antenna from the occasion's opening until
+the antenna's last bin has left the block (TLAST accepted). An occasion that
+finds its region busy for an antenna does not capture that antenna, never
+writes its region, and counts one drop. The other antennas go ahead.
+
+When every captured antenna of an occasion has filled its region, the occasion
+is handed to each engine that serves one of them. Each engine keeps a queue of
+four occasions and serves them in order, and within an occasion its antennas in
+ascending order. If an engine's queue is full when an occasion completes, that
+engine's antennas of the occasion are dropped (their regions are freed and each
+counts one drop). This cannot happen while bins leave within the time between
+occasions.
+
+Transform engines and the deadline
+----------------------------------
+
+``NUM_ENGINES`` (1 to 3) engines share the eight buffers. Engine ``e`` serves
+antennas ``ceil(8e/NUM)`` up to ``ceil(8(e+1)/NUM) - 1``, so with two engines
+engine 0 serves antennas 0 to 3 and engine 1 serves 4 to 7. Each engine owns the
+ports of its buffers. The capture unit requests a buffer port with priority
+and the engine stalls for that cycle.
+
+A single-port buffer reads and writes every word once a pass, which is 3,072
+cycles a pass and 18,432 for the six passes of a long transform. With a
+pipeline drain at each pass boundary (about 30 cycles) and 839 bin reads, one
+antenna takes about 19,500 cycles. A short transform takes four passes of 512
+cycles and 139 reads, about 2,300 cycles. Capture takes at most two port
+cycles a sample (a read and a write), which at 7.68 Msps is one cycle in 73 of a
+buffer, so it slows an engine by under 3%.
+
+With two engines, eight long antennas need about ``4 * 19,500 = 78,000``
+cycles (69 us) after the capture completes, against the deadline of 180 us
+(202,500 cycles) from a long sequence's last sample. The filter chain adds its
+group delay (about 70 output samples at 1.92 Msps, 36 us) before the last
+sample reaches the buffer. One engine needs about 156,000 cycles (139 us),
+which still meets the deadline, and the engine count is chosen from the cell
+count.
+
+``bin_out`` grants one engine at a time for a whole antenna (one packet), in
+turn between engines with bins ready. It issues a bin read only when its output
+FIFO has room for every read in flight, so ``m_axis_tready`` may fall in any
+cycle without losing or repeating a bin.
