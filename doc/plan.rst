@@ -318,3 +318,80 @@ count.
 turn between engines with bins ready. It issues a bin read only when its output
 FIFO has room for every read in flight, so ``m_axis_tready`` may fall in any
 cycle without losing or repeating a bin.
+
+Unit interfaces
+---------------
+
+Every unit is on ``core_clk`` except ``cfg_ring``, and every ``reset`` is the
+synchronous, active-high output of a ``reset_sync``. Cycle numbers below count
+from the cycle ``t`` in which a signal is at the pins.
+
+Occasion timing
+~~~~~~~~~~~~~~~
+
+``sample_in`` registers the pins and delays the strobe by one cycle
+(``strobe`` in cycle ``t+1``) and the samples by three (``smp_*`` in cycle
+``t+3``); both are low while the core is in reset. ``cfg_sync`` loads a commit
+at ``strobe`` and gives ``strobe_d`` in cycle ``t+2``, together with the
+settings that are active from that strobe on and a one-cycle ``settings_load``
+when it loaded new ones. ``seq_capture`` decides at ``strobe_d`` and registers
+``occ_open`` in cycle ``t+3``, so ``occ_open`` is high in the cycle in which
+the sample that came with the opening strobe is on ``smp_*``. ``occ_freq`` and
+``occ_rate`` change in that cycle and then hold for the occasion. ``occ_run``
+is high from ``occ_open`` until the occasion has filled every captured region,
+and ``nco_mixer`` takes samples only while it is high.
+
+Settings travel as one 63-bit word: PERIOD [7:0], RATE [9:8], SHORT [10],
+REPS [14:11], SKIP [30:15], FREQ [62:31]. Status travels as 25 bits: the core
+reset flag [0], DROPS [8:1], SAT [24:9].
+
+Sample streams
+~~~~~~~~~~~~~~
+
+``nco_mixer``, ``cic_decim`` and ``fir_array`` pass a stream of ``valid``,
+antenna, I and Q, at most one sample a cycle, with an ``open`` pulse that
+travels with it. ``open`` is high in the cycle of the occasion's first sample
+(or earlier, with no sample). A unit that sees ``in_open`` clears the state of
+every antenna before it handles a sample of that cycle, drops any work still
+pending, and raises ``out_open`` before its first output of the new occasion.
+Samples that entered before ``open`` belong to an earlier, finished occasion.
+
+Buffer ports
+~~~~~~~~~~~~
+
+Each engine registers its buffers' inputs in pair registers right at the
+macros' pins, one set for each pair of buffers that face each other across a
+channel (``pair_addr_q_<p>``, ``pair_wdata_q_<p>``, ``pair_ctrl_q_<p>``), and
+captures their read data in ``pair_rdata_q_<p>``. ``seq_capture`` presents an
+access (``cap_req`` one-hot by antenna, ``cap_we``, ``cap_addr``,
+``cap_wdata``) in cycle ``c``. The owning engine loads it into the pair
+registers at the end of ``c``, so the macro performs it at the end of ``c+1``,
+and read data is on ``buf_rdata`` in cycle ``c+2``. A capture access to either
+buffer of a pair takes that pair's registers for the cycle, and the engine
+holds its own access to that pair until a later cycle.
+
+Jobs
+~~~~
+
+When an occasion has filled every captured region, ``seq_capture`` raises
+``job_valid`` for one cycle with ``job_region`` (0 long, 1 first short half, 2
+second short half), ``job_halved`` (R > 8), ``job_mask`` (the antennas
+captured) and ``job_bitlen`` (``bits(M0)`` of each antenna, 5 bits at ``5a``).
+An engine with ``job_full`` high has four occasions queued. ``seq_capture``
+drops the antennas of such an engine from the job, frees their regions and
+counts them. An engine ignores a job that holds none of its antennas.
+
+Bin readout
+~~~~~~~~~~~
+
+An engine raises ``bin_pending`` while it has bins of the current antenna left
+to read. ``bin_out`` raises ``bin_grant`` for one engine at a time, for the
+whole packet, in cycles in which its FIFO has room. In a granted cycle the
+engine issues one read unless the capture holds that pair, and raises
+``bin_issue`` (and ``bin_issue_last`` for the packet's last bin) in that same
+cycle. Exactly four cycles later the engine presents the bin on ``bin_valid``
+with ``bin_i`` and ``bin_q`` (19 bits, as in the buffer), ``bin_ant``,
+``bin_index`` (k), ``bin_exp`` (E), ``bin_last`` and ``bin_region``. When
+``bin_out`` accepts a packet's last bin on the output, it raises
+``release_valid`` with the antenna and region, which frees the region in
+``seq_capture``.
