@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below came with a
+concrete failing case, worked by hand. The plan was fixed for every one, and
+the last column names the test or run that shows the fix. Testbench runs are
+the ``+test=`` names of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Format B4 has twelve repetitions. At full scale twelve sums of the
+       largest filter output exceed the 19-bit buffer word, and since only
+       the output may saturate, the word wraps and all 139 bins are wrong
+       with no flag.
+     - serious
+     - Above eight repetitions each sample is halved, rounding half to even,
+       before it is added, and the block exponent starts at 1. The model
+       does the same.
+     - run ``full_scale`` (B4 at full-scale input, bit-exact)
+   * - R2
+     - With one engine, a short occasion that follows a long one starts its
+       capture about 102 us after the long sequence's last sample, while the
+       long readout still runs. Capture has priority, so it would overwrite
+       words 0 to 255 of antennas still waiting for readout.
+     - serious
+     - Short occasions use words 1536 to 2047, which a long sequence never
+       touches.
+     - run ``long_then_short`` (long occasion, TREADY low across the next
+       strobe, then a short occasion, both bit-exact)
+   * - R3
+     - Format 1 repetitions run from 684 to 2284 us, so strobes at 1 and 2 ms
+       fall inside the sequence. Reloading the NCO phase at every strobe
+       steps the phase in mid-repetition.
+     - serious
+     - The phase is loaded only at the strobe that opens an occasion and runs
+       freely through it.
+     - runs ``long_repeat`` and ``format2`` (strobes inside the sequence)
+   * - R4
+     - A commit loaded at a strobe inside a format 1 occasion changes the NCO
+       and capture in the second repetition. A switch to a short format
+       during readout changes the pass count, bin count and TUSER part-way
+       through an antenna.
+     - serious
+     - Each occasion copies the settings at its opening strobe, and they
+       travel with its regions through the engine and the output.
+     - runs ``long_repeat`` (commit during capture) and ``commit_in_readout``
+   * - R5
+     - A two-entry skid buffer covers one cycle of TREADY delay, but several
+       bins are in flight after a read. TREADY low for 200 us after a format 0
+       occasion lets the next capture overwrite bins not yet sent.
+     - serious
+     - Bin reads issue only with FIFO credit. Each region stays busy until its
+       last bin has left, and an occasion that finds it busy is dropped for
+       that antenna and counted, never written.
+     - run ``stalls`` (random TREADY stalls, then a long stall across the next
+       occasion with the drops counted)
+   * - R6
+     - A ring reset released three bytes into a frame for a further node
+       raises ``ring_out_frame`` on a data byte, which the next node reads as
+       a hop count, so a false write or commit can follow.
+     - serious
+     - After its reset the node holds ``ring_out_frame`` low and ignores its
+       input until ``ring_in_frame`` has been low for a cycle.
+     - run ``ring_reset``
+   * - R7
+     - A ring reset during a pending commit clears staging while the core may
+       be loading it. A core reset alone returns the active settings to
+       their defaults while the ring reports the commit complete.
+     - serious
+     - Staging registers have no reset and hold while the request is high.
+       The handshake is four-phase. After a core reset the core stays idle
+       until the next commit, and the ring reads a sticky core-reset flag.
+     - runs ``ring_reset`` and ``core_reset``, each with an access in the
+       first cycle after the reset ends
+   * - R8
+     - Stitching scan chains by location puts the ring chain's last flop near
+       the south pins, likely a synchronizer stage, which fails the crossing
+       check.
+     - minor
+     - Synchronizer stages are stitched one after the other, and every chain
+       ends on an ordinary flop.
+     - sign-off crossings check after layout, and the scan shift simulation
+       through every chain (first full pass)
+   * - R9
+     - A clock trunk along the north strip reaches the farthest south-strip
+       flops over about 556 um, 330 to 385 ps with gates and leaves, against
+       the 350 ps insertion limit.
+     - serious
+     - The trunk runs east at mid-height on M6 and M7 over the macros, with
+       repeaters in the channels and branches north and south in each channel
+       (about 410 um at worst).
+     - clock tree run with the insertion and skew report at every corner
+       (first full pass)
+   * - R10
+     - Clocking the buffers 50 ps early leaves 30 ps of skew for every flop,
+       against 25 to 84 ps measured on gated ASAP7 trees, so skew reaches 80
+       to 134 ps.
+     - serious
+     - The macros hang on the register tree with no early clock. Their 50 ps
+       hold is met by delay cells on their inputs, with room kept in the
+       channels. Useful skew is used only within what the measured flop skew
+       leaves.
+     - same clock tree run, and sign-off hold at FF
+   * - R11
+     - At 54% the core is 288.7 x 230.9 um. The drawn strips add to 234.6 um
+       of height and 283.6 um of width, leaving a 5 um east strip for
+       ``bin_out``.
+     - serious
+     - The floorplan script derives every strip from the outline: a front end
+       of about 45 um, channels of 20 and 15 um, 32 um strips, and an east
+       strip of at least 11 um.
+     - placement run with the floorplan check (utilization, aspect, strips,
+       keep-outs)
+   * - R12
+     - The plan put the write registers 70 um from their pins. Read data for
+       bit i is at 0.048 + 1.776 i um and write data at 70.320 + 1.776 i, so
+       one band per bit cannot serve both.
+     - serious
+     - Two sets of bands: the capture register at the read pin's height and
+       the write register at the write pin's height, with address and control
+       level with their pins.
+     - slice script and its register map, and the check that every sliced
+       register sits at its site in the routed database
+   * - R13
+     - The size target counts placed cells, but the engine count was to be
+       chosen at synthesis. Hold repair, the clock tree and about 2,800 SRAM
+       input delay cells add several thousand cells.
+     - minor
+     - The engine count is chosen from the first synthesis plus the growth
+       seen at the first placement. The count after the clock tree and hold
+       repair is the one compared with 50,000.
+     - cell counts after synthesis, placement, clock tree and hold repair in
+       the run records
