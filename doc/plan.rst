@@ -395,3 +395,125 @@ with ``bin_i`` and ``bin_q`` (19 bits, as in the buffer), ``bin_ant``,
 ``bin_out`` accepts a packet's last bin on the output, it raises
 ``release_valid`` with the antenna and region, which frees the region in
 ``seq_capture``.
+
+Memories
+--------
+
+==========================  ==================  ============  ==========================================
+instances                   macro               size (um)     content
+==========================  ==================  ============  ==========================================
+``u_seqbuf_0`` to ``_7``    fakeram7_2048x39    20.33 x 166.6  one per antenna: long region in words 0 to
+                                                               1535, short halves in 1536 to 2047
+``u_dline_0``, ``u_dline_1``  fakeram_256x64    16.72 x 42.0   filter delay lines, two complex 16-bit
+                                                               samples a word
+==========================  ==================  ============  ==========================================
+
+Both macros are single-port with all pins on one long edge (M4). Read data
+comes 218 ps after the clock, and every input needs 50 ps of setup and hold.
+Their only timing view is typical, so they carry a 10% derate in every
+corner. A buffer word is 39 bits: I in 18:0, Q in 37:19, bit 38 zero.
+
+The delay lines need, for each antenna and stage, the last 19 samples of a
+halfband or 9 of the droop filter. Eight antennas times four stages times a
+ring of 32 samples (16 words) is 512 words, exactly the two macros.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (889 ps) clocks everything but the ring node, which runs on
+``ring_clk`` (10 ns). The two are asynchronous, and the only paths between them
+are the two handshakes of the configuration (see the interface specification,
+section Commit handshake). Each handshake's request and acknowledge pass
+through a two-flop synchronizer, and the data words are held still while they
+are sampled, so the data crossing is qualified by the synchronized request.
+The timing constraints bound every crossing path to one period of the faster
+clock rather than cutting it.
+
+Each reset pin passes through a ``reset_sync`` into its own domain and acts
+synchronously, because the kit's scan flops have no asynchronous reset. In
+test mode (``scan_mode`` high) the pin drives the reset directly.
+
+Every flop is a scan flop. Eight chains are stitched by location, seven on
+``core_clk`` and one on ``ring_clk``, so no chain crosses a clock. The two
+stages of a synchronizer are stitched one after the other, and every chain
+ends on an ordinary flop. Clock gates (``clock_gate``, with ``scan_en`` as the
+test enable) sit on the CIC state of each antenna, the filter array, the
+engines and the configuration registers. The mode ``shift`` times scan shift
+at 200 MHz on both clocks.
+
+Timing budgets
+--------------
+
+Every path is register to register within one cycle at SS with 5% OCV, 25 ps
+of setup uncertainty and scan flops in place. The binding ones:
+
+=========================  ============================================================
+path                       budget
+=========================  ============================================================
+sample bus and strobe      356 ps of input delay, flops at the west pins, no logic ahead
+bins and TREADY            444 ps each way, flops at the east pins; TREADY drives only
+                           the FIFO read side and the output flops' enable
+buffer read                218 ps plus 10% derate (240 ps), a 2:1 mux in the channel,
+                           into the pair's capture register; the engine's core selects
+                           between pairs in the next cycle
+buffer write               pair registers at the pins, 50 ps setup plus derate
+delay-line read            captured at the macro pins, pre-add in the next cycle
+multipliers                three stages: partial products, compression, final add
+CIC integrator             state select, one 30-bit add and write-back in one cycle
+phase accumulator          one 32-bit add and write-back in one cycle
+ring ports                 4.5 ns each way at 10 ns, flops at the north pins
+=========================  ============================================================
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.25 times as wide as it is high, sized for 54%
+utilization of the standard cells and macros together. The macros take
+``8 * 20.33 * 166.6 + 2 * 16.72 * 42.0 = 28,500`` um2. With about 7,500 um2 of
+cells the core is ``36,000 / 0.54 = 66,700`` um2, so 288.7 by 230.9 um. The
+floorplan script derives everything below from the outline that the first
+synthesis gives, and the outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+                 north: ring_clk, ring_rst_n, ring_* ports
+    +-----------------------------------------------------------------------+
+    |           | north strip: twiddle tables, engine control                |
+    | front end | B0 |c0| B1 B2 |c1| B3 B4 |c2| B5 B6 |c3| B7 | bin_out      |
+    | sample_in | MY |E0| R0 MY |E0| R0 MY |E1| R0 MY |E1| R0 | east strip   |
+    | nco_mixer |   eight 2048x39 buffers, 166.6 um tall                    |
+    | cic_decim |                                                           |
+    | fir_array | south strip: multipliers, seq_capture                     |
+    | D0 D1     |                                                           |
+    +-----------------------------------------------------------------------+
+       west: core_clk, core_rst_n, s_axis_*, sf_strobe    south: scan_*    east: m_axis_*
+
+The eight buffers stand in one row across the middle, unrotated, because their
+pins are on horizontal M4 and must stay on a vertical edge. They face each
+other in pairs (MY on the left, R0 on the right) across channels c0 to c3, and
+the pairs stand back to back. Every buffer has the pins for bit i at the same
+heights: read data at 0.048 + 1.776 i um above its base, write data at
+70.320 + 1.776 i, and address, enables and clock from 140.6 to 164.7 um. The
+pair's capture register for bit i is therefore placed in a band 1.776 um tall
+at the read pin's height, and its write register for bit i at the write pin's
+height. Address and control registers sit level with their pins. Channels c0
+and c2 hold an engine's core (about 20 um wide), c1 and c3 its second pair of
+buffers (15 um, since rows under 14 um beside a macro get no taps). The front
+end takes about 45 um on the west with the two delay-line macros facing east
+into the filter array, whose registers are placed the same way at the
+macro's pin pitch. ``bin_out`` sits in an east strip of at least 11 um at its
+pins.
+
+The clock enters on the west at mid-height. Its trunk runs east at mid-height
+on M6 and M7 over the macros, with repeaters in the channels (no gap over
+60 um), and branches north and south in every channel and in the front end.
+The longest route is then about 410 um, against 556 um for a trunk along the
+north strip, which would not meet the 350 ps insertion limit. The macros'
+clock pins hang on the register tree and are not clocked early. Their 50 ps
+hold is met with delay cells on their inputs, and the channels keep room for
+about five per input.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 and M6 (M5
+crossing the macros' M4 supply pins), and M8 and M9 over the whole block,
+where the block's supply pins lie. Static IR drop must stay within 3%, with
+3 mW for each buffer and 1.5 mW for each delay-line macro.
