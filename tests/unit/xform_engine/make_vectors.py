@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Buffer contents, jobs and expected bins for the transform engine testbench.
+
+The words are the reference model's capture output for some antennas of the
+model's cases, and random full-scale words for one long region. The expected
+bins and block exponents come from the model's fft_bfp and select_bins.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(
+    os.path.abspath(__file__)))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import prach_model as pm  # noqa: E402
+
+REGION_BASE = {0: 0, 1: 1536, 2: 1792}
+REGION_SIZE = {0: 1536, 1: 256, 2: 256}
+WORD_MASK = (1 << 19) - 1
+
+
+def case_words(name, antenna):
+    """Capture words of one antenna of a model case, and R > 8."""
+    case = pm.case_by_name(name)
+    stages = {}
+    pm.run_antennas(case, [antenna], stages)
+    return stages["capture"][0], pm.occasion_settings(case)[2] > 8
+
+
+def random_words(seed, bits):
+    """Random words of a long region within +-2**(bits-1)."""
+    rng = np.random.default_rng(seed)
+    return rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), size=(1536, 2),
+                        dtype=np.int64)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--first-ant", type=int, default=4)
+    parser.add_argument("--num-ant", type=int, default=4)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    first = args.first_ant
+    last_local = args.num_ant - 1
+
+    # (region, [(local buffer, source)]); a source is (case, antenna) of the
+    # model, or (seed, bits) of random words, 19 bits being full scale
+    jobs = [
+        (0, [(0, ("f3", first)), (2, (11, 19))]),
+        (1, [(1, ("a1", first + 1)), (2, ("a1", first + 2))]),
+        (2, [(last_local, ("b4dc", first + last_local))]),
+        (0, [(1, (12, 17))]),
+    ]
+
+    loads = []
+    job_lines = []
+    packet_lines = []
+    bin_lines = []
+    for region, members in jobs:
+        mask = 0
+        bitlen = 0
+        halved = None
+        expected = []
+        for local, source in members:
+            if isinstance(source[0], str):
+                words, job_halved = case_words(*source)
+            else:
+                words, job_halved = random_words(*source), False
+            if halved is not None and halved != job_halved:
+                raise ValueError("one job mixes R > 8 and R <= 8")
+            halved = job_halved
+            if len(words) != REGION_SIZE[region]:
+                raise ValueError("region %d does not take %d words"
+                                 % (region, len(words)))
+            antenna = first + local
+            mask |= 1 << antenna
+            m0 = int(np.abs(words).max())
+            bitlen |= pm.bit_length(m0) << (5 * antenna)
+            packed = pm.pack_words(words)
+            for offset, word in enumerate(packed):
+                address = REGION_BASE[region] + offset
+                loads.append((local << 50) | (address << 39) | int(word))
+            data, exponent = pm.fft_bfp(words, len(words),
+                                        pm.bit_length(m0), job_halved)
+            bins = pm.select_bins(data, len(words))
+            expected.append((antenna, exponent, bins))
+        job_lines.append((region << 49) | (int(halved) << 48) | (mask << 40)
+                         | bitlen)
+        for antenna, exponent, bins in sorted(expected, key=lambda e: e[0]):
+            packet_lines.append((antenna << 16) | (region << 14)
+                                | (exponent << 10) | (len(bins) - 1))
+            for i, q in bins:
+                bin_lines.append(((int(q) & WORD_MASK) << 19)
+                                 | (int(i) & WORD_MASK))
+            print("job region %d antenna %d: E %d" % (region, antenna,
+                                                      exponent))
+
+    os.makedirs(args.out, exist_ok=True)
+    files = (("loads.hex", loads, 14), ("jobs.hex", job_lines, 13),
+             ("packets.hex", packet_lines, 5), ("bins.hex", bin_lines, 10))
+    for name, lines, digits in files:
+        with open(os.path.join(args.out, name), "w") as handle:
+            for value in lines:
+                handle.write("%0*x\n" % (digits, value))
+    with open(os.path.join(args.out, "counts.hex"), "w") as handle:
+        for _, lines, _ in files:
+            handle.write("%08x\n" % len(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
