@@ -218,12 +218,6 @@ def capture(v, N, R, skip):
     return words, (int(largest) if largest.ndim == 0 else largest)
 
 
-def pack_words(words):
-    """39-bit buffer words, I in bits 18:0, Q in 37:19, bit 38 zero."""
-    mask = (1 << WORD_BITS) - 1
-    return (words[..., 0] & mask) | ((words[..., 1] & mask) << WORD_BITS)
-
-
 # Transform
 
 def butterfly(radix, x):
