@@ -1,0 +1,184 @@
+# Outline, macro row, taps and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage setup
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# outline
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} {
+        set site_object $found
+    }
+}
+set site_width [expr {double([$site_object getWidth]) / $dbu}]
+set row_height [expr {double([$site_object getHeight]) / $dbu}]
+if {[llength $frozen_core] == 2} {
+    lassign $frozen_core core_width core_height
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+    set core_height [snap_up [expr {sqrt($core_target / $width_over_height)}] $row_height]
+    set core_width [snap_up [expr {$core_height * $width_over_height}] $site_width]
+}
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+set core_x $die_margin
+set core_y $die_margin
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# macros by name
+proc macros_of {block master_name pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        if {![regexp $pattern [plain_name [$inst getName]] -> index]} {
+            error "macro [$inst getName] of $master_name does not match $pattern"
+        }
+        lappend found [list $index $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 $found] {
+        lappend ordered [lindex $item 1]
+    }
+    return $ordered
+}
+set buffers [macros_of $block $buffer_master {u_seqbuf_(\d+)}]
+set dlines [macros_of $block $dline_master {u_dline_(\d+)}]
+if {[llength $buffers] != $buffer_count} {
+    error "found [llength $buffers] $buffer_master macros, expected $buffer_count"
+}
+
+# widths across the block
+set buffer_master_object [[lindex $buffers 0] getMaster]
+set buffer_width [expr {double([$buffer_master_object getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master_object getHeight]) / $dbu}]
+set dline_master_object [[lindex $dlines 0] getMaster]
+set dline_width [expr {double([$dline_master_object getWidth]) / $dbu}]
+set dline_height [expr {double([$dline_master_object getHeight]) / $dbu}]
+set channel_sum 0.0
+foreach width $channel_widths {
+    set channel_sum [expr {$channel_sum + $width}]
+    if {$width - 2 * $macro_halo_x < $min_channel_row} {
+        error "channel of $width um leaves rows under $min_channel_row um"
+    }
+}
+# each macro may lose up to a site to snapping
+set free_width [expr {$core_width - $buffer_count * ($buffer_width + $site_width) - $channel_sum}]
+set front_end_width [snap_down [expr {min($free_width * $front_end_share, $free_width - $east_strip_min)}] $site_width]
+set east_strip_width [expr {$free_width - $front_end_width}]
+if {$east_strip_width < $east_strip_min} {
+    error [format "east strip of %.2f um is under %.1f um" $east_strip_width $east_strip_min]
+}
+if {$front_end_width < $dline_width + 2 * $macro_halo_x + $min_channel_row} {
+    error [format "front end of %.2f um cannot hold the delay lines and their registers" $front_end_width]
+}
+
+# Macros sit on the M4 track grid, so that every data pin lands on a track.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0]
+set track_origin [expr {double([lindex $m4_tracks 0]) / $dbu}]
+set track_step [expr {double([lindex $m4_tracks 2]) / $dbu}]
+proc on_track {y master} {
+    set box [[$master findMTerm {rd_out[0]}] getBBox]
+    set pin_offset [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set steps [expr {ceil(($y + $pin_offset - $::track_origin) / $::track_step - 1e-6)}]
+    return [expr {$::track_origin - $pin_offset + $steps * $::track_step}]
+}
+set strip_height [expr {($core_height - $buffer_height) / 2}]
+set buffer_y [on_track [expr {$core_y + $strip_height}] $buffer_master_object]
+
+# buffer row: B0 MY | c0 | B1 R0, B2 MY | c1 | B3 R0, and so on
+set x [expr {$core_x + $front_end_width}]
+set channels {}
+for {set k 0} {$k < $buffer_count} {incr k} {
+    set inst [lindex $buffers $k]
+    set orientation [expr {$k % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    set placed_x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+    set right [expr {$placed_x + $buffer_width}]
+    if {$k % 2 == 0} {
+        set channel_start $right
+        set x [snap_up [expr {$right + [lindex $channel_widths [expr {$k / 2}]]}] $site_width]
+    } else {
+        lappend channels [list $channel_start $placed_x]
+        set x [snap_up $right $site_width]
+    }
+}
+set east_start $right
+if {$core_x + $core_width - $east_start < $east_strip_min} {
+    error [format "east strip of %.2f um is under %.1f um" [expr {$core_x + $core_width - $east_start}] $east_strip_min]
+}
+
+# delay lines stacked in the south-west corner, pins facing east into the filter array
+set y [on_track $core_y $dline_master_object]
+foreach inst $dlines {
+    place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation MY
+    $inst setPlacementStatus FIRM
+    set y [on_track [expr {double([lindex [$inst getLocation] 1]) / $dbu + $dline_height}] $dline_master_object]
+}
+set dline_top $y
+
+# rows, taps and keep-outs
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# pins
+set mid_y [expr {$die_height / 2}]
+set west_low [expr {$dline_top + $macro_halo_y + $pin_corner_avoidance}]
+set west_high [expr {$die_height - $pin_corner_avoidance}]
+set clock_names [port_names $clock_pin]
+set west_names {}
+foreach name [port_names $pins_west] {
+    if {$name ni $clock_names} {
+        lappend west_names $name
+    }
+}
+set_io_pin_constraint -pin_names $clock_names \
+    -region [format "left:%.3f-%.3f" [expr {$mid_y - $clock_pin_span / 2}] [expr {$mid_y + $clock_pin_span / 2}]]
+set_io_pin_constraint -pin_names $west_names -region [format "left:%.3f-%.3f" $west_low $west_high]
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+set_io_pin_constraint -pin_names [port_names $pins_north] -region top:*
+set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:*
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance $pin_corner_avoidance
+
+# generated outline record
+set outline [open [file join [stage_dir floorplan] outline.tcl] w]
+puts $outline "# Generated by flow/floorplan.tcl from $netlist_file; rewritten on every run."
+puts $outline [format "set netlist_cell_area %.3f" $cell_area]
+puts $outline [format "set netlist_macro_area %.3f" $macro_area]
+puts $outline [format "set core_box {%.3f %.3f %.3f %.3f}" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts $outline [format "set die_box {0 0 %.3f %.3f}" $die_width $die_height]
+puts $outline [format "set front_end_box {%.3f %.3f %.3f %.3f}" $core_x $core_y [expr {$core_x + $front_end_width}] [expr {$core_y + $core_height}]]
+puts $outline [format "set east_strip_box {%.3f %.3f %.3f %.3f}" $east_start $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts $outline [format "set buffer_row_box {%.3f %.3f %.3f %.3f}" [expr {$core_x + $front_end_width}] $buffer_y $east_start [expr {$buffer_y + $buffer_height}]]
+set channel_text {}
+foreach channel $channels {
+    lappend channel_text [format "{%.3f %.3f}" {*}$channel]
+}
+puts $outline "set channel_spans {[join $channel_text]}"
+close $outline
+puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, front end %.2f um, east strip %.2f um, strips %.2f um" \
+    $core_width $core_height $cell_area $macro_area $front_end_width [expr {$core_x + $core_width - $east_start}] $strip_height]
+
+save_stage floorplan

@@ -1,0 +1,16 @@
+# Layout picture of a placed DEF
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The image is drawn by the viewer, which a batch session starts and closes.
+set view_script [file normalize [file join [file dirname [info script]] picture_view.tcl]]
+gui::show "source $view_script" false

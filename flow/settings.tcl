@@ -1,0 +1,97 @@
+# prach_fe layout settings, by stage
+
+set design prach_fe
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set thread_count 6
+
+# setup
+set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/prach_fe.v"}]
+set sdc_files [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set vt_flavors {L SL}
+set corners {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+set macro_masters {fakeram7_2048x39 fakeram_256x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# M8 and M9 have no resistance in the platform, so they get the extraction rules' values.
+set supply_layer_resistance(M8) 8.4e-3
+set supply_layer_resistance(M9) 8.9e-3
+
+# floorplan
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set target_utilization 0.54
+set width_over_height 1.25
+set die_margin 2.16
+set frozen_core {}
+set buffer_master fakeram7_2048x39
+set dline_master fakeram_256x64
+set buffer_count 8
+set channel_widths {20.0 15.0 20.0 15.0}
+set east_strip_min 11.0
+set front_end_share [expr {45.0 / 56.0}]
+set min_channel_row 14.0
+set macro_halo_x 0.486
+set macro_halo_y 0.54
+set tap_distance 25
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_corner_avoidance 4.0
+set pins_west {core_clk core_rst_n s_axis_* sf_strobe}
+set pins_east {m_axis_*}
+set pins_north {ring_clk ring_rst_n ring_*}
+set pins_south {scan_en scan_mode scan_in* scan_out*}
+set clock_pin core_clk
+set clock_pin_span 4.0
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 1.75}
+set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 4.0}
+
+# The deck wants 45 nm between V6 cuts and wider steps on V8 than pdngen's defaults.
+set stack_cut_pitch 0.114
+set top_cut_pitch 0.114
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+    DFFLQNx1_ASAP7_75t_ SDFLx1_ASAP7_75t_
+    DFFLQNx2_ASAP7_75t_ SDFLx2_ASAP7_75t_
+    DFFLQNx3_ASAP7_75t_ SDFLx3_ASAP7_75t_
+}
+set scan_chains_core 7
+set scan_chains_ring 1
+set scan_ring_clock ring_clk
+set scan_core_clock core_clk
+set sync_first_stage {[./]meta(\$|\[|$)}
+set scan_bin_height 10.8
+
+# global placement
+set place_density 0.62
+set place_seed 1
+
+# slices
+set slice_engine_pattern {^g_engine\[(\d+)\][./]u_engine[./](?:\w+[./])?pair_(rdata|wdata|addr|ctrl)_q_(\d+)(?:_reg)?\[(\d+)\]}
+set slice_fir_pattern {^u_fir_array[./](?:\w+[./])?dline_(rdata|wdata)_q_(\d+)(?:_reg)?\[(\d+)\]}
+set slice_engine_pins {rdata rd_out wdata wd_in addr addr_in}
+set slice_control_pins {ce_in we_in}
+set slice_fir_pins {rdata rd_out wdata wd_in}
+set slice_fir_gap 0.54
+
+# detailed placement and reports
+set report_path_count 20
