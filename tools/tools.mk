@@ -1,0 +1,106 @@
+# Tool commands and options, included from the top Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+POPPY ?= poppy
+SIGNOFF ?= signoff
+
+TOOL_THREADS ?= 6
+NUM_ENGINES ?= 2
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/prach_fe.v
+SYNTH_TIMEOUT ?= 3600
+EQCHECK_TIMEOUT ?= 3600
+EARLY_TIMEOUT ?= 3600
+
+# kit views, read in place at run time
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+ASAP7_LEF_DIR = $(ASAP7_DIR)/lef
+SYNTH_VTS ?= LVT SLVT
+cell_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+MACRO_NAMES = fakeram7_2048x39 fakeram_256x64
+SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),$(call cell_libs,$(vt))) \
+            $(foreach macro,$(MACRO_NAMES),$(ASAP7_LIB_DIR)/$(macro).lib)
+SYNTH_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(SYNTH_VTS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+             $(foreach macro,$(MACRO_NAMES),$(ASAP7_LEF_DIR)/$(macro).lef)
+
+# Flops must map to DFFHQN, which the layout flow swaps to SDFH. DFFHQx4 and the
+# falling-edge and set/reset flops have no scan twin. Clock gating stays off, so
+# the only clock gates are those that the RTL instantiates.
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF*
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE ?= rtl
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+
+# synthesis
+synth_env = SYNTH_DIR=$(SYNTH_DIR) NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(TOOL_THREADS) \
+            SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+            RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(SDC_FUNC)
+
+.PHONY: synth eqcheck eqcheck-layout early early-placed FORCE
+
+synth: $(SYNTH_NETLIST)
+
+# The references for equivalence are written beside the netlist, from the same sources
+# and parameters. The layout's reference lacks the scan outputs, which the chains rewire.
+ref_flags = --top prach_fe $(addprefix --lib ,$(SLOW_LIBS)) -I $(RTL_INCLUDE) -G NUM_ENGINES=$(NUM_ENGINES)
+
+# The settings that make passes are kept in a file, so that a new engine count or
+# source list synthesizes again.
+synth_settings = NUM_ENGINES=$(NUM_ENGINES) SYNTH_VTS=$(SYNTH_VTS) RTL_FILES=$(RTL_FILES)
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@echo "$(synth_settings)" | cmp -s - $@ || echo "$(synth_settings)" > $@
+
+FORCE:
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SYNTH_DIR)/settings.txt
+	mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	$(GATESYN) ref $(ref_flags) --findings $(SYNTH_DIR)/ref.found -o $(SYNTH_DIR)/ref.v $(RTL_FILES) \
+	  > $(SYNTH_DIR)/ref.log 2>&1 || { tail -20 $(SYNTH_DIR)/ref.log; exit 1; }
+	$(GATESYN) ref $(ref_flags) --remove-port scan_out --findings $(SYNTH_DIR)/ref_layout.found \
+	  -o $(SYNTH_DIR)/ref_layout.v $(RTL_FILES) > $(SYNTH_DIR)/ref_layout.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/ref_layout.log; exit 1; }
+	@echo "synthesis log in $(SYNTH_DIR)/synth.log"
+	@$(synth_env) timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells_by_vt.txt
+
+# equivalence of the synthesized netlist with the RTL
+EQCHECK_DIR ?= $(SYNTH_DIR)/eqcheck
+eqcheck_env = EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(TOOL_THREADS) EQCHECK_TIMEOUT=$(EQCHECK_TIMEOUT) \
+              EQCHECK_LIBS="$(SLOW_LIBS)"
+
+eqcheck: $(SYNTH_NETLIST)
+	$(eqcheck_env) tools/eqcheck.sh $(EQCHECK_DIR)/synth $(SYNTH_DIR)/ref.v $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
+
+# the placed netlist with its scan flops, compared in functional mode
+LAYOUT_NETLIST ?= build/flow/place/prach_fe.v
+eqcheck-layout: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
+	$(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" \
+	  tools/eqcheck.sh $(EQCHECK_DIR)/layout $(SYNTH_DIR)/ref_layout.v $(LAYOUT_NETLIST)
+
+# early sign-off of the constraints, on the synthesized netlist and on the placed DEF
+PLACED_DEF ?= build/flow/place/prach_fe.def
+early_run = timeout $(EARLY_TIMEOUT) $(SIGNOFF) run signoff/prach_fe.toml -j $(TOOL_THREADS) --early
+
+early: $(SYNTH_NETLIST)
+	$(early_run) $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/early.log
+	tail -1 $(SYNTH_DIR)/early.log | grep -q "SIGNOFF PARTIAL"
+
+early-placed: $(PLACED_DEF)
+	$(early_run) $(PLACED_DEF) | tee $(SYNTH_DIR)/early_placed.log
+	tail -1 $(SYNTH_DIR)/early_placed.log | grep -q "SIGNOFF PARTIAL"
