@@ -1,0 +1,93 @@
+# Layout: floorplan, power grid, scan, placement and their checks
+
+include tools/layout.mk
+
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_TIMEOUT ?= 3600
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+OPENROAD ?= openroad
+VIEW_SCRIPT = $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+flow_env = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)"
+
+# stage NAME, inputs: runs flow/NAME.tcl, which writes $(FLOW_DIR)/NAME/prach_fe.odb
+define flow_stage
+$(FLOW_DIR)/$(1)/prach_fe.odb: $(2) flow/$(1).tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_DIR)/$(1)
+	$(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/$(1).tcl > $(FLOW_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,setup,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,floorplan,$(FLOW_DIR)/setup/prach_fe.odb))
+$(eval $(call flow_stage,power_grid,$(FLOW_DIR)/floorplan/prach_fe.odb))
+$(eval $(call flow_stage,scan,$(FLOW_DIR)/power_grid/prach_fe.odb))
+$(eval $(call flow_stage,global_place,$(FLOW_DIR)/scan/prach_fe.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,slice,$(FLOW_DIR)/global_place/prach_fe.odb))
+$(eval $(call flow_stage,stitch,$(FLOW_DIR)/slice/prach_fe.odb))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/stitch/prach_fe.odb $(FLOW_SDC)))
+
+$(FLOW_DIR)/place/prach_fe.def $(FLOW_DIR)/place/prach_fe.v: $(FLOW_DIR)/place/prach_fe.odb
+
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-selftest check-slices picture clean-flow
+
+floorplan: $(FLOW_DIR)/power_grid/prach_fe.odb
+
+place: $(FLOW_DIR)/place/prach_fe.odb
+	cat $(FLOW_DIR)/place/summary.txt
+
+# CI: synthesis through global placement, then its checks
+ci-flow: $(FLOW_DIR)/global_place/prach_fe.odb
+	$(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/check_flow.tcl > $(FLOW_DIR)/global_place/check_flow.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/global_place/check_flow.log; exit 1; }
+	cat $(FLOW_DIR)/global_place/check_flow.txt
+
+# floorplan and scan targets on the placed design
+CHECK_DIR = $(FLOW_DIR)/check
+check_env = CHECK_OUTLINE=$(FLOW_DIR)/floorplan/outline.tcl
+
+check-floorplan: $(FLOW_DIR)/place/prach_fe.odb
+	mkdir -p $(CHECK_DIR)
+	$(check_env) CHECK_DEF=$(FLOW_DIR)/place/prach_fe.def CHECK_REPORT=$(CHECK_DIR)/check_floorplan.txt \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
+	  || { cat $(CHECK_DIR)/check_floorplan.txt; exit 1; }
+	cat $(CHECK_DIR)/check_floorplan.txt
+
+# The check must fail on a placed design with one planted fault of each kind.
+SELFTEST_FAULTS = macro_orientation keepouts pin_edges supply_pins scan_chains
+check-floorplan-selftest: $(FLOW_DIR)/place/prach_fe.odb
+	mkdir -p $(CHECK_DIR)
+	FAULT_DEF_IN=$(FLOW_DIR)/place/prach_fe.def FAULT_DEF_OUT=$(CHECK_DIR)/faulty.def \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faulty.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/faulty.log; exit 1; }
+	if $(check_env) CHECK_DEF=$(CHECK_DIR)/faulty.def CHECK_REPORT=$(CHECK_DIR)/check_faulty.txt \
+	    timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/check_floorplan.tcl > $(CHECK_DIR)/check_faulty.log 2>&1; then \
+	  echo "the check passed a faulty floorplan"; exit 1; fi
+	for fault in $(SELFTEST_FAULTS); do \
+	  grep -q "^FAIL $$fault " $(CHECK_DIR)/check_faulty.txt || { echo "fault $$fault was not found"; exit 1; }; \
+	done
+	grep "^FAIL" $(CHECK_DIR)/check_faulty.txt
+
+# sliced registers against their sites, in the placed or any later DEF
+SLICE_DEF ?= $(FLOW_DIR)/place/prach_fe.def
+check-slices: $(SLICE_DEF)
+	mkdir -p $(CHECK_DIR)
+	SLICE_MAP=$(FLOW_DIR)/slice/prach_fe_slices.csv CHECK_DEF=$(SLICE_DEF) CHECK_REPORT=$(CHECK_DIR)/check_slices.txt \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/check_slices.tcl > $(CHECK_DIR)/check_slices.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/check_slices.txt; exit 1; }
+	tail -3 $(CHECK_DIR)/check_slices.txt
+
+PICTURE = runs/prach_fe_place.png
+PICTURE_HEIGHT ?= 480
+picture: $(FLOW_DIR)/place/prach_fe.odb
+	mkdir -p $(CHECK_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place/prach_fe.def PICTURE_FILE=$(PICTURE) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/picture.tcl > $(CHECK_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/picture.log; exit 1; }
+	test -s $(PICTURE)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/setup $(FLOW_DIR)/floorplan $(FLOW_DIR)/power_grid $(FLOW_DIR)/scan \
+	  $(FLOW_DIR)/global_place $(FLOW_DIR)/slice $(FLOW_DIR)/stitch $(FLOW_DIR)/place $(CHECK_DIR)
