@@ -27,3 +27,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# configuration handshakes between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring/commit_req*", "u_cfg_ring/status_ack*", "u_cfg_sync/commit_ack*", "u_cfg_sync/status_req*"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring/staged_settings*", "u_cfg_sync/status_data*"]
+reason = "the staged settings and the status word hold still while their request is high, and are loaded only behind the synchronized request"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled only by its reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode reset_sync hands the pins straight to the logic, and the tester drives them against their own clocks"
