@@ -101,7 +101,7 @@ step ``k = p[7:0]``. The quarter-wave table is
 
     ``S[k] = round(131071 * sin(2*pi*(k + 0.5) / 1024))``, k = 0 to 255,
 
-(18-bit, 0 < S[k] < 131072, no ties occur), and the sine and cosine of the
+(0 < S[k] < 131072, so 17 bits unsigned, and no ties occur), and the sine and cosine of the
 phase are
 
 =====  ===============  ===============
@@ -164,9 +164,9 @@ and the droop filter after every input:
 
 The halfband's taps add to 1.3357 in absolute value and the droop filters' to
 0.8911, 0.9413 and 1.1707. The largest chain, RATE 0, therefore stays within
-``11585 * 1.3357**3 * 0.8911 = 24667``, and every stage's output fits 16 bits.
+``11585 * 1.3357**3 * 0.8911 = 24600``, and every stage's output fits 16 bits.
 The halfband has 0.012 dB of passband ripple up to 0.137 of its input rate and
-60 dB of rejection from 0.363. The droop filters flatten the CIC's passband to
+59.9 dB of rejection from 0.363. The droop filters flatten the CIC's passband to
 within 0.001 dB up to 0.27 of the output rate, at a gain of 0.875.
 
 Capture and repetition combining
@@ -181,8 +181,8 @@ word ``t`` of the antenna's buffer region:
     ``u = rhe(v, 1)`` for R > 8
 
 Each word holds ``w`` as 19-bit I in bits 18:0 and 19-bit Q in bits 37:19, and
-bit 38 is written as zero. With ``|v| <= 24667``, eight repetitions stay within
-197,336 and fifteen halved repetitions within 185,010, both below ``2**18``.
+bit 38 is written as zero. With ``|v| <= 24600``, eight repetitions stay within
+196,800 and fifteen halved repetitions within 184,500, both below ``2**18``.
 The first repetition writes the word and later ones read, add and write it.
 The capture unit also records ``M0``, the largest ``|I|`` or ``|Q|`` that it
 writes in the last repetition, for the transform's first scaling.
@@ -229,16 +229,22 @@ entries at ``t = e * 1536 / L``:
 
 Because ``e`` is below ``3L/4``, ``t`` is below 1152, so only ``t = 0`` gives a
 value of ``2**17`` (``WR[0]``), and every other entry fits 18 bits (``WI[384]``
-is ``-2**17``). A twiddle with ``e = 0`` is an exact multiplication by one. Any
+and ``WR[768]`` are ``-2**17``). A twiddle with ``e = 0`` is an exact multiplication by one. Any
 other is
 
     ``zI = rhe(yI*WR - yQ*WI, 17)``, ``zQ = rhe(yI*WI + yQ*WR, 17)``
 
-The shift keeps every input below ``2**15``, so a butterfly output is below
-``4 * sqrt(2) * 2**15`` in magnitude and every written value fits 19 bits.
-The block exponent of the antenna is the sum of the shifts of all passes, plus
-one when R > 8. It fits 4 bits (the largest found for any input is given in
-the verification plan below), and the engine saturates it at 15.
+The shift keeps every input at or below ``2**15`` (rounding can reach it
+exactly), so a butterfly output is at most ``4 * sqrt(2) * 2**15`` in magnitude
+and every written value fits 19 bits. After the last pass every value is at
+most ``2**17``, because it is the sum of at most four inputs of ``2**15`` or
+two of ``2**16``. The block exponent of the antenna is the sum of the shifts of
+all passes, plus one when R > 8. It fits 4 bits: if pass q is the last to
+shift, its input held at least ``2**(14+E)``, and no partial transform can
+exceed the inputs so far times its gain, which bounds E at 14 for any 19-bit
+buffer and at 13 for the capture's own bound. The model's search over
+full-scale tones, DC and random inputs reaches 13 for 1536 points and 10 for
+256.
 
 After the last pass, frequency ``f`` (``0 <= f < N``) is at the digit-reversed
 address. For 1536, with ``f = d0 + 3*d1 + 12*d2 + 48*d3 + 192*d4 + 768*d5``
@@ -251,10 +257,14 @@ Bin selection and output
 
 Bin ``k`` (``0 <= k < K``, K = 839 or 139) is frequency ``f = (k - (K-1)/2)
 mod N``, so bin 419 of a long sequence (69 of a short one) is DC. The bins of an
-antenna leave in the order of k. The output value is ``sat16(rhe(X, 3))`` on I
+antenna leave in the order of k. The output value is ``sat16(rhe(X, 2))`` on I
 and Q, where ``sat16`` clamps to -32768 and 32767, and ``TUSER`` carries the
-antenna, k and the block exponent E. The bin's value against the combined
-sequence ``w`` is therefore ``out * 2**(E + 3)``.
+antenna, k and the block exponent E. The bin's value against the sum of the
+repetitions (``sum of v`` over r) is therefore ``out * 2**(E + 2)``, for any R.
+Since X is at most ``2**17``, only X of 131070 or more
+saturates. That takes a last pass whose inputs all sit at the bound in phase,
+which a transform of real signals almost never gives, and a shift of 1 would
+clip the largest bins of ordinary noise, so we keep the second bit of headroom.
 
 Occasions
 ---------

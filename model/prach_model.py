@@ -319,8 +319,8 @@ def select_bins(words, N):
 
 
 def output(values):
-    """sat16(rhe(X, 3)); returns the output values and the count clamped."""
-    scaled = rhe(values, 3)
+    """sat16(rhe(X, 2)); returns the output values and the count clamped."""
+    scaled = rhe(values, 2)
     clamped = np.clip(scaled, -32768, 32767)
     return clamped, int(np.count_nonzero(clamped != scaled))
 
