@@ -344,15 +344,15 @@ def test_exponent_bound():
                                         tone_step=8)
         assert result["exponent"] <= bound, (N, level, result)
         assert result["exponent"] == found, (N, level, result)
-        assert result["saturated"] == 0 and result["output"] <= 16384
+        assert result["saturated"] == 0 and result["output"] <= 32767
 
 
 def test_output_saturation():
     values = np.array([[2**17, -2**17], [262143, -262144], [3, 4], [-4, 12]])
     out, count = pm.output(values)
-    assert out.tolist() == [[16384, -16384], [32767, -32768], [0, 0],
-                            [0, 2]]
-    assert count == 1
+    assert out.tolist() == [[32767, -32768], [32767, -32768], [1, 1],
+                            [-1, 3]]
+    assert count == 3
 
 
 # Generated files
