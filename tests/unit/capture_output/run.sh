@@ -1,0 +1,44 @@
+#!/bin/bash
+# Lint and unit tests of seq_capture and bin_out
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+here=tests/unit/capture_output
+out=build/unit/capture_output
+vectors=$out/vectors
+mkdir -p "$out"
+
+# lint, with every engine count the top allows
+for engines in 1 2 3; do
+    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module seq_capture rtl/seq_capture.v
+    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module bin_out rtl/bin_out.v
+done
+
+# model vectors, remade when the model or the generator changes
+stamp=$vectors/done
+if [ ! -f "$stamp" ] || [ -n "$(find model/prach_model.py model/gen_tables.py \
+        $here/make_vectors.py -newer "$stamp")" ]; then
+    rm -rf "$vectors"
+    python3 $here/make_vectors.py --out "$vectors"
+    touch "$stamp"
+fi
+
+build() {
+    verilator --binary --timing -j 2 --x-initial unique -Wno-fatal \
+        --top-module "$1" -Mdir "$out/obj_$1" "${@:2}" > "$out/build_$1.log"
+}
+
+build tb_bin_out $here/tb_bin_out.sv rtl/bin_out.v
+build tb_seq_capture $here/tb_seq_capture.sv rtl/seq_capture.v rtl/seq_buffer.v \
+    tb/models/fakeram7_2048x39.v
+
+status=0
+run() {
+    echo "run $1"
+    timeout 60 "$out/obj_$1/V$1" +verilator+rand+reset+2 "+verilator+seed+$2" \
+        "+vectors=$vectors" | tee "$out/$1.log" || status=1
+}
+run tb_bin_out 1
+run tb_seq_capture 1
+exit $status
