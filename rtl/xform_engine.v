@@ -57,10 +57,12 @@ module xform_engine #(
     localparam [2:0] FIRST = FIRST_ANT[2:0];
     localparam WRITE_DEPTH_BITS = 4;
 
-    localparam [1:0] STATE_IDLE = 2'd0;
-    localparam [1:0] STATE_START = 2'd1;
-    localparam [1:0] STATE_RUN = 2'd2;
-    localparam [1:0] STATE_BINS = 2'd3;
+    localparam [2:0] STATE_IDLE = 3'd0;
+    localparam [2:0] STATE_START = 3'd1;
+    localparam [2:0] STATE_RUN = 3'd2;
+    localparam [2:0] STATE_TURN = 3'd3;
+    localparam [2:0] STATE_BINS = 3'd4;
+    localparam [2:0] STATE_DONE = 3'd5;
 
     wire gated_clk;
     wire gate_enable;
@@ -150,7 +152,7 @@ module xform_engine #(
     end
 
     // engine state
-    reg [1:0]         state;
+    reg [2:0]         state;
     reg [2:0]         cur_local;
     reg [NUM_ANT-1:0] cur_onehot;
     reg [NUM_ANT-1:0] cur_pair_mask;
@@ -237,8 +239,8 @@ module xform_engine #(
     wire [10:0] write_addr;
     wire        read_last;
     wire        write_last;
-    wire        pass_done = write_issue & write_last;
-    wire        pass_start = (state == STATE_START) | (pass_done & ~last_pass);
+    wire        turn = state == STATE_TURN;
+    wire        pass_start = (state == STATE_START) | (turn & ~last_pass);
 
     xform_address u_read_address (
         .clk        (gated_clk),
@@ -285,13 +287,15 @@ module xform_engine #(
     assign bin_issue = bin_state & bin_grant & port_free;
     assign bin_issue_last = bin_issue & bin_at_last;
 
-    wire antenna_done = bin_issue_last;
+    wire antenna_done = state == STATE_DONE;
     wire antenna_start = (state == STATE_IDLE) & ~queue_empty & ~(bin_flight_1 | bin_flight_2 | bin_flight_3);
     wire occasion_done = antenna_done & ((remaining & ~cur_onehot) == {NUM_ANT{1'b0}});
 
     assign queue_pop = occasion_done;
 
     // state machine
+    // The last write of a pass and the last bin read only move the state on,
+    // and the next cycle does the work, to keep cap_req off the long paths.
     always @(posedge gated_clk) begin
         if (reset) begin
             state <= STATE_IDLE;
@@ -321,25 +325,29 @@ module xform_engine #(
                         outstanding <= outstanding + 1'b1;
                     else if (write_issue)
                         outstanding <= outstanding - 1'b1;
-                    if (pass_done) begin
-                        peak <= 4'd0;
-                        if (last_pass) begin
-                            state <= STATE_BINS;
-                        end
-                        else begin
-                            pass <= pass + 3'd1;
-                            reads_left <= 1'b1;
-                        end
-                    end
-                    else if (rotate_valid) begin
+                    if (write_issue & write_last)
+                        state <= STATE_TURN;
+                    if (rotate_valid)
                         peak <= peak | rotate_peak;
+                end
+                STATE_TURN: begin
+                    peak <= 4'd0;
+                    if (last_pass) begin
+                        state <= STATE_BINS;
+                    end
+                    else begin
+                        state <= STATE_RUN;
+                        pass <= pass + 3'd1;
+                        reads_left <= 1'b1;
                     end
                 end
+                STATE_BINS: begin
+                    if (bin_issue_last)
+                        state <= STATE_DONE;
+                end
                 default: begin
-                    if (antenna_done) begin
-                        state <= STATE_IDLE;
-                        done_mask <= occasion_done ? {NUM_ANT{1'b0}} : done_mask | cur_onehot;
-                    end
+                    state <= STATE_IDLE;
+                    done_mask <= occasion_done ? {NUM_ANT{1'b0}} : done_mask | cur_onehot;
                 end
             endcase
         end
@@ -365,7 +373,7 @@ module xform_engine #(
             shift <= first_shift;
             bin_exp <= {3'd0, halved} + {1'b0, first_shift};
         end
-        else if (pass_done & ~last_pass) begin
+        else if (turn & ~last_pass) begin
             shift <= next_shift;
             bin_exp <= exp_sum[4] ? 4'd15 : exp_sum[3:0];
         end

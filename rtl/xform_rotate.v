@@ -1,8 +1,8 @@
 // Twiddle multiplication of the butterfly outputs. The table index of each
 // output follows from its place in the pass (t = j * k * 1536 / L). The table
 // holds a quarter wave of magnitudes, so the signs of WR and WI are applied to
-// the operands, and each product is taken in two halves of the magnitude
-// before the halves are added and rounded.
+// the operands, and each product is taken in three six-bit parts of the
+// magnitude before the parts are added and rounded.
 
 module xform_rotate (
     input             clk,
@@ -134,22 +134,28 @@ module xform_rotate (
         q_by_sin <= sin_negative ? twiddle_q : minus_q;
     end
 
-    // partial products
-    wire signed [9:0] cos_low = {1'b0, cos_magnitude[8:0]};
-    wire signed [9:0] cos_high = {1'b0, cos_magnitude[17:9]};
-    wire signed [9:0] sin_low = {1'b0, sin_magnitude[8:0]};
-    wire signed [9:0] sin_high = {1'b0, sin_magnitude[17:9]};
+    // partial products, six bits of the magnitude at a time
+    wire signed [6:0] cos_low = {1'b0, cos_magnitude[5:0]};
+    wire signed [6:0] cos_middle = {1'b0, cos_magnitude[11:6]};
+    wire signed [6:0] cos_high = {1'b0, cos_magnitude[17:12]};
+    wire signed [6:0] sin_low = {1'b0, sin_magnitude[5:0]};
+    wire signed [6:0] sin_middle = {1'b0, sin_magnitude[11:6]};
+    wire signed [6:0] sin_high = {1'b0, sin_magnitude[17:12]};
 
-    wire signed [27:0] low_i_next = i_by_cos * cos_low + q_by_sin * sin_low;
-    wire signed [26:0] high_i_next = i_by_cos * cos_high + q_by_sin * sin_high;
-    wire signed [27:0] low_q_next = i_by_sin * sin_low + q_by_cos * cos_low;
-    wire signed [26:0] high_q_next = i_by_sin * sin_high + q_by_cos * cos_high;
+    wire signed [24:0] low_i_next = i_by_cos * cos_low + q_by_sin * sin_low;
+    wire signed [24:0] middle_i_next = i_by_cos * cos_middle + q_by_sin * sin_middle;
+    wire signed [23:0] high_i_next = i_by_cos * cos_high + q_by_sin * sin_high;
+    wire signed [24:0] low_q_next = i_by_sin * sin_low + q_by_cos * cos_low;
+    wire signed [24:0] middle_q_next = i_by_sin * sin_middle + q_by_cos * cos_middle;
+    wire signed [23:0] high_q_next = i_by_sin * sin_high + q_by_cos * cos_high;
 
     reg        partial_valid;
-    reg [27:0] low_i;
-    reg [26:0] high_i;
-    reg [27:0] low_q;
-    reg [26:0] high_q;
+    reg [24:0] low_i;
+    reg [24:0] middle_i;
+    reg [23:0] high_i;
+    reg [24:0] low_q;
+    reg [24:0] middle_q;
+    reg [23:0] high_q;
 
     always @(posedge clk) begin
         if (reset)
@@ -160,8 +166,10 @@ module xform_rotate (
 
     always @(posedge clk) begin
         low_i <= low_i_next;
+        middle_i <= middle_i_next;
         high_i <= high_i_next;
         low_q <= low_q_next;
+        middle_q <= middle_q_next;
         high_q <= high_q_next;
     end
 
@@ -178,8 +186,8 @@ module xform_rotate (
     end
 
     always @(posedge clk) begin
-        sum_i <= {high_i, 9'd0} + {{8{low_i[27]}}, low_i};
-        sum_q <= {high_q, 9'd0} + {{8{low_q[27]}}, low_q};
+        sum_i <= {high_i, 12'd0} + {{5{middle_i[24]}}, middle_i, 6'd0} + {{11{low_i[24]}}, low_i};
+        sum_q <= {high_q, 12'd0} + {{5{middle_q[24]}}, middle_q, 6'd0} + {{11{low_q[24]}}, low_q};
     end
 
     // rhe(., 17)

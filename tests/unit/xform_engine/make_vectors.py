@@ -30,11 +30,12 @@ def case_words(name, antenna):
     return stages["capture"][0], pm.occasion_settings(case)[2] > 8
 
 
-def random_words(seed, bits):
-    """Random words of a long region within +-2**(bits-1)."""
+def random_words(seed, bits, step=1):
+    """Random multiples of step in a long region, within +-2**(bits-1)."""
     rng = np.random.default_rng(seed)
-    return rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), size=(1536, 2),
-                        dtype=np.int64)
+    limit = (1 << (bits - 1)) // step
+    return step * rng.integers(-limit + 1, limit, size=(1536, 2),
+                               dtype=np.int64)
 
 
 def main():
@@ -48,12 +49,24 @@ def main():
 
     # (region, [(local buffer, source)]); a source is (case, antenna) of the
     # model, or (seed, bits) of random words, 19 bits being full scale
+    last = args.num_ant - 1
     jobs = [
-        (0, [(0, ("f3", first)), (2, (11, 19))]),
-        (1, [(1, ("a1", first + 1)), (2, ("a1", first + 2))]),
-        (2, [(last_local, ("b4dc", first + last_local))]),
-        (0, [(1, (12, 17))]),
+        (0, [(0, ("f3", first)), (last, (11, 19))]),
+        (1, [(1, ("a1", first + 1))] + ([(last, ("a1", first + last))] if last > 1 else [])),
+        (2, [(last, ("b4dc", first + last))]),
     ]
+    if last > 1:
+        jobs.append((0, [(1, (12, 17))]))
+    # Words of 2^16 times -3 to 3 are scaled to odd multiples of 2^13 in the
+    # first pass, so the radix-3 and twiddle roundings often meet exact ties.
+    if last > 2:
+        jobs.append((0, [(2, (13, 19, 1 << 16))]))
+
+    # regions that no job uses take the random capture writes
+    free = [0b111] * args.num_ant
+    for region, members in jobs:
+        for local, _ in members:
+            free[local] &= ~(1 << region)
 
     loads = []
     job_lines = []
@@ -79,10 +92,10 @@ def main():
             mask |= 1 << antenna
             m0 = int(np.abs(words).max())
             bitlen |= pm.bit_length(m0) << (5 * antenna)
-            packed = pm.pack_words(words)
-            for offset, word in enumerate(packed):
+            for offset, (i, q) in enumerate(words):
                 address = REGION_BASE[region] + offset
-                loads.append((local << 50) | (address << 39) | int(word))
+                word = (int(i) & WORD_MASK) | ((int(q) & WORD_MASK) << 19)
+                loads.append((local << 50) | (address << 39) | word)
             data, exponent = pm.fft_bfp(words, len(words),
                                         pm.bit_length(m0), job_halved)
             bins = pm.select_bins(data, len(words))
@@ -105,6 +118,9 @@ def main():
         with open(os.path.join(args.out, name), "w") as handle:
             for value in lines:
                 handle.write("%0*x\n" % (digits, value))
+    with open(os.path.join(args.out, "free.hex"), "w") as handle:
+        for mask in free:
+            handle.write("%x\n" % mask)
     with open(os.path.join(args.out, "counts.hex"), "w") as handle:
         for _, lines, _ in files:
             handle.write("%08x\n" % len(lines))

@@ -101,6 +101,7 @@ module xform_engine_tb;
     reg [19:0] packets [0:15];
     reg [37:0] expect_bins [0:MAX_BINS-1];
     reg [31:0] counts [0:3];
+    reg [2:0]  free_regions [0:NUM_ANT-1];
     integer load_count;
     integer job_count;
     integer packet_count;
@@ -163,15 +164,15 @@ module xform_engine_tb;
         end
     endfunction
 
-    // A capture write may only go where no job has its region: the second
-    // short half of the buffers that jobs use in the long region or the
-    // first half, and the long region of the last buffer.
+    // a capture write may only go to a region that no job uses
     function automatic bit free_address(input integer local_buffer, input integer address);
         begin
-            if (local_buffer == NUM_ANT - 1)
-                free_address = address < 1536;
+            if (address < 1536)
+                free_address = free_regions[local_buffer][0];
+            else if (address < 1792)
+                free_address = free_regions[local_buffer][1];
             else
-                free_address = address >= 1792;
+                free_address = free_regions[local_buffer][2];
         end
     endfunction
 
@@ -203,6 +204,7 @@ module xform_engine_tb;
         $readmemh({vectors, "/jobs.hex"}, jobs, 0, job_count - 1);
         $readmemh({vectors, "/packets.hex"}, packets, 0, packet_count - 1);
         $readmemh({vectors, "/bins.hex"}, expect_bins, 0, bin_count - 1);
+        $readmemh({vectors, "/free.hex"}, free_regions);
         for (a = 0; a < NUM_ANT; a = a + 1)
             for (b = 0; b < 2048; b = b + 1)
                 shadow_set[a][b] = 1'b0;
@@ -291,7 +293,7 @@ module xform_engine_tb;
                 job_left[job_head] = job_left[job_head] - 1;
                 if (job_left[job_head] == 0) begin
                     job_head = job_head + 1;
-                    pop_cycle = cycle + 1;
+                    pop_cycle = cycle + 2;
                 end
             end
             else begin
@@ -360,7 +362,8 @@ module xform_engine_tb;
             load_next = load_next + 1;
         end
         else if (job_next <= job_count) begin
-            if (cycle % 3 == 0) begin
+            // one job every third cycle, while the queue has room
+            if (cycle % 3 == 0 && (queued < 4 || job_next == job_count) && arrive_cycle < cycle) begin
                 job_valid <= 1'b1;
                 if (job_next < job_count) begin
                     job_region <= jobs[job_next][50:49];
