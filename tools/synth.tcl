@@ -22,12 +22,17 @@ set_design_rules -same_polarity
 # Modules are kept only to name their cells; logic is still optimised across them.
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -stages $out/stages
+# SLVT costs more leakage the higher this price, which holds its share down.
+if {$::env(SYNTH_LEAK_PRICE) ne ""} {
+    set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+}
 
-# netlist
-write_netlist -flat -paths $out/prach_fe.v
-write_register_record -flat $out/registers.tsv
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Port delays count from the mean clock arrival at the registers, so the estimate
+# of the tree must not give inputs extra time. A zero latency does that.
+set_clock_latency 0 [all_clocks]
+synthesize -stages $out/stages
 
 # timing and size
 report_results > $out/results.txt
@@ -81,3 +86,15 @@ foreach key [lsort [array names count "vt *"]] {
 }
 puts $report [format "worst setup slack %.1f ps" [worst_slack -max]]
 close $report
+
+# The netlist is written only if the SLVT share is within the limit.
+set slvt_count [expr {[info exists count(vt\ SLVT)] ? $count(vt\ SLVT) : 0}]
+set slvt_share [expr {100.0 * $slvt_count / $standard_cells}]
+if {$slvt_share > $::env(SLVT_MAX_PCT)} {
+    puts stderr [format "SLVT share %.1f%% is over %s%%; raise SYNTH_LEAK_PRICE" $slvt_share $::env(SLVT_MAX_PCT)]
+    exit 1
+}
+
+# netlist
+write_netlist -flat -paths $out/prach_fe.v
+write_register_record -flat $out/registers.tsv

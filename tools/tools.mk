@@ -38,6 +38,10 @@ SYNTH_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 # the only clock gates are those that the RTL instantiates.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF*
 
+# SLVT is held to 28% of the standard cells; a higher leakage price lowers its share.
+SLVT_MAX_PCT ?= 28
+SYNTH_LEAK_PRICE ?=
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDE ?= rtl
 SDC_FUNC = constraints/func.sdc
@@ -46,7 +50,8 @@ SDC_SHIFT = constraints/shift.sdc
 # synthesis
 synth_env = SYNTH_DIR=$(SYNTH_DIR) NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(TOOL_THREADS) \
             SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-            RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(SDC_FUNC)
+            RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(SDC_FUNC) \
+            SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)"
 
 .PHONY: synth eqcheck eqcheck-layout early early-placed FORCE
 
@@ -58,7 +63,8 @@ ref_flags = --top prach_fe $(addprefix --lib ,$(SLOW_LIBS)) -I $(RTL_INCLUDE) -G
 
 # The settings that make passes are kept in a file, so that a new engine count or
 # source list synthesizes again.
-synth_settings = NUM_ENGINES=$(NUM_ENGINES) SYNTH_VTS=$(SYNTH_VTS) RTL_FILES=$(RTL_FILES)
+synth_settings = NUM_ENGINES=$(NUM_ENGINES) SYNTH_VTS=$(SYNTH_VTS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+                 RTL_FILES=$(RTL_FILES)
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@echo "$(synth_settings)" | cmp -s - $@ || echo "$(synth_settings)" > $@
@@ -75,7 +81,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SYNT
 	  || { tail -20 $(SYNTH_DIR)/ref_layout.log; exit 1; }
 	@echo "synthesis log in $(SYNTH_DIR)/synth.log"
 	@$(synth_env) timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	  || { grep -h "ERROR\|SLVT share" $(SYNTH_DIR)/synth.log; tail -5 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_vt.txt
 
