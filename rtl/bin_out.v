@@ -36,11 +36,10 @@ module bin_out #(
     output reg [15:0]               sat_count
 );
 
-    // Eight entries. A read takes a place in the cycle its grant is decided
-    // and gives it back when its bin leaves the FIFO, seven cycles later at
-    // the earliest (grant, issue, four of read latency, one in the FIFO). One
-    // bin a cycle thus needs seven places, and the eighth keeps the pointers
-    // a power of two.
+    // Eight entries. A read holds a place from the cycle its grant is
+    // decided until its bin leaves the FIFO, eight cycles at the earliest
+    // (grant, issue, four of read latency, the input register, one in the
+    // FIFO), so eight places keep one bin a cycle flowing.
     localparam DEPTH = 8;
 
     integer engine;
@@ -96,7 +95,36 @@ module bin_out #(
         end
     end
 
-    // incoming bin of the engine that returns one
+    // Bins come from the engines' channels across the buffer row, so the
+    // returning engine's bin is registered before it is rounded.
+    reg [18:0] select_i;
+    reg [18:0] select_q;
+    reg [2:0]  select_ant;
+    reg [9:0]  select_index;
+    reg [3:0]  select_exp;
+    reg        select_last;
+    reg [1:0]  select_region;
+
+    always @* begin
+        select_i = 19'd0;
+        select_q = 19'd0;
+        select_ant = 3'd0;
+        select_index = 10'd0;
+        select_exp = 4'd0;
+        select_last = 1'b0;
+        select_region = 2'd0;
+        for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+            select_i = select_i | (bin_i[19*engine +: 19] & {19{bin_valid[engine]}});
+            select_q = select_q | (bin_q[19*engine +: 19] & {19{bin_valid[engine]}});
+            select_ant = select_ant | (bin_ant[3*engine +: 3] & {3{bin_valid[engine]}});
+            select_index = select_index | (bin_index[10*engine +: 10] & {10{bin_valid[engine]}});
+            select_exp = select_exp | (bin_exp[4*engine +: 4] & {4{bin_valid[engine]}});
+            select_last = select_last | (bin_last[engine] & bin_valid[engine]);
+            select_region = select_region | (bin_region[2*engine +: 2] & {2{bin_valid[engine]}});
+        end
+    end
+
+    reg        arrive;
     reg [18:0] in_i;
     reg [18:0] in_q;
     reg [2:0]  in_ant;
@@ -105,26 +133,22 @@ module bin_out #(
     reg        in_last;
     reg [1:0]  in_region;
 
-    always @* begin
-        in_i = 19'd0;
-        in_q = 19'd0;
-        in_ant = 3'd0;
-        in_index = 10'd0;
-        in_exp = 4'd0;
-        in_last = 1'b0;
-        in_region = 2'd0;
-        for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
-            in_i = in_i | (bin_i[19*engine +: 19] & {19{bin_valid[engine]}});
-            in_q = in_q | (bin_q[19*engine +: 19] & {19{bin_valid[engine]}});
-            in_ant = in_ant | (bin_ant[3*engine +: 3] & {3{bin_valid[engine]}});
-            in_index = in_index | (bin_index[10*engine +: 10] & {10{bin_valid[engine]}});
-            in_exp = in_exp | (bin_exp[4*engine +: 4] & {4{bin_valid[engine]}});
-            in_last = in_last | (bin_last[engine] & bin_valid[engine]);
-            in_region = in_region | (bin_region[2*engine +: 2] & {2{bin_valid[engine]}});
-        end
+    always @(posedge clk) begin
+        if (reset)
+            arrive <= 1'b0;
+        else
+            arrive <= bin_valid != {NUM_ENGINES{1'b0}};
     end
 
-    wire arrive = bin_valid != {NUM_ENGINES{1'b0}};
+    always @(posedge clk) begin
+        in_i <= select_i;
+        in_q <= select_q;
+        in_ant <= select_ant;
+        in_index <= select_index;
+        in_exp <= select_exp;
+        in_last <= select_last;
+        in_region <= select_region;
+    end
 
     // round half to even by two bits, then clamp to 16 bits
     wire        up_i = in_i[1] & (in_i[0] | in_i[2]);

@@ -111,6 +111,7 @@ module tb_bin_out;
     integer gap [0:NUM-1];
     reg     hold [0:NUM-1];
     reg     gaps_on = 1'b0;
+    reg     holds_on = 1'b1;
     integer pipe_ptr [0:NUM-1][1:4];
     reg     pipe_valid [0:NUM-1][1:4];
 
@@ -141,7 +142,7 @@ module tb_bin_out;
                     pipe_valid[e][s] <= 1'b0;
             end
             else begin
-                hold[e] <= ($urandom % 8) == 0;
+                hold[e] <= holds_on && ($urandom % 8) == 0;
                 if (bin_issue[e]) begin
                     issue_ptr[e] <= issue_ptr[e] + 1;
                     if (bin_issue_last[e] && gaps_on)
@@ -160,6 +161,9 @@ module tb_bin_out;
     end
 
     // output checks
+    integer cycle = 0;
+    integer first_start;
+    integer first_end;
     integer out_ptr [0:NUM-1];
     integer current;
     integer packets;
@@ -223,6 +227,7 @@ module tb_bin_out;
                 watch(!release_valid, "release without a last beat");
             expect_release <= 1'b0;
 
+            cycle <= cycle + 1;
             if (m_axis_tvalid && m_axis_tready) begin
                 int e;
                 e = m_axis_tuser[2] ? 1 : 0;
@@ -230,7 +235,11 @@ module tb_bin_out;
                     current = e;
                     order[packets] = e;
                     packets = packets + 1;
+                    if (packets == 1)
+                        first_start = cycle;
                 end
+                if (packets == 1 && m_axis_tlast)
+                    first_end = cycle;
                 watch(current == e, "packets interleaved");
                 if (out_ptr[e] < total[e]) begin
                     check(m_axis_tdata == expect_field(e, out_ptr[e], 0)
@@ -348,6 +357,19 @@ module tb_bin_out;
         finish_phase("gaps", 1'b0);
 
         check(violations == 0, $sformatf("%0d per-cycle violations", violations));
+        // one bin a cycle with TREADY high and no holds
+        reset <= 1'b1;
+        force m_axis_tready = 1'b1;
+        holds_on = 1'b0;
+        gaps_on = 1'b0;
+        repeat (2) @(posedge clk);
+        start_phase();
+        reset <= 1'b0;
+        finish_phase("full rate", 1'b1);
+        check(first_end - first_start == 138,
+              $sformatf("full rate: first packet of 139 bins took %0d cycles", first_end - first_start + 1));
+        release m_axis_tready;
+
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "bin_out bench failed");
