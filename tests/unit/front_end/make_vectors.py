@@ -55,6 +55,7 @@ def make_case(name, out):
 
     write_pairs(os.path.join(out, name + "_input.hex"),
                 samples[:, :MIXER_LINES], 16)
+    write_pairs(os.path.join(out, name + "_input_long.hex"), samples, 16)
     write_pairs(os.path.join(out, name + "_mixer.hex"),
                 mixed[:, :MIXER_LINES], 18)
     write_pairs(os.path.join(out, name + "_mixer_long.hex"),

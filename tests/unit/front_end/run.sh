@@ -1,6 +1,7 @@
 #!/bin/bash
 # Lint and unit tests of the front end: sample_in, nco_mixer, cic_decim and
-# fir_array, each against the reference model's stage outputs.
+# fir_array, each against the reference model's stage outputs, then the four
+# as a chain.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -29,23 +30,38 @@ echo "lint clean: $units"
 python3 $here/make_vectors.py --out $out/vectors
 
 # build every bench, then run each with two seeds
+memory="rtl/delay_ram.v tb/models/fakeram_256x64.v"
+sources[chain]="rtl/sample_in.v rtl/nco_mixer.v rtl/nco_rom.v rtl/cic_decim.v rtl/fir_array.v rtl/fe_fifo.v $arith $gate $memory"
+sources[fir_array]+=" $memory"
+benches="$units chain"
+
 status=0
-for unit in $units; do
-    extra=""
-    if [ $unit = fir_array ]; then
-        extra="rtl/delay_ram.v tb/models/fakeram_256x64.v"
-    fi
+for unit in $benches; do
     verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
         --top-module ${unit}_tb -Mdir $out/obj_$unit \
-        $here/${unit}_tb.sv ${sources[$unit]} $extra > $out/build_$unit.log 2>&1 \
+        $here/${unit}_tb.sv ${sources[$unit]} > $out/build_$unit.log 2>&1 \
         || { tail -30 $out/build_$unit.log; exit 1; }
 done
 
-for unit in $units; do
+logs=""
+for unit in $benches; do
     for seed in 1 2; do
         echo "== $unit, seed $seed"
         timeout 60 $out/obj_$unit/V${unit}_tb +vectors=$out/vectors +seed=$seed \
-            | tee $out/${unit}_$seed.log || status=1
+            > $out/${unit}_$seed.log 2>&1 || status=1
+        grep -v "^- " $out/${unit}_$seed.log || true
+        logs+=" $out/${unit}_$seed.log"
     done
 done
+
+# A bench that stopped before its closing line counts as one failure.
+totals=$(awk '/^[0-9]+ passed, [0-9]+ failed$/ { p += $1; f += $3; n++ }
+              END { print p + 0, f + 0, n + 0 }' $logs)
+read -r passed failed closed <<< "$totals"
+runs=$(echo $logs | wc -w)
+failed=$((failed + runs - closed))
+echo "front end: $passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+    status=1
+fi
 exit $status
