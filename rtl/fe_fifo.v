@@ -1,6 +1,6 @@
-// Register FIFO. Clear empties it and keeps a push of the same cycle. The
-// writer never pushes into a full FIFO, though it may push in the cycle that
-// pops the last free place.
+// Register FIFO with a clock gate on every entry. Clear empties it and keeps
+// a push of the same cycle. The writer never pushes into a full FIFO, though
+// it may push in the cycle that pops the last free place.
 
 module fe_fifo #(
     parameter WIDTH = 35,
@@ -8,6 +8,7 @@ module fe_fifo #(
 ) (
     input              clk,
     input              reset,
+    input              test_en,
     input              clear,
     input              push,
     input  [WIDTH-1:0] push_data,
@@ -16,19 +17,39 @@ module fe_fifo #(
     output [WIDTH-1:0] head
 );
 
-    reg [WIDTH-1:0]      entry [0:(1<<DEPTH_BITS)-1];
-    reg [DEPTH_BITS:0]   write_pointer;
-    reg [DEPTH_BITS:0]   read_pointer;
+    localparam DEPTH = 1 << DEPTH_BITS;
+
+    reg [DEPTH_BITS:0] write_pointer;
+    reg [DEPTH_BITS:0] read_pointer;
 
     wire [DEPTH_BITS-1:0] write_index = clear ? {DEPTH_BITS{1'b0}} : write_pointer[DEPTH_BITS-1:0];
+    wire [DEPTH-1:0]      write_entry = push ? ({{(DEPTH-1){1'b0}}, 1'b1} << write_index) : {DEPTH{1'b0}};
+
+    // entries
+    wire [DEPTH*WIDTH-1:0] entry_all;
+
+    genvar e;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+            wire             entry_clk;
+            reg [WIDTH-1:0]  entry;
+
+            clock_gate u_gate (
+                .clk       (clk),
+                .enable    (write_entry[e]),
+                .test_en   (test_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                entry <= push_data;
+
+            assign entry_all[e*WIDTH +: WIDTH] = entry;
+        end
+    endgenerate
 
     assign empty = write_pointer == read_pointer;
-    assign head = entry[read_pointer[DEPTH_BITS-1:0]];
-
-    always @(posedge clk) begin
-        if (push)
-            entry[write_index] <= push_data;
-    end
+    assign head = entry_all[read_pointer[DEPTH_BITS-1:0]*WIDTH +: WIDTH];
 
     always @(posedge clk) begin
         if (reset) begin

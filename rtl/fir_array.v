@@ -95,6 +95,7 @@ module fir_array (
     fe_fifo #(.WIDTH(35), .DEPTH_BITS(5)) u_input_fifo (
         .clk       (clk),
         .reset     (reset),
+        .test_en   (test_en),
         .clear     (in_open),
         .push      (in_valid),
         .push_data ({in_ant, in_q, in_i}),
@@ -113,6 +114,7 @@ module fir_array (
     fe_fifo #(.WIDTH(37), .DEPTH_BITS(1)) u_next_queue (
         .clk       (clk),
         .reset     (reset),
+        .test_en   (test_en),
         .clear     (in_open),
         .push      (queue_push),
         .push_data (queue_data),
