@@ -16,7 +16,9 @@ functions all the same.
 
 import argparse
 import os
+import subprocess
 import sys
+import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(
     os.path.abspath(__file__)))))
@@ -42,7 +44,7 @@ def write_pairs(path, values, bits):
                 handle.write("%0*x\n" % (digits, word))
 
 
-def make_case(name, out):
+def make_case(name, out, check=False):
     """Vectors of one of the model's cases."""
     case = pm.case_by_name(name)
     rate, _, _ = pm.occasion_settings(case)
@@ -52,6 +54,9 @@ def make_case(name, out):
     mixed = pm.nco_mix(samples, case["freq"])
     decimated = pm.cic(mixed)
     filtered = pm.filter_chain(decimated, rate)
+    if check:
+        antenna = len(name) % 8
+        check_dump(name, antenna, "droop", filtered[antenna])
 
     write_pairs(os.path.join(out, name + "_input.hex"),
                 samples[:, :MIXER_LINES], 16)
@@ -72,7 +77,26 @@ def make_case(name, out):
     return rate, decimated.shape[1], filtered.shape[1]
 
 
-def make_edge(name, out):
+def check_dump(name, antenna, stage, values):
+    """Compare values with the model's own stage dump of the same antenna."""
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "dump.txt")
+        subprocess.run([sys.executable, os.path.join(ROOT, "model", "prach_model.py"),
+                        "--case", name, "--stage", stage, "--antenna", str(antenna),
+                        "--out", path], check=True)
+        with open(path) as handle:
+            dumped = handle.read().split()
+    # the dump covers the case's own occasion, which may be the shorter
+    ours = pm.dump_lines(values, pm.STAGE_BITS[stage])
+    length = min(len(dumped) // 2, len(ours))
+    if length < 100 or [" ".join(dumped[2 * n:2 * n + 2]) for n in range(length)] != ours[:length]:
+        raise SystemExit("%s antenna %d: %s differs from the model's dump"
+                         % (name, antenna, stage))
+    print("%s antenna %d: %d %s outputs agree with the model's dump"
+          % (name, antenna, length, stage))
+
+
+def make_edge(name, out, check=False):
     """Vectors of the edge case, whatever the name."""
     rng = np.random.default_rng(11)
     freq = 0x0C49BA5F
@@ -119,12 +143,15 @@ def make_edge(name, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--check-dumps", action="store_true",
+                        help="compare the last filter's output of one antenna "
+                             "of each model case with the model's stage dump")
     parser.add_argument("cases", nargs="*", default=["f0", "f3", "a1", "edge"])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in args.cases:
         make = make_edge if name == "edge" else make_case
-        rate, cic_count, filter_count = make(name, args.out)
+        rate, cic_count, filter_count = make(name, args.out, args.check_dumps)
         print("%-4s rate %d: %d CIC and %d filter outputs per antenna"
               % (name, rate, cic_count, filter_count))
     return 0

@@ -27,7 +27,7 @@ done
 echo "lint clean: $units"
 
 # vectors from the reference model
-python3 $here/make_vectors.py --out $out/vectors
+python3 $here/make_vectors.py --check-dumps --out $out/vectors
 
 # build every bench, then run each with two seeds
 memory="rtl/delay_ram.v tb/models/fakeram_256x64.v"
