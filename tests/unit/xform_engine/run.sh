@@ -2,7 +2,7 @@
 # Transform engine unit test. For each configuration FIRST:NUM (default 4:4,
 # the second of two engines) it makes vectors from the reference model, builds
 # the testbench, and runs it once plainly, for the cycle count, and once with
-# random capture accesses and grants.
+# random capture accesses and grants and a reset in the middle of a transform.
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/unit/xform_engine
@@ -26,5 +26,5 @@ for config in $configs; do
         > $dir/build.log 2>&1 || { tail -30 $dir/build.log; exit 1; }
 
     $dir/obj/xform_engine_tb +vectors=$dir/vectors +stress=0
-    $dir/obj/xform_engine_tb +vectors=$dir/vectors +stress=1 +seed=7
+    $dir/obj/xform_engine_tb +vectors=$dir/vectors +stress=1 +seed=7 +reset_at=6000
 done

@@ -109,6 +109,9 @@ module xform_engine_tb;
 
     // test state
     integer stress;
+    integer reset_at;
+    integer reset_cycle = -1;
+    integer reset_age = 0;
     integer cycle = 0;
     integer passed = 0;
     integer failed = 0;
@@ -195,6 +198,8 @@ module xform_engine_tb;
             stress = 0;
         if (!$value$plusargs("seed=%d", random_state))
             random_state = 32'h1234_5678;
+        if (!$value$plusargs("reset_at=%d", reset_at))
+            reset_at = 0;
         $readmemh({vectors, "/counts.hex"}, counts);
         load_count = counts[0];
         job_count = counts[1];
@@ -239,6 +244,34 @@ module xform_engine_tb;
 
         if (cycle == 4)
             reset <= 1'b0;
+
+        // With +reset_at the engine is reset that many cycles into the first
+        // job, and everything is loaded and queued again.
+        if (reset_at > 0 && reset_cycle < 0 && job_valid_cycle > 0 && cycle == job_valid_cycle + reset_at) begin
+            reset <= 1'b1;
+            reset_cycle = cycle;
+        end
+        if (reset_cycle > 0 && cycle == reset_cycle + 3) begin
+            reset <= 1'b0;
+            load_next = 0;
+            job_next = 0;
+            job_head = 0;
+            for (a = 0; a < job_count; a = a + 1) begin
+                job_left[a] = 0;
+                for (b = 0; b < NUM_ANT; b = b + 1)
+                    if (jobs[a][40 + FIRST_ANT + b])
+                        job_left[a] = job_left[a] + 1;
+            end
+        end
+        reset_age = reset ? reset_age + 1 : 0;
+        if (reset_age == 2) begin
+            queued = 0;
+            arrive_cycle = -1;
+            pop_cycle = -1;
+        end
+        if (reset_age >= 2 && (job_full !== 1'b0 || bin_pending !== 1'b0 || bin_valid !== 1'b0 ||
+                               bin_issue !== 1'b0 || buf_ce !== {NUM_ANT{1'b0}}))
+            fail("engine not idle in reset");
 
         // capture access at the macro pins, then its read data
         for (a = 3; a > 0; a = a - 1) begin
@@ -445,6 +478,8 @@ module xform_engine_tb;
             if (issue_packet != packet_count)
                 fail("more packets issued than expected");
             $display("capture accesses %0d, words read back %0d", capture_count, readback_count);
+            if (reset_cycle > 0)
+                $display("reset in cycle %0d, %0d cycles into the first job", reset_cycle, reset_at);
             $display("first job valid in cycle %0d", job_valid_cycle);
             for (a = 0; a < packet_count; a = a + 1)
                 $display("packet %0d (antenna %0d, region %0d): last bin issued in cycle %0d, %0d after the one before",
