@@ -7,7 +7,6 @@
 module xform_butterfly (
     input         clk,
     input         reset,
-    input         start,
     input  [1:0]  radix_last,
     input  [2:0]  shift,
     input         in_valid,
@@ -51,7 +50,7 @@ module xform_butterfly (
     end
 
     always @(posedge clk) begin
-        if (reset | start) begin
+        if (reset) begin
             collect_count <= 2'd0;
             group_ready <= 1'b0;
         end
@@ -99,7 +98,7 @@ module xform_butterfly (
     reg       serial_busy;
 
     always @(posedge clk) begin
-        if (reset | start) begin
+        if (reset) begin
             serial_busy <= 1'b0;
             out_k <= 2'd0;
         end
@@ -141,7 +140,7 @@ module xform_butterfly (
     reg [17:0] slow_e_q;
 
     always @(posedge clk) begin
-        if (reset | start)
+        if (reset)
             slow_valid <= 1'b0;
         else
             slow_valid <= serial_busy & radix3;
@@ -175,7 +174,7 @@ module xform_butterfly (
     reg [35:0] round_q;
 
     always @(posedge clk) begin
-        if (reset | start)
+        if (reset)
             round_valid <= 1'b0;
         else
             round_valid <= slow_valid;

@@ -205,8 +205,8 @@ module xform_engine #(
     end
 
     // next shift from the largest value written
-    // peak[i] is set once a pass writes a value of 2^(15+i) or more in
-    // magnitude; the next pass is radix 2 only after long pass 4.
+    // Bit i of peak is set once a pass writes a magnitude of 2^(15+i) or more.
+    // Only long pass 5 has radix 2.
     wire       next_radix2 = long_seq & (pass == 3'd4);
     reg [2:0]  next_shift;
 
@@ -664,7 +664,6 @@ module xform_engine #(
     xform_butterfly u_butterfly (
         .clk        (gated_clk),
         .reset      (reset),
-        .start      (pass_start),
         .radix_last (radix_last),
         .shift      (shift),
         .in_valid   (read_flight_4),
@@ -677,7 +676,6 @@ module xform_engine #(
     xform_rotate u_rotate (
         .clk          (gated_clk),
         .reset        (reset),
-        .start        (pass_start),
         .radix_last   (radix_last),
         .span_last    (span_last),
         .twiddle_step (twiddle_step),
@@ -706,7 +704,7 @@ module xform_engine #(
         .DEPTH_BITS (WRITE_DEPTH_BITS)
     ) u_write_queue (
         .clk       (gated_clk),
-        .reset     (reset | pass_start),
+        .reset     (reset),
         .push      (rotate_valid),
         .push_data ({rotate_q, rotate_i}),
         .pop       (write_issue),

@@ -7,7 +7,6 @@
 module xform_rotate (
     input             clk,
     input             reset,
-    input             start,
     input      [1:0]  radix_last,
     input      [8:0]  span_last,
     input      [7:0]  twiddle_step,
@@ -20,6 +19,8 @@ module xform_rotate (
 );
 
     // table index
+    // Every pass ends on the last k of the last j, so the counts are back at
+    // zero for the next pass without a restart.
     reg [1:0]  next_k;
     reg [8:0]  next_j;
     reg [8:0]  step;
@@ -28,7 +29,7 @@ module xform_rotate (
     wire [10:0] angle_next = (next_k == 2'd0) ? 11'd0 : angle + {2'd0, step};
 
     always @(posedge clk) begin
-        if (reset | start) begin
+        if (reset) begin
             next_k <= 2'd0;
             next_j <= 9'd0;
             step <= 9'd0;
