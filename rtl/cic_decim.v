@@ -35,10 +35,25 @@ module cic_decim (
     wire [8*120-1:0] integ_q_all;
     wire [8*3-1:0]   count_all;
 
-    wire         zero = in_open | cleared[in_ant];
-    wire [119:0] old_i = zero ? 120'd0 : integ_i_all[in_ant*120 +: 120];
-    wire [119:0] old_q = zero ? 120'd0 : integ_q_all[in_ant*120 +: 120];
-    wire [2:0]   count = zero ? 3'd0 : count_all[in_ant*3 +: 3];
+    // The read select is one-hot and empty for cleared state, so the
+    // multiplexer itself gives the zeros.
+    wire [7:0] read_select = (8'd1 << in_ant) & ~cleared & {8{~in_open}};
+
+    reg [119:0] old_i;
+    reg [119:0] old_q;
+    reg [2:0]   count;
+    integer     index;
+
+    always @* begin
+        old_i = 120'd0;
+        old_q = 120'd0;
+        count = 3'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            old_i = old_i | (integ_i_all[index*120 +: 120] & {120{read_select[index]}});
+            old_q = old_q | (integ_q_all[index*120 +: 120] & {120{read_select[index]}});
+            count = count | (count_all[index*3 +: 3] & {3{read_select[index]}});
+        end
+    end
 
     wire [29:0] y_i = {{12{in_i[17]}}, in_i};
     wire [29:0] y_q = {{12{in_q[17]}}, in_q};
@@ -126,8 +141,8 @@ module cic_decim (
 
             for (a = 0; a < 8; a = a + 1) begin : g_ant
                 wire        comb_clk;
-                reg [29:0]  previous_i;
-                reg [29:0]  previous_q;
+                reg [29:0]  stored_i;
+                reg [29:0]  stored_q;
 
                 clock_gate u_gate (
                     .clk       (clk),
@@ -137,16 +152,27 @@ module cic_decim (
                 );
 
                 always @(posedge comb_clk) begin
-                    previous_i <= value_i;
-                    previous_q <= value_q;
+                    stored_i <= value_i;
+                    stored_q <= value_q;
                 end
 
-                assign previous_i_all[a*30 +: 30] = previous_i;
-                assign previous_q_all[a*30 +: 30] = previous_q;
+                assign previous_i_all[a*30 +: 30] = stored_i;
+                assign previous_q_all[a*30 +: 30] = stored_q;
             end
 
-            wire [29:0] previous_i = stage_cleared[c] ? 30'd0 : previous_i_all[ant*30 +: 30];
-            wire [29:0] previous_q = stage_cleared[c] ? 30'd0 : previous_q_all[ant*30 +: 30];
+            wire [7:0] select = stage_cleared[c] ? 8'd0 : (8'd1 << ant);
+            reg [29:0] previous_i;
+            reg [29:0] previous_q;
+            integer    slot;
+
+            always @* begin
+                previous_i = 30'd0;
+                previous_q = 30'd0;
+                for (slot = 0; slot < 8; slot = slot + 1) begin
+                    previous_i = previous_i | (previous_i_all[slot*30 +: 30] & {30{select[slot]}});
+                    previous_q = previous_q | (previous_q_all[slot*30 +: 30] & {30{select[slot]}});
+                end
+            end
 
             assign diff_i[c*30 +: 30] = value_i - previous_i + ROUND;
             assign diff_q[c*30 +: 30] = value_q - previous_q + ROUND;

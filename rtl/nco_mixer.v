@@ -43,10 +43,19 @@ module nco_mixer (
             cleared <= cleared & ~hit;
     end
 
+    // one-hot read select, empty for a cleared phase
+    wire [7:0]      read_select = (8'd1 << in_ant) & ~cleared & {8{~occ_open}};
     wire [8*32-1:0] phase_all;
-    wire [31:0]     phase_stored = phase_all[in_ant*32 +: 32];
-    wire [31:0]     phase_now = (occ_open | cleared[in_ant]) ? 32'd0 : phase_stored;
-    wire [31:0]     phase_next = phase_now + freq;
+    reg [31:0]      phase_now;
+    integer         index;
+
+    always @* begin
+        phase_now = 32'd0;
+        for (index = 0; index < 8; index = index + 1)
+            phase_now = phase_now | (phase_all[index*32 +: 32] & {32{read_select[index]}});
+    end
+
+    wire [31:0] phase_next = phase_now + freq;
 
     genvar a;
     generate
