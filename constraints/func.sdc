@@ -45,12 +45,18 @@ set_output_delay {*}$core_outside -min 0 $bin_outputs
 set_input_delay {*}$core_outside -max 444 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
-# test ports, 40% of the core period
-set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+# test ports, 40% of the period of their clock
+# Chains 0 to 6 run on the core clock and chain 7 on the ring clock.
+set test_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 356 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 356 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 356 $test_outputs
+set_output_delay {*}$core_outside -min 0 $test_outputs
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # configuration ring
 set ring_inputs [get_ports {ring_in_frame ring_in_data[*]}]

@@ -35,16 +35,19 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # core side ports, 40% of the shift period
-set core_inputs [get_ports {core_rst_n s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid sf_strobe m_axis_tready scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast scan_out[*]}]
+# Chains 0 to 6 run on the core clock and chain 7 on the ring clock.
+set core_inputs [get_ports {core_rst_n s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid sf_strobe m_axis_tready scan_en scan_mode
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # ring side ports
-set ring_inputs [get_ports {ring_rst_n ring_in_frame ring_in_data[*]}]
-set ring_outputs [get_ports {ring_out_frame ring_out_data[*]}]
+set ring_inputs [get_ports {ring_rst_n ring_in_frame ring_in_data[*] scan_in[7]}]
+set ring_outputs [get_ports {ring_out_frame ring_out_data[*] scan_out[7]}]
 set_input_delay {*}$ring_outside -max 2000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
