@@ -7,6 +7,8 @@ set -e
 cd "$(dirname "$0")/../../.."
 out=build/unit/xform_engine
 configs=${*:-4:4}
+status=0
+: > $out/summary.log 2>/dev/null || { mkdir -p $out; : > $out/summary.log; }
 
 for config in $configs; do
     first=${config%:*}
@@ -25,6 +27,17 @@ for config in $configs; do
         rtl/clock_gate.v rtl/seq_buffer.v tb/models/icg_cell.v tb/models/fakeram7_2048x39.v \
         > $dir/build.log 2>&1 || { tail -30 $dir/build.log; exit 1; }
 
-    $dir/obj/xform_engine_tb +vectors=$dir/vectors +stress=0
-    $dir/obj/xform_engine_tb +vectors=$dir/vectors +stress=1 +seed=7 +reset_at=6000
+    for run in "plain +stress=0" "stress +stress=1 +seed=7 +reset_at=6000"; do
+        name=${run%% *}
+        $dir/obj/xform_engine_tb +vectors=$dir/vectors ${run#* } > $dir/$name.log 2>&1 || status=1
+        grep -v "^- " $dir/$name.log
+        grep -E "^[0-9]+ passed, [0-9]+ failed$" $dir/$name.log >> $out/summary.log || {
+            echo "$config $name: no result"
+            echo "0 passed, 1 failed" >> $out/summary.log
+        }
+    done
 done
+
+awk '{ passed += $1; failed += $3 } END { printf "%d passed, %d failed\n", passed, failed; exit failed != 0 }' \
+    $out/summary.log || status=1
+exit $status
