@@ -221,13 +221,16 @@ module fir_array_tb;
             automatic int last = 0;
             automatic int turn = 0;
             automatic int wait_cycles = 0;
-            $display("segment %0d: %s at rate %0d, samples %s", s, case_name[segment_case[s]],
-                     case_rate[segment_case[s]], pattern_name[pattern]);
 
-            // opening, with the rate of the new occasion
+            // opening, with the rate of the new occasion; on even seeds rate 2
+            // comes as 3, which must act the same
             @(negedge clk);
             in_open = 1'b1;
             rate = 2'(case_rate[segment_case[s]]);
+            if (rate == 2'd2 && seed % 2 == 0)
+                rate = 2'd3;
+            $display("segment %0d: %s at rate %0d, samples %s", s, case_name[segment_case[s]],
+                     rate, pattern_name[pattern]);
             idle();
 
             // One sample of the decimator's input a cycle at most; every
