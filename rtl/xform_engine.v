@@ -608,6 +608,8 @@ module xform_engine #(
     assign bin_i = read_word[18:0];
     assign bin_q = read_word[37:19];
 
+    // reads in flight: at the pins, out of the macro, in the pair register,
+    // in read_word
     reg read_flight_1;
     reg read_flight_2;
     reg read_flight_3;
@@ -647,6 +649,7 @@ module xform_engine #(
         end
     end
 
+    // bin_index starts at all ones, so the first bin of an antenna shows 0
     always @(posedge gated_clk) begin
         if (reset)
             bin_index <= 10'd0;
