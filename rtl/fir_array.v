@@ -6,12 +6,13 @@
 //
 // Delay lines. Each antenna and stage owns a ring of 16 words, word k holding
 // inputs 2k (low half) and 2k+1, with even words in macro 0 and odd words in
-// macro 1 at address {antenna, stage, k[3:1]}. The two taps of a pair are an
-// odd number of words apart, so they always sit in different macros. An even
-// input writes its word with itself in both halves. The odd input reads that
-// word back, in the first cycle of its job, to write the completed word three
-// cycles later. A per-stage input counter gives each job its word and marks
-// the taps from before the opening, which read as zero.
+// macro 1 at address {antenna, stage, k[3:1]}. The two taps of a halfband
+// pair are an odd number of words apart, so they always sit in different
+// macros. Where a droop pair falls in one macro, one tap waits in a hold
+// register. An even input writes its word with itself in both halves. The odd
+// input reads that word back, in the first cycle of its job, to write the
+// completed word three cycles later. A per-stage input counter gives each job
+// its word and marks the taps from before the opening, which read as zero.
 //
 // Lanes. Two lanes, one multiplier for I and one for Q, take one tap pair a
 // cycle. A halfband output needs nine words for its ten stored taps plus the
