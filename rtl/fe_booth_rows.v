@@ -1,7 +1,4 @@
-// Booth partial products of a signed multiplicand, one row per digit. Each
-// row has its sign bit inverted, so no sign extension is needed: the last row
-// holds the constant that takes the inversions back out, and every digit's
-// negation carry sits in the row after it.
+// Radix-4 Booth partial products of a signed multiplicand, one row per digit.
 
 module fe_booth_rows #(
     parameter MCAND = 17,
@@ -17,7 +14,9 @@ module fe_booth_rows #(
 
     localparam PART = MCAND + 1;
 
-    // -2**(PART-1) * (1 + 4 + ... + 4**(DIGITS-1)) modulo 2**WIDTH
+    // Each row's sign bit is inverted, so no row needs sign extension. The
+    // last row adds this constant to take the inversions back out, and each
+    // digit's negation carry sits in the row after it.
     localparam [WIDTH-1:0] ONES = {{(WIDTH-2*DIGITS){1'b0}}, {DIGITS{2'b01}}};
     localparam [WIDTH-1:0] BIAS = ~(ONES << (PART - 1)) + 1'b1;
 

@@ -1,5 +1,4 @@
-// One level of carry-save compression: every three rows become two, modulo
-// 2**WIDTH, and the rows left over pass through.
+// One level of three-to-two carry-save compression, modulo 2**WIDTH.
 
 module fe_csa_level #(
     parameter ROWS = 9,

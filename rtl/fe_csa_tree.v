@@ -1,5 +1,4 @@
-// Carry-save tree: up to seven levels of three-to-two compression take any
-// number of rows from 2 to 34 down to a sum and a carry row.
+// Carry-save tree taking 2 to 34 rows down to a sum and a carry row.
 
 module fe_csa_tree #(
     parameter ROWS = 18,

@@ -1,6 +1,4 @@
-// Register FIFO with a clock gate on every entry. Clear empties it and keeps
-// a push of the same cycle. The writer never pushes into a full FIFO, though
-// it may push in the cycle that pops the last free place.
+// Register FIFO with a clock gate on every entry.
 
 module fe_fifo #(
     parameter WIDTH = 35,
@@ -22,6 +20,9 @@ module fe_fifo #(
     reg [DEPTH_BITS:0] write_pointer;
     reg [DEPTH_BITS:0] read_pointer;
 
+    // Clear empties the FIFO but keeps a push of the same cycle. The writer
+    // never overfills it, though it may push into a full FIFO in a cycle that
+    // also pops.
     wire [DEPTH_BITS-1:0] write_index = clear ? {DEPTH_BITS{1'b0}} : write_pointer[DEPTH_BITS-1:0];
     wire [DEPTH-1:0]      write_entry = push ? ({{(DEPTH-1){1'b0}}, 1'b1} << write_index) : {DEPTH{1'b0}};
 

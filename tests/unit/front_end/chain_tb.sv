@@ -1,6 +1,4 @@
-// Testbench of the whole front end, from the sample pins to the last filter,
-// against the reference model's filter output. The bench opens occasions as
-// seq_capture does, three cycles after a strobe at the pins.
+// Testbench of the front end from the sample pins to the last filter
 `timescale 1ns/1ps
 
 module chain_tb;
@@ -63,7 +61,8 @@ module chain_tb;
         .strobe        (strobe)
     );
 
-    // occasion control as seq_capture gives it: open two cycles after strobe
+    // Occasions open as seq_capture opens them, three cycles after a strobe
+    // at the pins.
     logic        strobe_d = 1'b0;
     logic        occ_open = 1'b0;
     logic        occ_run = 1'b0;

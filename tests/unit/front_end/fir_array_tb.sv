@@ -1,9 +1,4 @@
-// Unit testbench of fir_array with its delay-line macros against the
-// reference model's last filter output. CIC outputs arrive as the decimator
-// would give them, on every eighth sample of an antenna, from sample streams
-// of three kinds: random antennas at 87% load, all antennas in turn at one
-// sample a cycle (the heaviest load on the input FIFO), and runs of nine
-// samples of one antenna.
+// Unit testbench of fir_array against the reference model's last filter output
 `timescale 1ns/1ps
 
 module fir_array_tb;
@@ -233,8 +228,10 @@ module fir_array_tb;
                      rate, pattern_name[pattern]);
             idle();
 
-            // One sample of the decimator's input a cycle at most; every
-            // eighth sample of an antenna gives its next input here.
+            // CIC outputs come on every eighth sample of an antenna, from
+            // random antennas at 87% load, all antennas in turn at a sample
+            // a cycle (the heaviest load on the input FIFO), or runs of nine
+            // samples of one antenna.
             while (!segment_fed(s)) begin
                 automatic bit sample = 1'b1;
                 automatic int a;
