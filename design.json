@@ -17,6 +17,17 @@
     "rtl/bin_out.v",
     "rtl/cfg_ring.v",
     "rtl/cfg_sync.v",
+    "rtl/fe_booth_digits.v",
+    "rtl/fe_booth_rows.v",
+    "rtl/fe_csa_level.v",
+    "rtl/fe_csa_tree.v",
+    "rtl/fe_fifo.v",
+    "rtl/xform_address.v",
+    "rtl/xform_butterfly.v",
+    "rtl/xform_fifo.v",
+    "rtl/xform_job_queue.v",
+    "rtl/xform_rotate.v",
+    "rtl/xform_scale.v",
     "rtl/prach_fe.v"
   ],
   "inc": [
