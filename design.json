@@ -69,8 +69,19 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long_repeat",
+      "+test=format2",
+      "+test=format3_short",
+      "+test=full_scale",
+      "+test=long_then_short",
+      "+test=commit_in_readout",
+      "+test=stalls +seed=1",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=short_formats"
     ]
   },
   "spec": "doc/plan.rst",
