@@ -26,9 +26,17 @@ set endpoint_file [file join $directory unconstrained_endpoints.txt]
 check_setup -verbose -unconstrained_endpoints > $endpoint_file
 set endpoints {}
 set listing [open $endpoint_file]
+# An endpoint whose hold check the constraints cut on purpose still counts as
+# timed if a setup path reaches it.
 foreach line [split [read $listing] \n] {
     if {[regexp {^\s+(\S+)$} $line -> pin]} {
-        lappend endpoints "unconstrained $pin"
+        set object [get_pins -quiet $pin]
+        if {[llength $object] == 0} {
+            set object [get_ports -quiet $pin]
+        }
+        if {[llength $object] == 0 || [llength [find_timing_paths -to $object -path_delay max]] == 0} {
+            lappend endpoints "unconstrained $pin"
+        }
     }
 }
 close $listing

@@ -31,7 +31,7 @@ $(eval $(call flow_stage,place,$(FLOW_DIR)/stitch/prach_fe.odb $(FLOW_SDC)))
 
 $(FLOW_DIR)/place/prach_fe.def $(FLOW_DIR)/place/prach_fe.v: $(FLOW_DIR)/place/prach_fe.odb
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-selftest check-slices picture clean-flow
+.PHONY: floorplan place ci-flow check-flow-selftest check-floorplan check-floorplan-selftest check-slices picture clean-flow
 
 floorplan: $(FLOW_DIR)/power_grid/prach_fe.odb
 
@@ -43,6 +43,15 @@ ci-flow: $(FLOW_DIR)/global_place/prach_fe.odb
 	$(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/check_flow.tcl > $(FLOW_DIR)/global_place/check_flow.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/global_place/check_flow.log; exit 1; }
 	cat $(FLOW_DIR)/global_place/check_flow.txt
+
+# The CI checks must fail on constraints that name a missing port and leave a register untimed.
+check-flow-selftest: $(FLOW_DIR)/global_place/prach_fe.odb
+	if FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC) tests/cases/flow_faults.sdc" \
+	    timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/check_flow.tcl > $(FLOW_DIR)/global_place/check_flow_faulty.log 2>&1; then \
+	  echo "the checks passed faulty constraints"; exit 1; fi
+	grep -q "^FAIL constraint_matches " $(FLOW_DIR)/global_place/check_flow.txt
+	grep -q "^FAIL constrained_endpoints " $(FLOW_DIR)/global_place/check_flow.txt
+	grep "^FAIL" $(FLOW_DIR)/global_place/check_flow.txt
 
 # floorplan and scan targets on the placed design
 CHECK_DIR = $(FLOW_DIR)/check
