@@ -26,6 +26,26 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $report_pa
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 close $worst
+
+# worst setup slack into and out of each group of sliced registers
+array set slice_cells {}
+set map [open [file join [stage_dir slice] ${design}_slices.csv]]
+foreach line [split [read $map] \n] {
+    if {[regexp {^([^#,][^,]*),([^,]+),} $line -> name group] && $name ne "instance"} {
+        lappend slice_cells($group) $name
+    }
+}
+close $map
+set slices [open [file join $directory slice_timing.txt] w]
+puts $slices [format "%-22s %6s %12s %12s" group bits into_ps out_of_ps]
+foreach group [lsort [array names slice_cells]] {
+    set cells [get_cells $slice_cells($group)]
+    set slack_in [get_property [lindex [find_timing_paths -path_delay max -to [get_pins -of_objects $cells -filter "direction == input"]] 0] slack]
+    set slack_out [get_property [lindex [find_timing_paths -path_delay max -from $cells] 0] slack]
+    puts $slices [format "%-22s %6d %12.1f %12.1f" $group [llength $slice_cells($group)] $slack_in $slack_out]
+}
+close $slices
+
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > [file join $directory setup_paths.rpt]
 report_checks -path_delay min -group_path_count 5 > [file join $directory hold_paths.rpt]
 report_cell_usage > [file join $directory cell_usage.rpt]
