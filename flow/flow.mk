@@ -89,7 +89,7 @@ check-slices: $(SLICE_DEF)
 	tail -3 $(CHECK_DIR)/check_slices.txt
 
 PICTURE = runs/prach_fe_place.png
-PICTURE_HEIGHT ?= 480
+PICTURE_HEIGHT ?= 400
 picture: $(FLOW_DIR)/place/prach_fe.odb
 	mkdir -p $(CHECK_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place/prach_fe.def PICTURE_FILE=$(PICTURE) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
