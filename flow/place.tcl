@@ -50,5 +50,25 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 5 > [file join $directory hold_paths.rpt]
 report_cell_usage > [file join $directory cell_usage.rpt]
 
+# Static drop at an assumed activity, with ideal clocks, as an early estimate of sign-off's
+set_power_activity -input -activity $power_input_activity
+report_power -corner ss > [file join $directory power.rpt]
+set_pdnsim_net_voltage -net $power_net -voltage $supply_voltage
+set_pdnsim_net_voltage -net $ground_net -voltage 0
+set summary [open [file join $directory summary.txt] a]
+foreach net [list $power_net $ground_net] nominal [list $supply_voltage 0.0] {
+    set voltages [file join $directory ir_$net.csv]
+    analyze_power_grid -net $net -corner ss -voltage_file $voltages
+    set worst 0.0
+    set listing [open $voltages]
+    gets $listing
+    while {[gets $listing line] >= 0} {
+        set worst [expr {max($worst, abs([lindex [split $line ,] end] - $nominal))}]
+    }
+    close $listing
+    puts $summary [format "ir_drop_%s_pct %.2f" $net [expr {100.0 * $worst / $supply_voltage}]]
+}
+close $summary
+
 save_stage place
 write_verilog [file join $directory $design.v]

@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M8 runs parallel to M6, so the straps meet only through M9; the offsets keep the
-# stacked vias between the M6 pairs.
+# M8 runs parallel to M6, so M6 is tied straight to M9. The power grid generator then
+# warns of M6 channels between the M8 pairs, which M9 feeds all the same.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 

@@ -53,10 +53,16 @@ set clock_pin_span 4.0
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+
+# M5 straps stand three times as dense as the platform's, because at 5.4 um the
+# estimated static drop reached 7.7% in the front end.
+set m5_strap {width 0.12 spacing 0.072 pitch 1.8 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 1.75}
-set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 4.0}
+
+# Straps 1.6 um wide on M8 and M9 need 1 um between them over long runs. The M8
+# pair sits between two M6 pairs, where it blocks none of the M6 to M9 vias.
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 1.3}
+set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
 
 # The deck wants 45 nm between V6 cuts and wider steps on V8 than pdngen's defaults.
 set stack_cut_pitch 0.114
@@ -95,3 +101,5 @@ set slice_fir_gap 0.54
 
 # detailed placement and reports
 set report_path_count 20
+set power_input_activity 0.2
+set supply_voltage 0.63

@@ -1,4 +1,5 @@
-run,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,cells_without_taps,utilization,record
-bringup,"stand-in units, 52,300 cells",place,-923.5,-18788.3,-16.4,0.100,not routed,7898.8,61702,52236,0.557,flow_bringup.rst
-rtl_first,"RTL working copy, 53,319 cells",place,-823.3,-1414.8,-16.3,0.099,not routed,9292.4,65046,55493,0.561,rtl_first_placement.rst
-rtl_first_chain7,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not routed,9290.7,65090,55537,0.561,rtl_first_placement.rst
+run,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,cells_without_taps,utilization,ir_drop_pct,record
+bringup,"stand-in units, 52,300 cells",place,-923.5,-18788.3,-16.4,0.100,not routed,7898.8,61702,52236,0.557,,flow_bringup.rst
+rtl_first,"RTL working copy, 53,319 cells",place,-823.3,-1414.8,-16.3,0.099,not routed,9292.4,65046,55493,0.561,,rtl_first_placement.rst
+rtl_first_chain7,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not routed,9290.7,65090,55537,0.561,7.8,rtl_first_placement.rst
+rtl_grid_dense,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not routed,9290.7,65090,55537,0.561,2.6,power_grid_density.rst
