@@ -155,8 +155,11 @@ module prach_fe_tb;
             $display("ERROR core cycle %0d: %s", cycle, text);
     endfunction
 
+    // One event wakes the run for every change it may wait on, since each
+    // event that a process waits on costs time in every step of the simulator.
     longint wake_at = -1;
-    event   wake;
+    bit     progress_due = 1'b0;
+    event   progress;
 
     // core reset pin
     longint core_low_at = -1;
@@ -175,7 +178,6 @@ module prach_fe_tb;
     longint   strobe_cycle [MAX_STROBES];
     int       plan_case [MAX_STROBES];
     bit [7:0] plan_mask [MAX_STROBES];
-    event     strobe_done;
 
     int       occasions = 0;
     int       occ_first = 0;
@@ -203,7 +205,6 @@ module prach_fe_tb;
     int        gen_ant = 0;
     int        gen_slot = 0;
     bit [31:0] gen_state [8];
-    event      gen_done;
 
     // output side
     localparam int READY_HIGH = 0, READY_LOW = 1, READY_RANDOM = 2;
@@ -223,7 +224,6 @@ module prach_fe_tb;
     bit [31:0] held_data = '0;
     bit [16:0] held_user = '0;
     bit        held_last = 1'b0;
-    event      packet_done;
 
     initial begin
         for (int s = 0; s < MAX_STROBES; s++) begin
@@ -307,6 +307,7 @@ module prach_fe_tb;
         stray_packet = 1'b0;
         held = 1'b0;
         gen_on = 1'b0;
+        progress_due = 1'b1;
     endfunction
 
     // one accepted bin
@@ -366,7 +367,7 @@ module prach_fe_tb;
             packets_checked++;
             if (occ_left[pkt_occ] == 0)
                 occ_done_cycle[pkt_occ] = cycle;
-            ->packet_done;
+            progress_due = 1'b1;
         end
     endfunction
 
@@ -406,7 +407,7 @@ module prach_fe_tb;
             end
             strobe_count++;
             strobe_next = strobe_every != 0 ? strobe_next + strobe_every : -1;
-            ->strobe_done;
+            progress_due = 1'b1;
         end
 
         // samples, seven cycles in eight, antennas in turn
@@ -429,7 +430,7 @@ module prach_fe_tb;
                     gen_n++;
                     if (gen_n == gen_count) begin
                         gen_on = 1'b0;
-                        ->gen_done;
+                        progress_due = 1'b1;
                     end
                 end
                 gen_ant = (gen_ant + 1) % 8;
@@ -485,16 +486,17 @@ module prach_fe_tb;
             held_last = m_axis_tlast;
         end
 
-        if (cycle == wake_at)
-            ->wake;
+        if (progress_due || cycle == wake_at) begin
+            progress_due = 1'b0;
+            ->progress;
+        end
     end
 
     // core-side waits
     task automatic wait_until(longint when);
-        if (cycle >= when)
-            return;
         wake_at = when;
-        @(wake);
+        while (cycle < when)
+            @(progress);
     endtask
 
     task automatic wait_cycles(longint count);
@@ -503,22 +505,22 @@ module prach_fe_tb;
 
     task automatic wait_generator();
         while (gen_on)
-            @(gen_done);
+            @(progress);
     endtask
 
     task automatic wait_strobe(int s);
         while (strobe_count <= s)
-            @(strobe_done);
+            @(progress);
     endtask
 
     task automatic wait_occasion(int o);
         while (occ_left[o] != 0)
-            @(packet_done);
+            @(progress);
     endtask
 
     task automatic wait_all();
         while (packets_pending != 0)
-            @(packet_done);
+            @(progress);
     endtask
 
     task automatic wait_bins(int o, int count);
@@ -898,6 +900,8 @@ module prach_fe_tb;
         ready_rng = 32'h1234_5678;
         if ($value$plusargs("seed=%d", ready_rng))
             ready_rng = ready_rng * 32'h9E3779B9 + 1;
+        if (ready_rng == 0)
+            ready_rng = 32'h1;
         read_case_list();
 
         // resets, released at different times
