@@ -675,6 +675,8 @@ module prach_fe_tb;
         checks++;
         if ((value & mask) != want)
             fail($sformatf("%s: register %02h reads %02h, expected %02h under mask %02h", what, address, value, want, mask));
+        else
+            $display("%s: register %02h reads %02h", what, address, value);
     endtask
 
     task automatic expect_sat(int want_low, int want_high, string what);
