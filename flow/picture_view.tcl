@@ -14,7 +14,7 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 
 # Cells are far smaller than a pixel, so their density is drawn instead.
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement ShowLegend 0
 gui::set_heatmap Placement GridX 3
 gui::set_heatmap Placement GridY 3
 set height [expr {double([[[ord::get_db_block] getBBox] getDY]) / [[ord::get_db_block] getDbUnitsPerMicron]}]

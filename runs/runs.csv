@@ -3,3 +3,5 @@ bringup,"stand-in units, 52,300 cells",place,-923.5,-18788.3,-16.4,0.100,not rou
 rtl_first,"RTL working copy, 53,319 cells",place,-823.3,-1414.8,-16.3,0.099,not routed,9292.4,65046,55493,0.561,,rtl_first_placement.rst
 rtl_first_chain7,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not routed,9290.7,65090,55537,0.561,7.8,rtl_first_placement.rst
 rtl_grid_dense,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not routed,9290.7,65090,55537,0.561,2.6,power_grid_density.rst
+rtl_committed,"committed RTL, 50,817 cells",place,2.9,0.0,-16.4,0 (trial global route),not routed,9113.2,62560,53022,0.561,2.7,placement_density.rst
+rtl_committed_density50,"committed RTL, 50,817 cells",place,-3.5,-3.7,-16.4,0 (trial global route),not routed,9143.1,62942,53404,0.561,2.6,placement_density.rst
