@@ -62,7 +62,6 @@ module prach_fe_tb;
     // expected bins, {E[3:0], I[15:0], Q[15:0]}; bit 36 marks a line the file did not fill
     bit [36:0] expect_mem [CASES][MAX_BINS];
     bit [36:0] load_mem [MAX_BINS];
-    bit        case_loaded [CASES];
     int        case_sat [CASES];
     int        case_full_scale [CASES];
     string     cases_dir = "tests/cases";
@@ -175,7 +174,6 @@ module prach_fe_tb;
     longint   strobe_next = -1;
     longint   strobe_every = 0;
     int       strobe_count = 0;
-    longint   strobe_cycle [MAX_STROBES];
     int       plan_case [MAX_STROBES];
     bit [7:0] plan_mask [MAX_STROBES];
 
@@ -185,7 +183,6 @@ module prach_fe_tb;
     bit [7:0] occ_mask [MAX_OCCASIONS];
     int       occ_left [MAX_OCCASIONS];
     int       occ_bins [MAX_OCCASIONS];
-    longint   occ_open_cycle [MAX_OCCASIONS];
     longint   occ_window_cycle [MAX_OCCASIONS];
     longint   occ_done_cycle [MAX_OCCASIONS];
     int       packets_pending = 0;
@@ -227,7 +224,6 @@ module prach_fe_tb;
 
     initial begin
         for (int s = 0; s < MAX_STROBES; s++) begin
-            strobe_cycle[s] = -1;
             plan_case[s] = -1;
             plan_mask[s] = 8'h00;
         end
@@ -236,7 +232,6 @@ module prach_fe_tb;
             occ_mask[o] = 8'h00;
             occ_left[o] = 0;
             occ_bins[o] = 0;
-            occ_open_cycle[o] = -1;
             occ_window_cycle[o] = -1;
             occ_done_cycle[o] = -1;
         end
@@ -248,7 +243,6 @@ module prach_fe_tb;
                 ant_fifo[a][o] = 0;
         end
         for (int c = 0; c < CASES; c++) begin
-            case_loaded[c] = 1'b0;
             case_sat[c] = -1;
             case_full_scale[c] = 0;
         end
@@ -272,7 +266,6 @@ module prach_fe_tb;
         occ_case[o] = c;
         occ_mask[o] = mask;
         occ_left[o] = $countones(mask);
-        occ_open_cycle[o] = cycle;
         packets_pending += $countones(mask);
         for (int a = 0; a < 8; a++) begin
             if (mask[a]) begin
@@ -400,11 +393,8 @@ module prach_fe_tb;
         if (cycle == strobe_next) begin
             strobe_index = strobe_count;
             sf_strobe = 1'b1;
-            if (strobe_index < MAX_STROBES) begin
-                strobe_cycle[strobe_index] = cycle;
-                if (plan_case[strobe_index] >= 0)
-                    open_occasion(plan_case[strobe_index], plan_mask[strobe_index]);
-            end
+            if (strobe_index < MAX_STROBES && plan_case[strobe_index] >= 0)
+                open_occasion(plan_case[strobe_index], plan_mask[strobe_index]);
             strobe_count++;
             strobe_next = strobe_every != 0 ? strobe_next + strobe_every : -1;
             progress_due = 1'b1;
@@ -510,11 +500,6 @@ module prach_fe_tb;
 
     task automatic wait_strobe(int s);
         while (strobe_count <= s)
-            @(progress);
-    endtask
-
-    task automatic wait_occasion(int o);
-        while (occ_left[o] != 0)
             @(progress);
     endtask
 
@@ -758,7 +743,6 @@ module prach_fe_tb;
                     case_full_scale[c]++;
             end
         end
-        case_loaded[c] = 1'b1;
     endtask
 
     // Saturated values since the last core reset: exact where the case list
