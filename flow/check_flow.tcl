@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage global_place
 set block [ord::get_db_block]
 set directory [stage_dir global_place]
-set report [open [file join $directory check_flow.txt] w]
+set report [open [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : [file join $directory check_flow.txt]}] w]
 set failures 0
 
 proc result {name faults summary} {

@@ -47,11 +47,12 @@ ci-flow: $(FLOW_DIR)/global_place/prach_fe.odb
 # The CI checks must fail on constraints that name a missing port and leave a register untimed.
 check-flow-selftest: $(FLOW_DIR)/global_place/prach_fe.odb
 	if FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC) tests/cases/flow_faults.sdc" \
+	    CHECK_REPORT=$(FLOW_DIR)/global_place/check_flow_faulty.txt \
 	    timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/check_flow.tcl > $(FLOW_DIR)/global_place/check_flow_faulty.log 2>&1; then \
 	  echo "the checks passed faulty constraints"; exit 1; fi
-	grep -q "^FAIL constraint_matches " $(FLOW_DIR)/global_place/check_flow.txt
-	grep -q "^FAIL constrained_endpoints " $(FLOW_DIR)/global_place/check_flow.txt
-	grep "^FAIL" $(FLOW_DIR)/global_place/check_flow.txt
+	grep -q "^FAIL constraint_matches " $(FLOW_DIR)/global_place/check_flow_faulty.txt
+	grep -q "^FAIL constrained_endpoints " $(FLOW_DIR)/global_place/check_flow_faulty.txt
+	grep "^FAIL" $(FLOW_DIR)/global_place/check_flow_faulty.txt
 
 # floorplan and scan targets on the placed design
 CHECK_DIR = $(FLOW_DIR)/check
