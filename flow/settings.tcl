@@ -86,6 +86,7 @@ set scan_ring_clock ring_clk
 set scan_core_clock core_clk
 set sync_first_stage {[./]meta(\$|\[|$)}
 set scan_bin_height 10.8
+set scan_out_driver BUFx2_ASAP7_75t_L
 
 # global placement
 set place_density 0.62
