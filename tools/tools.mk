@@ -93,11 +93,12 @@ eqcheck_env = EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(TOOL_THREADS) EQCHECK_TIMEO
 eqcheck: $(SYNTH_NETLIST)
 	$(eqcheck_env) tools/eqcheck.sh $(EQCHECK_DIR)/synth $(SYNTH_DIR)/ref.v $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 
-# the placed netlist with its scan flops, compared in functional mode
+# The placed netlist with its scan flops, compared in functional mode. It is held
+# to the reference of the synthesis that it was placed from, so nothing is rebuilt.
 LAYOUT_NETLIST ?= build/flow/place/prach_fe.v
-eqcheck-layout: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
+eqcheck-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/ref_layout.v
 	$(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" \
-	  tools/eqcheck.sh $(EQCHECK_DIR)/layout $(SYNTH_DIR)/ref_layout.v $(LAYOUT_NETLIST)
+	  tools/eqcheck.sh $(EQCHECK_DIR)/layout $(SYNTH_DIR)/ref_layout.v $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages
 
 # early sign-off of the constraints, on the synthesized netlist and on the placed DEF
 PLACED_DEF ?= build/flow/place/prach_fe.def
