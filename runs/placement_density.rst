@@ -1,5 +1,5 @@
-Placement of the committed RTL, and the density target
-======================================================
+Placement of the committed RTL: density and the output unit
+===========================================================
 
 We placed the RTL as committed, synthesized with the team's script (50,817 cells, 7,949 um2 of standard cells). The floorplan script sized the core at 290.6 x 232.5 um, with a front end of 46.2 um, an east strip of 11.6 um and strips of 32.9 um. The figures are estimates on placement wires with ideal clocks, and the SRAM views are typical only.
 
@@ -30,6 +30,19 @@ density 0.50                   -3.5 ps         568,272 um      97%
 =============================  ==============  ==============  ==================
 
 Both routed globally without overflow, and at 0.62 only 0.2% of the die is over what detailed routing can fill, at the write-data pins in channel c1. We keep 0.62 because it is 6 ps faster with 5% less wire. The second way, a partial blockage of 70% over each channel to keep room for the hold cells on the buffer inputs, was refused by the placement check, because the taps and sliced registers are fixed inside it. A soft blockage would move the bank muxes out of the channels, away from the read pins.
+
+The placer also leaves ``bin_out`` near engine 1 (x from 83 to 210 um) rather than in the east strip that the plan gives it. We tried holding its 1,747 cells to the east strip with an inclusive region.
+
+=============================  ==================  ==================
+figure                         placer's choice     held to east strip
+=============================  ==================  ==================
+setup WNS                      +2.9 ps             -1.0 ps
+slack to ``m_axis_*``          +114 ps             +88 ps
+slack from ``m_axis_tready``   +102 ps             +57 ps
+route wire, tightest gcell     537,581 um, 113%    546,173 um, 99%
+=============================  ==================  ==================
+
+The output flops gain nothing by standing at the pins, because the bins come from the engines and the FIFO then stretches along an 11 um strip. We leave ``bin_out`` to the placer, and the east strip holds taps, repair buffers and the logic that the placer puts there.
 
 What was not run: the clock tree, hold repair, detailed routing and the full sign-off. Channel c1 should be watched when hold repair adds its delay cells there.
 

@@ -5,3 +5,4 @@ rtl_first_chain7,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,n
 rtl_grid_dense,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not routed,9290.7,65090,55537,0.561,2.6,power_grid_density.rst
 rtl_committed,"committed RTL, 50,817 cells",place,2.9,0.0,-16.4,0 (trial global route),not routed,9113.2,62560,53022,0.561,2.7,placement_density.rst
 rtl_committed_density50,"committed RTL, 50,817 cells",place,-3.5,-3.7,-16.4,0 (trial global route),not routed,9143.1,62942,53404,0.561,2.6,placement_density.rst
+rtl_committed_bin_out_east,"committed RTL, 50,817 cells",place,-1.0,-1.0,-16.4,0 (trial global route),not routed,9156.8,62859,53321,0.561,2.4,placement_density.rst
