@@ -4,7 +4,7 @@
 // output stream with a block exponent per antenna.
 
 module prach_fe #(
-    parameter NUM_ENGINES = 2
+    parameter NUM_ENGINES = 1
 ) (
     input         core_clk,
     input         core_rst_n,

@@ -2,7 +2,7 @@ include = "signoff/prach_fe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/prach_fe.v"
+synth = "build/synth/prach_fe.v"
 def = "build/flow/final/prach_fe.def"
 gds = "build/flow/final/prach_fe.gds"
 
