@@ -8,7 +8,7 @@ POPPY ?= poppy
 SIGNOFF ?= signoff
 
 TOOL_THREADS ?= 6
-NUM_ENGINES ?= 2
+NUM_ENGINES ?= 1
 
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/prach_fe.v
