@@ -101,3 +101,31 @@ picture: $(FLOW_DIR)/place/prach_fe.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)/setup $(FLOW_DIR)/floorplan $(FLOW_DIR)/power_grid $(FLOW_DIR)/scan \
 	  $(FLOW_DIR)/global_place $(FLOW_DIR)/slice $(FLOW_DIR)/stitch $(FLOW_DIR)/place $(CHECK_DIR)
+
+# Clock tree to final database
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place/prach_fe.odb))
+$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC)))
+
+# clock insertion and skew at both corners, each in a session of its own
+CLOCK_STAGE ?= post_cts
+CLOCK_DB ?= $(FLOW_DIR)/$(CLOCK_STAGE)/prach_fe.odb
+CLOCK_REPORT ?= $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report.txt
+clock_report = rm -f $(2); status=0; for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_REPORT=$(2) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/clock_report.tcl \
+	    > $(basename $(2))_$$corner.log 2>&1 || status=1; done; cat $(2); exit $$status
+
+.PHONY: check-clock check-clock-selftest
+check-clock: $(CLOCK_DB)
+	$(call clock_report,$(CLOCK_DB),$(CLOCK_REPORT))
+
+# The report must fail on a tree whose macros are clocked from the port.
+check-clock-selftest: $(FLOW_DIR)/cts/prach_fe.odb
+	mkdir -p $(CHECK_DIR)
+	FAULT_DB_IN=$(FLOW_DIR)/cts/prach_fe.odb FAULT_DB_OUT=$(CHECK_DIR)/clock_faulty.odb \
+	  timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) tests/cases/clock_faults.tcl > $(CHECK_DIR)/clock_faulty.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/clock_faulty.log; exit 1; }
+	if ( $(call clock_report,$(CHECK_DIR)/clock_faulty.odb,$(CHECK_DIR)/clock_faulty.txt) ); then \
+	  echo "the clock report passed macros clocked from the port"; exit 1; fi
+	grep -q "^FAIL ss core_clk " $(CHECK_DIR)/clock_faulty.txt
+	grep -q "^FAIL ff core_clk " $(CHECK_DIR)/clock_faulty.txt
+	grep "^FAIL" $(CHECK_DIR)/clock_faulty.txt

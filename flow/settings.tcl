@@ -104,3 +104,16 @@ set slice_fir_gap 0.54
 set report_path_count 20
 set power_input_activity 0.2
 set supply_voltage 0.63
+
+# clock tree
+set late_thread_count 8
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_insertion_limit 350
+set clock_skew_limit 80
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 5
