@@ -147,24 +147,38 @@ module fir_array (
     assign fifo_pop = start & ~use_queue;
 
     // input counters of every antenna and stage; warm once past 31
-    reg [32*5-1:0] position;
-    reg [31:0]     warm;
+    wire [4:0]     source_slot = {source_ant, source_stage};
+    wire [32*5-1:0] position_all;
+    wire [31:0]    warm_all;
 
-    wire [4:0] source_slot = {source_ant, source_stage};
-    wire [4:0] source_position = position[source_slot*5 +: 5];
-    wire       source_warm = warm[source_slot];
+    // Each slot has its own counter with a decoded enable. A variable
+    // part-select on the left of an assignment read differently in another
+    // Verilog front end, so it is avoided.
+    genvar slot;
+    generate
+        for (slot = 0; slot < 32; slot = slot + 1) begin : g_slot
+            reg [4:0] position;
+            reg       warm;
 
-    always @(posedge clk) begin
-        if (reset | in_open) begin
-            position <= {32*5{1'b0}};
-            warm <= 32'd0;
+            always @(posedge clk) begin
+                if (reset | in_open) begin
+                    position <= 5'd0;
+                    warm <= 1'b0;
+                end
+                else if (start & (source_slot == slot)) begin
+                    position <= position + 5'd1;
+                    if (position == 5'd31)
+                        warm <= 1'b1;
+                end
+            end
+
+            assign position_all[slot*5 +: 5] = position;
+            assign warm_all[slot] = warm;
         end
-        else if (start) begin
-            position[source_slot*5 +: 5] <= source_position + 5'd1;
-            if (source_position == 5'd31)
-                warm[source_slot] <= 1'b1;
-        end
-    end
+    endgenerate
+
+    wire [4:0] source_position = position_all[source_slot*5 +: 5];
+    wire       source_warm = warm_all[source_slot];
 
     always @(posedge clk) begin
         if (reset | in_open) begin
