@@ -1,0 +1,54 @@
+# prach_fe: RTL to hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/prach_fe.toml
+
+.PHONY: help test ci-targets lock function model-check cases-check unit-tests
+
+help:
+	@echo "make test          every check that CI runs, in order"
+	@echo "make function      sign-off of the design, testbench and mutants on the RTL"
+	@echo "make unit-tests    unit testbenches against the reference model"
+	@echo "make model-check   self-checks of the reference model and its cases"
+	@echo "make synth         synthesis at the slow corner"
+	@echo "make place         floorplan, power grid, scan and placement"
+
+# specification's locked limits
+lock:
+	$(SIGNOFF) lock
+
+# testbench and mutants on the RTL, through the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	mkdir -p build
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function \
+	  | tee build/function.log
+	tail -1 build/function.log | grep -q "SIGNOFF PARTIAL"
+
+# reference model and the expected outputs generated from it
+model-check:
+	$(PYTHON) tests/model/test_model.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_tables.py --check
+
+# unit testbenches
+UNIT_TESTS = front_end xform_engine capture_output cfg
+unit-tests:
+	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
+
+# CI: each target runs alone and is counted
+CI_TARGETS = lock model-check cases-check unit-tests function synth eqcheck ci-flow check-flow-selftest \
+             place check-floorplan check-floorplan-selftest check-slices early-placed eqcheck-layout
+ci-targets:
+	@echo $(CI_TARGETS)
+
+test:
+	for target in $(CI_TARGETS); do $(MAKE) $$target || exit 1; done
