@@ -84,7 +84,8 @@ foreach width $channel_widths {
     }
 }
 # each macro may lose up to a site to snapping
-set free_width [expr {$core_width - $buffer_count * ($buffer_width + $site_width) - $channel_sum}]
+set free_width [expr {$core_width - $buffer_count * ($buffer_width + $site_width) - $channel_sum \
+    - ($buffer_count / 2 - 1) * ($macro_spacing + $site_width)}]
 set front_end_width [snap_down [expr {min($free_width * $front_end_share, $free_width - $east_strip_min)}] $site_width]
 set east_strip_width [expr {$free_width - $front_end_width}]
 if {$east_strip_width < $east_strip_min} {
@@ -122,7 +123,7 @@ for {set k 0} {$k < $buffer_count} {incr k} {
         set x [snap_up [expr {$right + [lindex $channel_widths [expr {$k / 2}]]}] $site_width]
     } else {
         lappend channels [list $channel_start $placed_x]
-        set x [snap_up $right $site_width]
+        set x [snap_up [expr {$right + $macro_spacing}] $site_width]
     }
 }
 set east_start $right
@@ -135,7 +136,7 @@ set y [on_track $core_y $dline_master_object]
 foreach inst $dlines {
     place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation MY
     $inst setPlacementStatus FIRM
-    set y [on_track [expr {double([lindex [$inst getLocation] 1]) / $dbu + $dline_height}] $dline_master_object]
+    set y [on_track [expr {double([lindex [$inst getLocation] 1]) / $dbu + $dline_height + $macro_spacing}] $dline_master_object]
 }
 set dline_top $y
 

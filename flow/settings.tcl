@@ -38,6 +38,10 @@ set front_end_share [expr {45.0 / 56.0}]
 set min_channel_row 14.0
 set macro_halo_x 0.486
 set macro_halo_y 0.54
+
+# The macros' obstructions fill M4, and M4 wants 72 nm beside wide metal, so
+# macros that stand back to back or stacked are kept that far apart.
+set macro_spacing 0.072
 set tap_distance 25
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
