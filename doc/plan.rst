@@ -316,13 +316,17 @@ cycles and 139 reads, about 2,300 cycles. Capture takes at most two port
 cycles a sample (a read and a write), which at 7.68 Msps is one cycle in 73 of a
 buffer, so it slows an engine by under 3%.
 
-With two engines, eight long antennas need about ``4 * 19,500 = 78,000``
-cycles (69 us) after the capture completes, against the deadline of 180 us
-(202,500 cycles) from a long sequence's last sample. The filter chain adds its
-group delay (about 70 output samples at 1.92 Msps, 36 us) before the last
-sample reaches the buffer. One engine needs about 156,000 cycles (139 us),
-which still meets the deadline, and the engine count is chosen from the cell
-count.
+One engine needs ``8 * 19,300 = 154,400`` cycles (137 us) for the eight
+antennas of a long occasion, after the capture completes. Two engines would
+halve that. The deadline is 180 us (202,500 cycles) from a long sequence's last
+sample at the antenna. Software sets SKIP to include the filter chain's group
+delay (about 70 output samples at 1.92 Msps, 36 us or 41,000 cycles), so the
+last sample that the capture needs reaches the block that much after the
+sequence's own last sample. One engine therefore leaves about 7,000 cycles of
+margin, and the block uses one (``NUM_ENGINES = 1``), because one engine comes
+nearest the planned 50,000 placed cells (see the run record on the engine
+count). The testbench's workload run measures the time from the last sample
+inside the capture window to the eighth antenna's last bin.
 
 ``bin_out`` grants one engine at a time for a whole antenna (one packet), in
 turn between engines with bins ready. It issues a bin read only when its output
