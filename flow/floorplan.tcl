@@ -84,8 +84,7 @@ foreach width $channel_widths {
     }
 }
 # each macro may lose up to a site to snapping
-set free_width [expr {$core_width - $buffer_count * ($buffer_width + $site_width) - $channel_sum \
-    - ($buffer_count / 2 - 1) * ($macro_spacing + $site_width)}]
+set free_width [expr {$core_width - $buffer_count * ($buffer_width + $site_width) - $channel_sum}]
 set front_end_width [snap_down [expr {min($free_width * $front_end_share, $free_width - $east_strip_min)}] $site_width]
 set east_strip_width [expr {$free_width - $front_end_width}]
 if {$east_strip_width < $east_strip_min} {
