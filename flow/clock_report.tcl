@@ -10,7 +10,17 @@ read_db $::env(CLOCK_DB)
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+
+# a routed tree is extracted, one placed is estimated
+set root [[[ord::get_db_block] findBTerm $clock_pin] getNet]
+if {[$root getWire] ne "NULL"} {
+    set spef [file rootname $::env(CLOCK_REPORT)]_$corner.spef
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner $corner $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Arrivals are the late ones, derate included, so that insertion is not
 # understated. Skew is their spread within each clock.

@@ -104,7 +104,24 @@ clean-flow:
 
 # Clock tree to final database
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place/prach_fe.odb))
-$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC) flow/late.tcl))
+$(eval $(call flow_stage,global_route,$(FLOW_DIR)/post_cts/prach_fe.odb flow/late.tcl))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/global_route/prach_fe.odb flow/late.tcl))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route/prach_fe.odb flow/late.tcl))
+
+$(FLOW_DIR)/final/prach_fe.def $(FLOW_DIR)/final/prach_fe.v: $(FLOW_DIR)/final/prach_fe.odb
+
+# GDS from the final DEF and the platform's cell layouts, read in place
+$(FLOW_DIR)/final/prach_fe.gds: $(FLOW_DIR)/final/prach_fe.def flow/gds.py
+	timeout $(FLOW_TIMEOUT) klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final/prach_fe.def \
+	  -rd gds=$@ -rd platform=$(ASAP7_DIR) > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
+
+.PHONY: route gds
+route: $(FLOW_DIR)/final/prach_fe.odb
+	cat $(FLOW_DIR)/final/summary.txt
+
+gds: $(FLOW_DIR)/final/prach_fe.gds
+	tail -1 $(FLOW_DIR)/final/gds.log
 
 # clock insertion and skew at both corners, each in a session of its own
 CLOCK_STAGE ?= post_cts
@@ -129,3 +146,11 @@ check-clock-selftest: $(FLOW_DIR)/cts/prach_fe.odb
 	grep -q "^FAIL ss core_clk " $(CHECK_DIR)/clock_faulty.txt
 	grep -q "^FAIL ff core_clk " $(CHECK_DIR)/clock_faulty.txt
 	grep "^FAIL" $(CHECK_DIR)/clock_faulty.txt
+
+ROUTE_PICTURE = runs/prach_fe_route.png
+route-picture: $(FLOW_DIR)/final/prach_fe.def
+	mkdir -p $(CHECK_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final/prach_fe.def PICTURE_FILE=$(ROUTE_PICTURE) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/route_picture.tcl > $(CHECK_DIR)/route_picture.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/route_picture.log; exit 1; }
+	test -s $(ROUTE_PICTURE)

@@ -1,0 +1,70 @@
+# Procedures shared by the stages behind the clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+# The port budgets count from the registers' mean clock arrival once the tree stands.
+proc open_built_stage {stage} {
+    set ::clock_tree_built 1
+    open_stage $stage
+    set_thread_count $::late_thread_count
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc worst_and_total {delay corner} {
+    set worst {}
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        set total [expr {$total + $slack}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+        set worst [get_property $path_end slack]
+    }
+    return [list $worst $total]
+}
+
+# cells and slack by corner, on the parasitics that the stage set last
+proc summarize_stage {stage {file summary.txt}} {
+    set block [ord::get_db_block]
+    set cells 0
+    set logic 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} {
+            continue
+        }
+        incr cells
+        if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE} || [$master isBlock]} {
+            continue
+        }
+        incr logic
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set lines [list "stage $stage" "cells $cells" "cells_without_taps $logic" \
+        [format "cell_area_um2 %.1f" [expr {$area / $dbu / $dbu}]]]
+    foreach corner $::corners {
+        lassign [worst_and_total max $corner] worst total
+        lappend lines [format "setup_wns_%s_ps %.1f" $corner $worst] [format "setup_tns_%s_ps %.1f" $corner $total]
+        lassign [worst_and_total min $corner] worst total
+        lappend lines [format "hold_wns_%s_ps %.1f" $corner $worst] [format "hold_tns_%s_ps %.1f" $corner $total]
+    }
+    set summary [open [file join [stage_dir $stage] $file] w]
+    puts $summary [join $lines \n]
+    close $summary
+    puts "$stage: [join [lrange $lines 1 end] {, }]"
+}
+
+proc report_paths {stage} {
+    set directory [stage_dir $stage]
+    report_checks -path_delay max -group_path_count 5 -corner ss -fields {fanout capacitance slew} > [file join $directory setup_paths.rpt]
+    report_checks -path_delay min -group_path_count 5 -corner ff > [file join $directory hold_paths.rpt]
+    report_cell_usage > [file join $directory cell_usage.rpt]
+}
