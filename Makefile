@@ -23,8 +23,8 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-# testbench and mutants on the RTL, through the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# testbench, coverage and mutants on the RTL, through the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	mkdir -p build
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function \
