@@ -202,9 +202,16 @@ module bin_out #(
         if (pop) begin
             m_axis_tdata <= head[31:0];
             m_axis_tuser <= head[48:32];
-            m_axis_tlast <= head[49];
             out_region <= head[51:50];
         end
+    end
+
+    // TLAST is a control output, so it is known from reset on
+    always @(posedge clk) begin
+        if (reset)
+            m_axis_tlast <= 1'b0;
+        else if (pop)
+            m_axis_tlast <= head[49];
     end
 
     // region release after the last bin
