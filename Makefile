@@ -47,7 +47,8 @@ unit-tests:
 
 # CI: each target runs alone and is counted
 CI_TARGETS = lock model-check cases-check unit-tests function synth eqcheck ci-flow check-flow-selftest \
-             place check-floorplan check-floorplan-selftest check-slices early-placed eqcheck-layout
+             place check-floorplan check-floorplan-selftest check-slices early-placed eqcheck-layout \
+             scan-shift scan-shift-selftest xcheck xcheck-selftest
 ci-targets:
 	@echo $(CI_TARGETS)
 
