@@ -51,6 +51,7 @@ CASES = [
     ("c2x", 2, 1, 4, 256, 0xFE000000, "noise", 6, 0),
     ("b4dc", 1, 1, 12, 117, 0x00000000, "dc", 7, 0),
     ("c0", 2, 1, 1, 155, 0x00800000, "noise", 8, 3),
+    ("b4tone", 1, 1, 12, 117, 0x001851EC, "dc", 9, 0),
 ]
 CASE_FIELDS = ("name", "rate", "short", "reps", "skip", "freq", "mode",
                "seed", "shift")
