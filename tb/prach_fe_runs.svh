@@ -354,19 +354,25 @@
         expect_sat_run("core_reset");
     endtask
 
+    // b4tone is the one case whose first pass shifts words that are not all
+    // even. Its samples end about 180,000 cycles before strobe 1, so the run
+    // takes as many cycles as it did with c0.
     task automatic run_short_formats();
         watchdog_at = 1400000;
-        load_case(C0);
+        load_case(B4TONE);
         load_case(A1);
-        configure(C0, 8'd1);
+        configure(B4TONE, 8'd1);
         commit_start();
         strobe_every = STROBE_CYCLES;
-        open_now(C0, 8'hFF);
+        open_now(B4TONE, 8'hFF);
         commit_finish();
         wait_generator();
 
         configure(A1, 8'd1);
         commit_start();
+        checks++;
+        if (strobe_count != 1)
+            fail("strobe 1 came before a1 was committed");
         plan_case[1] = A1;
         plan_mask[1] = 8'hFF;
         wait_strobe(1);

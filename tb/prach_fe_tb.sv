@@ -24,20 +24,21 @@ module prach_fe_tb;
     localparam longint DEADLINE_CYCLES = 202500;
 
     // cases, as in the reference model
-    localparam int CASES = 8;
-    localparam int F0 = 0, F1 = 1, F2 = 2, F3 = 3, A1 = 4, C2X = 5, B4DC = 6, C0 = 7;
+    localparam int CASES = 9;
+    localparam int F0 = 0, F1 = 1, F2 = 2, F3 = 3, A1 = 4, C2X = 5, B4DC = 6, C0 = 7, B4TONE = 8;
     localparam int MAX_BINS = 8 * 839;
 
-    string     case_name  [CASES] = '{"f0", "f1", "f2", "f3", "a1", "c2x", "b4dc", "c0"};
-    int        case_rate  [CASES] = '{0, 0, 0, 2, 1, 2, 1, 2};
-    int        case_short [CASES] = '{0, 0, 0, 0, 1, 1, 1, 1};
-    int        case_reps  [CASES] = '{1, 2, 4, 4, 2, 4, 12, 1};
-    int        case_skip  [CASES] = '{198, 1314, 293, 792, 36, 256, 117, 155};
+    string     case_name  [CASES] = '{"f0", "f1", "f2", "f3", "a1", "c2x", "b4dc", "c0", "b4tone"};
+    int        case_rate  [CASES] = '{0, 0, 0, 2, 1, 2, 1, 2, 1};
+    int        case_short [CASES] = '{0, 0, 0, 0, 1, 1, 1, 1, 1};
+    int        case_reps  [CASES] = '{1, 2, 4, 4, 2, 4, 12, 1, 12};
+    int        case_skip  [CASES] = '{198, 1314, 293, 792, 36, 256, 117, 155, 117};
     bit [31:0] case_freq  [CASES] = '{32'h00C49BA6, 32'hFF3B645A, 32'h01000000, 32'h00400000,
-                                      32'h02000000, 32'hFE000000, 32'h00000000, 32'h00800000};
-    bit        case_dc    [CASES] = '{0, 0, 0, 0, 0, 0, 1, 0};
-    bit [31:0] case_seed  [CASES] = '{1, 2, 3, 4, 5, 6, 7, 8};
-    int        case_shift [CASES] = '{0, 1, 2, 0, 0, 0, 0, 3};
+                                      32'h02000000, 32'hFE000000, 32'h00000000, 32'h00800000,
+                                      32'h001851EC};
+    bit        case_dc    [CASES] = '{0, 0, 0, 0, 0, 0, 1, 0, 1};
+    bit [31:0] case_seed  [CASES] = '{1, 2, 3, 4, 5, 6, 7, 8, 9};
+    int        case_shift [CASES] = '{0, 1, 2, 0, 0, 0, 0, 3, 0};
 
     function automatic int case_points(int c);
         return case_short[c] ? 256 : 1536;
