@@ -10,7 +10,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 OPENROAD ?= openroad
 VIEW_SCRIPT = $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
-flow_env = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)"
+flow_env = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)" FLOW_HOOKS="$(LAYOUT_HOOKS)"
 
 # stage NAME, inputs: runs flow/NAME.tcl, which writes $(FLOW_DIR)/NAME/prach_fe.odb
 define flow_stage
@@ -100,28 +100,50 @@ picture: $(FLOW_DIR)/place/prach_fe.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/setup $(FLOW_DIR)/floorplan $(FLOW_DIR)/power_grid $(FLOW_DIR)/scan \
-	  $(FLOW_DIR)/global_place $(FLOW_DIR)/slice $(FLOW_DIR)/stitch $(FLOW_DIR)/place $(CHECK_DIR)
+	  $(FLOW_DIR)/global_place $(FLOW_DIR)/slice $(FLOW_DIR)/stitch $(FLOW_DIR)/place $(CHECK_DIR) \
+	  $(addprefix $(FLOW_DIR)/,$(LATE_STAGES))
 
 # Clock tree to final database
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place/prach_fe.odb))
-$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC) flow/late.tcl))
-$(eval $(call flow_stage,global_route,$(FLOW_DIR)/post_cts/prach_fe.odb flow/late.tcl))
-$(eval $(call flow_stage,route,$(FLOW_DIR)/global_route/prach_fe.odb flow/late.tcl))
-$(eval $(call flow_stage,final,$(FLOW_DIR)/route/prach_fe.odb flow/late.tcl))
+LATE_STAGES = cts post_cts shift_hold global_route route final eco_func eco
+LATE_COMMON = flow/late.tcl $(LAYOUT_HOOKS)
+$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC) $(LATE_COMMON)))
+$(eval $(call flow_stage,shift_hold,$(FLOW_DIR)/post_cts/prach_fe.odb $(SDC_SHIFT) $(LATE_COMMON)))
+$(eval $(call flow_stage,global_route,$(FLOW_DIR)/shift_hold/prach_fe.odb $(LATE_COMMON)))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/global_route/prach_fe.odb $(LATE_COMMON)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route/prach_fe.odb $(LATE_COMMON)))
 
 $(FLOW_DIR)/final/prach_fe.def $(FLOW_DIR)/final/prach_fe.v: $(FLOW_DIR)/final/prach_fe.odb
 
-# GDS from the final DEF and the platform's cell layouts, read in place
-$(FLOW_DIR)/final/prach_fe.gds: $(FLOW_DIR)/final/prach_fe.def flow/gds.py
-	timeout $(FLOW_TIMEOUT) klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final/prach_fe.def \
-	  -rd gds=$@ -rd platform=$(ASAP7_DIR) > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
+# GDS from a stage's DEF and the platform's cell layouts, read in place
+$(FLOW_DIR)/%/prach_fe.gds: $(FLOW_DIR)/%/prach_fe.def flow/gds.py
+	timeout $(FLOW_TIMEOUT) klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@ -rd platform=$(ASAP7_DIR) \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-.PHONY: route gds
+# ECO on the final database, a round for each mode; ECO_SPEF_DIR may name sign-off's parasitics
+ECO_SPEF_DIR ?=
+eco_round = mkdir -p $(FLOW_DIR)/$(2); \
+	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) ECO_SPEF_DIR=$(4) $(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/eco.tcl \
+	  > $(FLOW_DIR)/$(2)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2)/$(2).log; exit 1; }
+
+$(FLOW_DIR)/eco_func/prach_fe.odb: $(FLOW_DIR)/final/prach_fe.odb flow/eco.tcl $(LATE_COMMON) $(FLOW_COMMON) $(FLOW_SDC)
+	$(call eco_round,final,eco_func,func,$(ECO_SPEF_DIR))
+
+$(FLOW_DIR)/eco/prach_fe.odb: $(FLOW_DIR)/eco_func/prach_fe.odb $(SDC_SHIFT)
+	$(call eco_round,eco_func,eco,shift,)
+
+$(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/eco/prach_fe.v: $(FLOW_DIR)/eco/prach_fe.odb
+
+.PHONY: route gds eco
 route: $(FLOW_DIR)/final/prach_fe.odb
 	cat $(FLOW_DIR)/final/summary.txt
 
 gds: $(FLOW_DIR)/final/prach_fe.gds
 	tail -1 $(FLOW_DIR)/final/gds.log
+
+eco: $(FLOW_DIR)/eco/prach_fe.gds
+	cat $(FLOW_DIR)/eco_func/summary.txt $(FLOW_DIR)/eco/summary.txt
+	tail -1 $(FLOW_DIR)/eco/gds.log
 
 # clock insertion and skew at both corners, each in a session of its own
 CLOCK_STAGE ?= post_cts

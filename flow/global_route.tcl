@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] late.tcl]
 
-open_built_stage post_cts
+open_built_stage shift_hold
 set directory [stage_dir global_route]
 
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
@@ -13,7 +13,7 @@ summarize_stage global_route summary_before.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold_misses $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $directory congestion_repaired.rpt]
 global_connect

@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Mends the ends that miss hold, up to the margin. A hook may narrow it to them
+# where the tool's repair also pads ends that meet it.
+proc repair_hold_misses {margin} {
+    repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
+}
+
 # The port budgets count from the registers' mean clock arrival once the tree stands.
 proc open_built_stage {stage} {
     set ::clock_tree_built 1
@@ -67,4 +73,10 @@ proc report_paths {stage} {
     report_checks -path_delay max -group_path_count 5 -corner ss -fields {fanout capacitance slew} > [file join $directory setup_paths.rpt]
     report_checks -path_delay min -group_path_count 5 -corner ff > [file join $directory hold_paths.rpt]
     report_cell_usage > [file join $directory cell_usage.rpt]
+}
+
+if {[info exists ::env(FLOW_HOOKS)]} {
+    foreach hook $::env(FLOW_HOOKS) {
+        source $hook
+    }
 }

@@ -121,15 +121,20 @@ set clock_skew_limit 80
 # repair after the tree
 set setup_margin 10
 set hold_margin 5
+set shift_sdc_files constraints/shift.sdc
 
 # global route
 set route_layer_adjustment 0.25
 
-# Hold is repaired with margin once, behind the tree. Many scan paths sit right at
-# that margin, and a margin of 0 still pads them (2,545 cells), so on the global
-# routes a margin just under 0 mends only the ends that miss.
-set route_hold_margin -1
+# Hold is repaired with margin once, behind the tree. On the global routes only
+# the ends that miss are mended, since many scan paths sit right at that margin.
+set route_hold_margin 2
 
 # detailed route and fill
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO, on sign-off's parasitics where given
+set eco_hold_margin 2
+set eco_spef_pattern(ss) SS.spef
+set eco_spef_pattern(ff) FF.spef
