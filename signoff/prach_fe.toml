@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/prach_fe.v"
-def = "build/flow/final/prach_fe.def"
-gds = "build/flow/final/prach_fe.gds"
+def = "build/flow/eco/prach_fe.def"
+gds = "build/flow/eco/prach_fe.gds"
 
 [[mode]]
 name = "func"
