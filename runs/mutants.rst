@@ -1,0 +1,190 @@
+Mutant check of the RTL
+=======================
+
+The sign-off's mutant check changes one bit of an operator, condition,
+constant or register in the RTL, runs the eleven testbench runs against the
+changed design, and counts the mutant as caught when a run fails or hangs. It
+draws 30 mutants over all modules and 20 more from the control logic. On the
+RTL with one engine it passed in 574 s on 6 cores:
+
+=========  ==========  ========  ==================
+draw       caught      needed    survivors
+=========  ==========  ========  ==================
+all        30 of 30    26        none
+control    17 of 20    14        103, 105, 106
+=========  ==========  ========  ==================
+
+No mutant was replaced as proved equivalent. The survivors, as the check's
+table lists them:
+
+.. code-block:: text
+
+   103,control,survived,,rtl/xform_engine.v:235: g_engine[0].u_engine.running stuck at 1
+   105,control,survived,,"rtl/seq_capture.v:398: 'magnitude_bits > held_bits' stuck at 0, in the logic of u_seq_capture.bitlen"
+   106,control,survived,,"rtl/xform_engine.v:118: g_engine[0].u_engine.job_accept stuck at 1 in 'reset | job_accept', in the logic of g_engine[0].u_engine.gate_enable"
+
+The proof logs of all three are empty, so the prover reached no answer within
+its 20 s of CPU time.
+
+Survivor 105: the first pass's shift
+------------------------------------
+
+The capture keeps, for each antenna, the largest bit length of the words
+written in the last repetition, which is the bit length of M0. The engine
+shifts the first pass by max(0, bits - 15). The comparison sits in a loop over
+the antennas, and the mutant forces antenna 0's copy false, so that antenna's
+bit length stays 0 and its first pass never shifts. The next pass then sees a
+larger peak and takes the shift instead. In b4dc and in b4tone (the new case
+below) the block exponent is unchanged and only the rounding moves, which shows
+in the bins only where the first pass would have rounded an odd value.
+
+No case did that. Antenna 0's M0 in the model:
+
+=======  =======  ====  ===========
+case     M0       bits  first shift
+=======  =======  ====  ===========
+f0       1,813    11    0
+f1       1,119    11    0
+f2       888      10    0
+f3       6,545    13    0
+a1       3,841    12    0
+c2x      6,300    13    0
+b4dc     43,128   16    1
+c0       410      9     0
+=======  =======  ====  ===========
+
+b4dc shifts, but its input is constant and every word it captures is even, so
+the first pass divides without rounding. For the same reason b4dc, the only
+case with more than eight repetitions, never reaches the round-half-to-even of
+the halving. Full-scale noise does not help in a short format: with twelve
+halved repetitions at RATE 1 the filters leave M0 between 3,346 and 4,928 (12
+or 13 bits) for seeds 9 to 11. We therefore kept b4dc's input and let FREQ turn
+it into a tone. On a bin centre the twelve repetitions add up to a magnitude of
+about 60,800 in every word, so every word has 16 bits, the first one included.
+At 3.04 bins they add up to 40,349 at most, and the first and last words
+written have 15 bits.
+
+======  ====  =====  ====  ====  ========  ====  ====  =====  ===  ========
+case    rate  short  reps  skip  freq      mode  seed  shift  sat  exponent
+======  ====  =====  ====  ====  ========  ====  ====  =====  ===  ========
+b4tone  1     1      12    117   001851EC  dc    9     0      0    7
+======  ====  =====  ====  ====  ========  ====  ====  =====  ===  ========
+
+Of the 6,144 values in its capture window 2,955 are odd, and 1,473 of these
+round up in the halving. In the model each of these faults changes bins of
+every antenna of b4tone and none of b4dc:
+
+========================================  ===================
+fault                                     b4tone bins changed
+========================================  ===================
+first shift 0 (mutant 105)                45 of 139
+bit length of the first word written      45 of 139
+bit length of the last word written       45 of 139
+halving truncates                         61 of 139
+halving rounds half up                    59 of 139
+halving rounds half away from zero        63 of 139
+========================================  ===================
+
+The short_formats run opened c0 and a1 at consecutive strobes with PERIOD 1.
+c0 is also in four other runs, so short_formats now opens b4tone in its place.
+b4tone's samples end at cycle 944,120, 182,629 cycles before strobe 1, and the
+run takes 1,305,403 core cycles with either case. The run also fails now if
+strobe 1 comes before a1 is committed.
+
+We checked the change with three faults of our own in copies of the RTL,
+each built into the old and the new bench and run through all eleven runs:
+
+=======================================  ===========  ==========================
+fault in seq_capture                     old bench    new bench
+=======================================  ===========  ==========================
+antenna 0's comparison false (as 105)    11 passed    short_formats fails, 45 bins
+comparison true (last word's bits)       11 passed    short_formats fails, 360 bins
+halving truncates                        11 passed    short_formats fails, 488 bins
+=======================================  ===========  ==========================
+
+The first mismatch with the copy of mutant 105:
+
+.. code-block:: text
+
+   MISMATCH core cycle 937023, occasion 0 (b4tone), antenna 0, bin 0: expected E 7 I -2 Q -28 last 0, got E 7 I -2 Q -27 last 0 (antenna 0, bin 0)
+   run short_formats: 2 occasions, 16 packets, 2224 bins checked, 45 mismatches, 7 other checks, 0 errors, 1305403 core cycles
+   BENCH FAIL
+
+Survivors 103 and 106: the engine's idle cycles
+-----------------------------------------------
+
+Neither can change an output, so both stay survivors and no test is added.
+
+``running`` (state is STATE_RUN) is used only in ``read_issue`` and
+``write_issue``, which also need ``reads_left`` and ``write_ready``. It is not
+only a clock-gate enable, because these two drive the address counters, the
+in-flight flags and the buffer requests. Outside STATE_RUN both are low, so
+stuck at 1 it changes nothing. ``reads_left`` is set only on the way into
+STATE_RUN and is cleared by the last read of a pass, which comes before the
+last write that leaves STATE_RUN. Every word of a pass is read once and
+written back once, so after that last write no word waits in the write-back
+queue and none is in flight. Reset clears both.
+
+Stuck at 1, ``job_accept`` keeps the engine's clock gate open in every cycle.
+The gate is closed only when there is no reset and no job accepted, the queue
+is empty, and no bin is in flight or valid. The engine is then in STATE_IDLE
+and every valid flag of the read, butterfly, twiddle and write-back pipelines
+is low. The extra edges load only registers without an enable: the pair read
+registers, ``read_word``, and the data stages of the butterfly and the twiddle
+multiplier. Each of these is used only under a valid flag (``bin_out`` masks
+``bin_i`` and ``bin_q`` with ``bin_valid``, the butterfly takes ``read_word``
+with ``read_flight_4``, the write-back queue takes a word with
+``rotate_valid``), and a valid flag reaches them only through the same stages,
+which load fresh data on the way. The mutant therefore costs power and nothing
+else.
+
+A proof of either needs an invariant over the engine's counters, which the
+prover did not find in its time. We tested both invariants in a copy of the
+engine with two checks, run through all eleven runs of the new bench, and
+neither fired. With the first check's state condition dropped, or the second
+check taking the gate as open, each fired in core_reset, so both can fail.
+
+==========================================================  ====================
+check, in every cycle outside reset                         cycles per run
+==========================================================  ====================
+outside STATE_RUN, ``reads_left`` and ``write_ready`` low   175,495 to 3,775,258
+gate closed, STATE_IDLE and no valid flag, issue or start   173,962 to 3,768,448
+==========================================================  ====================
+
+Bench after the change
+----------------------
+
+The sign-off's design and bench checks passed on the committed bench (design
+in 61 s, bench in 113 s with 6 jobs). Every run ended with BENCH PASS:
+
+=================  ==========  ======
+run                cycles      time
+=================  ==========  ======
+workload           1,171,274   10.1 s
+long_repeat        2,741,511   22.3 s
+format2            3,923,198   30.5 s
+format3_short      1,403,490   11.7 s
+full_scale         953,074     8.2 s
+long_then_short    1,213,850   9.8 s
+commit_in_readout  1,215,009   9.2 s
+stalls, seed 1     657,292     6.0 s
+ring_reset         395,155     3.4 s
+core_reset         201,870     1.5 s
+short_formats      1,305,403   8.5 s
+=================  ==========  ======
+
+The runs took 121 s in all, 15,181,126 core cycles, against the bench's target
+of 40 s. The change added no cycles, so that figure is as before.
+
+What stays open
+---------------
+
+103 and 106 remain survivors by design, and the control bar allows for them.
+The mutant check itself was not rerun. It draws from each expression's own
+text, so it should draw the same mutants, and with 105 caught by
+short_formats the control draw would give 18 of 20.
+
+One weakness remains in the cases. No noise case reaches a first-pass shift,
+because the filters leave full-scale noise at 13 bits or less in M0, so the
+first pass rounds only on b4tone's tone. The bench also stays three times
+over its time target, which this change neither helped nor worsened.
