@@ -170,9 +170,10 @@ check-clock-selftest: $(FLOW_DIR)/cts/prach_fe.odb
 	grep "^FAIL" $(CHECK_DIR)/clock_faulty.txt
 
 ROUTE_PICTURE = runs/prach_fe_route.png
-route-picture: $(FLOW_DIR)/final/prach_fe.def
+ROUTE_PICTURE_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
+route-picture: $(ROUTE_PICTURE_DEF)
 	mkdir -p $(CHECK_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final/prach_fe.def PICTURE_FILE=$(ROUTE_PICTURE) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_PICTURE_DEF) PICTURE_FILE=$(ROUTE_PICTURE) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
 	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/route_picture.tcl > $(CHECK_DIR)/route_picture.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/route_picture.log; exit 1; }
 	test -s $(ROUTE_PICTURE)

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 summarize_stage global_route summary_before.txt
 
 global_route -start_incremental
-repair_design
+repair_design_with_test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_misses $route_hold_margin
 detailed_placement

@@ -9,12 +9,27 @@ proc repair_hold_misses {margin} {
 }
 
 # The port budgets count from the registers' mean clock arrival once the tree stands.
-proc open_built_stage {stage} {
+proc built_constraints {} {
     set ::clock_tree_built 1
-    open_stage $stage
-    set_thread_count $::late_thread_count
+    read_constraints
     set_propagated_clock [all_clocks]
     set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc open_built_stage {stage} {
+    read_libraries 0
+    read_db [stage_db $stage]
+    set_thread_count $::late_thread_count
+    built_constraints
+}
+
+# The test ports are constant in every mode, so the timer gives their trees no
+# slew, and scan_en reached 355 ps against 320 at sign-off. Their trees are
+# repaired with the case analysis lifted.
+proc repair_design_with_test_ports {} {
+    unset_case_analysis [get_ports $::test_ports]
+    repair_design
+    built_constraints
 }
 
 proc worst_and_total {delay corner} {

@@ -6,7 +6,8 @@ open_built_stage cts
 estimate_parasitics -placement
 summarize_stage post_cts summary_before.txt
 
-repair_design
+buffer_ports
+repair_design_with_test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

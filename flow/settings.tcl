@@ -122,6 +122,7 @@ set clock_skew_limit 80
 set setup_margin 10
 set hold_margin 5
 set shift_sdc_files constraints/shift.sdc
+set test_ports {scan_en scan_mode}
 
 # global route
 set route_layer_adjustment 0.25
