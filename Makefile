@@ -10,7 +10,7 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
-.PHONY: help test ci-targets lock function model-check cases-check unit-tests
+.PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest signoff
 
 help:
 	@echo "make test          every check that CI runs, in order"
@@ -19,6 +19,7 @@ help:
 	@echo "make model-check   self-checks of the reference model and its cases"
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
+	@echo "make signoff       layout to GDS, the sign-off command and the own checks"
 
 # specification's locked limits
 lock:
@@ -45,10 +46,31 @@ UNIT_TESTS = front_end xform_engine capture_output cfg
 unit-tests:
 	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
 
+# SLVT share of the placed cells, and a DEF over the limit that must fail
+VT_DEF ?= $(FLOW_DIR)/place/prach_fe.def
+check-vt: $(VT_DEF)
+	$(PYTHON) flow/check_vt.py $(VT_DEF)
+
+check-vt-selftest:
+	if $(PYTHON) flow/check_vt.py tests/cases/vt_over_limit.def; then \
+	  echo "the SLVT check passed a DEF over its limit"; exit 1; fi
+
+# whole sign-off: layout through the ECO and GDS, the command, and the own checks
+FINAL_DIR = $(FLOW_DIR)/eco
+signoff: eco
+	$(MAKE) check-clock CLOCK_STAGE=eco
+	$(MAKE) check-slices SLICE_DEF=$(FINAL_DIR)/prach_fe.def
+	$(MAKE) check-vt VT_DEF=$(FINAL_DIR)/prach_fe.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/prach_fe.v
+	$(MAKE) xcheck
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 | tee build/signoff/signoff.log
+	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
+
 # CI: each target runs alone and is counted
 CI_TARGETS = lock model-check cases-check unit-tests function synth eqcheck ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices early-placed eqcheck-layout \
-             scan-shift scan-shift-selftest xcheck xcheck-selftest
+             check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 ci-targets:
 	@echo $(CI_TARGETS)
 
