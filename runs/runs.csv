@@ -6,3 +6,5 @@ rtl_grid_dense,"RTL working copy, 53,319 cells",place,-9.3,-13.5,-16.3,0.099,not
 rtl_committed,"committed RTL, 50,817 cells",place,2.9,0.0,-16.4,0 (trial global route),not routed,9113.2,62560,53022,0.561,2.7,placement_density.rst
 rtl_committed_density50,"committed RTL, 50,817 cells",place,-3.5,-3.7,-16.4,0 (trial global route),not routed,9143.1,62942,53404,0.561,2.6,placement_density.rst
 rtl_committed_bin_out_east,"committed RTL, 50,817 cells",place,-1.0,-1.0,-16.4,0 (trial global route),not routed,9156.8,62859,53321,0.561,2.4,placement_density.rst
+route_first,"committed RTL, one engine, 39,356 cells",final,33.9,0.0,-2.8,0,0,8109.2,57484,48185,0.571,,clock_tree_and_route.rst
+route_first_eco,"committed RTL, one engine, 39,356 cells",eco (sign-off),42.2,0.0,0.2,0,0,8109.9,57494,48195,0.571,,clock_tree_and_route.rst
