@@ -105,7 +105,7 @@ clean-flow:
 
 # Clock tree to final database
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place/prach_fe.odb))
-LATE_STAGES = cts post_cts shift_hold global_route route final eco_func eco
+LATE_STAGES = cts post_cts shift_hold global_route route final eco_func eco eco_signoff
 LATE_COMMON = flow/late.tcl $(LAYOUT_HOOKS)
 $(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC) $(LATE_COMMON)))
 $(eval $(call flow_stage,shift_hold,$(FLOW_DIR)/post_cts/prach_fe.odb $(SDC_SHIFT) $(LATE_COMMON)))
@@ -134,7 +134,12 @@ $(FLOW_DIR)/eco/prach_fe.odb: $(FLOW_DIR)/eco_func/prach_fe.odb $(SDC_SHIFT)
 
 $(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/eco/prach_fe.v: $(FLOW_DIR)/eco/prach_fe.odb
 
-.PHONY: route gds eco
+# a further round on the ECO's database, with sign-off's parasitics of that database
+SIGNOFF_PARASITICS ?= build/signoff/backend_timing/parasitics
+$(FLOW_DIR)/eco_signoff/prach_fe.odb: $(FLOW_DIR)/eco/prach_fe.odb
+	$(call eco_round,eco,eco_signoff,func,$(SIGNOFF_PARASITICS))
+
+.PHONY: route gds eco eco-signoff
 route: $(FLOW_DIR)/final/prach_fe.odb
 	cat $(FLOW_DIR)/final/summary.txt
 
@@ -144,6 +149,9 @@ gds: $(FLOW_DIR)/final/prach_fe.gds
 eco: $(FLOW_DIR)/eco/prach_fe.gds
 	cat $(FLOW_DIR)/eco_func/summary.txt $(FLOW_DIR)/eco/summary.txt
 	tail -1 $(FLOW_DIR)/eco/gds.log
+
+eco-signoff: $(FLOW_DIR)/eco_signoff/prach_fe.gds
+	cat $(FLOW_DIR)/eco_signoff/summary_before.txt $(FLOW_DIR)/eco_signoff/summary.txt
 
 # clock insertion and skew at both corners, each in a session of its own
 CLOCK_STAGE ?= post_cts

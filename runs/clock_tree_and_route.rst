@@ -125,6 +125,13 @@ pass, and so do placement (4 of 4), macros (11 of 11), grid (7 of 7) and
 routing (6 of 6, no router marker, no open or short). The antenna check is not
 applicable, since the kit has no antenna rules.
 
+We then read sign-off's own parasitics of the ECO database back into the ECO
+script (``make eco-signoff``). It timed hold at FF at +0.7 ps and setup at SS
+at +41.5 ps, against sign-off's +0.2 and +42.2, and added four hold cells on
+three ends under its 2 ps margin (+3.1 ps on our extraction). That database
+(``build/flow/eco_signoff``) was not run through sign-off, so the DEF and GDS
+handed to sign-off stay those of ``build/flow/eco``.
+
 What was not checked
 --------------------
 
