@@ -154,7 +154,7 @@ eco-signoff: $(FLOW_DIR)/eco_signoff/prach_fe.gds
 	cat $(FLOW_DIR)/eco_signoff/summary_before.txt $(FLOW_DIR)/eco_signoff/summary.txt
 
 # clock insertion and skew at both corners, each in a session of its own
-CLOCK_STAGE ?= post_cts
+CLOCK_STAGE ?= eco
 CLOCK_DB ?= $(FLOW_DIR)/$(CLOCK_STAGE)/prach_fe.odb
 CLOCK_REPORT ?= $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report.txt
 clock_report = rm -f $(2); status=0; for corner in ss ff; do \
