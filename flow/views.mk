@@ -1,0 +1,51 @@
+# Hand-off views of the final database, included after flow/flow.mk
+
+VIEWS_DIR ?= build/views
+VIEWS_FROM ?= $(FLOW_DIR)/eco
+VIEWS_DB = $(VIEWS_FROM)/prach_fe.odb
+VIEWS_SDC = constraints/views.sdc
+VIEWS_THREADS ?= 4
+VIEWS_TIMEOUT ?= 1800
+
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
+
+$(VIEWS_FILES): LAYOUT_THREADS = $(VIEWS_THREADS)
+
+.PHONY: views clean-views
+
+# The views only read the layout and never rebuild it, since the flow owns it.
+# A stamp of the database and GDS takes the place of a prerequisite, so that a
+# new ECO still renews every view.
+views_source = $(VIEWS_DB) $(VIEWS_FROM)/prach_fe.gds
+$(VIEWS_DIR)/source.txt: FORCE
+	@for file in $(views_source); do test -s $$file || { echo "$$file is missing: make eco builds it"; exit 1; }; done
+	@mkdir -p $(VIEWS_DIR)
+	@ls -l --time-style=full-iso $(views_source) | cmp -s - $@ || ls -l --time-style=full-iso $(views_source) > $@
+
+FORCE:
+
+$(VIEWS_DIR)/prach_fe.gds: $(VIEWS_DIR)/source.txt
+	cp $(VIEWS_FROM)/prach_fe.gds $@
+
+$(VIEWS_DIR)/prach_fe.lef $(VIEWS_DIR)/prach_fe.v $(VIEWS_DIR)/prach_fe.spef &: $(VIEWS_DIR)/source.txt flow/views_layout.tcl $(FLOW_COMMON)
+	$(views_env) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_layout.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
+
+# one corner a session, and the SDC from the slow one
+views_timing = $(views_env) VIEWS_CORNER=$(1) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+views_timing_inputs = $(VIEWS_DIR)/prach_fe.spef flow/views.tcl $(VIEWS_SDC) $(SDC_FUNC) $(FLOW_COMMON)
+
+$(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe.sdc &: $(views_timing_inputs)
+	VIEWS_SDC_OUT=$(VIEWS_DIR)/prach_fe.sdc $(call views_timing,ss)
+
+# The fast corner waits for the slow one, so that make -j stays within VIEWS_THREADS.
+$(VIEWS_DIR)/prach_fe_ff.lib: $(views_timing_inputs) | $(VIEWS_DIR)/prach_fe_ss.lib
+	$(call views_timing,ff)
+
+views: $(VIEWS_FILES)
+	ls -l $(VIEWS_FILES)
+
+clean-views:
+	rm -rf $(VIEWS_DIR)
