@@ -6,13 +6,14 @@ VIEWS_DB = $(VIEWS_FROM)/prach_fe.odb
 VIEWS_SDC = constraints/views.sdc
 VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 1800
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
-$(VIEWS_FILES): LAYOUT_THREADS = $(VIEWS_THREADS)
+$(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
 
-.PHONY: views clean-views
+.PHONY: views views-check views-check-selftest clean-views
 
 # The views only read the layout and never rebuild it, since the flow owns it.
 # A stamp of the database and GDS takes the place of a prerequisite, so that a
@@ -46,6 +47,36 @@ $(VIEWS_DIR)/prach_fe_ff.lib: $(views_timing_inputs) | $(VIEWS_DIR)/prach_fe_ss.
 
 views: $(VIEWS_FILES)
 	ls -l $(VIEWS_FILES)
+
+# Each view is read back in sessions of its own: the abstract and both Liberty
+# files as a top reads them, the netlist with its SPEF and SDC, and the GDS.
+check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
+
+views-check: $(VIEWS_FILES)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_DIR)/prach_fe_ff.lib,$(VIEWS_CHECK_DIR)/views_check.txt) \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/views_check.log; exit 1; }
+	$(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_check.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_check.log; exit 1; }
+	timeout $(VIEWS_TIMEOUT) klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/prach_fe.gds \
+	  -rd lef=$(VIEWS_DIR)/prach_fe.lef -rd design=prach_fe -rd report=$(VIEWS_CHECK_DIR)/gds_check.txt \
+	  > $(VIEWS_CHECK_DIR)/gds_check.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds_check.log; exit 1; }
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt
+
+# The check must fail on a fast view that has the slow numbers, and on a
+# Liberty file that is cut short.
+views-check-selftest: $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe_ff.lib $(VIEWS_DIR)/prach_fe.lef
+	mkdir -p $(VIEWS_CHECK_DIR)
+	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
+	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/slow_as_fast.lib,$(VIEWS_CHECK_DIR)/check_slow_as_fast.txt); then \
+	  echo "the check passed a fast view with the slow numbers"; exit 1; fi
+	grep "^FAIL ff_faster " $(VIEWS_CHECK_DIR)/check_slow_as_fast.txt
+	head -c 100000 $(VIEWS_DIR)/prach_fe_ff.lib > $(VIEWS_CHECK_DIR)/cut_short.lib
+	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
+	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
+	tail -3 $(VIEWS_CHECK_DIR)/check_cut_short.log
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
