@@ -10,7 +10,7 @@ set chains_expected [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAI
 # targets
 set target {
     utilization 0.54 utilization_tolerance 0.01
-    width_over_height 1.25 aspect_tolerance 0.01
+    width_over_height 1.25 aspect_tolerance 0.0005
     die_margin_max 5.0
     placed_utilization_max 0.70
     strip_min 30.0 front_end_min 40.0 east_strip_min 11.0
@@ -73,8 +73,9 @@ result outline_utilization [expr {abs($netlist_utilization - [dict get $target u
     [format "%.3f of the core from synthesis (%.1f + %.1f um2 in %.1f x %.1f um)" $netlist_utilization $netlist_cell_area $netlist_macro_area $core_width $core_height]
 set recorded [lmap value $core_box {expr {round($value * $dbu)}}]
 result outline_record [expr {$recorded eq [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}] "core matches the generated outline record"
-set aspect [expr {$core_width / $core_height}]
-result aspect [expr {abs($aspect - [dict get $target width_over_height]) <= [dict get $target aspect_tolerance]}] [format "width over height %.3f" $aspect]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result aspect [expr {abs($aspect - [dict get $target width_over_height]) <= [dict get $target aspect_tolerance]}] \
+    [format "die width over height %.4f (%.3f x %.3f um)" $aspect [um [$die dx]] [um [$die dy]]]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
     [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set margin_ok 1

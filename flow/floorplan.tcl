@@ -28,15 +28,26 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
+# The die, which is the block's outline, is exactly width_over_height times as
+# wide as it is high. The core inside it takes the cells and macros at the
+# target utilization, so its own ratio differs by the margins.
 if {[llength $frozen_core] == 2} {
     lassign $frozen_core core_width core_height
+    set die_height [expr {$core_height + 2 * $die_margin}]
+    set die_width [expr {$width_over_height * $die_height}]
 } else {
     set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-    set core_height [snap_up [expr {sqrt($core_target / $width_over_height)}] $row_height]
-    set core_width [snap_up [expr {$core_height * $width_over_height}] $site_width]
+    set margin_sum [expr {2 * $die_margin * ($width_over_height + 1)}]
+    set margin_product [expr {4 * $die_margin * $die_margin - $core_target}]
+    set die_height [expr {($margin_sum + sqrt($margin_sum * $margin_sum - 4 * $width_over_height * $margin_product)) / (2 * $width_over_height)}]
+
+    # An even row count keeps the die width on the manufacturing grid.
+    set row_pair [expr {2 * $row_height}]
+    set core_height [expr {round(($die_height - 2 * $die_margin) / $row_pair) * $row_pair}]
+    set die_height [expr {$core_height + 2 * $die_margin}]
+    set die_width [expr {$width_over_height * $die_height}]
+    set core_width [expr {floor(($die_width - 2 * $die_margin) / $site_width + 1e-6) * $site_width}]
 }
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
 set core_x $die_margin
 set core_y $die_margin
 initialize_floorplan -site $site \
