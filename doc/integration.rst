@@ -1,0 +1,295 @@
+PRACH receive front end: integration notes
+==========================================
+
+``prach_fe`` is a flat hard macro on ASAP7 that serves eight receive antennas.
+The chip carries four of them, which share the configuration ring and the
+subframe strobe. These notes are for the chip team that places the four
+copies, powers them, clocks them and brings them up. What each port and
+register does is in the interface specification (PRACH receive front end:
+interface), and the reasons behind the floorplan and the budgets are in the
+specification (PRACH receive front end: specification).
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the routed
+database after the ECO. It only reads that database, so ``make eco`` must have
+run first. ``make views-check`` reads every view back in sessions of its own
+and fails when one does not load or when the FF view is not faster than the SS
+one.
+
+======================  ==============================================================
+file                    content
+======================  ==============================================================
+``prach_fe.gds``        layout, top cell ``prach_fe``, a copy of the ECO's GDS
+``prach_fe.lef``        abstract, ``CLASS BLOCK``, 288.522 x 231.660 um
+``prach_fe_ss.lib``     timing model at SS, library ``prach_fe_ss``, cell ``prach_fe``
+``prach_fe_ff.lib``     timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
+``prach_fe.v``          routed netlist, without fill and tap cells
+``prach_fe.spef``       parasitics of the routed database, for both corners
+``prach_fe.sdc``        functional constraints, as the timing models were written
+======================  ==============================================================
+
+The SRAM macros ship no layout of their own, so the GDS holds their LEF
+shapes. The kit has one set of extraction rules, so one SPEF serves both
+corners. The SDC is written out by the timer, with each port delay tied to a
+register clock pin at the mean clock arrival, and without the driving cells
+(see Clocks and port budgets). The netlist, SPEF and SDC time the block on
+their own, and ``make views-check`` does exactly that at SS (setup slack
+34.5 ps, hold slack 10.1 ps, every loaded net annotated).
+
+Outline and pins
+----------------
+
+The block is 288.522 um wide and 231.660 um tall. The abstract closes M1 to M9
+over the whole outline, so nothing of the top may be routed across it on
+those layers. The signal pins sit on the edges, each a small shape on one
+layer (0.084 x 0.024 um on M4 and M5, about 0.07 x 0.03 um on M6 and M7), and
+the top's router reaches them from outside.
+
+=====  ==========  ===========  ==============================================
+edge   layers      pins         ports
+=====  ==========  ===========  ==============================================
+west   M4, M6      25, 14       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
+                                ``sf_strobe``
+east   M4, M6      32, 20       ``m_axis_*``
+north  M5, M7      13, 7        ``ring_clk``, ``ring_rst_n``, ``ring_*``
+south  M5, M7      12, 6        ``scan_en``, ``scan_mode``, ``scan_in``,
+                                ``scan_out``
+=====  ==========  ===========  ==============================================
+
+That is 129 signal pins. ``core_clk`` enters on M4 at y = 113.87 um, near the
+middle of the west edge, and ``ring_clk`` on M5 at x = 76.52 um on the north
+edge. The facing blocks are expected on the same sides: the DDC on the west,
+the framer on the east and the ring on the north.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's only supplies, and their pins are its own
+straps on M8 and M9, each 1.6 um wide.
+
+=====  =========  ==========  ===================================  ======
+net    layer      direction   position of the first strap (um)     straps
+=====  =========  ==========  ===================================  ======
+VDD    M9         vertical    x = 5.96, then every 10.8             26
+VSS    M9         vertical    x = 3.36, then every 10.8             27
+VDD    M8         horizontal  y = 5.26, then every 21.6             11
+VSS    M8         horizontal  y = 2.66, then every 21.6             11
+=====  =========  ==========  ===================================  ======
+
+The M9 straps run from y = 2.151 to 229.509 um and the M8 straps from
+x = 2.16 to 286.362 um. The abstract closes M8 and M9 everywhere else over the
+block, so a top grid on those layers must either run on exactly these strap
+positions, which places the block on the top's 10.8 um M9 pitch, or end at the
+block's edge and join the strap ends there. Only the Pad layer above M9 stays
+open over the block. Every M9 strap must be fed, because the block's IR drop
+was estimated with a source on each of them.
+
+Clocks and port budgets
+-----------------------
+
+The two clocks are asynchronous. The only paths between them are the two
+handshakes of the configuration, which cross through synchronizers inside the
+block (see the specification, section Clocks, resets and test).
+
+============  ========  =====================  ==================================
+clock         period    uncertainty            insertion at the ECO database, SS
+============  ========  =====================  ==================================
+``core_clk``  889 ps    25 ps setup, 10 hold   251 to 274 ps at the flops,
+                                               267 to 293 ps at the SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  138 to 149 ps
+============  ========  =====================  ==================================
+
+At FF the core tree reaches the flops between 154 and 174 ps. The port
+budgets below count from the mean clock arrival at the block's registers
+(242 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
+the DDC's and the framer's registers are clocked at that same moment. The
+top's tree must therefore balance those registers against the block's
+registers, not against its pin, and feed the pin earlier by the block's own
+insertion. The timing views carry that insertion on each clock pin, 219 to
+270 ps for ``core_clk`` at SS and 135 to 167 ps at FF.
+
+===================================  ======  ======  ============
+ports                                input   output  clock
+===================================  ======  ======  ============
+``s_axis_*``, ``sf_strobe``          356 ps          ``core_clk``
+``m_axis_*`` outputs                         444 ps  ``core_clk``
+``m_axis_tready``                    444 ps          ``core_clk``
+``ring_in_*``, ``ring_out_*``        4.5 ns  4.5 ns  ``ring_clk``
+``scan_in[6:0]``, ``scan_out[6:0]``  356 ps  356 ps  ``core_clk``
+``scan_in[7]``, ``scan_out[7]``      4.0 ns  4.0 ns  ``ring_clk``
+===================================  ======  ======  ============
+
+The figures are the maximum delays outside the block, and every minimum is 0.
+Sign-off drives every input from a ``BUFx4_ASAP7_75t_L`` and loads every
+output with 5 fF, or 10 fF on ``m_axis_tdata``, ``m_axis_tuser``,
+``m_axis_tvalid`` and ``m_axis_tlast``. The driving cells are left out of the
+SDC that the views were written from, because a timing model writer may count
+a port's driver into its arcs, the clock port's too. ``core_rst_n`` and
+``ring_rst_n`` are asynchronous and reach only their synchronizers, where they
+get one core period and no hold check.
+
+Timing views
+------------
+
+================  ====================  ====================
+                  ``prach_fe_ss.lib``   ``prach_fe_ff.lib``
+================  ====================  ====================
+cells             ASAP7 LVT and SLVT,   ASAP7 LVT and SLVT,
+                  SS                    FF
+voltage           0.63 V                0.77 V
+temperature       100 C                 0 C
+SRAM models       typical only          typical only
+================  ====================  ====================
+
+Each view is written from the routed database with its extracted parasitics,
+in a session that has only its own corner's libraries. It holds, for every
+input, setup and hold against its clock, and for every output a late and an
+early clock-to-output (the early one in the group that has an ``sdf_cond``).
+Each clock pin also carries the block's own tree delay, its minimum pulse
+width and its minimum period. ``make views-check`` reads both views into one
+session with the LEF, ties a top's ports straight to the pins and times them
+with propagated clocks, at zero input slew and 5 fF:
+
+===============  ===================  ============  =======  =======
+arc              pin                  clock         SS (ps)  FF (ps)
+===============  ===================  ============  =======  =======
+clock to output  ``m_axis_tvalid``    ``core_clk``  410.5    238.5
+clock to output  ``m_axis_tdata[0]``  ``core_clk``  397.1    233.9
+clock to output  ``ring_out_frame``   ``ring_clk``  253.0    145.0
+clock to output  ``scan_out[0]``      ``core_clk``  443.0    259.1
+setup            ``s_axis_tvalid``    ``core_clk``  -76.5    -56.5
+hold             ``s_axis_tvalid``    ``core_clk``  149.2    100.8
+setup            ``sf_strobe``        ``core_clk``  -111.7   -74.9
+hold             ``sf_strobe``        ``core_clk``  183.5    117.0
+setup            ``m_axis_tready``    ``core_clk``  74.4     19.9
+hold             ``m_axis_tready``    ``core_clk``  173.6    117.7
+setup            ``ring_in_frame``    ``ring_clk``  324.2    165.8
+hold             ``ring_in_frame``    ``ring_clk``  -9.8     10.3
+===============  ===================  ============  =======  =======
+
+Every one of the 68 outputs is faster at FF, by a factor of 0.57 to 0.59. The
+block's clock tree is inside these numbers, which is why the setup times at the
+sample inputs are negative and their hold times large.
+
+A few things are worth knowing before the views are used at the top:
+
+- Time the block with propagated clocks. With ideal clocks the tree delay is
+  taken off every arc. With ideal clocks and both views loaded into one
+  OpenROAD session, the FF clock to output of ``m_axis_tvalid`` came out as
+  -31.5 ps, against 71.1 ps with the FF view alone, because the slow tree was
+  taken off. With propagated clocks both cases give 238.5 ps.
+- The arcs carry no derate. The top's own ``set_timing_derate`` (5% in the
+  specification) applies to them as to any cell.
+- The views time the functional mode only. ``scan_en`` and ``scan_mode`` are
+  held low there, so they have no arcs, and scan shift across the block's
+  edge must be timed flat with the netlist, the SPEF and the block's
+  shift-mode constraints.
+- ``core_rst_n`` and ``ring_rst_n`` have a setup arc and no hold arc. Their
+  one-period exception to the synchronizer cannot be carried into the model,
+  so the setup arc is the plain one to their clock, which is tighter than
+  sign-off.
+- The Liberty area (36,317 um2) is not the outline's area. The outline is
+  in the LEF.
+
+Power
+-----
+
+The specification's IR budget (section Floorplan) assumes 3 mW for each
+2048x39 SRAM and 1.5 mW for each 256x64 SRAM, and sign-off takes the same
+figures for the drop. The only power figure so far is the static estimate at
+placement, in the run record Power grid density from the first static drop
+estimate. It propagates an activity of 0.2 from the inputs through the logic,
+with ideal clocks and before the clock tree, and gives 100 mW at SS for one
+block, 32 mW of it in the SRAMs' models. Four blocks would then draw roughly
+0.4 W, and more with their clock trees. The block's own static drop was
+estimated at 2.98% on ``VDD`` against its limit of 3% (run record Clock tree,
+routing and the first sign-off of the layout). The drop of the top's grid at
+the block's straps comes on top of that, and the chip's budget must allow for
+both. The sign-off power check, which takes the activity of the testbench's
+workload, is not reported here.
+
+Bring-up
+--------
+
+Both resets act synchronously through two flops, two to three cycles of their
+own clock after the pin changes, so each clock must run while its reset is
+low (see the interface specification, section Resets). In functional mode
+``scan_en`` and ``scan_mode`` are tied low. We bring a block up in this order:
+
+1. Start ``core_clk`` and ``ring_clk``, and hold ``core_rst_n`` and
+   ``ring_rst_n`` low for at least three cycles of each clock.
+2. Release both resets, in either order.
+3. Hold ``ring_in_frame`` low at the first block of the ring for at least one
+   ring cycle. A block that leaves reset ignores its ring input until it has
+   seen the frame marker low for a cycle, and it keeps its own
+   ``ring_out_frame`` low until then, so one low cycle at the start of the
+   ring lets every block join.
+4. Read ``ID`` (0xA7) from each block to see that the ring is whole.
+5. Write ``PERIOD``, ``FORMAT``, ``SKIP_LO``, ``SKIP_HI`` and ``FREQ_0`` to
+   ``FREQ_3``, then write ``COMMIT``.
+6. The block loads the new settings at the first strobe that finds the commit
+   request past its synchronizer, and an occasion can open at that strobe.
+   ``STATUS`` bit 0 stays high until the handshake has ended, and bit 1 (core
+   was reset) is cleared by that load.
+
+Samples may arrive on ``s_axis`` at any time. They are dropped until an
+occasion opens, and ``m_axis_tready`` may be held high.
+
+A core reset alone, later on, returns the active settings to their reset
+values, so ``PERIOD`` is 0 and no occasion opens. The shadow registers on the
+ring side keep their values, so a new ``COMMIT`` alone restores the settings,
+and ``STATUS`` bit 1 tells the controller that one is needed. A ring reset
+alone clears the shadow registers, while the core keeps running on its active
+settings. The registers must then be written again before the next
+``COMMIT``.
+
+Four blocks on one ring
+-----------------------
+
+The four blocks form one daisy chain on ``ring_clk``. The controller drives
+``ring_in_frame`` and ``ring_in_data`` of block 0, each block's
+``ring_out_*`` drives the next block's ``ring_in_*``, and block 3's outputs
+return to the controller. ``ring_clk`` and ``ring_rst_n`` may be shared by all
+four. The blocks are identical and have no identity pin: a block is addressed
+by its place in the chain, through the hop byte (see the interface
+specification, section Configuration ring).
+
+Every block passes each byte on one ring cycle later and decrements the hop
+byte. The block that receives a hop of 0 executes the frame and passes on a
+hop of 255, which no later block can count down to 0 again. The controller
+therefore sends a hop of n to reach block n, and the frame comes back after
+four ring cycles with a hop of 252 + n. For example, a read of ``ID`` from
+block 2:
+
+===========  ===========  ===========  ===========  ==========================
+byte         sent         at block 2   returned     meaning
+===========  ===========  ===========  ===========  ==========================
+hop          0x02         0x00         0xFE         executed by block 2
+command      0x02         0x02         0x02         read
+address      0x0F         0x0F         0x0F         ``ID``
+data         0x00         0x00         0xA7         the block's identity
+===========  ===========  ===========  ===========  ==========================
+
+A frame sent with a hop of 4 comes back with a hop of 0 and its data
+unchanged, because no block took it. Frames need one low cycle of
+``ring_in_frame`` between them, so the controller can send one frame every
+five ring cycles (50 ns).
+
+All four blocks take ``sf_strobe`` from the timing unit, and each loads its own
+commit at the first strobe after its request has crossed. To have all four
+change their settings at the same strobe, the controller writes the four
+``COMMIT`` frames together and well clear of a strobe (strobes come every
+1 ms), then checks that ``STATUS`` bit 0 of each has fallen before the next
+strobe.
+
+What was not checked
+--------------------
+
+The views were read back, and the numbers above come from those reads. The
+abstract has not been placed in a top and routed to, the supply alignment
+above has not been tried with a top grid, and the views were not compared with
+flat timing of the block inside a top. The GDS is the ECO's, as handed to
+sign-off, and its DRC, LVS and IR drop are judged there, not by the views
+check.
