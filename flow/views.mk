@@ -76,7 +76,7 @@ views-check-selftest: $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe_ff.lib 
 	head -c 100000 $(VIEWS_DIR)/prach_fe_ff.lib > $(VIEWS_CHECK_DIR)/cut_short.lib
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
 	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
-	tail -3 $(VIEWS_CHECK_DIR)/check_cut_short.log
+	grep "ERROR STA" $(VIEWS_CHECK_DIR)/check_cut_short.log
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
