@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/checks.mk
 
 PYTHON ?= python3
@@ -20,6 +21,7 @@ help:
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
 	@echo "make signoff       layout to GDS, the sign-off command and the own checks"
+	@echo "make views         hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
 
 # specification's locked limits
 lock:
@@ -63,6 +65,7 @@ signoff: eco
 	$(MAKE) check-vt VT_DEF=$(FINAL_DIR)/prach_fe.def
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/prach_fe.v
 	$(MAKE) xcheck
+	$(MAKE) views views-check
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 | tee build/signoff/signoff.log
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
