@@ -22,7 +22,7 @@ one.
 file                    content
 ======================  ==============================================================
 ``prach_fe.gds``        layout, top cell ``prach_fe``, a copy of the ECO's GDS
-``prach_fe.lef``        abstract, ``CLASS BLOCK``, 288.522 x 231.660 um
+``prach_fe.lef``        abstract, ``CLASS BLOCK``, 288.900 x 231.120 um
 ``prach_fe_ss.lib``     timing model at SS, library ``prach_fe_ss``, cell ``prach_fe``
 ``prach_fe_ff.lib``     timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
 ``prach_fe.v``          routed netlist, without fill and tap cells
@@ -36,12 +36,14 @@ corners. The SDC is written out by the timer, with each port delay tied to a
 register clock pin at the mean clock arrival, and without the driving cells
 (see Clocks and port budgets). The netlist, SPEF and SDC time the block on
 their own, and ``make views-check`` does exactly that at SS (setup slack
-34.5 ps, hold slack 10.1 ps, every loaded net annotated).
+42.2 ps, every loaded net annotated). That session reads hold at -2.1 ps,
+where the sign-off reads it positive, because it leaves out the sign-off's
+parasitic corners and derates; see the run record of the sign-off.
 
 Outline and pins
 ----------------
 
-The block is 288.522 um wide and 231.660 um tall. The abstract closes M1 to M9
+The block is 288.900 um wide and 231.120 um tall. The abstract closes M1 to M9
 over the whole outline, so nothing of the top may be routed across it on
 those layers. The signal pins sit on the edges, each a small shape on one
 layer (0.084 x 0.024 um on M4 and M5, about 0.07 x 0.03 um on M6 and M7), and
@@ -50,16 +52,16 @@ the top's router reaches them from outside.
 =====  ==========  ===========  ==============================================
 edge   layers      pins         ports
 =====  ==========  ===========  ==============================================
-west   M4, M6      25, 14       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
+west   M4, M6      28, 11       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
                                 ``sf_strobe``
-east   M4, M6      32, 20       ``m_axis_*``
-north  M5, M7      13, 7        ``ring_clk``, ``ring_rst_n``, ``ring_*``
-south  M5, M7      12, 6        ``scan_en``, ``scan_mode``, ``scan_in``,
+east   M4, M6      29, 23       ``m_axis_*``
+north  M5, M7      14, 6        ``ring_clk``, ``ring_rst_n``, ``ring_*``
+south  M5, M7      11, 7        ``scan_en``, ``scan_mode``, ``scan_in``,
                                 ``scan_out``
 =====  ==========  ===========  ==============================================
 
-That is 129 signal pins. ``core_clk`` enters on M4 at y = 113.87 um, near the
-middle of the west edge, and ``ring_clk`` on M5 at x = 76.52 um on the north
+That is 129 signal pins. ``core_clk`` enters on M4 at y = 113.58 um, near the
+middle of the west edge, and ``ring_clk`` on M7 at x = 78.48 um on the north
 edge. The facing blocks are expected on the same sides: the DDC on the west,
 the framer on the east and the ring on the north.
 
@@ -78,8 +80,8 @@ VDD    M8         horizontal  y = 5.26, then every 21.6             11
 VSS    M8         horizontal  y = 2.66, then every 21.6             11
 =====  =========  ==========  ===================================  ======
 
-The M9 straps run from y = 2.151 to 229.509 um and the M8 straps from
-x = 2.16 to 286.362 um. The abstract closes M8 and M9 everywhere else over the
+The M9 straps run from y = 2.151 to 228.969 um and the M8 straps from
+x = 2.16 to 286.74 um. The abstract closes M8 and M9 everywhere else over the
 block, so a top grid on those layers must either run on exactly these strap
 positions, which places the block on the top's 10.8 um M9 pitch, or end at the
 block's edge and join the strap ends there. Only the Pad layer above M9 stays
@@ -96,19 +98,19 @@ block (see the specification, section Clocks, resets and test).
 ============  ========  =====================  ==================================
 clock         period    uncertainty            insertion at the ECO database, SS
 ============  ========  =====================  ==================================
-``core_clk``  889 ps    25 ps setup, 10 hold   251 to 274 ps at the flops,
-                                               267 to 293 ps at the SRAMs
-``ring_clk``  10 ns     300 ps setup, 10 hold  138 to 149 ps
+``core_clk``  889 ps    25 ps setup, 10 hold   265 to 288 ps at the flops,
+                                               281 to 299 ps at the SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  142 to 154 ps
 ============  ========  =====================  ==================================
 
-At FF the core tree reaches the flops between 154 and 174 ps. The port
+These figures include the 5% derate. At FF the core tree reaches the flops
+between 160 and 181 ps. The port
 budgets below count from the mean clock arrival at the block's registers
 (242 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
 the DDC's and the framer's registers are clocked at that same moment. The
 top's tree must therefore balance those registers against the block's
 registers, not against its pin, and feed the pin earlier by the block's own
-insertion. The timing views carry that insertion on each clock pin, 219 to
-270 ps for ``core_clk`` at SS and 135 to 167 ps at FF.
+insertion. The timing views carry that insertion on each clock pin.
 
 ===================================  ======  ======  ============
 ports                                input   output  clock
@@ -155,21 +157,21 @@ with propagated clocks, at zero input slew and 5 fF:
 ===============  ===================  ============  =======  =======
 arc              pin                  clock         SS (ps)  FF (ps)
 ===============  ===================  ============  =======  =======
-clock to output  ``m_axis_tvalid``    ``core_clk``  410.5    238.5
-clock to output  ``m_axis_tdata[0]``  ``core_clk``  397.1    233.9
-clock to output  ``ring_out_frame``   ``ring_clk``  253.0    145.0
-clock to output  ``scan_out[0]``      ``core_clk``  443.0    259.1
-setup            ``s_axis_tvalid``    ``core_clk``  -76.5    -56.5
-hold             ``s_axis_tvalid``    ``core_clk``  149.2    100.8
-setup            ``sf_strobe``        ``core_clk``  -111.7   -74.9
-hold             ``sf_strobe``        ``core_clk``  183.5    117.0
-setup            ``m_axis_tready``    ``core_clk``  74.4     19.9
-hold             ``m_axis_tready``    ``core_clk``  173.6    117.7
-setup            ``ring_in_frame``    ``ring_clk``  324.2    165.8
-hold             ``ring_in_frame``    ``ring_clk``  -9.8     10.3
+clock to output  ``m_axis_tvalid``    ``core_clk``  421.0    242.6
+clock to output  ``m_axis_tdata[0]``  ``core_clk``  418.0    238.7
+clock to output  ``ring_out_frame``   ``ring_clk``  246.5    142.0
+clock to output  ``scan_out[0]``      ``core_clk``  479.9    281.3
+setup            ``s_axis_tvalid``    ``core_clk``  -85.0    -65.8
+hold             ``s_axis_tvalid``    ``core_clk``  157.6    111.3
+setup            ``sf_strobe``        ``core_clk``  -88.4    -68.9
+hold             ``sf_strobe``        ``core_clk``  166.8    114.9
+setup            ``m_axis_tready``    ``core_clk``  102.7    39.6
+hold             ``m_axis_tready``    ``core_clk``  168.3    112.0
+setup            ``ring_in_frame``    ``ring_clk``  290.7    152.5
+hold             ``ring_in_frame``    ``ring_clk``  26.6     27.9
 ===============  ===================  ============  =======  =======
 
-Every one of the 68 outputs is faster at FF, by a factor of 0.57 to 0.59. The
+Every one of the 68 outputs is faster at FF, by a factor of 0.57 to 0.59 (the views of the routed database after the ECO). The
 block's clock tree is inside these numbers, which is why the setup times at the
 sample inputs are negative and their hold times large.
 
@@ -179,7 +181,8 @@ A few things are worth knowing before the views are used at the top:
   taken off every arc. With ideal clocks and both views loaded into one
   OpenROAD session, the FF clock to output of ``m_axis_tvalid`` came out as
   -31.5 ps, against 71.1 ps with the FF view alone, because the slow tree was
-  taken off. With propagated clocks both cases give 238.5 ps.
+  taken off (seen on the views of an earlier layout). With propagated clocks
+  both cases agree.
 - The arcs carry no derate. The top's own ``set_timing_derate`` (5% in the
   specification) applies to them as to any cell.
 - The views time the functional mode only. ``scan_en`` and ``scan_mode`` are

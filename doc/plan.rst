@@ -482,7 +482,20 @@ Floorplan
 ---------
 
 The outline is a rectangle, 1.25 times as wide as it is high, sized for 54%
-utilization of the standard cells and macros together. The macros take
+utilization of the standard cells and macros together. It was fixed at RTL
+freeze from the synthesized netlist (6,384.7 um2 of cells and 28,500.3 um2 of
+macros):
+
+============  ======================  ==========
+box           width x height (um)     area (um2)
+============  ======================  ==========
+die           288.900 x 231.120       66,771
+core          284.580 x 226.800       64,543
+============  ======================  ==========
+
+The die is exactly 1.25 times as wide as high, the core sits 2.16 um inside it
+on every side, and the cells and macros fill 54.05% of the core. The
+derivation below starts from the first estimate. The macros take
 ``8 * 20.33 * 166.6 + 2 * 16.72 * 42.0 = 28,500`` um2. With about 7,500 um2 of
 cells the core is ``36,000 / 0.54 = 66,700`` um2, so 288.7 by 230.9 um. The
 floorplan script derives everything below from the outline that the first

@@ -28,7 +28,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set target_utilization 0.54
 set width_over_height 1.25
 set die_margin 2.16
-set frozen_core {}
+set frozen_core {284.580 226.800}
 set buffer_master fakeram7_2048x39
 set dline_master fakeram_256x64
 set buffer_count 8
