@@ -11,7 +11,7 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
-.PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest signoff
+.PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest check-slices-selftest signoff
 
 help:
 	@echo "make test          every check that CI runs, in order"
@@ -57,6 +57,17 @@ check-vt-selftest:
 	if $(PYTHON) flow/check_vt.py tests/cases/vt_over_limit.def; then \
 	  echo "the SLVT check passed a DEF over its limit"; exit 1; fi
 
+# The slice check must fail when one register's site in the map is moved by 1 um.
+check-slices-selftest: $(FLOW_DIR)/place/prach_fe.def
+	mkdir -p $(CHECK_DIR)
+	awk -F, -v OFS=, 'NR == 3 { $$4 = sprintf("%.3f", $$4 + 1.0) } { print }' \
+	  $(FLOW_DIR)/slice/prach_fe_slices.csv > $(CHECK_DIR)/slices_moved.csv
+	if SLICE_MAP=$(CHECK_DIR)/slices_moved.csv CHECK_DEF=$(FLOW_DIR)/place/prach_fe.def \
+	  CHECK_REPORT=$(CHECK_DIR)/check_slices_moved.txt timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/check_slices.tcl \
+	  > $(CHECK_DIR)/check_slices_moved.log 2>&1; then \
+	  echo "the slice check passed a register off its site"; exit 1; fi
+	tail -3 $(CHECK_DIR)/check_slices_moved.txt
+
 # whole sign-off: layout through the ECO and GDS, the command, and the own checks
 FINAL_DIR = $(FLOW_DIR)/eco
 signoff: eco
@@ -72,7 +83,7 @@ signoff: eco
 
 # CI: each target runs alone and is counted
 CI_TARGETS = lock model-check cases-check unit-tests function synth eqcheck ci-flow check-flow-selftest \
-             place check-floorplan check-floorplan-selftest check-slices early-placed eqcheck-layout \
+             place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed eqcheck-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 ci-targets:
 	@echo $(CI_TARGETS)
