@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_core_ring
 }
@@ -22,9 +22,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M8 runs parallel to M6, so M6 is tied straight to M9. The power grid generator then
-# warns of M6 channels between the M8 pairs, which M9 feeds all the same.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
+# M7 straps under the M9 straps carry the M6 to M9 stack, so that no via pad on
+# M7 is wider than its 640 nm limit, and V6 gets a cut pitch of its own.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M7 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # SRAM supply pins are M4 bars across the macro; the core M5 straps cross them.

@@ -65,11 +65,13 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Straps 1.6 um wide on M8 and M9 need 1 um between them over long runs. The M8
 # pair sits between two M6 pairs, where it blocks none of the M6 to M9 vias.
+set m7_strap {width 0.544 spacing 2.056 pitch 10.8 offset 2.528}
 set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 1.3}
 set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
 
 # The deck wants 45 nm between V6 cuts and wider steps on V8 than pdngen's defaults.
 set stack_cut_pitch 0.114
+set v6_cut_pitch 0.078
 set top_cut_pitch 0.114
 
 # scan
