@@ -25,7 +25,8 @@ in [doc/integration.rst](doc/integration.rst), and the run records in
 Layout figures come from the sign-off run recorded in
 [runs/signoff_first.rst](runs/signoff_first.rst), on the routed database after
 the ECO, built from commit `2a9f1b1` (the RTL frozen at `d72baf2`). The SRAMs have a typical timing view only,
-with a 10% derate, so their timing is an estimate.
+with a 10% derate, so their timing is an estimate. The picture shows the
+layout with the fixed power grid.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -44,10 +45,16 @@ with a 10% derate, so their timing is an estimate.
 | sliced registers at their sites | all | 624 of 624 | `make check-slices` |
 | static IR drop | <= 3% per rail | 0.29% (2.1 mV), fed at every M9 strap | sign-off `ir` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` |
-| DRC and LVS | no marker beyond a stock block's | LVS passes; DRC fails on two grid rules (4,262 markers in 140 of 696 windows) | sign-off `drc`, `lvs` |
+| DRC and LVS | no marker beyond a stock block's | LVS passes; DRC failed on two grid rules (4,262 markers in 140 of 696 windows), 0 after the grid fix | sign-off `drc`, `lvs`; [runs/grid_fix.rst](runs/grid_fix.rst) |
 | testbench run time | all runs under 40 s together | 118 s, not met | sign-off `bench` note |
 
-The block is **not signed off**. The whole sign-off ended in `SIGNOFF FAIL` with 27 checks passed and one failed (drc); the two DRC rules stand in `signoff/pending` with their cause.
+The block is **not signed off**. The whole sign-off ended in `SIGNOFF FAIL`
+with 27 checks passed and one failed: DRC found the power grid's M6 to M9 via
+stacks breaking M7's width and V6's spacing. The grid now carries the stacks on
+M7 straps, and on the rebuilt layout the DRC check finds neither rule broken
+and the timing and layout checks were run again
+([runs/grid_fix.rst](runs/grid_fix.rst)), but the whole sign-off has not yet
+been run on it.
 
 ## Building and testing
 
@@ -80,11 +87,8 @@ The RTL was frozen at commit `d72baf2`, with the outline above. From there on, a
 
 What is open:
 
-- DRC: the power grid's stacked vias from the M6 straps to M9 leave M7 pads
-  1.6 um wide (rule M7.W.2, 640 nm at most) and V6 cuts 34 nm apart (V6.S.1-2-3,
-  45 nm). The grid needs M7 straps of at most 0.544 um with their own cut
-  pitch, followed by a new layout and a whole sign-off
-  ([runs/signoff_first.rst](runs/signoff_first.rst)).
+- A whole sign-off on the layout with the fixed grid; the DRC, timing and
+  layout checks were run on it alone ([runs/grid_fix.rst](runs/grid_fix.rst)).
 - Hold at FF has 2.5 ps to spare, on an SRAM write input.
 - The testbench's eleven runs take about 120 s together, against the 40 s
   aimed at. The simulated design, not the testbench, takes most of the time.
