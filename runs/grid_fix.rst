@@ -29,3 +29,26 @@ reported only that the two pending rows had nothing left under them, so the
 rows were removed. The slack, clock, electrical and layout checks were run
 again on the new database (see below). The whole sign-off, with its gate-level
 simulation, LVS, mutants and the rest, has not been run on it yet.
+
+Checks on the new database
+--------------------------
+
+================  ==================================================
+check             result
+================  ==================================================
+placement         4 of 4
+grid              7 of 7
+macros            11 of 11
+electrical        13 of 13
+slack             36 of 36: setup +48.6 ps at SS, hold +2.1 ps at FF
+                  (both modes), shift setup +2,231 ps
+power             4 of 4
+clocks            16 of 16
+routing, ir       not finished: the run was stopped at the end of the
+                  session, after 18 minutes; the router itself reports
+                  no marker
+================  ==================================================
+
+Hold at FF fell from +2.5 to +2.1 ps with the new grid. The whole sign-off,
+the routing and IR checks, and the hand-off views have still to be run on this
+database.

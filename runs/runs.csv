@@ -9,3 +9,4 @@ rtl_committed_bin_out_east,"committed RTL, 50,817 cells",place,-1.0,-1.0,-16.4,0
 route_first,"committed RTL, one engine, 39,356 cells",final,33.9,0.0,-2.8,0,0,8109.2,57484,48185,0.571,,clock_tree_and_route.rst
 route_first_eco,"committed RTL, one engine, 39,356 cells",eco (sign-off),42.2,0.0,0.2,0,0,8109.9,57494,48195,0.571,,clock_tree_and_route.rst
 signoff_first,"frozen RTL, one engine, 39,346 cells, die 288.900 x 231.120",eco (whole sign-off),48.8,0.0,2.5,0,"4,262 (2 rules, 140 of 696 windows)",8000.6,56280,46995,0.570,0.29,signoff_first.rst
+grid_fix,"frozen RTL, one engine, M7 straps under M9",eco (drc and timing checks),48.6,0.0,2.1,0,"0 (140 of 696 windows)",,56300,47015,0.570,,grid_fix.rst

@@ -52,9 +52,9 @@ The block is **not signed off**. The whole sign-off ended in `SIGNOFF FAIL`
 with 27 checks passed and one failed: DRC found the power grid's M6 to M9 via
 stacks breaking M7's width and V6's spacing. The grid now carries the stacks on
 M7 straps, and on the rebuilt layout the DRC check finds neither rule broken
-and the timing and layout checks were run again
-([runs/grid_fix.rst](runs/grid_fix.rst)), but the whole sign-off has not yet
-been run on it.
+and the slack, clock, electrical, placement, grid, macro and power checks pass
+again (setup +48.6 ps, hold +2.1 ps; [runs/grid_fix.rst](runs/grid_fix.rst)).
+The routing and IR checks and the whole sign-off have not yet been run on it.
 
 ## Building and testing
 
@@ -89,7 +89,8 @@ What is open:
 
 - A whole sign-off on the layout with the fixed grid; the DRC, timing and
   layout checks were run on it alone ([runs/grid_fix.rst](runs/grid_fix.rst)).
-- Hold at FF has 2.5 ps to spare, on an SRAM write input.
+- Hold at FF has 2.1 ps to spare on the fixed grid (2.5 ps before), on an
+  SRAM write input.
 - The testbench's eleven runs take about 120 s together, against the 40 s
   aimed at. The simulated design, not the testbench, takes most of the time.
 - Two mutants in control logic survive (the engine's `running` and
