@@ -110,8 +110,10 @@ address  name        dir   reset       bits
 0x05     FREQ_1      rw    0x00        phase step, bits 15:8
 0x06     FREQ_2      rw    0x00        phase step, bits 23:16
 0x07     FREQ_3      rw    0x00        phase step, bits 31:24
-0x08     COMMIT      w     0x00        a write of any value starts a commit
-0x09     STATUS      r     0x00        [0] commit in flight, [1] core was reset
+0x08     COMMIT      w     0x00        a write of any value starts a commit, unless one
+                                           is in flight
+0x09     STATUS      r     0x00        [0] commit in flight, [1] core was reset,
+                                           [2] COMMIT rejected
 0x0A     DROPS       r     0x00        dropped antenna occasions, saturating at 255
 0x0B     SAT_LO      r     0x00        saturated output values, bits 7:0
 0x0C     SAT_HI      r     0x00        saturated output values, bits 15:8, saturating
@@ -136,10 +138,14 @@ not zero. The ring side drops its request when it sees the acknowledge, and
 the core drops its acknowledge when it sees the request low. STATUS bit 0 is
 high from the COMMIT write until the ring side has seen the acknowledge fall.
 
-A COMMIT write while a commit is in flight is remembered, and starts a new
-commit (copying the shadow registers as they are then) once the first has
-finished. Further COMMIT writes in that time add nothing. Writes to the shadow
-registers during a commit never change the staging registers.
+A COMMIT write while a commit is in flight is rejected: it changes neither the
+staging registers nor the handshake, and it sets STATUS bit 2. Bit 2 stays set
+until a COMMIT write is accepted or the ring is reset. A commit therefore
+always carries the shadow registers as they were at its own COMMIT write, and
+never a mixture of two sets. Software that has a second set to commit waits
+for STATUS bit 0 to fall, writes COMMIT, and reads STATUS: bit 2 low means the
+commit was accepted. Writes to the shadow registers during a commit never
+change the staging registers.
 
 Status crosses the other way by its own four-phase handshake. The core copies
 DROPS, SAT and its reset flag into status staging registers, raises a request,
@@ -188,7 +194,7 @@ two engines with bins ready                   whole packets in turn, starting wi
 commit request and strobe in the same cycle   the request is seen at a later strobe, after it
                                               has passed the synchronizer
 ring write during a commit in flight          goes to the shadow register only
-COMMIT during a commit in flight              remembered once, started after the first ends
+COMMIT during a commit in flight              rejected, STATUS bit 2 set, staging unchanged
 occasion finds its region busy                not captured for that antenna, one drop counted
 opening strobe while capturing                no occasion, one drop per antenna counted
 engine queue full at occasion end             that engine's antennas dropped and counted

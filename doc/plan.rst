@@ -51,21 +51,23 @@ counts are at the output rate and hold the cyclic prefix alone. Software adds
 the occasion's offset from the strobe and the filter delay to them.
 
 ======  ============  =====  =====  ====  ======  ========  ======
-format  spacing       RATE   SHORT  REPS  CP       sequence  bins
+format  spacing       RATE   SHORT  REPS  CP      sequence  bins
 ======  ============  =====  =====  ====  ======  ========  ======
-0       1.25 kHz      0      0      1     198      1536      839
-1       1.25 kHz      0      0      2     1314     1536      839
-2       1.25 kHz      0      0      4     293      1536      839
-3       5 kHz         2      0      4     792      1536      839
-A1      15 kHz        1      1      2     36       256       139
-A2      15 kHz        1      1      4     72       256       139
-A3      15 kHz        1      1      6     108      256       139
-B1      15 kHz        1      1      2     27       256       139
-B4      15 kHz        1      1      12    117      256       139
-C0      15 kHz        1      1      1     155      256       139
-C2      15 kHz        1      1      4     256      256       139
-A1-B4   30 kHz        2      1      as at 15 kHz                    
+0       1.25 kHz      0      0      1     198     1536      839
+1       1.25 kHz      0      0      2     1314    1536      839
+2       1.25 kHz      0      0      4     293     1536      839
+3       5 kHz         2      0      4     792     1536      839
+A1      15 kHz        1      1      2     36      256       139
+A2      15 kHz        1      1      4     72      256       139
+A3      15 kHz        1      1      6     108     256       139
+B1      15 kHz        1      1      2     27      256       139
+B4      15 kHz        1      1      12    117     256       139
+C0      15 kHz        1      1      1     155     256       139
+C2      15 kHz        1      1      4     256     256       139
 ======  ============  =====  =====  ====  ======  ========  ======
+
+At 30 kHz spacing, formats A1 to B4 take RATE 2 and SHORT 1, with the same
+repetitions and counts as at 15 kHz.
 
 RATE selects the output rate: 0 gives 1.92 Msps, 1 gives 3.84 Msps and 2 gives
 7.68 Msps (3 is taken as 2). SHORT selects 1536 points and 839 bins (0) or 256
@@ -413,14 +415,14 @@ with ``bin_i`` and ``bin_q`` (19 bits, as in the buffer), ``bin_ant``,
 Memories
 --------
 
-==========================  ==================  ============  ==========================================
-instances                   macro               size (um)     content
-==========================  ==================  ============  ==========================================
-``u_seqbuf_0`` to ``_7``    fakeram7_2048x39    20.33 x 166.6  one per antenna: long region in words 0 to
-                                                               1535, short halves in 1536 to 2047
-``u_dline_0``, ``u_dline_1``  fakeram_256x64    16.72 x 42.0   filter delay lines, two complex 16-bit
-                                                               samples a word
-==========================  ==================  ============  ==========================================
+==============================  ==================  ==============  ==========================================
+instances                       macro               size (um)       content
+==============================  ==================  ==============  ==========================================
+``u_seqbuf_0`` to ``_7``        fakeram7_2048x39    20.33 x 166.6   one per antenna: long region in words 0 to
+                                                                    1535, short halves in 1536 to 2047
+``u_dline_0``, ``u_dline_1``    fakeram_256x64      16.72 x 42.0    filter delay lines, two complex 16-bit
+                                                                    samples a word
+==============================  ==================  ==============  ==========================================
 
 Both macros are single-port with all pins on one long edge (M4). Read data
 comes 218 ps after the clock, and every input needs 50 ps of setup and hold.

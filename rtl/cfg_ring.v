@@ -2,7 +2,8 @@
 // cycle later, with the hop byte decremented, and a frame that arrives with hop 0
 // writes a register or has its data byte replaced by a read. COMMIT copies the
 // shadow registers into the staging registers and offers them to the core by a
-// four-phase handshake, and the core's status comes back by another.
+// four-phase handshake, and the core's status comes back by another. A COMMIT
+// while a commit is in flight is rejected and flagged in STATUS.
 
 module cfg_ring (
     input             clk,
@@ -112,7 +113,7 @@ module cfg_ring (
 
     // commit handshake
     wire commit_ack_seen;
-    reg  commit_queued;
+    reg  commit_rejected;
 
     sync_2ff u_commit_ack_sync (
         .clk (clk),
@@ -122,21 +123,24 @@ module cfg_ring (
 
     // A commit is in flight until the acknowledge has fallen again. After a
     // ring reset this also holds off a new commit while the core still
-    // acknowledges the old one.
+    // acknowledges the old one. A COMMIT write in flight is rejected: staging
+    // keeps the first commit's settings, and a sticky flag records the
+    // rejection until a COMMIT write is accepted.
     wire commit_write = write_strobe & (address == COMMIT);
     wire commit_busy = commit_req | commit_ack_seen;
-    wire commit_start = ~reset & ~commit_busy & (commit_write | commit_queued);
+    wire commit_start = ~reset & ~commit_busy & commit_write;
 
     always @(posedge clk) begin
         if (reset) begin
             commit_req <= 1'b0;
-            commit_queued <= 1'b0;
+            commit_rejected <= 1'b0;
         end else begin
             if (commit_start)
                 commit_req <= 1'b1;
             else if (commit_ack_seen)
                 commit_req <= 1'b0;
-            commit_queued <= commit_busy & (commit_queued | commit_write);
+            if (commit_write)
+                commit_rejected <= commit_busy;
         end
     end
 
@@ -193,7 +197,7 @@ module cfg_ring (
             PERIOD, FORMAT, SKIP_LO, SKIP_HI, FREQ_0, FREQ_1, FREQ_2, FREQ_3:
                 read_value = shadow[address[2:0]];
             STATUS:
-                read_value = {6'd0, status_copy[0], commit_busy | commit_queued};
+                read_value = {5'd0, commit_rejected, status_copy[0], commit_busy};
             DROPS:
                 read_value = status_copy[8:1];
             SAT_LO:
