@@ -503,39 +503,66 @@ module cfg_tb;
         write_random_settings();
         first_settings = model_settings();
         ring_write(COMMIT, 8'h00);
+        ring_read(STATUS, 8'h01);
         write_random_settings();
         second_settings = model_settings();
         check(staged_settings === first_settings, "staging unchanged by shadow writes in flight");
+        // A COMMIT in flight is rejected: staging and the request stay as they
+        // are, and STATUS bit 2 is set, and stays set through a second one.
         ring_write(COMMIT, 8'h00);
+        check(staged_settings === first_settings, "staging unchanged by a rejected COMMIT");
+        check(commit_req === 1'b1, "request still high after a rejected COMMIT");
+        ring_read(STATUS, 8'h05);
         ring_write(COMMIT, 8'h00);
-        ring_read(STATUS, 8'h01);
+        ring_read(STATUS, 8'h05);
+        check(staged_settings === first_settings, "staging unchanged by a second rejected COMMIT");
+        read_shadows();
         ring_wait(3);
         fork
-            strobe_expect_load(first_settings, "commit in flight");
+            strobe_expect_load(first_settings, "commit in flight carries the first set");
             begin
                 // The ring sees the acknowledge two edges after it rises, drops
                 // the request at the third and sees the acknowledge low at the
-                // fifth. STATUS is read in the cycle after that, as the
-                // remembered commit starts.
+                // fifth. A COMMIT whose data byte arrives at the fifth edge
+                // comes while the request is low but the acknowledge is still
+                // seen, so it is rejected. STATUS is read in the cycle after
+                // that, where a remembered commit would have started.
                 @(posedge commit_ack);
-                repeat (2) @(posedge ring_clk);
-                queue_frame(8'd0, READ, STATUS, 8'h00, 8'h01, 1'b1);
+                @(posedge ring_clk);
+                queue_frame(8'd0, WRITE, COMMIT, 8'h00, 8'h00, 1'b1);
                 queue_idle(1, 1'b0);
+                queue_frame(8'd0, READ, STATUS, 8'h00, 8'h04, 1'b1);
+                queue_idle(1, 1'b0);
+                @(negedge ring_clk);
                 @(negedge ring_clk);
                 check(commit_req === 1'b1, "request high until the acknowledge is seen");
                 @(negedge ring_clk);
                 check(commit_req === 1'b0, "request dropped once the acknowledge is seen");
+                @(negedge ring_clk);
+                check(commit_req === 1'b0, "request low as the COMMIT in the acknowledge phase arrives");
                 repeat (3) @(negedge ring_clk);
-                check(commit_req === 1'b1, "remembered commit starts as the acknowledge is seen low");
+                check(commit_req === 1'b0, "no second request as the acknowledge is seen low");
                 ring_drain();
             end
         join
-        check(staged_settings === second_settings, "remembered commit copies the shadows as they are then");
+        check(staged_settings === first_settings, "staging keeps the first set after its commit");
+        ring_wait(30);
+        check(commit_req === 1'b0, "no request ever follows a rejected COMMIT");
+        ring_read(STATUS, 8'h04);
+        strobe_expect_none("no second load after rejected COMMITs");
+        strobe_expect_none("still no second load");
+        check(active_settings === first_settings, "active settings hold the first set");
+        ring_read(STATUS, 8'h04);
+        // the next COMMIT is accepted, copies the shadows as they are now and clears bit 2
+        ring_write(COMMIT, 8'h00);
+        check(commit_req === 1'b1, "request after an accepted COMMIT");
+        check(staged_settings === second_settings, "an accepted COMMIT copies the shadows as they are then");
+        ring_read(STATUS, 8'h01);
         ring_wait(3);
-        strobe_expect_load(second_settings, "remembered commit");
+        strobe_expect_load(second_settings, "commit accepted after the rejection");
         wait_commit_req(1'b0, "second request dropped");
         ring_wait(30);
-        check(commit_req === 1'b0, "a COMMIT remembered only once");
+        check(commit_req === 1'b0, "one request for one accepted COMMIT");
         ring_read(STATUS, 8'h00);
         strobe_expect_none("no third load");
 
@@ -587,6 +614,9 @@ module cfg_tb;
         ring_write(COMMIT, 8'h00);
         ring_wait(4);
         check(commit_req === 1'b1, "request pending");
+        // a rejected COMMIT sets bit 2, which the ring reset clears
+        ring_write(COMMIT, 8'h00);
+        ring_read(STATUS, 8'h05);
         ring_reset_cycles(3);
         check(commit_req === 1'b0, "request cleared by the ring reset");
         check(staged_settings === first_settings, "staging kept through the ring reset");
@@ -617,19 +647,38 @@ module cfg_tb;
         check(status_req === 1'b0, "status request low in the pause");
         wait_commit_req(1'b0, "request dropped while the core is paused");
         check(commit_ack === 1'b1, "acknowledge held by the paused core");
+        // in flight on the acknowledge alone: a COMMIT is rejected
+        ring_read(STATUS, 8'h01);
+        ring_write(COMMIT, 8'h00);
+        ring_read(STATUS, 8'h05);
+        check(commit_req === 1'b0, "no request from a COMMIT while the acknowledge is high");
+        // the ring reset clears bit 2; bit 0 stays high while the acknowledge is
         ring_reset_cycles(3);
+        ring_read(STATUS, 8'h01);
         ring_read(DROPS, 8'h00);
         write_random_settings();
         second_settings = model_settings();
         ring_write(COMMIT, 8'h00);
         ring_wait(10);
         check(commit_req === 1'b0, "no new request while the acknowledge is high");
-        ring_read(STATUS, 8'h01);
+        check(staged_settings === first_settings, "staging unchanged by a COMMIT rejected after the ring reset");
+        ring_read(STATUS, 8'h05);
         core_running = 1'b1;
-        wait_commit_req(1'b1, "remembered commit starts once the acknowledge falls");
+        ring_wait(10);
+        check(commit_req === 1'b0, "no request once the acknowledge falls after a rejected COMMIT");
+        ring_read(STATUS, 8'h04);
+        ring_wait(20);
+        check(commit_req === 1'b0, "still no request after the rejected COMMIT");
+        check(staged_settings === first_settings, "staging still holds the set loaded before the pause");
+        strobe_expect_none("no load from a COMMIT rejected after the ring reset");
+        check(active_settings === first_settings, "active settings kept after the rejected COMMIT");
+        // once the acknowledge has fallen, a COMMIT is accepted
+        ring_write(COMMIT, 8'h00);
+        check(commit_req === 1'b1, "request after the acknowledge fell");
         check(staged_settings === second_settings, "staging after the acknowledge fell");
+        ring_read(STATUS, 8'h01);
         ring_wait(3);
-        strobe_expect_load(second_settings, "commit remembered over the ring reset");
+        strobe_expect_load(second_settings, "commit accepted after the acknowledge fell");
         wait_commit_req(1'b0, "request dropped");
         ring_wait(20);
         ring_read(STATUS, 8'h00);
