@@ -526,12 +526,29 @@ heights: read data at 0.048 + 1.776 i um above its base, write data at
 pair's capture register for bit i is therefore placed in a band 1.776 um tall
 at the read pin's height, and its write register for bit i at the write pin's
 height. Address and control registers sit level with their pins. Channels c0
-and c2 hold an engine's core (about 20 um wide), c1 and c3 its second pair of
-buffers (15 um, since rows under 14 um beside a macro get no taps). The front
-end takes about 45 um on the west with the two delay-line macros facing east
-into the filter array, whose registers are placed the same way at the
-macro's pin pitch. ``bin_out`` sits in an east strip of at least 11 um at its
-pins.
+and c2 hold an engine's core, and c1 and c3 the registers of its second pair
+of buffers. The front end takes the west side, with the two delay-line macros
+facing east into the filter array, whose registers are placed the same way at
+the macro's pin pitch. ``bin_out`` sits in an east strip at its pins. The
+widths across the frozen core add up as follows:
+
+=================================  ==========
+part                               width (um)
+=================================  ==========
+front end                          40.500
+eight buffers (8 x 20.330)         162.640
+channels c0 to c3                  20.008, 15.040, 20.008, 15.040
+three back-to-back gaps            0.246
+east strip                         11.098
+core                               284.580
+=================================  ==========
+
+The well taps follow the rows, not the channel widths. The tap cell also
+serves as the end cap, so every row segment, beside a macro or not, starts
+and ends with a tap, and taps stand every 25 um in between. The 10.6 um rows
+of the east strip beside the last buffer therefore hold two taps each. The
+floorplan check holds every row segment to at least one tap and every site to
+within 25 um of a tap in its own row.
 
 The clock enters on the west at mid-height. Its trunk runs east at mid-height
 on M6 and M7 over the macros, with repeaters in the channels (no gap over

@@ -275,6 +275,49 @@ if {[array size buffer] == 8} {
         "[llength $narrow] rows under [dict get $target channel_row_min] um [lrange $narrow 0 2], $untapped rows without a tap"
 }
 
+# every row segment holds a well tap, and no site is farther than the tap
+# distance from one in its own row
+array unset row_taps
+foreach inst $cells {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        lappend row_taps([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+}
+set tap_reach [expr {round($tap_distance * $dbu)}]
+set untapped_rows {}
+set far_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans {}
+    if {[info exists row_taps([$box yMin])]} {
+        foreach span $row_taps([$box yMin]) {
+            if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+                lappend spans $span
+            }
+        }
+    }
+    set where [format "%.2f-%.2f at y %.2f" [um [$box xMin]] [um [$box xMax]] [um [$box yMin]]]
+    if {[llength $spans] == 0} {
+        lappend untapped_rows $where
+        continue
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set reach [expr {[lindex $spans 0 0] - [$box xMin]}]
+    set reach [expr {max($reach, [$box xMax] - [lindex $spans end 1])}]
+    for {set k 1} {$k < [llength $spans]} {incr k} {
+        set gap [expr {[lindex $spans $k 0] - [lindex $spans [expr {$k - 1}] 1]}]
+        set reach [expr {max($reach, ($gap + 1) / 2)}]
+    }
+    if {$reach > $tap_reach} {
+        lappend far_rows [format "%s (%.2f um)" $where [um $reach]]
+    }
+}
+result well_taps [expr {[llength $untapped_rows] == 0 && [llength $far_rows] == 0}] \
+    [format "%d row segments, %d without a tap %s, %d with a site over %.1f um from one %s" \
+        [llength [$block getRows]] [llength $untapped_rows] [lrange $untapped_rows 0 2] \
+        [llength $far_rows] $tap_distance [lrange $far_rows 0 2]]
+
 set keepout_faults {}
 set keep_x [expr {round([dict get $target keepout_x] * $dbu)}]
 set keep_y [expr {round([dict get $target keepout_y] * $dbu)}]

@@ -66,7 +66,7 @@ check-floorplan: $(FLOW_DIR)/place/prach_fe.odb
 	cat $(CHECK_DIR)/check_floorplan.txt
 
 # The check must fail on a placed design with one planted fault of each kind.
-SELFTEST_FAULTS = macro_orientation keepouts pin_edges supply_pins scan_chains
+SELFTEST_FAULTS = macro_orientation keepouts pin_edges supply_pins scan_chains well_taps
 check-floorplan-selftest: $(FLOW_DIR)/place/prach_fe.odb
 	mkdir -p $(CHECK_DIR)
 	FAULT_DEF_IN=$(FLOW_DIR)/place/prach_fe.def FAULT_DEF_OUT=$(CHECK_DIR)/faulty.def \

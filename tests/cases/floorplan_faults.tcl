@@ -66,4 +66,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# well_taps: the taps of one east-strip row beside the last buffer removed
+set last [macro_named {u_seqbuf_7[./]}]
+set last_box [$last getBBox]
+set row_y {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] > [$last_box xMax]
+            && [$box yMin] > [$last_box yMin] + 20 * $dbu && [$box yMax] < [$last_box yMax]} {
+        set row_y [$box yMin]
+        break
+    }
+}
+if {$row_y eq {}} {
+    error "no tap east of u_seqbuf_7"
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] > [$last_box xMax] && [$box yMin] == $row_y} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 write_def $::env(FAULT_DEF_OUT)
