@@ -2,8 +2,15 @@
 """Buffer contents, jobs and expected bins for the transform engine testbench.
 
 The words are the reference model's capture output for some antennas of the
-model's cases, and random full-scale words for one long region. The expected
-bins and block exponents come from the model's fft_bfp and select_bins.
+model's cases, random full-scale words for long regions, and DC at the 19-bit
+bound, I = Q on every word, where the first pass's butterfly sums are at their
+largest. The expected bins and block exponents come from the model's fft_bfp
+and select_bins.
+
+The main set (--set main) holds the cases, the random words and one short
+region of DC 262143. The set dc_long holds a long region (first pass radix 3)
+of DC -262144 and, with two buffers or more, one of DC 262143; it is a set of
+its own because the main set takes every long region.
 """
 
 import argparse
@@ -30,6 +37,11 @@ def case_words(name, antenna):
     return stages["capture"][0], pm.occasion_settings(case)[2] > 8
 
 
+def dc_words(value, size):
+    """Every word of a region I = Q = value."""
+    return np.full((size, 2), value, dtype=np.int64)
+
+
 def random_words(seed, bits, step=1):
     """Random multiples of step in a long region, within +-2**(bits-1)."""
     rng = np.random.default_rng(seed)
@@ -43,13 +55,21 @@ def main():
     parser.add_argument("--first-ant", type=int, default=4)
     parser.add_argument("--num-ant", type=int, default=4)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--set", choices=("main", "dc_long"), default="main")
     args = parser.parse_args()
     first = args.first_ant
     last_local = args.num_ant - 1
 
     # (region, [(local buffer, source)]); a source is (case, antenna) of the
-    # model, or (seed, bits) of random words, 19 bits being full scale
+    # model, (seed, bits) of random words, 19 bits being full scale, or
+    # ("dc", value) for DC at that value
     last = args.num_ant - 1
+    if args.set == "dc_long":
+        # A first radix-3 pass on unscaled words of 262143 would reach
+        # 786,429; the shift from M0 must keep it in the word.
+        jobs = [(0, [(0, ("dc", -262144))]
+                 + ([(last, ("dc", 262143))] if last > 0 else []))]
+        return write_vectors(args, first, jobs)
     jobs = [
         (0, [(0, ("f3", first)), (last, (11, 19))]),
         (1, [(1, ("a1", first + 1))] + ([(last, ("a1", first + last))] if last > 1 else [])),
@@ -61,7 +81,14 @@ def main():
     # first pass, so the radix-3 and twiddle roundings often meet exact ties.
     if last > 2:
         jobs.append((0, [(2, (13, 19, 1 << 16))]))
+    # DC at the bound in a short region: a first radix-4 butterfly on four
+    # unscaled words of 262143 would reach 1,048,572 and wrap the word.
+    jobs.append((2, [(0, ("dc", 262143))]))
+    return write_vectors(args, first, jobs)
 
+
+def write_vectors(args, first, jobs):
+    """Buffer loads, jobs, packets and bins of the jobs, and the free regions."""
     # regions that no job uses take the random capture writes
     free = [0b111] * args.num_ant
     for region, members in jobs:
@@ -78,7 +105,9 @@ def main():
         halved = None
         expected = []
         for local, source in members:
-            if isinstance(source[0], str):
+            if source[0] == "dc":
+                words, job_halved = dc_words(source[1], REGION_SIZE[region]), False
+            elif isinstance(source[0], str):
                 words, job_halved = case_words(*source)
             else:
                 words, job_halved = random_words(*source), False

@@ -1,7 +1,8 @@
 // Transform engine testbench. The buffers are filled through the capture
-// port, four jobs and one foreign job are queued, and every bin, exponent and
-// packet field is compared with the reference model. With +stress=1 the
-// capture unit hits the buffers at random and bin_grant toggles at random.
+// port, the jobs of a vector set and one foreign job are queued, and every
+// bin, exponent and packet field is compared with the reference model. With
+// +stress=1 the capture unit hits the buffers at random and bin_grant
+// toggles at random.
 
 module xform_engine_tb;
 
