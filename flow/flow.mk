@@ -29,7 +29,10 @@ $(eval $(call flow_stage,slice,$(FLOW_DIR)/global_place/prach_fe.odb))
 $(eval $(call flow_stage,stitch,$(FLOW_DIR)/slice/prach_fe.odb))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/stitch/prach_fe.odb $(FLOW_SDC)))
 
+# A stage writes its DEF and netlist beside the database. The recipe makes make
+# read their times again, so that a GDS or check made from them is renewed.
 $(FLOW_DIR)/place/prach_fe.def $(FLOW_DIR)/place/prach_fe.v: $(FLOW_DIR)/place/prach_fe.odb
+	@test -s $@
 
 .PHONY: floorplan place ci-flow check-flow-selftest check-floorplan check-floorplan-selftest check-slices picture clean-flow
 
@@ -114,6 +117,7 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/global_route/prach_fe.odb $(LATE_COMM
 $(eval $(call flow_stage,final,$(FLOW_DIR)/route/prach_fe.odb $(LATE_COMMON)))
 
 $(FLOW_DIR)/final/prach_fe.def $(FLOW_DIR)/final/prach_fe.v: $(FLOW_DIR)/final/prach_fe.odb
+	@test -s $@
 
 # GDS from a stage's DEF and the platform's cell layouts, read in place
 $(FLOW_DIR)/%/prach_fe.gds: $(FLOW_DIR)/%/prach_fe.def flow/gds.py
@@ -133,6 +137,7 @@ $(FLOW_DIR)/eco/prach_fe.odb: $(FLOW_DIR)/eco_func/prach_fe.odb $(SDC_SHIFT)
 	$(call eco_round,eco_func,eco,shift,)
 
 $(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/eco/prach_fe.v: $(FLOW_DIR)/eco/prach_fe.odb
+	@test -s $@
 
 # a further round on the ECO's database, with sign-off's parasitics of that database
 SIGNOFF_PARASITICS ?= build/signoff/backend_timing/parasitics
