@@ -140,3 +140,66 @@ the ``+test=`` names of the top-level testbench.
        repair is the one compared with 50,000.
      - cell counts after synthesis, placement, clock tree and hold repair in
        the run records
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan after the first full pass gave five more cases.
+Three of them were already covered by the plan and the design, and the tests
+named below show it. Two changed the design or the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - R14
+     - A commit loaded while a format 2 occasion still captures would open
+       a short occasion at that strobe and reload the shared NCO and filters
+       with the new frequency and rate, so the rest of the long capture is
+       mixed and decimated wrongly.
+     - serious
+     - Already in the plan. A strobe that would open an occasion during a
+       capture opens none and counts one drop for every antenna, and the
+       front end runs on the occasion's own copy of FREQ and RATE.
+     - run ``long_repeat`` (c0 loaded at a strobe inside the f1 capture,
+       eight drops, f1 bins bit-exact)
+   * - R15
+     - Two engines that reach bin readout together could interleave bins of
+       two antennas, so a framer that closes packets at TLAST gets mixed
+       packets.
+     - serious
+     - Already in the plan. ``bin_out`` grants one engine for a whole
+       packet, and the block has one engine.
+     - every bench run: a bin of another antenna inside a packet fails it
+   * - R16
+     - The first transform pass has no previous pass to scale from, and four
+       unscaled words near the 19-bit bound wrap in a radix-4 butterfly.
+     - serious
+     - Already in the plan. The capture records ``M0`` for each antenna, and
+       the first pass is scaled from it.
+     - run ``full_scale`` and the transform engine's unit test with DC at
+       the 19-bit bound
+   * - R17
+     - A COMMIT written while a commit is in flight was remembered and
+       copied the shadow registers only when it started, so writes made in
+       between could put a set on the core that was never committed.
+     - serious
+     - A COMMIT in flight is now rejected. Staging is unchanged and STATUS
+       bit 2 is set until a COMMIT is accepted, so software waits for bit 0
+       to fall and repeats the write.
+     - configuration unit test, and run ``ring_reset``
+   * - R18
+     - The plan gave a front end of about 45 um and an east strip of 11 um,
+       which with the buffers and channels add to more than the core, and
+       said that rows under 14 um get no taps while the east strip is under
+       14 um.
+     - minor
+     - The plan now gives the frozen widths, which add up to the core. The
+       tap cell is also the end cap, so every row segment holds taps. The
+       floorplan check now covers every row segment.
+     - floorplan check ``well_taps`` and its self-test
