@@ -191,6 +191,7 @@
 
     task automatic run_ring_reset();
         bit [31:0] back;
+        int        s;
 
         watchdog_at = 800000;
         load_case(A1);
@@ -285,8 +286,30 @@
         ring_reset_pulse(4);
         expect_status(REG_STATUS, 8'h01, 8'h00, "commit flag after the ring reset");
         wait_generator();
-        single_occasion(C0, 8'd1);
+
+        // A COMMIT while c0's commit is in flight, after FREQ_2 has changed, is
+        // rejected: STATUS bit 2 is set, and the occasion runs on c0's
+        // settings. Bit 2 stays set after the commit and clears at the next
+        // accepted COMMIT, which loads PERIOD 0 at a strobe that opens nothing.
+        configure(C0, 8'd1);
+        commit_start();
+        ring_write(REG_FREQ_0 + 8'd2, case_freq[C0][23:16] ^ 8'h40);
+        ring_write(REG_COMMIT, 8'h01);
+        expect_read(REG_STATUS, 8'h05, "COMMIT while a commit is in flight");
+        expect_read(REG_FREQ_0 + 8'd2, case_freq[C0][23:16] ^ 8'h40, "FREQ_2 written during the commit");
+        open_now(C0, 8'hFF);
+        commit_finish();
+        expect_read(REG_STATUS, 8'h04, "rejection flag after the commit");
         wait_generator();
+        ring_write(REG_PERIOD, 8'd0);
+        ring_write(REG_COMMIT, 8'h01);
+        expect_read(REG_STATUS, 8'h01, "rejection flag after an accepted COMMIT");
+        ring_idle(50);
+        s = strobe_count;
+        strobe_next = cycle + 2;
+        wait_strobe(s);
+        commit_finish();
+        expect_read(REG_STATUS, 8'h00, "flags after the PERIOD 0 commit");
 
         wait_all();
         expect_status(REG_DROPS, 8'hFF, 8'd0, "drops");
