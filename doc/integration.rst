@@ -237,6 +237,13 @@ low (see the interface specification, section Resets). In functional mode
    ``STATUS`` bit 0 stays high until the handshake has ended, and bit 1 (core
    was reset) is cleared by that load.
 
+A block takes one commit at a time. The next set may be written to the shadow
+registers at any time, but the controller waits for ``STATUS`` bit 0 to fall
+before it writes ``COMMIT`` again. A COMMIT written while bit 0 is high is
+rejected, leaves the pending commit as it was, and sets bit 2 until a later
+COMMIT is accepted, so a read of ``STATUS`` after each COMMIT shows whether it
+was taken.
+
 Samples may arrive on ``s_axis`` at any time. They are dropped until an
 occasion opens, and ``m_axis_tready`` may be held high.
 
