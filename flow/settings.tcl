@@ -137,7 +137,9 @@ set route_hold_margin 2
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO, on sign-off's parasitics where given
-set eco_hold_margin 2
+# ECO, on sign-off's parasitics where given. Sign-off read hold at FF about
+# 2 ps below our own extraction, and a block inside a top loses a few more, so
+# the ECO mends hold up to 8 ps.
+set eco_hold_margin 8
 set eco_spef_pattern(ss) SS.spef
 set eco_spef_pattern(ff) FF.spef
