@@ -13,7 +13,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the routed
-database after the ECO. It only reads that database, so ``make eco`` must have
+database after the ECO. The figures below come from the views of the database
+that passed the whole sign-off (run record Rejected commits and the second
+whole sign-off). It only reads that database, so ``make eco`` must have
 run first. ``make views-check`` reads every view back in sessions of its own
 and fails when one does not load or when the FF view is not faster than the SS
 one.
@@ -36,9 +38,9 @@ corners. The SDC is written out by the timer, with each port delay tied to a
 register clock pin at the mean clock arrival, and without the driving cells
 (see Clocks and port budgets). The netlist, SPEF and SDC time the block on
 their own, and ``make views-check`` does exactly that at SS (setup slack
-42.2 ps, every loaded net annotated). That session reads hold at -2.1 ps,
-where the sign-off reads it positive, because it leaves out the sign-off's
-parasitic corners and derates; see the run record of the sign-off.
+51.2 ps, hold slack 12.2 ps, every loaded net annotated). That session leaves
+out the sign-off's parasitic corners and derates, so its figures differ from
+the sign-off's.
 
 Outline and pins
 ----------------
@@ -52,16 +54,16 @@ the top's router reaches them from outside.
 =====  ==========  ===========  ==============================================
 edge   layers      pins         ports
 =====  ==========  ===========  ==============================================
-west   M4, M6      28, 11       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
+west   M4, M6      21, 18       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
                                 ``sf_strobe``
-east   M4, M6      29, 23       ``m_axis_*``
-north  M5, M7      14, 6        ``ring_clk``, ``ring_rst_n``, ``ring_*``
-south  M5, M7      11, 7        ``scan_en``, ``scan_mode``, ``scan_in``,
+east   M4, M6      33, 19       ``m_axis_*``
+north  M5, M7      11, 9        ``ring_clk``, ``ring_rst_n``, ``ring_*``
+south  M5, M7      12, 6        ``scan_en``, ``scan_mode``, ``scan_in``,
                                 ``scan_out``
 =====  ==========  ===========  ==============================================
 
 That is 129 signal pins. ``core_clk`` enters on M4 at y = 113.58 um, near the
-middle of the west edge, and ``ring_clk`` on M7 at x = 78.48 um on the north
+middle of the west edge, and ``ring_clk`` on M5 at x = 90.64 um on the north
 edge. The facing blocks are expected on the same sides: the DDC on the west,
 the framer on the east and the ring on the north.
 
@@ -98,15 +100,15 @@ block (see the specification, section Clocks, resets and test).
 ============  ========  =====================  ==================================
 clock         period    uncertainty            insertion at the ECO database, SS
 ============  ========  =====================  ==================================
-``core_clk``  889 ps    25 ps setup, 10 hold   265 to 288 ps at the flops,
-                                               281 to 299 ps at the SRAMs
-``ring_clk``  10 ns     300 ps setup, 10 hold  142 to 154 ps
+``core_clk``  889 ps    25 ps setup, 10 hold   260 to 281 ps at the flops,
+                                               276 to 297 ps at the SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  194 to 196 ps
 ============  ========  =====================  ==================================
 
 These figures include the 5% derate. At FF the core tree reaches the flops
-between 160 and 181 ps. The port
+between 157 and 176 ps. The port
 budgets below count from the mean clock arrival at the block's registers
-(242 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
+(252 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
 the DDC's and the framer's registers are clocked at that same moment. The
 top's tree must therefore balance those registers against the block's
 registers, not against its pin, and feed the pin earlier by the block's own
@@ -157,21 +159,21 @@ with propagated clocks, at zero input slew and 5 fF:
 ===============  ===================  ============  =======  =======
 arc              pin                  clock         SS (ps)  FF (ps)
 ===============  ===================  ============  =======  =======
-clock to output  ``m_axis_tvalid``    ``core_clk``  421.0    242.6
-clock to output  ``m_axis_tdata[0]``  ``core_clk``  418.0    238.7
-clock to output  ``ring_out_frame``   ``ring_clk``  246.5    142.0
-clock to output  ``scan_out[0]``      ``core_clk``  479.9    281.3
-setup            ``s_axis_tvalid``    ``core_clk``  -85.0    -65.8
-hold             ``s_axis_tvalid``    ``core_clk``  157.6    111.3
-setup            ``sf_strobe``        ``core_clk``  -88.4    -68.9
-hold             ``sf_strobe``        ``core_clk``  166.8    114.9
-setup            ``m_axis_tready``    ``core_clk``  102.7    39.6
-hold             ``m_axis_tready``    ``core_clk``  168.3    112.0
-setup            ``ring_in_frame``    ``ring_clk``  290.7    152.5
-hold             ``ring_in_frame``    ``ring_clk``  26.6     27.9
+clock to output  ``m_axis_tvalid``    ``core_clk``  392.8    229.6
+clock to output  ``m_axis_tdata[0]``  ``core_clk``  405.1    234.7
+clock to output  ``ring_out_frame``   ``ring_clk``  295.1    171.4
+clock to output  ``scan_out[0]``      ``core_clk``  486.0    274.3
+setup            ``s_axis_tvalid``    ``core_clk``  -104.8   -71.6
+hold             ``s_axis_tvalid``    ``core_clk``  180.5    117.0
+setup            ``sf_strobe``        ``core_clk``  -112.4   -75.3
+hold             ``sf_strobe``        ``core_clk``  192.2    121.1
+setup            ``m_axis_tready``    ``core_clk``  79.5     38.0
+hold             ``m_axis_tready``    ``core_clk``  167.4    110.5
+setup            ``ring_in_frame``    ``ring_clk``  306.5    152.6
+hold             ``ring_in_frame``    ``ring_clk``  102.2    74.1
 ===============  ===================  ============  =======  =======
 
-Every one of the 68 outputs is faster at FF, by a factor of 0.57 to 0.59 (the views of the routed database after the ECO). The
+Every one of the 68 outputs is faster at FF, by a factor of 0.56 to 0.60. The
 block's clock tree is inside these numbers, which is why the setup times at the
 sample inputs are negative and their hold times large.
 
@@ -193,7 +195,7 @@ A few things are worth knowing before the views are used at the top:
   one-period exception to the synchronizer cannot be carried into the model,
   so the setup arc is the plain one to their clock, which is tighter than
   sign-off.
-- The Liberty area (36,317 um2) is not the outline's area. The outline is
+- The Liberty area (36,319 um2) is not the outline's area. The outline is
   in the LEF.
 
 Power
@@ -201,17 +203,12 @@ Power
 
 The specification's IR budget (section Floorplan) assumes 3 mW for each
 2048x39 SRAM and 1.5 mW for each 256x64 SRAM, and sign-off takes the same
-figures for the drop. The only power figure so far is the static estimate at
-placement, in the run record Power grid density from the first static drop
-estimate. It propagates an activity of 0.2 from the inputs through the logic,
-with ideal clocks and before the clock tree, and gives 100 mW at SS for one
-block, 32 mW of it in the SRAMs' models. Four blocks would then draw roughly
-0.4 W, and more with their clock trees. The block's own static drop was
-estimated at 2.98% on ``VDD`` against its limit of 3% (run record Clock tree,
-routing and the first sign-off of the layout). The drop of the top's grid at
-the block's straps comes on top of that, and the chip's budget must allow for
-both. The sign-off power check, which takes the activity of the testbench's
-workload, is not reported here.
+figures. On the testbench's workload run at TT, sign-off puts the block at
+77.9 mW, so four blocks draw about 0.31 W. The block's own static drop is 3.75 mV (0.54%) on ``VDD``
+and 3.07 mV (0.44%) on ``VSS``, at the first delay-line SRAM, with a source on
+every M9 strap. The drop of the top's grid at the block's straps comes on top
+of that, and the chip's budget must allow for both. The SRAM models carry no
+power of their own, so every power figure here is an estimate.
 
 Bring-up
 --------

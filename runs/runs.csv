@@ -10,3 +10,5 @@ route_first,"committed RTL, one engine, 39,356 cells",final,33.9,0.0,-2.8,0,0,81
 route_first_eco,"committed RTL, one engine, 39,356 cells",eco (sign-off),42.2,0.0,0.2,0,0,8109.9,57494,48195,0.571,,clock_tree_and_route.rst
 signoff_first,"frozen RTL, one engine, 39,346 cells, die 288.900 x 231.120",eco (whole sign-off),48.8,0.0,2.5,0,"4,262 (2 rules, 140 of 696 windows)",8000.6,56280,46995,0.570,0.29,signoff_first.rst
 grid_fix,"frozen RTL, one engine, M7 straps under M9",eco (drc and timing checks),48.6,0.0,2.1,0,"0 (140 of 696 windows)",,56300,47015,0.570,,grid_fix.rst
+second_signoff_margin2,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,0.8,0,0 (140 of 696 windows),8070.3,56875,47590,,0.54,second_signoff.rst
+second_signoff,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,5.1,0,0 (140 of 696 windows),8112.2,57448,48163,,0.54,second_signoff.rst

@@ -22,39 +22,36 @@ in [doc/integration.rst](doc/integration.rst), and the run records in
 
 ## Targets and results
 
-Layout figures come from the sign-off run recorded in
-[runs/signoff_first.rst](runs/signoff_first.rst), on the routed database after
-the ECO, built from commit `2a9f1b1` (the RTL frozen at `d72baf2`). The SRAMs have a typical timing view only,
-with a 10% derate, so their timing is an estimate. The picture shows the
-layout with the fixed power grid.
+The block is signed off: the whole sign-off ended in `SIGNOFF PASS` (28
+checks passed, 6 not applicable) on the routed database after the ECO, built
+from commit `b516e19`. Its figures are in
+[runs/second_signoff.rst](runs/second_signoff.rst) and
+[runs/signoff.csv](runs/signoff.csv), written by that run. The RTL was frozen
+at `d72baf2` and changed once since, for the commit rule of design review R17.
+The SRAMs have a typical timing view only, with a 10% derate, so their timing
+is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +48.8 ps (FF +217.1 ps) | sign-off `slack` |
-| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +18.9 ps SS, +2.5 ps FF | sign-off `slack` |
-| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,225 ps, hold +2.5 ps | sign-off `slack` |
-| clock insertion, flops and SRAM clock pins | <= 350 ps | 298.9 ps SS, 182.1 ps FF | `make check-clock` |
-| clock skew | <= 80 ps | 33.8 ps SS, 22.0 ps FF | `make check-clock` |
+| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +57.2 ps (FF +219.9 ps) | sign-off `slack` |
+| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +16.9 ps SS, +5.1 ps FF | sign-off `slack` |
+| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,170 ps, hold +5.1 ps | sign-off `slack` |
+| clock insertion, flops and SRAM clock pins | <= 350 ps | 297.2 ps SS, 183.0 ps FF | `make check-clock` |
+| clock skew | <= 80 ps | 36.7 ps SS, 25.7 ps FF | `make check-clock` |
 | all eight antennas' bins out after a long sequence | <= 202,500 cycles (180 us) | 154,658 cycles | testbench run `workload` |
 | bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` |
 | coverage of lines and branches | >= 90% | 99.3%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` |
-| placed cells after the tree and hold repair | about 50,000 | 46,914 (46,995 after the ECO) | flow summary |
-| SLVT share | <= 28% of cells | 2.6% | `make check-vt` |
+| placed cells after the tree, hold repair and ECO | about 50,000 | 48,163 | flow summary |
+| SLVT share | <= 28% of cells | 5.2% | `make check-vt` |
 | outline | width 1.25 x height, 54% | die 288.900 x 231.120 um (66,771 um2), core 284.580 x 226.800 um at 54.0% | `make check-floorplan` |
 | sliced registers at their sites | all | 624 of 624 | `make check-slices` |
-| static IR drop | <= 3% per rail | 0.29% (2.1 mV), fed at every M9 strap | sign-off `ir` |
+| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` |
+| static IR drop | <= 3% per rail | 0.54% (3.75 mV) VDD, 0.44% VSS, fed at every M9 strap | sign-off `ir` |
+| power on the workload run | reported | 77.9 mW at TT | sign-off `power` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` |
-| DRC and LVS | no marker beyond a stock block's | LVS passes; DRC failed on two grid rules (4,262 markers in 140 of 696 windows), 0 after the grid fix | sign-off `drc`, `lvs`; [runs/grid_fix.rst](runs/grid_fix.rst) |
-| testbench run time | all runs under 40 s together | 118 s, not met | sign-off `bench` note |
-
-The block is **not signed off**. The whole sign-off ended in `SIGNOFF FAIL`
-with 27 checks passed and one failed: DRC found the power grid's M6 to M9 via
-stacks breaking M7's width and V6's spacing. The grid now carries the stacks on
-M7 straps, and on the rebuilt layout the DRC check finds neither rule broken
-and the slack, clock, electrical, placement, grid, macro and power checks pass
-again (setup +48.6 ps, hold +2.1 ps; [runs/grid_fix.rst](runs/grid_fix.rst)).
-The routing and IR checks and the whole sign-off have not yet been run on it.
+| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 140 of 696 windows) | sign-off `drc`, `lvs` |
+| testbench run time | all runs under 40 s together | 160 s, not met | sign-off `bench` |
 
 ## Building and testing
 
@@ -83,21 +80,26 @@ file and is never committed.
 
 ## Status
 
-The RTL was frozen at commit `d72baf2`, with the outline above. From there on, a change of the RTL needs a reason from a report, a review or a failing test, recorded in `runs/`.
+The RTL was frozen at commit `d72baf2`, with the outline above. From there on,
+a change of the RTL needs a reason from a report, a review or a failing test,
+recorded in `runs/`. One change followed: a COMMIT written while a commit is
+in flight is now rejected and flagged in STATUS bit 2
+([runs/second_signoff.rst](runs/second_signoff.rst)).
 
 What is open:
 
-- A whole sign-off on the layout with the fixed grid; the DRC, timing and
-  layout checks were run on it alone ([runs/grid_fix.rst](runs/grid_fix.rst)).
-- Hold at FF has 2.1 ps to spare on the fixed grid (2.5 ps before), on an
-  SRAM write input.
-- The testbench's eleven runs take about 120 s together, against the 40 s
-  aimed at. The simulated design, not the testbench, takes most of the time.
+- The testbench's eleven runs take 160 s together in the sign-off, against
+  the 40 s aimed at. The simulated design, not the testbench, takes most of
+  the time.
 - Two mutants in control logic survive (the engine's `running` and
-  `job_accept` stuck at 1); neither changes an output, as
+  `job_accept` stuck at 1). Neither changes an output, as
   [runs/mutants.rst](runs/mutants.rst) shows.
 - Output saturation is reachable only when a transform's last pass sits at
-  its bound, which no testbench case reaches, so the saturation counter is
-  checked only at 0.
+  its bound, which no top-level case reaches, so the top-level testbench
+  checks the saturation counter only at 0. The `bin_out` unit test checks it
+  with saturating bins.
+- Hold at FF has 5.1 ps to spare, on an SRAM address input. A top that times
+  the block flat may read hold a few picoseconds worse than the block alone.
 - The IR drop feeds the block at every M9 strap; the chip's own bumps are not
   modelled.
+- The DRC deck runs on 140 of the die's 696 windows.
