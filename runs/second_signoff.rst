@@ -96,6 +96,16 @@ registers on their sites, SLVT 5.2% of 48,163 cells, every scan chain shifts,
 the four-state check after reset, the floorplan check with a tap in each of
 the 3,950 row segments, and the view checks.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` on a clean checkout of ``72d64c6``, with an empty build
+folder, rebuilt the netlist and the layout (the same DEF byte for byte), ran
+the own checks and the views, and ended in ``SIGNOFF PASS`` in 78 minutes.
+Its ``record`` check found all 14 figures equal to those in
+``runs/signoff.csv``. The test command, ``.ci/run``, passed its 22 targets on
+another clean checkout of the same commit in 25 minutes.
+
 What was not checked
 --------------------
 

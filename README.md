@@ -63,12 +63,14 @@ proof, the flow through global placement with its constraint checks, detailed
 placement with the floorplan, slice and SLVT checks and their self-tests, early
 sign-off on the placed DEF, the equivalence proof of the placed netlist with
 its scan flops, the scan shift through every chain, and the four-state check
-after reset. It took about 24 minutes here.
+after reset. On a clean checkout of `72d64c6` all 22 targets passed in 25 minutes.
 
 `make signoff` builds the layout through routing, the ECO and GDS, runs the
 project's own checks on that database (clock insertion and skew, sliced
 registers, SLVT share, scan shift, four-state reset, hand-off views), and then
-the whole sign-off. `make views` writes the hand-off views (GDS, abstract LEF,
+the whole sign-off. Run from a clean checkout of `72d64c6`, it rebuilt the same
+DEF and ended in `SIGNOFF PASS` with the recorded figures, in 78 minutes on
+the default thread counts. `make views` writes the hand-off views (GDS, abstract LEF,
 Liberty at SS and FF, netlist, SPEF, SDC) into `build/views`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
