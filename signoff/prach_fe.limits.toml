@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 202500
+
+# Outline fixed at RTL freeze: 54% starting utilization, width 1.25 times height
+# (die 288.900 x 231.120 um).
+[[goal]]
+figure = "die_area_um2"
+max = 66771
