@@ -7,6 +7,11 @@ OPENROAD ?= openroad
 POPPY ?= poppy
 SIGNOFF ?= signoff
 
+# commands that a build needs on the path, for CI to check before it starts
+REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) verilator $(OPENROAD)
+required-tools:
+	@echo $(REQUIRED_TOOLS)
+
 TOOL_THREADS ?= 6
 NUM_ENGINES ?= 1
 
@@ -53,7 +58,7 @@ synth_env = SYNTH_DIR=$(SYNTH_DIR) NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(TO
             RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(SDC_FUNC) \
             SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)"
 
-.PHONY: synth eqcheck eqcheck-layout early early-placed FORCE
+.PHONY: synth equivalence equivalence-layout early early-placed required-tools FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -90,13 +95,13 @@ EQCHECK_DIR ?= $(SYNTH_DIR)/eqcheck
 eqcheck_env = EQCHECK="$(EQCHECK)" EQCHECK_THREADS=$(TOOL_THREADS) EQCHECK_TIMEOUT=$(EQCHECK_TIMEOUT) \
               EQCHECK_LIBS="$(SLOW_LIBS)"
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	$(eqcheck_env) tools/eqcheck.sh $(EQCHECK_DIR)/synth $(SYNTH_DIR)/ref.v $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 
 # The placed netlist with its scan flops, compared in functional mode. It is held
 # to the reference of the synthesis that it was placed from, so nothing is rebuilt.
 LAYOUT_NETLIST ?= build/flow/place/prach_fe.v
-eqcheck-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/ref_layout.v
+equivalence-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/ref_layout.v
 	$(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" \
 	  tools/eqcheck.sh $(EQCHECK_DIR)/layout $(SYNTH_DIR)/ref_layout.v $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages
 
