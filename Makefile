@@ -82,8 +82,8 @@ signoff: eco
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
-CI_TARGETS = lock model-check cases-check unit-tests function synth eqcheck ci-flow check-flow-selftest \
-             place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed eqcheck-layout \
+CI_TARGETS = lock model-check cases-check unit-tests function synth equivalence ci-flow check-flow-selftest \
+             place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 ci-targets:
 	@echo $(CI_TARGETS)
