@@ -23,6 +23,12 @@ module prach_fe_tb;
     localparam longint STROBE_CYCLES   = 1125000;
     localparam longint DEADLINE_CYCLES = 202500;
 
+    // filter chain
+    localparam int CIC_ORDER      = 4;
+    localparam int CIC_DECIMATION = 8;
+    localparam int HALFBAND_TAPS  = 19;
+    localparam int DROOP_TAPS     = 9;
+
     // cases, as in the reference model
     localparam int CASES = 9;
     localparam int F0 = 0, F1 = 1, F2 = 2, F3 = 3, A1 = 4, C2X = 5, B4DC = 6, C0 = 7, B4TONE = 8;
@@ -50,6 +56,20 @@ module prach_fe_tb;
 
     function automatic int case_decimation(int c);
         return case_rate[c] == 0 ? 64 : case_rate[c] == 1 ? 32 : 16;
+    endfunction
+
+    // Group delay of the filter chain in input samples. The CIC's later
+    // integrators each add the old value of the one before, which delays its
+    // symmetric response by another CIC_ORDER - 1 samples.
+    function automatic int filter_delay(int rate);
+        int halfbands = rate == 0 ? 3 : rate == 1 ? 2 : 1;
+        int step = CIC_DECIMATION;
+        int delay = CIC_ORDER * (CIC_DECIMATION - 1) / 2 + CIC_ORDER - 1;
+        for (int h = 0; h < halfbands; h++) begin
+            delay += (HALFBAND_TAPS - 1) / 2 * step;
+            step *= 2;
+        end
+        return delay + (DROOP_TAPS - 1) / 2 * step;
     endfunction
 
     function automatic int case_window(int c);
@@ -185,6 +205,8 @@ module prach_fe_tb;
     int       occ_left [MAX_OCCASIONS];
     int       occ_bins [MAX_OCCASIONS];
     longint   occ_window_cycle [MAX_OCCASIONS];
+    longint   occ_sequence_cycle [MAX_OCCASIONS];
+    int       occ_delay [MAX_OCCASIONS];
     longint   occ_done_cycle [MAX_OCCASIONS];
     int       packets_pending = 0;
 
@@ -199,6 +221,7 @@ module prach_fe_tb;
     int        gen_occasion = 0;
     int        gen_count = 0;
     int        gen_window = 0;
+    int        gen_sequence_end = 0;
     int        gen_n = 0;
     int        gen_ant = 0;
     int        gen_slot = 0;
@@ -234,6 +257,8 @@ module prach_fe_tb;
             occ_left[o] = 0;
             occ_bins[o] = 0;
             occ_window_cycle[o] = -1;
+            occ_sequence_cycle[o] = -1;
+            occ_delay[o] = 0;
             occ_done_cycle[o] = -1;
         end
         for (int a = 0; a < 8; a++) begin
@@ -280,6 +305,10 @@ module prach_fe_tb;
         gen_occasion = o;
         gen_window = case_window(c);
         gen_count = gen_window + 1024;
+        occ_delay[o] = filter_delay(case_rate[c]);
+        gen_sequence_end = gen_window - 1 - occ_delay[o];
+        if (gen_sequence_end < 0)
+            fail($sformatf("occasion %0d: window of %0d samples is shorter than the filter delay", o, gen_window));
         gen_n = 0;
         gen_ant = 0;
         gen_slot = 0;
@@ -416,6 +445,8 @@ module prach_fe_tb;
                 s_axis_tuser = gen_ant[2:0];
                 s_axis_tvalid = 1'b1;
                 if (gen_ant == 7) begin
+                    if (gen_n == gen_sequence_end)
+                        occ_sequence_cycle[gen_occasion] = cycle;
                     if (gen_n == gen_window - 1)
                         occ_window_cycle[gen_occasion] = cycle;
                     gen_n++;
@@ -841,16 +872,19 @@ module prach_fe_tb;
     endtask
 
     // results
+
+    // The drain runs from the sequence's last sample, which the capture's last
+    // output sample has at its centre, a filter delay before the window ends.
     task automatic report_drain(int o, bit figure);
-        longint drain = occ_done_cycle[o] - occ_window_cycle[o];
-        if (occ_done_cycle[o] < 0 || occ_window_cycle[o] < 0) begin
+        longint drain = occ_done_cycle[o] - occ_sequence_cycle[o];
+        if (occ_done_cycle[o] < 0 || occ_sequence_cycle[o] < 0 || occ_window_cycle[o] < 0) begin
             fail($sformatf("occasion %0d has no drain time", o));
             return;
         end
         if (figure)
             $display("FIGURE drain_cycles %0d", drain);
-        $display("occasion %0d (%s): %0d cycles from the last sample in the window to the last bin",
-                 o, case_name[occ_case[o]], drain);
+        $display("occasion %0d (%s): %0d cycles from the sequence's last sample to the last bin, filter delay %0d input samples (%0d cycles before the last sample in the window)",
+                 o, case_name[occ_case[o]], drain, occ_delay[o], occ_window_cycle[o] - occ_sequence_cycle[o]);
         checks++;
         if (drain > DEADLINE_CYCLES)
             fail($sformatf("occasion %0d drained in %0d cycles, over the deadline of %0d", o, drain, DEADLINE_CYCLES));
