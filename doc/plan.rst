@@ -46,9 +46,11 @@ Formats
 
 The format is not decoded in hardware. Software writes the sample rate, the
 transform size, the repetition count and the number of samples to skip, and
-the block follows them. The table gives the values for the NR formats. Skip
-counts are at the output rate and hold the cyclic prefix alone. Software adds
-the occasion's offset from the strobe and the filter delay to them.
+the block follows them. The table gives the values for the NR formats, with
+the cyclic prefix (CP) in samples at the output rate. Software sets SKIP to the
+CP plus the occasion's offset from the strobe plus the filter chain's group
+delay rounded to the nearest output sample, which is 12, 11 and 10 samples at
+RATE 0, 1 and 2 (see Halfband and droop filters).
 
 ======  ============  =====  =====  ====  ======  ========  ======
 format  spacing       RATE   SHORT  REPS  CP      sequence  bins
@@ -170,6 +172,29 @@ The halfband's taps add to 1.3357 in absolute value and the droop filters' to
 The halfband has 0.012 dB of passband ripple up to 0.137 of its input rate and
 59.9 dB of rejection from 0.363. The droop filters flatten the CIC's passband to
 within 0.001 dB up to 0.27 of the output rate, at a gain of 0.875.
+
+Every filter of the chain is symmetric, so the chain delays the signal by the
+sum of the stages' group delays, each counted at its own input rate. The CIC's
+response is four 8-sample boxcars in series, 29 taps centred 14 samples in,
+but each later integrator adds the old value of the one before, so the
+response starts 3 samples late and the CIC delays by 17 input samples. A
+halfband delays by 9 of its own input samples, which are 8, 16 or 32 input
+samples apart for HB1, HB2 and HB3, and the droop filter by 4 output samples.
+Each stage produces an output right after the input that completes it, so the
+delays add without rounding. The stage columns and the total are in input
+samples at 122.88 Msps, and the total is then given in microseconds, in output
+samples and in core cycles at 1.125 GHz:
+
+=====  ===  ===  ===  ===  =====  =====  ====  ==============  ===========
+RATE   CIC  HB1  HB2  HB3  droop  total  us    output samples  core cycles
+=====  ===  ===  ===  ===  =====  =====  ====  ==============  ===========
+0      17   72   144  288  256    777    6.32  12.14           7,114
+1      17   72   144       128    361    2.94  11.28           3,305
+2      17   72             64     153    1.25  9.56            1,401
+=====  ===  ===  ===  ===  =====  =====  ====  ==============  ===========
+
+For example, at RATE 0 the output sample that completes after input sample
+``64m + 63`` has input sample ``64m - 714`` at its centre.
 
 Capture and repetition combining
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,17 +343,20 @@ cycles and 139 reads, about 2,300 cycles. Capture takes at most two port
 cycles a sample (a read and a write), which at 7.68 Msps is one cycle in 73 of a
 buffer, so it slows an engine by under 3%.
 
-One engine needs ``8 * 19,300 = 154,400`` cycles (137 us) for the eight
+One engine needs ``8 * 19,500 = 156,000`` cycles (139 us) for the eight
 antennas of a long occasion, after the capture completes. Two engines would
 halve that. The deadline is 180 us (202,500 cycles) from a long sequence's last
-sample at the antenna. Software sets SKIP to include the filter chain's group
-delay (about 70 output samples at 1.92 Msps, 36 us or 41,000 cycles), so the
-last sample that the capture needs reaches the block that much after the
-sequence's own last sample. One engine therefore leaves about 7,000 cycles of
-margin, and the block uses one (``NUM_ENGINES = 1``), because one engine comes
-nearest the planned 50,000 placed cells (see the run record on the engine
-count). The testbench's workload run measures the time from the last sample
-inside the capture window to the eighth antenna's last bin.
+sample at the antenna. Because SKIP includes the filter chain's group delay,
+the capture's last output sample has the sequence's last sample at its centre,
+and it is complete only once the input has run on by that delay. At RATE 0,
+the longest, that is about 7,100 cycles (see Halfband and droop filters). One
+engine therefore leaves about ``202,500 - 156,000 - 7,100 = 39,400`` cycles,
+19% of the deadline, and the block uses one (``NUM_ENGINES = 1``), because one
+engine comes nearest the planned 50,000 placed cells (see the run record on
+the engine count). The testbench's workload run measures the same interval,
+from the cycle in which the sample one group delay before the end of the
+capture window is at the pins to the acceptance of the eighth antenna's last
+bin.
 
 ``bin_out`` grants one engine at a time for a whole antenna (one packet), in
 turn between engines with bins ready. It issues a bin read only when its output
