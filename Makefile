@@ -21,7 +21,7 @@ help:
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
 	@echo "make signoff       layout to GDS, the sign-off command and the own checks"
-	@echo "make views         hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
+	@echo "make views         hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice map"
 
 # specification's locked limits
 lock:

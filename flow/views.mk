@@ -7,8 +7,9 @@ VIEWS_SDC = constraints/views.sdc
 VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 1800
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_SLICE_MAP ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))slice/prach_fe_slices.csv
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -44,6 +45,13 @@ $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe.sdc &: $(views_timing_inputs)
 # The fast corner waits for the slow one, so that make -j stays within VIEWS_THREADS.
 $(VIEWS_DIR)/prach_fe_ff.lib: $(views_timing_inputs) | $(VIEWS_DIR)/prach_fe_ss.lib
 	$(call views_timing,ff)
+
+# The slice stage gives the registers, their groups and pins, and the final database their sites.
+$(VIEWS_DIR)/prach_fe_slices.csv: $(VIEWS_DIR)/source.txt flow/views_slices.tcl $(FLOW_COMMON)
+	@test -s $(VIEWS_SLICE_MAP) || { echo "$(VIEWS_SLICE_MAP) is missing: the slice stage writes it"; exit 1; }
+	$(views_env) VIEWS_SLICE_MAP=$(VIEWS_SLICE_MAP) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_slices.tcl \
+	  > $(VIEWS_DIR)/slices.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/slices.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/slices.log
 
 views: $(VIEWS_FILES)
 	ls -l $(VIEWS_FILES)
