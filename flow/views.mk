@@ -8,6 +8,7 @@ VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 1800
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_SLICE_MAP ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))slice/prach_fe_slices.csv
+VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
@@ -57,7 +58,11 @@ views: $(VIEWS_FILES)
 	ls -l $(VIEWS_FILES)
 
 # Each view is read back in sessions of its own: the abstract and both Liberty
-# files as a top reads them, the netlist with its SPEF and SDC, and the GDS.
+# files as a top reads them, the netlist with its SPEF and SDC, the GDS, and the
+# slice map against the DEF that the GDS was streamed from.
+check_slice_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_slices_check.tcl > $(3) 2>&1
+
 check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
 
@@ -65,13 +70,18 @@ views-check: $(VIEWS_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_DIR)/prach_fe_ff.lib,$(VIEWS_CHECK_DIR)/views_check.txt) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/views_check.log; exit 1; }
-	$(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
+	$(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_SLICE_MAP=$(VIEWS_DIR)/prach_fe_slices.csv \
+	  CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_check.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_check.log; exit 1; }
 	timeout $(VIEWS_TIMEOUT) klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/prach_fe.gds \
 	  -rd lef=$(VIEWS_DIR)/prach_fe.lef -rd design=prach_fe -rd report=$(VIEWS_CHECK_DIR)/gds_check.txt \
 	  > $(VIEWS_CHECK_DIR)/gds_check.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds_check.log; exit 1; }
-	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt
+	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
+	$(call check_slice_maps,$(VIEWS_DIR)/prach_fe_slices.csv,$(VIEWS_CHECK_DIR)/slices_check.txt,$(VIEWS_CHECK_DIR)/slices_check.log) \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt \
+	  $(VIEWS_CHECK_DIR)/slices_check.txt
 
 # The check must fail on a fast view that has the slow numbers, and on a
 # Liberty file that is cut short.

@@ -42,6 +42,28 @@ foreach name $ports {
 set verdict [expr {[llength $ports] > 0 && [llength $missing] == 0 && [llength $extra] == 0 ? "PASS" : "FAIL"}]
 result $verdict netlist_ports "[llength $ports] ports, not in the netlist: [llength $missing] $missing, not in the LEF: [llength $extra] $extra"
 
+# every register of the slice map, by its name in the netlist
+array set master_of {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master_of([plain_name [$inst getName]]) [$inst getMaster]
+}
+set listed 0
+set not_found {}
+set map_file [open $::env(CHECK_SLICE_MAP)]
+foreach line [split [read $map_file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match instance,* $line]} {
+        continue
+    }
+    set name [lindex [split $line ,] 0]
+    incr listed
+    if {![info exists master_of($name)] || ![$master_of($name) isSequential]} {
+        lappend not_found $name
+    }
+}
+close $map_file
+set verdict [expr {$listed > 0 && [llength $not_found] == 0 ? "PASS" : "FAIL"}]
+result $verdict netlist_slices "$listed registers in the slice map, not flops of the netlist: [llength $not_found] [lrange $not_found 0 9]"
+
 # Every net of the netlist must have its parasitics, and every SDC line must run.
 read_sdc [file join $directory $design.sdc]
 read_spef [file join $directory $design.spef]
