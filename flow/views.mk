@@ -83,9 +83,9 @@ views-check: $(VIEWS_FILES)
 	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt \
 	  $(VIEWS_CHECK_DIR)/slices_check.txt
 
-# The check must fail on a fast view that has the slow numbers, and on a
-# Liberty file that is cut short.
-views-check-selftest: $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe_ff.lib $(VIEWS_DIR)/prach_fe.lef
+# The check must fail on a fast view that has the slow numbers, on a Liberty
+# file that is cut short, and on a slice map with one fault of each kind.
+views-check-selftest: $(VIEWS_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/slow_as_fast.lib,$(VIEWS_CHECK_DIR)/check_slow_as_fast.txt); then \
@@ -95,6 +95,45 @@ views-check-selftest: $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe_ff.lib 
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
 	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
 	grep "ERROR STA" $(VIEWS_CHECK_DIR)/check_cut_short.log
+	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
+	$(foreach fault,$(SLICE_FAULTS),awk -F, -v OFS=, '$(slice_fault_edit.$(fault)) { print }' \
+	  $(VIEWS_DIR)/prach_fe_slices.csv > $(VIEWS_CHECK_DIR)/slices_$(fault).csv;)
+	if $(call check_slice_maps,$(slice_maps),$(slice_reports),$(VIEWS_CHECK_DIR)/check_slices_faults.log); then \
+	  echo "the slice map check passed a faulty map"; exit 1; fi
+	grep -q "^PASS slices_sites " $(VIEWS_CHECK_DIR)/check_slices_intact.txt && ! grep "^FAIL" $(VIEWS_CHECK_DIR)/check_slices_intact.txt \
+	  || { echo "the intact slice map did not pass"; exit 1; }
+	$(foreach fault,$(SLICE_FAULTS),grep -q "^FAIL $(slice_fault_check.$(fault)) " $(VIEWS_CHECK_DIR)/check_slices_$(fault).txt \
+	  || { echo "slice map fault $(fault) was not found"; exit 1; };)
+	grep -H "^FAIL" $(wordlist 2,99,$(slice_reports)) | cut -c1-220
+	rm -f $(VIEWS_CHECK_DIR)/netlist_renamed.txt
+	if $(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_SLICE_MAP=$(VIEWS_CHECK_DIR)/slices_renamed.csv \
+	    CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_renamed.txt \
+	    timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_renamed.log 2>&1; then \
+	  echo "the netlist check passed a slice map with a register that the netlist lacks"; exit 1; fi
+	grep -H "^FAIL netlist_slices " $(VIEWS_CHECK_DIR)/netlist_renamed.txt | cut -c1-220
+
+# The intact map goes first and must pass. Each faulty map has one fault and
+# the result that must find it. The renamed register must fail the netlist's
+# check too.
+SLICE_FAULTS = moved turned bad_line dropped empty renamed other_pin other_macro
+slice_fault_edit.moved = NR == 3 { $$4 = sprintf("%.3f", $$4 + 1.0) }
+slice_fault_edit.turned = NR == 4 { $$6 = ($$6 == "R0" ? "MX" : "R0") }
+slice_fault_edit.bad_line = NR == 5 { NF = 7 }
+slice_fault_edit.dropped = NR == 6 { next }
+slice_fault_edit.empty = NR > 2 { next }
+slice_fault_edit.renamed = NR == 7 { $$1 = $$1 "_copy" }
+slice_fault_edit.other_pin = NR == 8 { sub(/\[[0-9]+\]$$/, "[9]", $$7) }
+slice_fault_edit.other_macro = NR == 9 { sub(/u_seqbuf_0/, "u_seqbuf_1", $$7) }
+slice_fault_check.moved = slices_sites
+slice_fault_check.turned = slices_sites
+slice_fault_check.bad_line = slices_lines
+slice_fault_check.dropped = slices_complete
+slice_fault_check.empty = slices_lines
+slice_fault_check.renamed = slices_sites
+slice_fault_check.other_pin = slices_pins
+slice_fault_check.other_macro = slices_pins
+slice_maps = $(VIEWS_DIR)/prach_fe_slices.csv $(foreach fault,$(SLICE_FAULTS),$(VIEWS_CHECK_DIR)/slices_$(fault).csv)
+slice_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_slices_,$(addsuffix .txt,intact $(SLICE_FAULTS)))
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
