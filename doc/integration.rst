@@ -15,22 +15,24 @@ Views
 ``make views`` writes the hand-off views into ``build/views`` from the routed
 database after the ECO. The figures below come from the views of the database
 that passed the whole sign-off (run record Rejected commits and the second
-whole sign-off). It only reads that database, so ``make eco`` must have
-run first. ``make views-check`` reads every view back in sessions of its own
-and fails when one does not load or when the FF view is not faster than the SS
-one.
+whole sign-off). It only reads that database and the register map of the
+slice stage, so ``make eco`` must have run first. ``make views-check`` reads
+every view back in sessions of its own and fails when one does not load, when
+the FF view is not faster than the SS one, or when a register of the slice
+map is not where the map puts it.
 
-======================  ==============================================================
-file                    content
-======================  ==============================================================
-``prach_fe.gds``        layout, top cell ``prach_fe``, a copy of the ECO's GDS
-``prach_fe.lef``        abstract, ``CLASS BLOCK``, 288.900 x 231.120 um
-``prach_fe_ss.lib``     timing model at SS, library ``prach_fe_ss``, cell ``prach_fe``
-``prach_fe_ff.lib``     timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
-``prach_fe.v``          routed netlist, without fill and tap cells
-``prach_fe.spef``       parasitics of the routed database, for both corners
-``prach_fe.sdc``        functional constraints, as the timing models were written
-======================  ==============================================================
+=======================  ==============================================================
+file                     content
+=======================  ==============================================================
+``prach_fe.gds``         layout, top cell ``prach_fe``, a copy of the ECO's GDS
+``prach_fe.lef``         abstract, ``CLASS BLOCK``, 288.900 x 231.120 um
+``prach_fe_ss.lib``      timing model at SS, library ``prach_fe_ss``, cell ``prach_fe``
+``prach_fe_ff.lib``      timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
+``prach_fe.v``           routed netlist, without fill and tap cells
+``prach_fe.spef``        parasitics of the routed database, for both corners
+``prach_fe.sdc``         functional constraints, as the timing models were written
+``prach_fe_slices.csv``  sites of the 624 sliced registers and the macro pins they face
+=======================  ==============================================================
 
 The SRAM macros ship no layout of their own, so the GDS holds their LEF
 shapes. The kit has one set of extraction rules, so one SPEF serves both
@@ -198,6 +200,75 @@ A few things are worth knowing before the views are used at the top:
 - The Liberty area (36,319 um2) is not the outline's area. The outline is
   in the LEF.
 
+Sliced registers
+----------------
+
+The registers that face the SRAM macros are placed as bit slices. Each buffer
+pair's capture, write, address and control registers stand in the channel
+between its two buffers, and each register sits in the row that holds the
+pin of the west buffer that it reads or drives. The filter array's registers
+stand the same way in a column east of each delay-line macro (see the
+specification, section Floorplan). ``prach_fe_slices.csv`` lists every one of
+them with its site in the routed database. Its first line names the script
+and the database that it was written from, and the second holds the column
+names:
+
+==================  ==========================================================
+column              content
+==================  ==========================================================
+``instance``        instance name in ``prach_fe.v``, without the escape
+``group``           engine, pair and kind (``engine0.pair1.rdata``), or delay
+                    line and kind (``dline0.wdata``)
+``bit``             bit of the register in its group
+``x_um``, ``y_um``  lower-left corner of the placed cell, in um from the
+                    block's lower-left corner
+``orientation``     ``R0`` or ``MX`` (``N`` or ``FS`` in DEF)
+``macro_pin``       macro instance and pin that the register is level with
+``pin_y_um``        height of the middle of that pin, in um
+==================  ==========================================================
+
+For example, the line
+
+.. code-block:: text
+
+    g_engine[0].u_engine/g_pair_0.pair_addr_q_0[0]$_DFF_P_,engine0.pair0.addr,0,72.306,172.800,R0,u_seqbuf_0/u_macro/addr_in[0],172.908
+
+places bit 0 of pair 0's address register at x = 72.306 um, y = 172.800 um,
+unflipped, in the 0.27 um row that holds ``addr_in[0]`` of buffer 0, whose
+middle is 0.108 um above the row's lower edge. Every register's row holds its
+pin's height in the same way, so each wire from a register to its pin runs
+straight across the channel. The groups are:
+
+=========================  =========  ==========================================
+group                      registers  pin of bit i
+=========================  =========  ==========================================
+``engine0.pairN.rdata``    38 each    ``rd_out[i]`` of buffer 2N
+``engine0.pairN.wdata``    39 each    ``wd_in[i]`` of buffer 2N
+``engine0.pairN.addr``     11 each    ``addr_in[i]`` of buffer 2N
+``engine0.pairN.ctrl``     4 each     ``ce_in`` for even i, ``we_in`` for odd i
+``dlineN.rdata``           64 each    ``rd_out[i]`` of delay line N
+``dlineN.wdata``           64 each    ``wd_in[i]`` of delay line N
+=========================  =========  ==========================================
+
+The four pairs and two delay lines make 624 registers. The map is meant for a
+top that places, resizes or checks the block's netlist again, for example in
+a flat ECO. The listed registers must then keep their sites and orientations,
+because the timing of the SRAM paths that sign-off passed rests on the short
+wires across the channels. A top that moves one of them has changed the
+block, and the SRAM paths must be timed again.
+
+``make views-check`` reads the map back against the DEF of the routed
+database, which is also the source of the GDS. It passes only when every
+line parses, every register is at its listed site and orientation, the map
+names every sliced flop once and nothing else, and every register is level
+with its listed pin and stands beside that macro. The netlist check
+also finds each listed register as a flop of ``prach_fe.v``. On the views
+above, all 624 registers were at their sites. Repair left four tie cells
+named after registers, such as
+``g_engine[0].u_engine/g_pair_0.pair_wdata_q_0[38]$_DFF_P__2678``, which ties
+that register's input low. A top that finds the registers by a name pattern
+must therefore keep to flops.
+
 Power
 -----
 
@@ -297,6 +368,6 @@ What was not checked
 The views were read back, and the numbers above come from those reads. The
 abstract has not been placed in a top and routed to, the supply alignment
 above has not been tried with a top grid, and the views were not compared with
-flat timing of the block inside a top. The GDS is the ECO's, as handed to
-sign-off, and its DRC, LVS and IR drop are judged there, not by the views
-check.
+flat timing of the block inside a top. No top's placer has read the slice
+map. The GDS is the ECO's, as handed to sign-off, and its DRC, LVS and IR
+drop are judged there, not by the views check.
