@@ -7,8 +7,10 @@ VIEWS_SDC = constraints/views.sdc
 VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 1800
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_SLICE_MAP ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))slice/prach_fe_slices.csv
+VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -45,11 +47,22 @@ $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe.sdc &: $(views_timing_inputs)
 $(VIEWS_DIR)/prach_fe_ff.lib: $(views_timing_inputs) | $(VIEWS_DIR)/prach_fe_ss.lib
 	$(call views_timing,ff)
 
+# The slice stage gives the registers, their groups and pins, and the final database their sites.
+$(VIEWS_DIR)/prach_fe_slices.csv: $(VIEWS_DIR)/source.txt flow/views_slices.tcl $(FLOW_COMMON)
+	@test -s $(VIEWS_SLICE_MAP) || { echo "$(VIEWS_SLICE_MAP) is missing: the slice stage writes it"; exit 1; }
+	$(views_env) VIEWS_SLICE_MAP=$(VIEWS_SLICE_MAP) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_slices.tcl \
+	  > $(VIEWS_DIR)/slices.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/slices.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/slices.log
+
 views: $(VIEWS_FILES)
 	ls -l $(VIEWS_FILES)
 
 # Each view is read back in sessions of its own: the abstract and both Liberty
-# files as a top reads them, the netlist with its SPEF and SDC, and the GDS.
+# files as a top reads them, the netlist with its SPEF and SDC, the GDS, and the
+# slice map against the DEF that the GDS was streamed from.
+check_slice_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_slices_check.tcl > $(3) 2>&1
+
 check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
 
@@ -57,17 +70,22 @@ views-check: $(VIEWS_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_DIR)/prach_fe_ff.lib,$(VIEWS_CHECK_DIR)/views_check.txt) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/views_check.log; exit 1; }
-	$(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
+	$(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_SLICE_MAP=$(VIEWS_DIR)/prach_fe_slices.csv \
+	  CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_check.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_check.log; exit 1; }
 	timeout $(VIEWS_TIMEOUT) klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/prach_fe.gds \
 	  -rd lef=$(VIEWS_DIR)/prach_fe.lef -rd design=prach_fe -rd report=$(VIEWS_CHECK_DIR)/gds_check.txt \
 	  > $(VIEWS_CHECK_DIR)/gds_check.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds_check.log; exit 1; }
-	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt
+	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
+	$(call check_slice_maps,$(VIEWS_DIR)/prach_fe_slices.csv,$(VIEWS_CHECK_DIR)/slices_check.txt,$(VIEWS_CHECK_DIR)/slices_check.log) \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt \
+	  $(VIEWS_CHECK_DIR)/slices_check.txt
 
-# The check must fail on a fast view that has the slow numbers, and on a
-# Liberty file that is cut short.
-views-check-selftest: $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe_ff.lib $(VIEWS_DIR)/prach_fe.lef
+# The check must fail on a fast view that has the slow numbers, on a Liberty
+# file that is cut short, and on a slice map with one fault of each kind.
+views-check-selftest: $(VIEWS_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/slow_as_fast.lib,$(VIEWS_CHECK_DIR)/check_slow_as_fast.txt); then \
@@ -77,6 +95,45 @@ views-check-selftest: $(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe_ff.lib 
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
 	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
 	grep "ERROR STA" $(VIEWS_CHECK_DIR)/check_cut_short.log
+	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
+	$(foreach fault,$(SLICE_FAULTS),awk -F, -v OFS=, '$(slice_fault_edit.$(fault)) { print }' \
+	  $(VIEWS_DIR)/prach_fe_slices.csv > $(VIEWS_CHECK_DIR)/slices_$(fault).csv;)
+	if $(call check_slice_maps,$(slice_maps),$(slice_reports),$(VIEWS_CHECK_DIR)/check_slices_faults.log); then \
+	  echo "the slice map check passed a faulty map"; exit 1; fi
+	grep -q "^PASS slices_sites " $(VIEWS_CHECK_DIR)/check_slices_intact.txt && ! grep "^FAIL" $(VIEWS_CHECK_DIR)/check_slices_intact.txt \
+	  || { echo "the intact slice map did not pass"; exit 1; }
+	$(foreach fault,$(SLICE_FAULTS),grep -q "^FAIL $(slice_fault_check.$(fault)) " $(VIEWS_CHECK_DIR)/check_slices_$(fault).txt \
+	  || { echo "slice map fault $(fault) was not found"; exit 1; };)
+	grep -H "^FAIL" $(wordlist 2,99,$(slice_reports)) | cut -c1-220
+	rm -f $(VIEWS_CHECK_DIR)/netlist_renamed.txt
+	if $(views_env) CHECK_LEF_PINS=$(VIEWS_CHECK_DIR)/lef_pins.txt CHECK_SLICE_MAP=$(VIEWS_CHECK_DIR)/slices_renamed.csv \
+	    CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_renamed.txt \
+	    timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_renamed.log 2>&1; then \
+	  echo "the netlist check passed a slice map with a register that the netlist lacks"; exit 1; fi
+	grep -H "^FAIL netlist_slices " $(VIEWS_CHECK_DIR)/netlist_renamed.txt | cut -c1-220
+
+# The intact map goes first and must pass. Each faulty map has one fault and
+# the result that must find it. The renamed register must fail the netlist's
+# check too.
+SLICE_FAULTS = moved turned bad_line dropped empty renamed other_pin other_macro
+slice_fault_edit.moved = NR == 3 { $$4 = sprintf("%.3f", $$4 + 1.0) }
+slice_fault_edit.turned = NR == 4 { $$6 = ($$6 == "R0" ? "MX" : "R0") }
+slice_fault_edit.bad_line = NR == 5 { NF = 7 }
+slice_fault_edit.dropped = NR == 6 { next }
+slice_fault_edit.empty = NR > 2 { next }
+slice_fault_edit.renamed = NR == 7 { $$1 = $$1 "_copy" }
+slice_fault_edit.other_pin = NR == 8 { sub(/\[[0-9]+\]$$/, "[9]", $$7) }
+slice_fault_edit.other_macro = NR == 9 { sub(/u_seqbuf_0/, "u_seqbuf_1", $$7) }
+slice_fault_check.moved = slices_sites
+slice_fault_check.turned = slices_sites
+slice_fault_check.bad_line = slices_lines
+slice_fault_check.dropped = slices_complete
+slice_fault_check.empty = slices_lines
+slice_fault_check.renamed = slices_sites
+slice_fault_check.other_pin = slices_pins
+slice_fault_check.other_macro = slices_pins
+slice_maps = $(VIEWS_DIR)/prach_fe_slices.csv $(foreach fault,$(SLICE_FAULTS),$(VIEWS_CHECK_DIR)/slices_$(fault).csv)
+slice_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_slices_,$(addsuffix .txt,intact $(SLICE_FAULTS)))
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
