@@ -1,8 +1,9 @@
 // Transform engine testbench. The buffers are filled through the capture
 // port, the jobs of a vector set and one foreign job are queued, and every
-// bin, exponent and packet field is compared with the reference model. With
-// +stress=1 the capture unit hits the buffers at random and bin_grant
-// toggles at random.
+// bin, exponent and packet field is compared with the reference model. The
+// engine's gated clock must stay still in every idle cycle. With +stress=1
+// the capture unit hits the buffers at random and bin_grant toggles at
+// random.
 
 module xform_engine_tb;
 
@@ -226,6 +227,47 @@ module xform_engine_tb;
                  load_count, job_count, packet_count, bin_count, stress);
     end
 
+    // engine clock gate
+    // The gate's latch is open while clk is low, so the state in the middle of
+    // a cycle decides whether the next rising edge reaches the engine. The
+    // engine owes a packet per antenna of each accepted job until that
+    // packet's last bin is valid, and with nothing owed, no job accepted and
+    // reset low, that edge must be gated.
+    integer gated_edges = 0;
+    integer gated_edges_seen = 0;
+    integer packets_owed = 0;
+    integer idle_cycles = 0;
+    integer open_idle_cycles = 0;
+    integer drained_cycle = 0;
+    reg     engine_idle = 1'b0;
+    reg     job_accepted;
+
+    always @(posedge dut.gated_clk)
+        gated_edges = gated_edges + 1;
+
+    always @(negedge clk) begin
+        if (engine_idle) begin
+            idle_cycles = idle_cycles + 1;
+            if (gated_edges != gated_edges_seen) begin
+                open_idle_cycles = open_idle_cycles + 1;
+                fail("engine clock not gated while the engine is idle");
+            end
+        end
+        gated_edges_seen = gated_edges;
+
+        job_accepted = job_valid && job_mask[FIRST_ANT +: NUM_ANT] != 0 && !job_full;
+        engine_idle = !reset && !job_accepted && packets_owed == 0;
+        if (reset)
+            packets_owed = 0;
+        if (job_accepted)
+            packets_owed = packets_owed + $countones(job_mask[FIRST_ANT +: NUM_ANT]);
+        if (bin_valid && bin_last) begin
+            packets_owed = packets_owed - 1;
+            if (packets_owed == 0)
+                drained_cycle = cycle;
+        end
+    end
+
     // stimulus and checks, all on the rising edge
     reg [31:0] r;
     integer    target;
@@ -396,8 +438,13 @@ module xform_engine_tb;
             load_next = load_next + 1;
         end
         else if (job_next <= job_count) begin
-            // one job every third cycle, while the queue has room
-            if (cycle % 3 == 0 && (queued < 4 || job_next == job_count) && arrive_cycle < cycle) begin
+            // One job every third cycle, while the queue has room. Under
+            // stress the last job waits until the engine has been idle for
+            // 64 cycles, so that the capture hits the buffers between
+            // occasions.
+            if (cycle % 3 == 0 && (queued < 4 || job_next == job_count) && arrive_cycle < cycle &&
+                !(stress != 0 && job_next > 0 && job_next == job_count - 1 &&
+                  (packets_owed != 0 || cycle < drained_cycle + 64))) begin
                 job_valid <= 1'b1;
                 if (job_next < job_count) begin
                     job_region <= jobs[job_next][50:49];
@@ -486,6 +533,9 @@ module xform_engine_tb;
                 $display("packet %0d (antenna %0d, region %0d): last bin issued in cycle %0d, %0d after the one before",
                          a, packets[a][18:16], packets[a][15:14], packet_done_cycle[a],
                          packet_done_cycle[a] - (a == 0 ? job_valid_cycle : packet_done_cycle[a-1]));
+            $display("engine clock gated in %0d of %0d idle cycles", idle_cycles - open_idle_cycles, idle_cycles);
+            if (idle_cycles == 0)
+                fail("no idle cycle checked");
             if (passed != bin_count)
                 fail($sformatf("%0d bins matched of %0d", passed, bin_count));
             $display("%0d passed, %0d failed", passed, failed);
