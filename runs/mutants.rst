@@ -176,15 +176,145 @@ short_formats      1,305,403   8.5 s
 The runs took 121 s in all, 15,181,126 core cycles, against the bench's target
 of 40 s. The change added no cycles, so that figure is as before.
 
+The engine's clock gate
+-----------------------
+
+The specification places a clock gate on the engine, which should then get no
+clock edge while it has nothing to do. In the RTL the gate is closed in exactly
+those cycles with reset low, no job accepted, an empty queue, and no bin in
+flight or valid. At the engine's ports that is every cycle after the last bin
+of the last accepted job is valid, up to and excluding the cycle in which the
+next job is accepted. The gate's latch is open while the clock is low, so the
+first edge that must be gated is the one that ends the cycle after that last
+valid bin.
+
+The top-level testbench cannot check this. With the gate held open, only the
+engine's ``bin_i`` and ``bin_q`` change, and only while ``bin_valid`` is low,
+where ``bin_out`` masks them (see the lockstep runs below). No pin of the block
+changes, so a check has to see the gated clock inside the block, and the
+sign-off's testbench must not look inside the design. A simulation model of
+the kit's gate cell that reports its edges to the testbench would look inside
+just the same, only by another route, and the sign-off takes simulation models
+only for delay lines, oscillators and own cells. The check therefore went into
+the engine's unit test, which can see the gated clock.
+
+The unit test counts the rising edges of the gated clock and fails on any edge
+that follows an idle cycle. It prints the idle cycles it checked and fails a
+run that checks none. Under stress, the last job now waits until the engine has
+been idle for 64 cycles, so that the capture unit hits the buffers between two
+occasions. The results at commit ``cc8c66c``:
+
+==============  ==========================  ==========================
+run             idle cycles, antennas 4-7   idle cycles, antennas 0-7
+==============  ==========================  ==========================
+main plain      7,169                       7,169
+main stress     14,415                      14,481
+dc_long plain   3,074                       3,074
+dc_long stress  6,942                       8,309
+==============  ==========================  ==========================
+
+The gate was closed in every one of these cycles. The default configuration
+is antennas 4 to 7, and the block's own engine (antennas 0 to 7) was run with
+``run.sh 0:8``. In a copy of the test that also counted busy cycles with the
+gate closed there were none, so the idle condition above is exact. The four
+runs of the test took 0.03 to 0.11 s each before and after the change, and the
+whole script, builds included, about 11 s both times.
+
+We ran the test against three changed copies of the engine, none of them
+committed:
+
+======================================  =======================================
+engine                                  unit test
+======================================  =======================================
+``gate_enable`` held high               fails in all four runs, 0 of 7,169
+                                        idle cycles gated in main plain
+``job_accept`` stuck at 1 in            the same
+``gate_enable`` (mutant 107 below)
+``running`` stuck at 1 (mutant 104)     passes
+======================================  =======================================
+
+The first failures, for either of the first two copies:
+
+.. code-block:: text
+
+   cycle 5: engine clock not gated while the engine is idle
+   cycle 6: engine clock not gated while the engine is idle
+   engine clock gated in 0 of 7169 idle cycles
+   3912 passed, 7169 failed
+
+To see what each mutant changes, further copies of the test ran the engine
+beside a mutated engine with the same inputs and its own buffers, and compared
+every port in every cycle (bin fields only while ``bin_valid`` is high):
+
+======================  ============  ========================  =================
+mutant                  ports differ  ``bin_i``, ``bin_q``      gated clock
+                                      differ while not valid
+======================  ============  ========================  =================
+``running`` stuck at 1  0 cycles      0 cycles                  same edges
+``job_accept`` stuck    0 cycles      769 to 9,903 cycles       an extra edge in
+at 1                                                            every idle cycle
+======================  ============  ========================  =================
+
+``running`` stuck at 1 changes nothing that any test can see, the gated clock
+included, since ``gate_enable`` does not use it. It can only be replaced by a
+proof of the invariant on ``reads_left`` and ``write_ready`` above.
+
+Mutant check at cc8c66c
+-----------------------
+
+Since the runs above, ``cfg_ring`` rejects a COMMIT while one is in flight and
+the ``ring_reset`` run tests that. Nothing else changed in the RTL or the
+top-level testbench, which this work leaves as it was. The mutant check passed
+in 510 s on 4 cores, and the coverage check passed with 99.3% of lines and
+98.5% of branches:
+
+.. code-block:: text
+
+   signoff run signoff/prach_fe.toml --only mutants -j 4 --out build/so_mutants
+   signoff run signoff/prach_fe.toml --only coverage -j 4 --out build/so_coverage
+
+
+=========  ==========  ========  ==================
+draw       caught      needed    survivors
+=========  ==========  ========  ==================
+all        30 of 30    26        none
+control    18 of 20    14        104, 107
+=========  ==========  ========  ==================
+
+.. code-block:: text
+
+   survivor 104 (control): rtl/xform_engine.v:235: g_engine[0].u_engine.running stuck at 1
+   survivor 107 (control): rtl/xform_engine.v:118: g_engine[0].u_engine.job_accept stuck at 1 in 'reset | job_accept', in the logic of g_engine[0].u_engine.gate_enable
+
+The survivors are the same mutants, but the numbers have moved by one since
+the first run, after the commit rule added logic to ``cfg_ring`` (mutant 97
+is in it). 104 is the former 103, 106 (the first pass's shift) is the former
+105 and is caught by short_formats, and 107 is the former 106. The proof logs
+are no longer empty. For 104 the prover found no difference in four frames and then
+reached its conflict limit. For 107 it found a difference in the first frame,
+and the further analysis, which sets aside a change seen only at an idle RAM's
+pins, gave no answer:
+
+.. code-block:: text
+
+   104: No output failed in 4 frames.  Time =     0.03 sec
+        Reached local conflict limit (500).
+   107: Output 0 of miter "proof_proof_miter" was asserted in frame 0. Time =     0.03 sec
+        Networks are not equivalent.
+
+That difference is in the prover's own model, in which latches and instances
+are cut out. It does not contradict the lockstep runs, which
+compare the ports in the cycles that the tests reach, but no proof backs the
+claim that 107 changes no pin of the block.
+
 What stays open
 ---------------
 
-103 and 106 remain survivors by design, and the control bar allows for them.
-The mutant check itself was not rerun. It draws from each expression's own
-text, so it should draw the same mutants, and with 105 caught by
-short_formats the control draw would give 18 of 20.
+104 and 107 remain survivors of the sign-off's check, and the control bar
+allows for them. The engine's unit test now catches the behaviour of 107, but
+the mutant check runs only the top-level testbench, which cannot see it.
 
 One weakness remains in the cases. No noise case reaches a first-pass shift,
 because the filters leave full-scale noise at 13 bits or less in M0, so the
-first pass rounds only on b4tone's tone. The bench also stays three times
-over its time target, which this change neither helped nor worsened.
+first pass rounds only on b4tone's tone. The top-level testbench, whose run
+time this work did not change, stays three times over its time target.

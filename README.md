@@ -94,8 +94,11 @@ What is open:
   the 40 s aimed at. The simulated design, not the testbench, takes most of
   the time.
 - Two mutants in control logic survive (the engine's `running` and
-  `job_accept` stuck at 1). Neither changes an output, as
-  [runs/mutants.rst](runs/mutants.rst) shows.
+  `job_accept` stuck at 1). Neither changed a pin of the block in any run, as
+  [runs/mutants.rst](runs/mutants.rst) shows, but no proof backs that. The
+  second only keeps the engine's clock gate open while the engine is idle,
+  which the engine's unit test now checks and the top-level testbench cannot
+  see.
 - Output saturation is reachable only when a transform's last pass sits at
   its bound, which no top-level case reaches, so the top-level testbench
   checks the saturation counter only at 0. The `bin_out` unit test checks it
