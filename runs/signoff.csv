@@ -1,5 +1,5 @@
 name,figure,value
-prach_fe,bench_drain_cycles,154658
+prach_fe,bench_drain_cycles,161762
 prach_fe,cell_area_um2,8112.24
 prach_fe,core_area_um2,64542.7
 prach_fe,die_area_um2,66770.6
