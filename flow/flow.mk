@@ -190,3 +190,13 @@ route-picture: $(ROUTE_PICTURE_DEF)
 	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/route_picture.tcl > $(CHECK_DIR)/route_picture.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/route_picture.log; exit 1; }
 	test -s $(ROUTE_PICTURE)
+
+# cells of each unit by strip and channel, and the clock tree by level
+LAYOUT_REPORT_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
+.PHONY: layout-report
+layout-report: $(LAYOUT_REPORT_DEF)
+	mkdir -p $(CHECK_DIR)
+	REPORT_DEF=$(LAYOUT_REPORT_DEF) REPORT_FILE=$(CHECK_DIR)/layout_report.txt \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/layout_report.tcl > $(CHECK_DIR)/layout_report.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/layout_report.log; exit 1; }
+	cat $(CHECK_DIR)/layout_report.txt

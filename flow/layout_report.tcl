@@ -1,0 +1,302 @@
+# Cells of each unit by strip and channel, and the clock tree by level, in a placed or routed DEF
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(REPORT_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# regions from the macro row: the buffers face each other in pairs across the channels
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $buffer_master} {
+        regexp {u_seqbuf_(\d+)} [$inst getName] -> index
+        lappend buffers [list $index [$inst getBBox]]
+    }
+}
+if {[llength $buffers] != $buffer_count} {
+    error "found [llength $buffers] $buffer_master macros, expected $buffer_count"
+}
+set buffers [lsort -integer -index 0 $buffers]
+set row_left 1e30
+set row_right -1e30
+set row_bottom 1e30
+set row_top -1e30
+foreach item $buffers {
+    set box [lindex $item 1]
+    set row_left [expr {min($row_left, [$box xMin])}]
+    set row_right [expr {max($row_right, [$box xMax])}]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+}
+set channel_spans {}
+set column_starts {}
+for {set k 0} {$k < $buffer_count} {incr k 2} {
+    lappend channel_spans [list [[lindex $buffers $k 1] xMax] [[lindex $buffers [expr {$k + 1}] 1] xMin]]
+    lappend column_starts [[lindex $buffers $k 1] xMin]
+}
+set pair_count [llength $channel_spans]
+
+# The strips above and below the row are split into the pairs' columns.
+set regions front
+foreach prefix {s c n} {
+    for {set k 0} {$k < $pair_count} {incr k} {
+        lappend regions $prefix$k
+    }
+}
+lappend regions east row
+
+# A cell belongs to the row if it overlaps the macros' height at all.
+proc region_of {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x < $::row_left} {
+        return front
+    }
+    if {$x >= $::row_right} {
+        return east
+    }
+    set column 0
+    foreach start $::column_starts {
+        if {$x >= $start} {
+            set column [lsearch $::column_starts $start]
+        }
+    }
+    if {[$box yMax] <= $::row_bottom} {
+        return s$column
+    }
+    if {[$box yMin] >= $::row_top} {
+        return n$column
+    }
+    set k 0
+    foreach span $::channel_spans {
+        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+            return c$k
+        }
+        incr k
+    }
+    return row
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rows are matched in order. Only the engine keeps its submodules' names in the
+# netlist, and cells that the layout added carry the name of their step.
+set unit_rules {
+    {^g_engine\[(\d+)\]\.u_engine/g_pair_(\d+)\.pair_\w+\[\d+\]\$_\w+_$}  "engine %s pair %s registers"
+    {^g_engine\[(\d+)\]\.u_engine/u_rotate/}        "engine %s twiddle multiplier"
+    {^g_engine\[(\d+)\]\.u_engine/u_butterfly/}     "engine %s butterfly"
+    {^g_engine\[(\d+)\]\.u_engine/u_write_queue/}   "engine %s write queue"
+    {^g_engine\[(\d+)\]\.u_engine/u_queue/}         "engine %s job queue"
+    {^g_engine\[(\d+)\]\.u_engine/}                 "engine %s control"
+    {^u_seqbuf_\d+/}                                "u_seqbuf_*"
+    {^u_dline_\d+/}                                 "u_dline_*"
+    {^(u_\w+)/}                                     "%s"
+    {^_\d+_$}                                       "top level"
+    {^clkbuf_}                                      "clock tree"
+    {^hold\d+$}                                     "hold repair"
+    {^(?:rebuffer|load_slew|remap|input|output|scan_out_buffer_)\d+$}  "timing repair and ports"
+}
+set skipped_types {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE}
+
+# cells by unit and region
+array set counts {}
+set units {}
+set total 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in $skipped_types} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set unit ""
+    foreach {pattern label} $unit_rules {
+        set match [regexp -inline $pattern $name]
+        if {[llength $match] > 0} {
+            set unit [format $label {*}[lrange $match 1 end]]
+            break
+        }
+    }
+    if {$unit eq ""} {
+        error "cell $name matches no unit"
+    }
+    if {$unit ni $units} {
+        lappend units $unit
+    }
+    set region [region_of $inst]
+    incr counts($unit,$region)
+    incr counts(all,$region)
+    set area($region) [expr {[info exists area($region)] ? $area($region) : 0.0}]
+    set area($region) [expr {$area($region) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr total
+}
+
+set report [open $::env(REPORT_FILE) w]
+puts $report "# Generated by flow/layout_report.tcl from $::env(REPORT_DEF)"
+puts $report ""
+puts $report [format "buffer row %.3f to %.3f um across, %.3f to %.3f um high" \
+    [expr {double($row_left) / $dbu}] [expr {double($row_right) / $dbu}] [expr {double($row_bottom) / $dbu}] [expr {double($row_top) / $dbu}]]
+set k 0
+foreach span $channel_spans {
+    puts $report [format "channel c%d %.3f to %.3f um" $k [expr {double([lindex $span 0]) / $dbu}] [expr {double([lindex $span 1]) / $dbu}]]
+    incr k
+}
+puts $report ""
+
+# unit table, engine rows first
+set table_format "%-30s[string repeat { %6s} [expr {[llength $regions] + 1}]]"
+puts $report [format $table_format unit {*}$regions total]
+proc unit_rank {unit} {
+    return [expr {[string match engine* $unit] ? 0 : [string match u_* $unit] ? 1 : 2}]
+}
+set ordered [lsort -command {apply {{a b} {
+    set order [expr {[unit_rank $a] - [unit_rank $b]}]
+    expr {$order != 0 ? $order : [string compare $a $b]}
+}}} $units]
+foreach unit [concat $ordered all] {
+    set row {}
+    set sum 0
+    foreach region $regions {
+        set value [expr {[info exists counts($unit,$region)] ? $counts($unit,$region) : 0}]
+        lappend row $value
+        incr sum $value
+    }
+    puts $report [format $table_format $unit {*}$row $sum]
+}
+puts $report [format $table_format "cell area (um2)" {*}[lmap region $regions {
+    format %.0f [expr {[info exists area($region)] ? $area($region) : 0.0}]
+}] [format %.0f [expr [join [lmap region [array names area] {set area($region)}] +]]]]
+puts $report "s, c and n: south strip, channel and north strip of each pair's column"
+puts $report "cells without taps and fill: $total"
+puts $report ""
+
+# clock tree by level: each buffer or clock gate adds one, and a level's wire is the wire it drives
+proc wire_by_layer {net} {
+    set lengths {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $lengths
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                continue
+            }
+            dict incr lengths [[$shape cget -layer] getName] [expr {max([$box getDX], [$box getDY])}]
+        }
+    }
+    return $lengths
+}
+
+# Path lengths run from cell to cell, Manhattan, centre to centre.
+proc walk_tree {net level x y distance} {
+    foreach {layer length} [wire_by_layer $net] {
+        dict incr ::tree_wire($level) $layer $length
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        lassign [center_of $inst] load_x load_y
+        set reach [expr {$distance + abs($load_x - $x) + abs($load_y - $y)}]
+        if {[[$inst getMaster] isBlock]} {
+            incr ::tree_macros($level)
+            set ::longest(macros) [expr {max($::longest(macros), $reach)}]
+        } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+            set next [expr {$level + 1}]
+            regsub {_ASAP7_75t_\w+$} $master {} kind
+            dict incr ::tree_cells($next) $kind
+            dict incr ::tree_regions($next) [region_of $inst]
+            walk_tree [[$inst getFirstOutput] getNet] $next $load_x $load_y $reach
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+            incr ::tree_flops($level)
+            set ::longest(flops) [expr {max($::longest(flops), $reach)}]
+        } else {
+            incr ::tree_other($level)
+            puts "clock reaches [$inst getName] pin [[$load getMTerm] getName]"
+        }
+    }
+}
+
+set faults 0
+foreach port [list $clock_pin $scan_ring_clock] {
+    foreach name {tree_wire tree_cells tree_regions tree_flops tree_macros tree_other} {
+        array unset ::$name
+        array set ::$name {}
+    }
+    array set longest {flops 0 macros 0}
+    set port_box [[$block findBTerm $port] getBBox]
+    walk_tree [[$block findBTerm $port] getNet] 0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2}] 0
+    set levels [lsort -integer -unique [concat [array names tree_wire] [array names tree_cells] [array names tree_flops] [array names tree_macros]]]
+    set layers {}
+    foreach level $levels {
+        if {[info exists tree_wire($level)]} {
+            lappend layers {*}[dict keys $tree_wire($level)]
+        }
+    }
+    set layers [lsort -unique $layers]
+
+    # one line a level, wire in um by layer, then the cells and where they stand
+    puts $report "clock $port"
+    set level_format "%-6s %7s %6s %6s %7s[string repeat { %6s} [llength $layers]]"
+    puts $report [format $level_format level buffers gates flops macros {*}$layers]
+    set details {}
+    foreach level $levels {
+        set cells [expr {[info exists tree_cells($level)] ? $tree_cells($level) : {}}]
+        set where [expr {[info exists tree_regions($level)] ? $tree_regions($level) : {}}]
+        set buffer_count 0
+        set gate_count 0
+        foreach {kind count} $cells {
+            if {[string match ICG* $kind]} {
+                incr gate_count $count
+            } else {
+                incr buffer_count $count
+            }
+        }
+        set wire {}
+        foreach layer $layers {
+            set length [expr {[info exists tree_wire($level)] && [dict exists $tree_wire($level) $layer] ? [dict get $tree_wire($level) $layer] : 0}]
+            lappend wire [format %.0f [expr {double($length) / $dbu}]]
+        }
+        puts $report [format $level_format $level $buffer_count $gate_count \
+            [expr {[info exists tree_flops($level)] ? $tree_flops($level) : 0}] \
+            [expr {[info exists tree_macros($level)] ? $tree_macros($level) : 0}] {*}$wire]
+        if {[llength $cells] > 0} {
+            lappend details "level $level: [join [lmap {kind count} [lsort -stride 2 $cells] {format "%s %d" $kind $count}] {, }]"
+            lappend details "         in [join [lmap region $regions {expr {[dict exists $where $region] ? "$region [dict get $where $region]" : [continue]}}] {, }]"
+        }
+        if {[info exists tree_other($level)]} {
+            puts $report "FAIL clock $port reaches $tree_other($level) other pins at level $level"
+            incr faults
+        }
+    }
+    set longest_text [format "longest path from the port: %.0f um to a flop" [expr {double($longest(flops)) / $dbu}]]
+    if {$longest(macros) > 0} {
+        append longest_text [format ", %.0f um to a macro" [expr {double($longest(macros)) / $dbu}]]
+    }
+    puts $report $longest_text
+    puts $report [join $details \n]
+    puts $report ""
+}
+close $report
+if {$faults > 0} {
+    error "a clock reaches pins other than clock pins"
+}
