@@ -180,6 +180,41 @@ puts $report "s, c and n: south strip, channel and north strip of each pair's co
 puts $report "cells without taps and fill: $total"
 puts $report ""
 
+# hold delay cells ahead of each macro input, through buffers and inverters
+# back to the first other cell; a chain shared by a pair counts for both
+puts $report [format "%-22s %6s %12s %6s %6s" macro inputs "hold cells" mean most]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]] {
+    set inputs 0
+    set cells 0
+    set most 0
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set chain 0
+        set net [$pin getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set cell [$driver getInst]
+            set input [$cell findITerm A]
+            if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]] || [$input getNet] eq "NULL"} {
+                break
+            }
+            if {[regexp {^hold\d+$} [$cell getName]]} {
+                incr chain
+            }
+            set net [$input getNet]
+        }
+        incr inputs
+        incr cells $chain
+        set most [expr {max($most, $chain)}]
+    }
+    puts $report [format "%-22s %6d %12d %6.1f %6d" [string map {\\ {}} [$inst getName]] $inputs $cells \
+        [expr {double($cells) / max($inputs, 1)}] $most]
+}
+puts $report ""
+
 # clock tree by level: each buffer or clock gate adds one, and a level's wire is the wire it drives
 proc wire_by_layer {net} {
     set lengths {}
