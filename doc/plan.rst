@@ -533,17 +533,25 @@ synthesis gives, and the outline is fixed at RTL freeze.
 
 .. code-block:: text
 
-                 north: ring_clk, ring_rst_n, ring_* ports
-    +-----------------------------------------------------------------------+
-    |           | north strip: twiddle tables, engine control                |
-    | front end | B0 |c0| B1 B2 |c1| B3 B4 |c2| B5 B6 |c3| B7 | bin_out      |
-    | sample_in | MY |E0| R0 MY |E0| R0 MY |E1| R0 MY |E1| R0 | east strip   |
-    | nco_mixer |   eight 2048x39 buffers, 166.6 um tall                    |
-    | cic_decim |                                                           |
-    | fir_array | south strip: multipliers, seq_capture                     |
-    | D0 D1     |                                                           |
-    +-----------------------------------------------------------------------+
-       west: core_clk, core_rst_n, s_axis_*, sf_strobe    south: scan_*    east: m_axis_*
+                      north: ring_clk, ring_rst_n, ring_* ports
+    +---------------------------------------------------------------------------+
+    |           | north strip: engine write queue above c2                      |
+    |           +----+----+-------+----+-------+----+-------+----+----+         |
+    | front end | B0 | c0 | B1 B2 | c1 | B3 B4 | c2 | B5 B6 | c3 | B7 |         |
+    | sample_in | MY | P0 | R0 MY | P1 | R0 MY | P2 | R0 MY | P3 | R0 |   east  |
+    | nco_mixer |    |    |       | SC |       | EN |       |    |    |  strip  |
+    | cic_decim |    |    |       | JQ |       | EN |       |    |    |         |
+    | fir_array |    | FA |       |    |       | EN |       |    |    |         |
+    | D1        +----+----+-------+----+-------+----+-------+----+----+         |
+    | D0        | fir_array        seq_capture  bin_out                  m_axis |
+    |           | nco_mixer        cfg_ring, cfg_sync                   buffers |
+    +---------------------------------------------------------------------------+
+      west: core_clk, core_rst_n,        south: scan_*          east: m_axis_*
+            s_axis_*, sf_strobe
+
+P0 to P3 are the engine's pair registers, EN its core, JQ its job queue, SC
+part of ``seq_capture`` and FA part of ``fir_array``. D0 and D1 are the delay
+lines.
 
 The eight buffers stand in one row across the middle, unrotated, because their
 pins are on horizontal M4 and must stay on a vertical edge. They face each
@@ -553,12 +561,12 @@ heights: read data at 0.048 + 1.776 i um above its base, write data at
 70.320 + 1.776 i, and address, enables and clock from 140.6 to 164.7 um. The
 pair's capture register for bit i is therefore placed in a band 1.776 um tall
 at the read pin's height, and its write register for bit i at the write pin's
-height. Address and control registers sit level with their pins. Channels c0
-and c2 hold an engine's core, and c1 and c3 the registers of its second pair
-of buffers. The front end takes the west side, with the two delay-line macros
+height. Address and control registers sit level with their pins. The one
+engine serves all eight buffers, so channel ck holds the registers of its pair
+k (buffers 2k and 2k+1), and its core stands in c2, one of the two 20 um
+channels. The front end takes the west side, with the two delay-line macros
 facing east into the filter array, whose registers are placed the same way at
-the macro's pin pitch. ``bin_out`` sits in an east strip at its pins. The
-widths across the frozen core add up as follows:
+the macro's pin pitch. The widths across the frozen core add up as follows:
 
 =================================  ==========
 part                               width (um)
@@ -578,16 +586,151 @@ of the east strip beside the last buffer therefore hold two taps each. The
 floorplan check holds every row segment to at least one tap and every site to
 within 25 um of a tap in its own row.
 
-The clock enters on the west at mid-height. Its trunk runs east at mid-height
-on M6 and M7 over the macros, with repeaters in the channels (no gap over
-60 um), and branches north and south in every channel and in the front end.
-The longest route is then about 410 um, against 556 um for a trunk along the
-north strip, which would not meet the 350 ps insertion limit. The macros'
-clock pins hang on the register tree and are not clocked early. Their 50 ps
-hold is met with delay cells on their inputs, and the channels keep room for
-about five per input.
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5, M6 and M7 (M5
+crossing the macros' M4 supply pins, M7 under the M9 straps to carry the via
+stacks), and M8 and M9 over the whole block, where the block's supply pins lie.
+Static IR drop must stay within 3%, with 3 mW for each buffer and 1.5 mW for
+each delay-line macro.
 
-Signals use M1 to M7. The grid has M1 and M2 rails, straps on M5 and M6 (M5
-crossing the macros' M4 supply pins), and M8 and M9 over the whole block,
-where the block's supply pins lie. Static IR drop must stay within 3%, with
-3 mW for each buffer and 1.5 mW for each delay-line macro.
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan fixes only the macros, the taps and the 624 sliced registers. The
+placer puts everything else, and the table shows where each unit ended up in
+the signed-off layout (commit ``b516e19``, see the run record Placement of the
+units and the clock tree). The figures are cells without taps and fill, grouped
+by the RTL path in their instance names, and their area. ``make layout-report``
+writes them from the routed database, split by channel and by the strips above
+and below each pair of buffers.
+
+==============  ======  ======  ===========================================
+region          cells   um2     content
+==============  ======  ======  ===========================================
+front end       19,315  3,501   ``cic_decim`` 8,463, ``nco_mixer`` 3,937,
+                                ``fir_array`` 1,604, ``sample_in`` 160,
+                                3,965 hold cells
+south strip     10,196  1,861   below B0 and B1: ``fir_array`` 3,436,
+                                ``nco_mixer`` 596, ``cfg_ring`` 231. Below
+                                B2 and B3: ``seq_capture`` 1,298,
+                                ``cfg_ring`` 306, ``cfg_sync`` 125. Below B4
+                                to B7: ``bin_out`` 1,640, engine control 199
+c0              1,807   290     ``fir_array`` 1,366, pair 0 registers 92
+c1              3,815   576     ``seq_capture`` 2,076, engine job queue 416
+                                and control 388, pair 1 registers 92
+c2              11,568  1,658   engine twiddle multiplier 5,486, butterfly
+                                2,321, control 1,255 and write queue 1,211,
+                                pair 2 registers 92
+c3              211     45      pair 3 registers 92
+north strip     1,157   173     engine write queue 718 and control 205
+                                above c2 and B4, the ring's reset
+                                synchronizer
+east strip      94      6       buffers of the ``m_axis`` ports
+==============  ======  ======  ===========================================
+
+The engine's core is its twiddle multiplier (``u_rotate``, with the twiddle
+tables), its butterfly with the radix-3 multiplier, most of its control and its
+write queue, which overflows from c2 into the north strip above. That fills c2
+to about half its area, while c3 holds little beyond pair 3's registers. The
+mixer's and the filter array's multipliers are merged into their units by
+synthesis, so they can only be placed with their units, in the front end, the
+south strip below B0 and B1, and c0.
+
+Two units do not stand at their pins. ``bin_out`` lies in the south strip below
+B4 to B7, between the engine and the ``m_axis`` pins, which sit 17 to 30 um up
+the east edge. Its output flops stand 48 to 79 um from the pins, and the east
+strip holds only the port buffers (the run record on placement density shows
+why it was left to the placer). The ring node (``cfg_ring``) lies in the south
+strip below B1 and B2, so the ring's port wires run about 200 um down channel
+c0 from the north pins, with two to four repair buffers each.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the west edge at mid-height, and the flow's tree builder
+builds its tree. The root is a BUFx16f at the pin, and the builder takes the
+other buffers from BUFx12f, BUFx12 and BUFx8, with a skew target of 40 ps on
+its own estimate and the wires priced on M5. It builds one tree from the port
+to the registers and the clock gates, and one behind each clock gate with a
+BUFx16f at its root. The macros' clock pins are taken off before it runs,
+because it would otherwise give them a tree of their own, clocked about 150 ps
+early. Afterwards each macro gets a buffer beside its clock pin, of the same
+size as the nearest ungated leaf buffer and fed from the same net, so that the
+macro is clocked with that leaf's registers.
+
+Every flop and macro hangs eight cells below the port, counting buffers and
+clock gates, except 697 flops of the filter array and the mixer, which hang
+nine below. The levels, with their cells and where those stand:
+
+=====  =======  ===========  =======================  ================================
+level  buffers  clock gates  sinks                    where
+=====  =======  ===========  =======================  ================================
+1      1                                              front end, at the pin (the root)
+2      1                                              c0
+3      2                                              east edge of the front end, c1
+4      3                                              front end, south strip, c2
+5      8        1                                     front end, south strip, c2
+6      31       9                                     front end 20, south strip 12,
+                                                      channels 8
+7      60       55                                    front end 53, south strip 38,
+                                                      channels 23, north strip 1
+8      563      21           10,130 flops, 10 macros  front end 317, south strip 131,
+                                                      channels 129, north strip 7
+9      41                    697 flops                front end 8, south strip 33
+=====  =======  ===========  =======================  ================================
+
+The 710 buffers of ``core_clk`` are 24 BUFx16f, 230 BUFx12f, 122 BUFx12 and
+334 BUFx8, and the 86 clock gates are ICGx2 to ICGx8DC. The BUFx16f are the
+roots of the port's tree and of the larger gated trees. Level 8 holds the leaf
+buffers, the ten macro buffers among them. The first levels run east about
+25 um below mid-height, on M6 with their north-south legs on M7: the level 2
+buffer stands in c0, level 3 branches back to the front end's east edge and on
+to c1, and level 4 reaches c2. From the front end's edge the tree branches
+north into the front end and south into the south strip, where a level 4
+buffer below B0 starts a branch along the strip as far as B3. In c2 the tree
+drives the engine's clock gate, whose own tree spans c1 and c2, and a branch
+about 140 um up that reaches c3. The macros' buffers stand at the top of their
+channels, beside the clock pins at 197 um, and the delay lines' at their pins
+in the front end.
+
+The router keeps the nets above the leaves on the clock layers, M4 to M7:
+levels 1 to 7 drive 3.2 mm of M6, 2.1 mm of M7, 1.6 mm of M4 and M5 and only
+0.1 mm below M4, at the pins. The leaf nets are routed as signals, mostly on M3
+and M4 (2.5 mm of M2, 7.0 mm of M3, 6.3 mm of M4, 2.0 mm of M5 and 1.2 mm of M6
+and M7). The whole tree has 25.9 mm of wire.
+
+``ring_clk`` enters on the north edge above B1. Its root and the next two
+levels stand in c0, and six levels with 30 buffers and two clock gates carry it
+down c0 to the ring node in the south strip and to the reset synchronizer below
+the north pins, 175 flops in all.
+
+``make check-clock`` reads the late arrivals, derate included, at every flop
+and macro clock pin of the routed database with its own extraction:
+
+======  ========  ================  ================  =========  ======
+corner  clock     flops (ps)        macros (ps)       insertion  skew
+======  ========  ================  ================  =========  ======
+SS      core_clk  260.4 to 281.4    276.0 to 297.2    297.2      36.7
+FF      core_clk  157.4 to 175.7    165.9 to 183.0    183.0      25.7
+SS      ring_clk  193.5 to 195.9                      195.9      2.4
+FF      ring_clk  117.7 to 120.2                      120.2      2.5
+======  ========  ================  ================  =========  ======
+
+The specification limits insertion to 350 ps and skew to 80 ps. Insertion
+follows from the number of stages rather than from the length of wire. On the
+latest path at SS, to the clock pin of ``u_seqbuf_5``, the port and the root
+take 28 ps and the six buffers after them 28 to 39 ps each, 203 ps together.
+The macro's own BUFx8 then drives 25 fF of clock pin and wire in 65 ps, where
+the tree's BUFx8 take 34 ps on average, so the macros arrive up to 16 ps after
+the latest flop and set both the insertion (297.2 ps) and most of the skew
+(36.7 ps, of which the flops alone spread 21.0 ps). The 53 ps left under the
+limit is a stage and a half, so the tree could grow by one level and still fit,
+but not by two. The longest path, to a macro, covers about 500 um from cell to
+cell, so the length of the route alone does not decide the limit. The skew
+limit is twice the builder's target, which leaves room for the macros' late
+arrival and for the difference between the builder's estimate and the
+extraction.
+
+The macros' 50 ps hold is met with delay cells on their inputs. The delay lines
+and the buffers of pairs 1 and 2 have four to five on each input on average (up
+to eight on ``u_seqbuf_4`` and ``u_seqbuf_5``), and those of pairs 0 and 3
+fewer than one.
