@@ -481,9 +481,10 @@ Every flop is a scan flop. Eight chains are stitched by location, seven on
 ``core_clk`` and one on ``ring_clk``, so no chain crosses a clock. The two
 stages of a synchronizer are stitched one after the other, and every chain
 ends on an ordinary flop. Clock gates (``clock_gate``, with ``scan_en`` as the
-test enable) sit on the CIC state of each antenna, the filter array, the
-engines and the configuration registers. The mode ``shift`` times scan shift
-at 200 MHz on both clocks.
+test enable) sit on the CIC state and the NCO phase of each antenna, the filter
+array's input queues and MAC array, the engine and the configuration
+registers, 88 in all, two of them on ``ring_clk``. The mode ``shift`` times
+scan shift at 200 MHz on both clocks.
 
 Timing budgets
 --------------
@@ -494,9 +495,12 @@ of setup uncertainty and scan flops in place. The binding ones:
 =========================  ============================================================
 path                       budget
 =========================  ============================================================
-sample bus and strobe      356 ps of input delay, flops at the west pins, no logic ahead
-bins and TREADY            444 ps each way, flops at the east pins; TREADY drives only
-                           the FIFO read side and the output flops' enable
+sample bus and strobe      356 ps of input delay. The data flops stand at the west
+                           pins, the valid, antenna and strobe flops 62 to 84 um
+                           inside, with only the reset gate ahead of valid and strobe
+bins and TREADY            444 ps each way, buffers at the east pins and the flops
+                           48 to 79 um inside. TREADY drives only the FIFO read side
+                           and the output flops' enable
 buffer read                218 ps plus 10% derate (240 ps), a 2:1 mux in the channel,
                            into the pair's capture register; the engine's core selects
                            between pairs in the next cycle
@@ -505,7 +509,8 @@ delay-line read            captured at the macro pins, pre-add in the next cycle
 multipliers                three stages: partial products, compression, final add
 CIC integrator             state select, one 30-bit add and write-back in one cycle
 phase accumulator          one 32-bit add and write-back in one cycle
-ring ports                 4.5 ns each way at 10 ns, flops at the north pins
+ring ports                 4.5 ns each way at 10 ns, about 200 um of wire with repair
+                           buffers between the north pins and the ring node
 =========================  ============================================================
 
 Floorplan
