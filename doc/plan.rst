@@ -724,8 +724,8 @@ The specification limits insertion to 350 ps and skew to 80 ps. Insertion
 follows from the number of stages rather than from the length of wire. On the
 latest path at SS, to the clock pin of ``u_seqbuf_5``, the port and the root
 take 28 ps and the six buffers after them 28 to 39 ps each, 203 ps together.
-The macro's own BUFx8 then drives 25 fF of clock pin and wire in 65 ps, where
-the tree's BUFx8 take 34 ps on average, so the macros arrive up to 16 ps after
+The macro's own BUFx8 then drives 25 fF of clock pin and wire in 65 ps, about
+twice what each buffer before it takes, so the macros arrive up to 16 ps after
 the latest flop and set both the insertion (297.2 ps) and most of the skew
 (36.7 ps, of which the flops alone spread 21.0 ps). The 53 ps left under the
 limit is a stage and a half, so the tree could grow by one level and still fit,
