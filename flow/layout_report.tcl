@@ -13,7 +13,7 @@ read_def $::env(REPORT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# regions from the macro row: the buffers face each other in pairs across the channels
+# channels and pair columns from the buffer row
 set buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $buffer_master} {
@@ -180,8 +180,8 @@ puts $report "s, c and n: south strip, channel and north strip of each pair's co
 puts $report "cells without taps and fill: $total"
 puts $report ""
 
-# hold delay cells ahead of each macro input, through buffers and inverters
-# back to the first other cell; a chain shared by a pair counts for both
+# Hold cells ahead of each macro input. A buffer chain that feeds both buffers
+# of a pair counts for each.
 puts $report [format "%-22s %6s %12s %6s %6s" macro inputs "hold cells" mean most]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
@@ -215,7 +215,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts $report ""
 
-# clock tree by level: each buffer or clock gate adds one, and a level's wire is the wire it drives
+# Clock trees by level. A buffer or clock gate adds a level, and a level's wire
+# is the wire it drives.
 proc wire_by_layer {net} {
     set lengths {}
     set wire [$net getWire]
