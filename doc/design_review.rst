@@ -95,9 +95,12 @@ the ``+test=`` names of the top-level testbench.
        flops over about 556 um, 330 to 385 ps with gates and leaves, against
        the 350 ps insertion limit.
      - serious
-     - The trunk runs east at mid-height on M6 and M7 over the macros, with
-       repeaters in the channels and branches north and south in each channel
-       (about 410 um at worst).
+     - The clock enters at mid-height, and the tree builder's top levels run
+       east just below mid-height on M6 and M7 over the macros, branching
+       north and south in the front end and the channels. Insertion follows
+       from the eight stages rather than the wire, 297.2 ps at SS on the
+       signed-off layout. No trunk was built by hand (specification, section
+       Clock tree).
      - clock tree run with the insertion and skew report at every corner
        (first full pass)
    * - R10

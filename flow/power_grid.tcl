@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails, M5/M6 straps, M8/M9 mesh with the block's supply pins
+# Power grid: M1/M2 rails, M5/M6/M7 straps, M8/M9 mesh with the block's supply pins
 
 source [file join [file dirname [info script]] common.tcl]
 
