@@ -206,3 +206,56 @@ named below show it. Two changed the design or the plan.
        tap cell is also the end cap, so every row segment holds taps. The
        floorplan check now covers every row segment.
      - floorplan check ``well_taps`` and its self-test
+
+Reading at hand-off
+-------------------
+
+A reading of the signed-off block, as a chip team reads it at hand-off, gave
+four findings on the design's evidence and documents. None changed the RTL or
+the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - R19
+     - The deadline runs from a long sequence's last sample at the antenna,
+       but the drain figure counted from the capture window's last sample,
+       which comes a filter group delay later. The plan also gave that delay
+       as about 41,000 cycles, where the filters give about 7,100.
+     - serious
+     - The plan derives the group delay for each RATE from the filters, and
+       the testbench counts the drain from the port cycle of the sequence's
+       last sample. The figure rose from 154,658 to 161,762 cycles, which
+       leaves 20% of the deadline.
+     - run ``workload`` (``FIGURE drain_cycles``) and the sign-off's goal
+       on it
+   * - R20
+     - Two control mutants survive because they only keep the engine's clock
+       gate open while it is idle, and no test looks at the gate.
+     - minor
+     - The engine's unit test now fails on any gated edge in an idle cycle.
+       The top-level testbench cannot see the gate without looking inside
+       the block, so both stay survivors, with that reason.
+     - transform engine's unit test, run record on the mutant check
+   * - R21
+     - The plan's floorplan showed two engines, and its clocking text a
+       hand-built trunk, neither of which was built.
+     - minor
+     - The plan now places the one engine's core, multipliers and pair
+       registers as the layout shows them, and describes the tree as built,
+       with its levels, buffers, layers, insertion and skew.
+     - ``make layout-report`` and ``make check-clock``
+   * - R22
+     - The hand-off had no map of the sliced registers, so a top that
+       re-places the block's netlist cannot tell which registers must keep
+       their sites.
+     - minor
+     - ``make views`` writes the map from the routed database, and ``make
+       views-check`` fails on a register away from its listed site.
+     - views check and its self-test
