@@ -236,12 +236,13 @@ the layout.
      - run ``workload`` (``FIGURE drain_cycles``) and the sign-off's goal
        on it
    * - R20
-     - Two control mutants survive because they only keep the engine's clock
-       gate open while it is idle, and no test looks at the gate.
+     - Two control mutants survive. One keeps the engine's clock gate open
+       while the engine is idle, and no test looks at the gate.
      - minor
-     - The engine's unit test now fails on any gated edge in an idle cycle.
-       The top-level testbench cannot see the gate without looking inside
-       the block, so both stay survivors, with that reason.
+     - The engine's unit test now fails on any clock edge that the gate lets
+       through in an idle cycle. The top-level testbench cannot see the gate
+       without looking inside the block, so that mutant stays a survivor. The
+       other (``running`` stuck at 1) changes neither a pin nor the gate.
      - transform engine's unit test, run record on the mutant check
    * - R21
      - The plan's floorplan showed two engines, and its clocking text a
