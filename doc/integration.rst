@@ -13,9 +13,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the routed
-database after the ECO. The figures below come from the views of the database
-that passed the whole sign-off (run record Rejected commits and the second
-whole sign-off). It only reads that database and the register map of the
+database after the ECO. The figures below come from the views of release 1.0
+(commit ``84b7d14``, run record Release 1.0), whose routed database is the
+same as that of the second whole sign-off. It only reads that database and the register map of the
 slice stage, so ``make eco`` must have run first. ``make views-check`` reads
 every view back in sessions of its own and fails when one does not load, when
 the FF view is not faster than the SS one, or when a register of the slice
