@@ -130,13 +130,12 @@ DRC on other windows
 --------------------
 
 The sign-off's DRC deck runs on 140 of the die's 696 windows. We ran the
-``drc`` check twice more on the same layout with other draws, each into a
-folder of its own:
+``drc`` check four more times on the same layout with other draws, each into a
+folder of its own, for example:
 
 .. code-block:: text
 
    signoff run signoff/prach_fe.toml --only drc --seed 11 -j 3 --out build/so_drc_seed11
-   signoff run signoff/prach_fe.toml --only drc --seed 23 -j 3 --out build/so_drc_seed23
 
 ==============  =======  ==========  ====================  ======
 draw            windows  violations  stock markers         result
@@ -144,14 +143,30 @@ draw            windows  violations  stock markers         result
 default seed    140      0           127,824 in 14 rules   PASS
 seed 11         140      0           128,287 in 14 rules   PASS
 seed 23         140      0           130,682 in 14 rules   PASS
+seed 37         140      0           131,074 in 14 rules   PASS
+seed 41         140      0           131,645 in 14 rules   PASS
 ==============  =======  ==========  ====================  ======
 
-The two extra runs read the GDS of that earlier build, whose layout is the
-release's. The draws overlap. ``flow/drc_windows.py`` places each
-window by its clipped M6 and M7 straps and counts 235 distinct windows of the
-696 over the three draws, about a third of the die. That count is our
-estimate, not a figure of the sign-off, and the other 461 windows were not
-checked.
+The extra runs read the GDS of that earlier build, whose layout is the
+release's. The draws overlap a good deal. ``flow/drc_windows.py`` places each
+window by its clipped M6 and M7 straps and counts 235 distinct windows over
+the first three draws and 276 over all five, 40% of the die. That count is our
+estimate, not a figure of the sign-off, and the other windows, about 420, were
+not checked.
+
+Release bars
+------------
+
+We then ran the sign-off once more on the same build with the release bars
+(``signoff run signoff/prach_fe.toml --release -j 8``), under which nothing may
+be open. It ended the same way, in 53 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3183 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach_fe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Continuous integration
 ----------------------
@@ -173,7 +188,6 @@ What was not run or stays open
 - Hold at FF has 5.1 ps to spare, on an SRAM address input. A top that times
   the block flat may read it a few picoseconds worse.
 - The IR drop is fed at every M9 strap, not at the chip's bumps.
-- DRC covered about a third of the die's windows over three draws.
+- DRC covered about 276 of the die's 696 windows over five draws.
 - The SRAMs have a typical timing view only, with a 10% derate, so paths
   through them are estimates.
-- The sign-off was run as ``make signoff`` asks, not with ``--release``.

@@ -12,4 +12,4 @@ signoff_first,"frozen RTL, one engine, 39,346 cells, die 288.900 x 231.120",eco 
 grid_fix,"frozen RTL, one engine, M7 straps under M9",eco (drc and timing checks),48.6,0.0,2.1,0,"0 (140 of 696 windows)",,56300,47015,0.570,,grid_fix.rst
 second_signoff_margin2,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,0.8,0,0 (140 of 696 windows),8070.3,56875,47590,,0.54,second_signoff.rst
 second_signoff,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,5.1,0,0 (140 of 696 windows),8112.2,57448,48163,,0.54,second_signoff.rst
-release_1_0,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,5.1,0,"0 (three draws of 140 of 696 windows, about 235 distinct)",8112.2,57448,48163,,0.54,release_1_0.rst
+release_1_0,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,5.1,0,"0 (five draws of 140 of 696 windows, about 276 distinct)",8112.2,57448,48163,,0.54,release_1_0.rst

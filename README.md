@@ -25,7 +25,8 @@ in [doc/integration.rst](doc/integration.rst), and the run records in
 Release 1.0 is commit `84b7d14`. `make signoff` on a clean checkout of it,
 with an empty build folder, rebuilt the layout and ended in `SIGNOFF PASS`
 (29 checks passed, 5 not applicable), with every own check and the hand-off
-views' checks passing. `.ci/run` passed all 22 targets on a clean checkout of
+views' checks passing. The same build also passed the sign-off's release
+bars. `.ci/run` passed all 22 targets on a clean checkout of
 the same commit. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
 
 Closed for the release: the drain is timed from the sequence's last sample,
@@ -64,7 +65,7 @@ is an estimate.
 | static IR drop | <= 3% per rail | 0.54% (3.75 mV) VDD, 0.44% (3.07 mV) VSS, fed at every M9 strap | sign-off `ir` | `84b7d14` |
 | power on the workload run | reported | 77.9 mW at TT | sign-off `power` | `84b7d14` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `84b7d14` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on three draws of 140 of 696 windows (about 235 distinct) | sign-off `drc`, `lvs` | `84b7d14` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on five draws of 140 of 696 windows (about 276 distinct) | sign-off `drc`, `lvs` | `84b7d14` |
 
 ## Building and testing
 
@@ -128,6 +129,6 @@ What is open:
   the block flat may read hold a few picoseconds worse than the block alone.
 - The IR drop is fed at every M9 strap, and the chip's own bumps are not
   modelled.
-- The DRC deck ran on three draws of 140 of the die's 696 windows, about 235
-  distinct windows by our estimate, so about two thirds of the die has not
-  been checked.
+- The DRC deck ran on five draws of 140 of the die's 696 windows, about 276
+  distinct windows by our estimate, so about 60% of the die has not been
+  checked.
