@@ -26,8 +26,8 @@ Release 1.0 is commit `84b7d14`. `make signoff` on a clean checkout of it,
 with an empty build folder, rebuilt the layout and ended in `SIGNOFF PASS`
 (29 checks passed, 5 not applicable), with every own check and the hand-off
 views' checks passing. The same build also passed the sign-off's release
-bars. `.ci/run` passed all 22 targets on a clean checkout of
-the same commit. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
+bars. `.ci/run` passed all 22 targets on a clean checkout of the same
+commit. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
 
 Closed for the release: the drain is timed from the sequence's last sample,
 with the filter chain's group delay derived in the plan. The plan describes
@@ -39,8 +39,9 @@ under Status.
 ## Targets and results
 
 Every figure below comes from commit `84b7d14`, from the release run of
-`make signoff` or, where marked, from the CI run on the same commit. The layout, and so every layout figure, is the
-same as that of the second whole sign-off on `b516e19`
+`make signoff` or, where marked, from the CI run on the same commit. The
+layout, and so every layout figure, is the same as that of the second whole
+sign-off on `b516e19`
 ([runs/second_signoff.rst](runs/second_signoff.rst)). The RTL was frozen at
 `d72baf2` and changed once since, for the commit rule of design review R17.
 The SRAMs have a typical timing view only, with a 10% derate, so their timing
