@@ -224,21 +224,23 @@ module prach_fe #(
     );
 
     delay_ram u_dline_0 (
-        .clk   (core_clk),
-        .ce    (dl0_ce),
-        .we    (dl0_we),
-        .addr  (dl0_addr),
-        .wdata (dl0_wdata),
-        .rdata (dl0_rdata)
+        .clk     (core_clk),
+        .test_en (scan_en),
+        .ce      (dl0_ce),
+        .we      (dl0_we),
+        .addr    (dl0_addr),
+        .wdata   (dl0_wdata),
+        .rdata   (dl0_rdata)
     );
 
     delay_ram u_dline_1 (
-        .clk   (core_clk),
-        .ce    (dl1_ce),
-        .we    (dl1_we),
-        .addr  (dl1_addr),
-        .wdata (dl1_wdata),
-        .rdata (dl1_rdata)
+        .clk     (core_clk),
+        .test_en (scan_en),
+        .ce      (dl1_ce),
+        .we      (dl1_we),
+        .addr    (dl1_addr),
+        .wdata   (dl1_wdata),
+        .rdata   (dl1_rdata)
     );
 
     wire [7:0]              cap_req;
@@ -298,14 +300,14 @@ module prach_fe #(
     wire [8*11-1:0]         buf_addr;
     wire [8*WORD_WIDTH-1:0] buf_wdata;
 
-    seq_buffer u_seqbuf_0 (.clk(core_clk), .ce(buf_ce[0]), .we(buf_we[0]), .addr(buf_addr[0*11 +: 11]), .wdata(buf_wdata[0*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[0*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_1 (.clk(core_clk), .ce(buf_ce[1]), .we(buf_we[1]), .addr(buf_addr[1*11 +: 11]), .wdata(buf_wdata[1*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[1*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_2 (.clk(core_clk), .ce(buf_ce[2]), .we(buf_we[2]), .addr(buf_addr[2*11 +: 11]), .wdata(buf_wdata[2*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[2*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_3 (.clk(core_clk), .ce(buf_ce[3]), .we(buf_we[3]), .addr(buf_addr[3*11 +: 11]), .wdata(buf_wdata[3*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[3*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_4 (.clk(core_clk), .ce(buf_ce[4]), .we(buf_we[4]), .addr(buf_addr[4*11 +: 11]), .wdata(buf_wdata[4*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[4*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_5 (.clk(core_clk), .ce(buf_ce[5]), .we(buf_we[5]), .addr(buf_addr[5*11 +: 11]), .wdata(buf_wdata[5*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[5*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_6 (.clk(core_clk), .ce(buf_ce[6]), .we(buf_we[6]), .addr(buf_addr[6*11 +: 11]), .wdata(buf_wdata[6*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[6*WORD_WIDTH +: WORD_WIDTH]));
-    seq_buffer u_seqbuf_7 (.clk(core_clk), .ce(buf_ce[7]), .we(buf_we[7]), .addr(buf_addr[7*11 +: 11]), .wdata(buf_wdata[7*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[7*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_0 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[0]), .we(buf_we[0]), .addr(buf_addr[0*11 +: 11]), .wdata(buf_wdata[0*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[0*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_1 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[1]), .we(buf_we[1]), .addr(buf_addr[1*11 +: 11]), .wdata(buf_wdata[1*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[1*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_2 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[2]), .we(buf_we[2]), .addr(buf_addr[2*11 +: 11]), .wdata(buf_wdata[2*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[2*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_3 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[3]), .we(buf_we[3]), .addr(buf_addr[3*11 +: 11]), .wdata(buf_wdata[3*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[3*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_4 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[4]), .we(buf_we[4]), .addr(buf_addr[4*11 +: 11]), .wdata(buf_wdata[4*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[4*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_5 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[5]), .we(buf_we[5]), .addr(buf_addr[5*11 +: 11]), .wdata(buf_wdata[5*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[5*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_6 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[6]), .we(buf_we[6]), .addr(buf_addr[6*11 +: 11]), .wdata(buf_wdata[6*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[6*WORD_WIDTH +: WORD_WIDTH]));
+    seq_buffer u_seqbuf_7 (.clk(core_clk), .test_en(scan_en), .ce(buf_ce[7]), .we(buf_we[7]), .addr(buf_addr[7*11 +: 11]), .wdata(buf_wdata[7*WORD_WIDTH +: WORD_WIDTH]), .rdata(buf_rdata[7*WORD_WIDTH +: WORD_WIDTH]));
 
     // transform engines, each owning a contiguous group of buffers
     wire [NUM_ENGINES-1:0]    bin_pending;
