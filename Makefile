@@ -11,7 +11,8 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
-.PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest check-slices-selftest signoff
+.PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest check-slices-selftest signoff \
+        power-report rvt-leakage power-report-selftest
 
 help:
 	@echo "make test          every check that CI runs, in order"
@@ -22,6 +23,8 @@ help:
 	@echo "make place         floorplan, power grid, scan and placement"
 	@echo "make signoff       layout to GDS, the sign-off command and the own checks"
 	@echo "make views         hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice map"
+	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
+	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
 
 # specification's locked limits
 lock:
@@ -68,6 +71,20 @@ check-slices-selftest: $(FLOW_DIR)/place/prach_fe.def
 	  echo "the slice check passed a register off its site"; exit 1; fi
 	tail -3 $(CHECK_DIR)/check_slices_moved.txt
 
+# power of a sign-off run by kind, unit and macro
+POWER_RUN ?= build/signoff/prach_fe
+power-report:
+	$(PYTHON) flow/power_report.py $(POWER_RUN)
+
+# the SS Liberty of the three threshold voltages, for the RVT twins
+SS_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+            $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*)))
+rvt-leakage:
+	$(PYTHON) flow/rvt_leakage.py $(POWER_RUN)/power/instances.tsv $(SS_LIBS)
+
+power-report-selftest:
+	SS_LIBS="$(SS_LIBS)" bash tests/power_report/run.sh
+
 # whole sign-off: layout through the ECO and GDS, the command, and the own checks
 FINAL_DIR = $(FLOW_DIR)/eco
 signoff: eco
@@ -84,7 +101,8 @@ signoff: eco
 # CI: each target runs alone and is counted
 CI_TARGETS = lock model-check cases-check unit-tests function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
-             check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+             check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
+             power-report-selftest
 ci-targets:
 	@echo $(CI_TARGETS)
 
