@@ -12,7 +12,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
 .PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest check-slices-selftest signoff \
-        power-report rvt-leakage power-report-selftest
+        power-report rvt-leakage power-report-selftest drc-windows drc-windows-selftest
 
 help:
 	@echo "make test          every check that CI runs, in order"
@@ -25,6 +25,7 @@ help:
 	@echo "make views         hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice map"
 	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
 	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
+	@echo "make drc-windows   distinct DRC windows over the drc folders in DRC_RUNS"
 
 # specification's locked limits
 lock:
@@ -85,6 +86,14 @@ rvt-leakage:
 power-report-selftest:
 	SS_LIBS="$(SS_LIBS)" bash tests/power_report/run.sh
 
+# distinct DRC windows over several drc runs
+DRC_RUNS ?= build/signoff/prach_fe/drc
+drc-windows:
+	$(PYTHON) flow/drc_windows.py $(DRC_RUNS)
+
+drc-windows-selftest:
+	bash tests/drc_windows/run.sh
+
 # whole sign-off: layout through the ECO and GDS, the command, and the own checks
 FINAL_DIR = $(FLOW_DIR)/eco
 signoff: eco
@@ -102,7 +111,7 @@ signoff: eco
 CI_TARGETS = lock model-check cases-check unit-tests function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
-             power-report-selftest
+             power-report-selftest drc-windows-selftest
 ci-targets:
 	@echo $(CI_TARGETS)
 
