@@ -77,8 +77,9 @@ testbench, coverage and mutants on the RTL, synthesis with its equivalence
 proof, the flow through global placement with its constraint checks, detailed
 placement with the floorplan, slice and SLVT checks and their self-tests, early
 sign-off on the placed DEF, the equivalence proof of the placed netlist with
-its scan flops, the scan shift through every chain, and the four-state check
-after reset. On a clean checkout of `84b7d14` all 22 targets passed in 17.5
+its scan flops, the scan shift through every chain, the four-state check
+after reset, and the self-tests of the power report and the DRC window count.
+On a clean checkout of `84b7d14` its 22 targets of that time passed in 17.5
 minutes, while a sign-off ran beside them.
 
 `make signoff` builds the layout through routing, the ECO and GDS, runs the
@@ -90,7 +91,9 @@ the default thread counts. `make views` writes the hand-off views (GDS, abstract
 LEF, Liberty at SS and FF, netlist, SPEF, SDC and the map of the sliced
 registers) into `build/views`, and `make views-check` reads them back. `make
 layout-report` counts each unit's cells by channel and strip and walks the
-clock tree level by level. Tool commands and the equivalence targets
+clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
+of a sign-off run by kind, unit and macro, as in
+[runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the equivalence targets
 (`equivalence`, `equivalence-layout`) are described in
 [tools/README.rst](tools/README.rst).
 
