@@ -93,8 +93,8 @@ registers) into `build/views`, and `make views-check` reads them back. `make
 layout-report` counts each unit's cells by channel and strip and walks the
 clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
 of a sign-off run by kind, unit and macro, as in
-[runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the equivalence targets
-(`equivalence`, `equivalence-layout`) are described in
+[runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the
+equivalence targets (`equivalence`, `equivalence-layout`) are described in
 [tools/README.rst](tools/README.rst).
 
 The project needs the installed sign-off command `signoff`, the synthesis,
