@@ -9,6 +9,7 @@ module bin_out #(
 ) (
     input                           clk,
     input                           reset,
+    input                           test_en,
 
     input      [NUM_ENGINES-1:0]    bin_pending,
     output reg [NUM_ENGINES-1:0]    bin_grant,
@@ -168,7 +169,17 @@ module bin_out #(
     wire [51:0] head = fifo[read_ptr[2:0]];
     wire        pop = (read_ptr != write_ptr) & (~m_axis_tvalid | m_axis_tready);
 
-    always @(posedge clk) begin
+    // The entries take a clock edge only in a cycle where a bin arrives.
+    wire fifo_clk;
+
+    clock_gate u_fifo_gate (
+        .clk       (clk),
+        .enable    (arrive),
+        .test_en   (test_en),
+        .gated_clk (fifo_clk)
+    );
+
+    always @(posedge fifo_clk) begin
         if (arrive)
             fifo[write_ptr[2:0]] <= {in_region, in_last, in_exp, in_index, in_ant, out_q, out_i};
     end

@@ -265,6 +265,7 @@ module prach_fe #(
     ) u_seq_capture (
         .clk             (core_clk),
         .reset           (core_reset),
+        .test_en         (scan_en),
         .strobe_d        (strobe_d),
         .settings_load   (settings_load),
         .settings        (active_settings),
@@ -374,6 +375,7 @@ module prach_fe #(
     ) u_bin_out (
         .clk            (core_clk),
         .reset          (core_reset),
+        .test_en        (scan_en),
         .bin_pending    (bin_pending),
         .bin_grant      (bin_grant),
         .bin_issue      (bin_issue),

@@ -11,6 +11,7 @@ module seq_capture #(
 ) (
     input                        clk,
     input                        reset,
+    input                        test_en,
 
     input                        strobe_d,
     input                        settings_load,
@@ -269,7 +270,17 @@ module seq_capture #(
     reg [2:0]  issue_ptr;
     reg [2:0]  retire_ptr;
 
-    always @(posedge clk) begin
+    // The entries take a clock edge only in a cycle that pushes a sample.
+    wire fifo_clk;
+
+    clock_gate u_fifo_gate (
+        .clk       (clk),
+        .enable    (push),
+        .test_en   (test_en),
+        .gated_clk (fifo_clk)
+    );
+
+    always @(posedge fifo_clk) begin
         if (push)
             fifo[write_ptr] <= {smp_ant, sel_rep == 4'd0, last_rep, push_addr, add_q, add_i};
     end
