@@ -31,7 +31,7 @@ build() {
 
 build tb_bin_out $here/tb_bin_out.sv rtl/bin_out.v
 build tb_seq_capture $here/tb_seq_capture.sv rtl/seq_capture.v rtl/seq_buffer.v \
-    tb/models/fakeram7_2048x39.v
+    rtl/clock_gate.v tb/models/icg_cell.v tb/models/fakeram7_2048x39.v
 
 status=0
 run() {

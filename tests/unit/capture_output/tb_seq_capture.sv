@@ -102,12 +102,13 @@ module tb_seq_capture;
     generate
         for (ga = 0; ga < 8; ga = ga + 1) begin : g_buf
             seq_buffer u_buf (
-                .clk   (clk),
-                .ce    (pair_ce[ga]),
-                .we    (pair_we),
-                .addr  (pair_addr),
-                .wdata (pair_wdata),
-                .rdata (buf_rdata[39*ga +: 39])
+                .clk     (clk),
+                .test_en (1'b0),
+                .ce      (pair_ce[ga]),
+                .we      (pair_we),
+                .addr    (pair_addr),
+                .wdata   (pair_wdata),
+                .rdata   (buf_rdata[39*ga +: 39])
             );
         end
     endgenerate

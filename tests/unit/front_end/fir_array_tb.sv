@@ -89,21 +89,23 @@ module fir_array_tb;
     );
 
     delay_ram u_dline_0 (
-        .clk   (clk),
-        .ce    (dl0_ce),
-        .we    (dl0_we),
-        .addr  (dl0_addr),
-        .wdata (dl0_wdata),
-        .rdata (dl0_rdata)
+        .clk     (clk),
+        .test_en (1'b0),
+        .ce      (dl0_ce),
+        .we      (dl0_we),
+        .addr    (dl0_addr),
+        .wdata   (dl0_wdata),
+        .rdata   (dl0_rdata)
     );
 
     delay_ram u_dline_1 (
-        .clk   (clk),
-        .ce    (dl1_ce),
-        .we    (dl1_we),
-        .addr  (dl1_addr),
-        .wdata (dl1_wdata),
-        .rdata (dl1_rdata)
+        .clk     (clk),
+        .test_en (1'b0),
+        .ce      (dl1_ce),
+        .we      (dl1_we),
+        .addr    (dl1_addr),
+        .wdata   (dl1_wdata),
+        .rdata   (dl1_rdata)
     );
 
     // inputs fed per segment and antenna, outputs seen in the current one

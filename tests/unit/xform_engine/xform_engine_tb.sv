@@ -87,12 +87,13 @@ module xform_engine_tb;
     generate
         for (g = 0; g < NUM_ANT; g = g + 1) begin : g_buffer
             seq_buffer u_buffer (
-                .clk   (clk),
-                .ce    (buf_ce[g]),
-                .we    (buf_we[g]),
-                .addr  (buf_addr[g*11 +: 11]),
-                .wdata (buf_wdata[g*39 +: 39]),
-                .rdata (buf_rdata[g*39 +: 39])
+                .clk     (clk),
+                .test_en (1'b0),
+                .ce      (buf_ce[g]),
+                .we      (buf_we[g]),
+                .addr    (buf_addr[g*11 +: 11]),
+                .wdata   (buf_wdata[g*39 +: 39]),
+                .rdata   (buf_rdata[g*39 +: 39])
             );
         end
     endgenerate
