@@ -44,7 +44,7 @@ cases-check:
 	$(PYTHON) model/gen_tables.py --check
 
 # unit testbenches
-UNIT_TESTS = front_end xform_engine capture_output cfg
+UNIT_TESTS = front_end xform_engine capture_output cfg sram_gate
 unit-tests:
 	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
 
