@@ -11,12 +11,13 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
-.PHONY: help test ci-targets lock function model-check cases-check unit-tests check-vt check-vt-selftest check-slices-selftest signoff
+.PHONY: help test ci-targets lock function model-check cases-check unit-tests unit-tests-selftest check-vt check-vt-selftest check-slices-selftest signoff
 
 help:
 	@echo "make test          every check that CI runs, in order"
 	@echo "make function      sign-off of the design, testbench and mutants on the RTL"
 	@echo "make unit-tests    unit testbenches against the reference model"
+	@echo "make unit-tests-selftest  the SRAM clock gate test on faulty copies of the wrappers"
 	@echo "make model-check   self-checks of the reference model and its cases"
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
@@ -47,6 +48,10 @@ cases-check:
 UNIT_TESTS = front_end xform_engine capture_output cfg sram_gate
 unit-tests:
 	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
+
+# the SRAM clock gate test must fail on wrappers with a faulty gate enable
+unit-tests-selftest:
+	bash tests/unit/sram_gate/selftest.sh
 
 # SLVT share of the placed cells, and a DEF over the limit that must fail
 VT_DEF ?= $(FLOW_DIR)/place/prach_fe.def
@@ -82,7 +87,7 @@ signoff: eco
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
-CI_TARGETS = lock model-check cases-check unit-tests function synth equivalence ci-flow check-flow-selftest \
+CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 ci-targets:
