@@ -307,12 +307,148 @@ are cut out. It does not contradict the lockstep runs, which
 compare the ports in the cycles that the tests reach, but no proof backs the
 claim that 107 changes no pin of the block.
 
+Function checks with the SRAM clock gates
+-----------------------------------------
+
+Commit ``892bf33`` clocks each of the ten SRAM macros through its own
+``clock_gate`` inside ``seq_buffer`` and ``delay_ram``. The gate is enabled by
+``ce``, the registered chip enable that also drives the macro's ``ce_in``, and
+``test_en`` (``scan_en`` at the top) forces it open. It must pass exactly the
+edges at which the macro samples ``ce_in`` high. We ran the sign-off's
+function checks on that RTL, with the top-level testbench as it was:
+
+.. code-block:: text
+
+   signoff run signoff/prach_fe.toml --only lock,design,bench,coverage,mutants -j 3 --out build/so_function
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        15 of 15 items passed, 174 s
+           note: the runs took 110 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 646 s
+           note: survivor 104 (control): rtl/xform_engine.v:235: g_engine[0].u_engine.running stuck at 1
+           note: survivor 107 (control): rtl/xform_engine.v:118: g_engine[0].u_engine.job_accept stuck at 1 in 'reset | job_accept', in the logic of g_engine[0].u_engine.gate_enable
+   figures: bench_drain_cycles=1.6176e+05
+
+All eleven runs ended in BENCH PASS, and the drain is 161,762 cycles as in
+release 1.0. Coverage reached 99.3% of lines (1,924 of 1,938) and 98.5% of
+branches (1,257 of 1,276). The rows of release 1.0 come from its sign-off on
+``84b7d14``:
+
+===========================  =========  ==========  ======  ==========
+RTL                          draw       caught      needed  survivors
+===========================  =========  ==========  ======  ==========
+release 1.0, ``84b7d14``     all        30 of 30    26      none
+release 1.0, ``84b7d14``     control    18 of 20    14      104, 107
+SRAM gates, ``892bf33``      all        30 of 30    26      none
+SRAM gates, ``892bf33``      control    18 of 20    14      104, 107
+===========================  =========  ==========  ======  ==========
+
+The draw is the one of the release sign-off, mutant for mutant, with the same
+verdicts. Only the line numbers of 20 and 24 moved, in the changed wrappers.
+The gates add no expression of their own, since ``clock_gate`` only places the
+kit's cell and the wrappers only wire it. No drawn mutant holds an SRAM gate
+open or moves its enable. Three sit next to the change and were caught in
+core_reset: 13 (``test_en`` stuck at 1 at the SE pin of a gate in
+``cic_decim``), 20 and 24 (``we_in`` of a delay line and of a sequence
+buffer). The proof logs of 104 and
+107 are empty in this run, and the further analysis ended without an answer
+for both.
+
+SRAM clock gate faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gate fault that the draw may bring at another seed is tested in the unit
+test ``tests/unit/sram_gate``. It drives each wrapper through a request stage
+like the RTL's, with directed cases (a write burst after idle, lone writes and
+reads, bursts, alternating accesses, ``test_en`` with and without accesses)
+and 200,000 cycles of random traffic. A model of the gated macro checks every
+cycle: one edge at the macro's clock pin with ``ce`` high, one with
+``test_en`` high, none in an idle cycle, ``rd_out`` held in idle cycles and
+inverted under ``test_en``, and the read data of every access. The script
+takes about 16 s with its builds. ``make unit-tests-selftest`` builds copies
+of both wrappers with six faults at the gate's enable and test pins, and
+passes only when the test fails on each, in the count that the fault breaks.
+
+We also built the top-level testbench on the same copies, none of them
+committed, and ran its eleven runs. The early enable reads the unit bench's
+request and cannot be built into the top level, so it was not run there.
+
+=======================  ========================================  ==================
+fault, in both wrappers  unit test, seq_buffer with seed 1         top-level runs
+=======================  ========================================  ==================
+enable held high         fails, an edge in all 87,214 idle cycles  11 pass
+enable a cycle late      fails, 13,651 accesses without an edge,   11 fail, every bin
+                         13,670 idle cycles with one               wrong
+enable a cycle early     fails, 13,639 and 13,672                  not run
+enable held low          fails, 90,266 accesses without an edge    11 fail, every bin
+                                                                   wrong
+``test_en`` ignored      fails, no edge in 11,867 test cycles      11 pass
+``test_en`` held high    fails, as enable held high                11 pass
+=======================  ========================================  ==================
+
+The delay_ram runs and the second seeds give counts of the same size. With
+the late enable, the first failures in delay_ram (seed 1) are the first word
+of the write burst after idle, the edge that comes a cycle after the burst,
+and a lone write that is lost and then read back:
+
+.. code-block:: text
+
+   - cycle 11, fill after idle: 0 edges in an access cycle
+   - cycle 267, idle: 1 edges in an idle cycle
+   - cycle 267, idle: rd_out changed in an idle cycle
+   - cycle 335, lone write, then read: 0 edges in an access cycle
+   - cycle 335, lone write, then read: write to address 135 read a0e24451f43207b3, expected 60230f566b392e77
+   - cycle 336, lone write, then read: read of address 135 gave 60230f566b392e77, expected 8db3c6c786d8b482
+
+The top-level testbench cannot see three of these faults. A gate held open,
+by its enable or its test pin, only adds edges with ``ce_in`` low, in which
+the macro models invert ``rd_out``. No inverted word reached a pin in the
+eleven runs, just as release 1.0 passed them without gates, so in these runs
+the fault costs only power. The testbench ties ``scan_en`` low and never
+exercises the test pin, so an ignored ``test_en`` would show only in scan
+shift. Seeing either fault needs the macro's clock inside the block, and the
+sign-off's testbench must not look there. The unit test catches all six.
+
+The engine's own gate test still passes with the gated buffers, with the same
+idle cycles as before (7,169, 14,415, 3,074 and 6,942 for antennas 4 to 7,
+and 7,169, 14,481, 3,074 and 8,309 with ``run.sh 0:8``), every one gated.
+
+Stale read data
+~~~~~~~~~~~~~~~
+
+The macro models invert ``rd_out`` on an edge with ``ce_in`` low, so that a
+design that used read data after a cycle without a read would fail. With a
+correct gate that edge never comes in functional mode, and the inversion no
+longer reaches the top-level testbench. We counted the edges at each macro in
+the workload run, in a build with copies of the models that count them (not
+committed):
+
+=====================  ===============  =====================  =====================
+macro                  access edges     edges with ``ce_in``   edges with ``ce_in``
+                                        low, ``892bf33``       low, enable held high
+=====================  ===============  =====================  =====================
+each sequence buffer   20,807           0                      1,150,468
+delay line 0           641,656          0                      529,619
+delay line 1           641,608          0                      529,667
+=====================  ===============  =====================  =====================
+
+A later change that came to rely on ``rd_out`` holding after a read would
+therefore pass the top-level testbench. It would rely on the gate staying
+closed, which ``test_en`` and any change to the enable can undo, and on read
+data that the macro's models call undefined after a cycle without a read.
+
 What stays open
 ---------------
 
 104 and 107 remain survivors of the sign-off's check, and the control bar
 allows for them. The engine's unit test now catches the behaviour of 107, but
-the mutant check runs only the top-level testbench, which cannot see it.
+the mutant check runs only the top-level testbench, which cannot see it. The
+same holds for an SRAM gate held open or with its test pin ignored, which the
+SRAM gate unit test catches and the top-level testbench cannot see. With the
+gates, the top-level testbench no longer exposes a design that uses stale
+read data, and no test of the consumers of the read data stands in for that.
 
 One weakness remains in the cases. No noise case reaches a first-pass shift,
 because the filters leave full-scale noise at 13 bits or less in M0, so the
