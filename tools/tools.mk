@@ -58,7 +58,8 @@ synth_env = SYNTH_DIR=$(SYNTH_DIR) NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(TO
             RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(SDC_FUNC) \
             SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)"
 
-.PHONY: synth equivalence equivalence-layout early early-placed required-tools FORCE
+.PHONY: synth equivalence equivalence-layout equivalence-final equivalence-final-selftest early early-placed \
+        required-tools FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -104,6 +105,48 @@ LAYOUT_NETLIST ?= build/flow/place/prach_fe.v
 equivalence-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/ref_layout.v
 	$(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" \
 	  tools/eqcheck.sh $(EQCHECK_DIR)/layout $(SYNTH_DIR)/ref_layout.v $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages
+
+# The routed netlist after the clock tree, hold repair and the ECO, against the same
+# reference as the placed one. Cells without logic pins are taken out before the
+# check, which then may drop nothing itself. Spares stay in and are only counted.
+FINAL_NETLIST ?= build/flow/eco/prach_fe.v
+FINAL_REFERENCE ?= $(SYNTH_DIR)/ref_layout.v
+FINAL_STAGES ?= $(SYNTH_DIR)/stages
+FINAL_PROOF_DIR = $(EQCHECK_DIR)/final
+SPARE_PREFIX ?= spare_
+FINAL_COVER ?= g_engine[0].u_engine/u_butterfly/round_i[
+final_env = $(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" EQCHECK_LEFS="$(SYNTH_LEFS)" EQCHECK_SPARE_PREFIX=$(SPARE_PREFIX)
+final_check = $(final_env) tools/eqcheck.sh $(1) $(FINAL_REFERENCE) $(2) $(FINAL_STAGES)
+netlist_tool = python3 tools/netlist.py $(1) --liberty $(SLOW_LIBS)
+
+equivalence-final: $(FINAL_NETLIST) $(FINAL_REFERENCE)
+	@echo "proving $(FINAL_NETLIST) against $(FINAL_REFERENCE)"
+	$(call final_check,$(FINAL_PROOF_DIR),$(FINAL_NETLIST))
+	python3 tools/netlist.py fanout $(FINAL_PROOF_DIR)/in/netlist.v --liberty $(FINAL_PROOF_DIR)/in/lib/*.lib \
+	  --registers '$(FINAL_COVER)'
+
+# The proof must fail with exit code 1 (differs) when one gate under SELFTEST_SCOPE
+# that feeds an output register changes its function, and the preparation must stop
+# on a fill cell with a pin connected. Dangling spares added to the netlist must
+# leave it proved.
+SELFTEST_SCOPE ?= u_cfg_ring/
+SELFTEST_SPARES ?= NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L AO21x1_ASAP7_75t_L \
+                   OA21x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+SELFTEST_DIR = $(EQCHECK_DIR)/final_selftest
+equivalence-final-selftest: $(FINAL_NETLIST) $(FINAL_REFERENCE)
+	mkdir -p $(SELFTEST_DIR)
+	$(call netlist_tool,mutate $(FINAL_NETLIST) --scope '$(SELFTEST_SCOPE)' -o $(SELFTEST_DIR)/gate.v)
+	status=0; $(call final_check,$(SELFTEST_DIR)/gate,$(SELFTEST_DIR)/gate.v) > $(SELFTEST_DIR)/gate.log 2>&1 \
+	  || status=$$?; if [ $$status -ne 1 ]; then tail $(SELFTEST_DIR)/gate.log; echo "a changed gate gave exit code $$status, not 1"; exit 1; fi
+	grep "^not proved: verdict NOT-EQUIVALENT" $(SELFTEST_DIR)/gate.log
+	$(call netlist_tool,connect-physical $(FINAL_NETLIST) -o $(SELFTEST_DIR)/physical.v)
+	if $(call netlist_tool,prepare $(SELFTEST_DIR)/physical.v --lef $(SYNTH_LEFS) -o $(SELFTEST_DIR)/physical_out.v) \
+	  > $(SELFTEST_DIR)/physical.log 2>&1; then echo "a fill cell with a pin connected was taken out"; exit 1; fi
+	grep "the physical-only .* connects" $(SELFTEST_DIR)/physical.log
+	$(call netlist_tool,add-spares $(FINAL_NETLIST) --prefix $(SPARE_PREFIX)selftest_ --tie TIELOx1_ASAP7_75t_L \
+	  --masters $(SELFTEST_SPARES) -o $(SELFTEST_DIR)/spares.v)
+	$(call final_check,$(SELFTEST_DIR)/spares,$(SELFTEST_DIR)/spares.v)
+	grep "^spares under $(SPARE_PREFIX): \([1-9][0-9]*\), \1 dangling, 0 in use" $(SELFTEST_DIR)/spares/prepare.txt
 
 # early sign-off of the constraints, on the synthesized netlist and on the placed DEF
 PLACED_DEF ?= build/flow/place/prach_fe.def
