@@ -101,9 +101,10 @@ equivalence: $(SYNTH_NETLIST)
 
 # The placed netlist with its scan flops, compared in functional mode. It is held
 # to the reference of the synthesis that it was placed from, so nothing is rebuilt.
+# Its tap cells are taken out as in the routed netlist's proof below.
 LAYOUT_NETLIST ?= build/flow/place/prach_fe.v
 equivalence-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/ref_layout.v
-	$(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" \
+	$(eqcheck_env) EQCHECK_REMOVE_PORTS="scan_out" EQCHECK_LEFS="$(SYNTH_LEFS)" EQCHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
 	  tools/eqcheck.sh $(EQCHECK_DIR)/layout $(SYNTH_DIR)/ref_layout.v $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages
 
 # The routed netlist after the clock tree, hold repair and the ECO, against the same
