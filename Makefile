@@ -71,6 +71,7 @@ check-slices-selftest: $(FLOW_DIR)/place/prach_fe.def
 # whole sign-off: layout through the ECO and GDS, the command, and the own checks
 FINAL_DIR = $(FLOW_DIR)/eco
 signoff: eco
+	$(MAKE) equivalence-final FINAL_NETLIST=$(FINAL_DIR)/prach_fe.v
 	$(MAKE) check-clock CLOCK_STAGE=eco
 	$(MAKE) check-slices SLICE_DEF=$(FINAL_DIR)/prach_fe.def
 	$(MAKE) check-vt VT_DEF=$(FINAL_DIR)/prach_fe.def
