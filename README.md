@@ -91,8 +91,8 @@ LEF, Liberty at SS and FF, netlist, SPEF, SDC and the map of the sliced
 registers) into `build/views`, and `make views-check` reads them back. `make
 layout-report` counts each unit's cells by channel and strip and walks the
 clock tree level by level. Tool commands and the equivalence targets
-(`equivalence`, `equivalence-layout`) are described in
-[tools/README.rst](tools/README.rst).
+(`equivalence`, `equivalence-layout`, `equivalence-final` with its self-test)
+are described in [tools/README.rst](tools/README.rst).
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
