@@ -95,8 +95,8 @@ layout-report` counts each unit's cells by channel and strip and walks the
 clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
 of a sign-off run by kind, unit and macro, as in
 [runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the
-equivalence targets (`equivalence`, `equivalence-layout`) are described in
-[tools/README.rst](tools/README.rst).
+equivalence targets (`equivalence`, `equivalence-layout`, `equivalence-final`
+with its self-test) are described in [tools/README.rst](tools/README.rst).
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
