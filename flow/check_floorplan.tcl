@@ -93,6 +93,7 @@ set macros {}
 set cells {}
 set flops 0
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 set unconnected_supply {}
 foreach inst [$block getInsts] {
@@ -106,7 +107,9 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
     set name [$master getName]
-    if {[string match SDF* $name]} {
+    if {[string match SDF* $name] && [string match ${spare_prefix}* [plain_name [$inst getName]]]} {
+        incr spare_flops
+    } elseif {[string match SDF* $name]} {
         incr flops
         incr scan_flops
     } elseif {[string match DFF* $name]} {
@@ -555,7 +558,7 @@ if {$chains_expected} {
         lappend chain_faults "[expr {$scan_flops - $chained}] scan flops on no chain"
     }
     result scan_chains [expr {[llength $chain_faults] == 0}] \
-        [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] {; }] : "[llength $lengths] chains of [join $lengths {, }] flops"}]
+        [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] {; }] : "[llength $lengths] chains of [join $lengths {, }] flops, $spare_flops spare flops on none"}]
 }
 
 puts $report "$failures checks failed"

@@ -27,11 +27,15 @@ $(eval $(call flow_stage,scan,$(FLOW_DIR)/power_grid/prach_fe.odb))
 $(eval $(call flow_stage,global_place,$(FLOW_DIR)/scan/prach_fe.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,slice,$(FLOW_DIR)/global_place/prach_fe.odb))
 $(eval $(call flow_stage,stitch,$(FLOW_DIR)/slice/prach_fe.odb))
-$(eval $(call flow_stage,place,$(FLOW_DIR)/stitch/prach_fe.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,spares,$(FLOW_DIR)/stitch/prach_fe.odb))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/spares/prach_fe.odb $(FLOW_SDC)))
 
 # A stage writes its DEF and netlist beside the database. The recipe makes make
 # read their times again, so that a GDS or check made from them is renewed.
 $(FLOW_DIR)/place/prach_fe.def $(FLOW_DIR)/place/prach_fe.v: $(FLOW_DIR)/place/prach_fe.odb
+	@test -s $@
+
+$(FLOW_DIR)/spares/prach_fe_spares.csv: $(FLOW_DIR)/spares/prach_fe.odb
 	@test -s $@
 
 .PHONY: floorplan place ci-flow check-flow-selftest check-floorplan check-floorplan-selftest check-slices picture clean-flow
@@ -103,7 +107,7 @@ picture: $(FLOW_DIR)/place/prach_fe.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/setup $(FLOW_DIR)/floorplan $(FLOW_DIR)/power_grid $(FLOW_DIR)/scan \
-	  $(FLOW_DIR)/global_place $(FLOW_DIR)/slice $(FLOW_DIR)/stitch $(FLOW_DIR)/place $(CHECK_DIR) \
+	  $(FLOW_DIR)/global_place $(FLOW_DIR)/slice $(FLOW_DIR)/stitch $(FLOW_DIR)/spares $(FLOW_DIR)/place $(CHECK_DIR) \
 	  $(addprefix $(FLOW_DIR)/,$(LATE_STAGES))
 
 # Clock tree to final database

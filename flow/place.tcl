@@ -1,8 +1,8 @@
-# Placement repair and detailed placement around the fixed bit slices
+# Placement repair and detailed placement around the fixed bit slices and spares
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage stitch
+open_stage spares
 set directory [stage_dir place]
 
 estimate_parasitics -placement

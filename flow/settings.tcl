@@ -106,6 +106,18 @@ set slice_control_pins {ce_in we_in}
 set slice_fir_pins {rdata rd_out wdata wd_in}
 set slice_fir_gap 0.54
 
+# spare cells, in clusters of one gate of each master and a tie
+# The kit has no 2:1 mux, so AO22 stands in for one, with a spare inverter on the select.
+set spare_prefix spare_
+set spare_gate_masters {
+    NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+}
+set spare_gate_count 480
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_flop_count 30
+set spare_tie_master TIELOx1_ASAP7_75t_L
+
 # detailed placement and reports
 set report_path_count 20
 set power_input_activity 0.2

@@ -29,6 +29,9 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         set name [plain_name [$inst getName]]
+        if {[string match ${spare_prefix}* $name]} {
+            continue
+        }
         if {![info exists domain($name)]} {
             error "scan flop $name is on neither clock"
         }
