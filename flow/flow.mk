@@ -195,12 +195,35 @@ route-picture: $(ROUTE_PICTURE_DEF)
 	  || { tail -20 $(CHECK_DIR)/route_picture.log; exit 1; }
 	test -s $(ROUTE_PICTURE)
 
-# cells of each unit by strip and channel, and the clock tree by level
+# cells of each unit by strip and channel, the spares, and the clock tree by level
 LAYOUT_REPORT_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
-.PHONY: layout-report
-layout-report: $(LAYOUT_REPORT_DEF)
+SPARE_LIST = $(FLOW_DIR)/spares/prach_fe_spares.csv
+layout_report = REPORT_DEF=$(1) REPORT_SPARES=$(SPARE_LIST) REPORT_FILE=$(2) \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/layout_report.tcl > $(basename $(2)).log 2>&1
+
+.PHONY: layout-report layout-report-selftest
+layout-report: $(LAYOUT_REPORT_DEF) $(SPARE_LIST)
 	mkdir -p $(CHECK_DIR)
-	REPORT_DEF=$(LAYOUT_REPORT_DEF) REPORT_FILE=$(CHECK_DIR)/layout_report.txt \
-	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/layout_report.tcl > $(CHECK_DIR)/layout_report.log 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/layout_report.log; exit 1; }
+	$(call layout_report,$(LAYOUT_REPORT_DEF),$(CHECK_DIR)/layout_report.txt) \
+	  || { grep "^FAIL" $(CHECK_DIR)/layout_report.txt; tail -20 $(CHECK_DIR)/layout_report.log; exit 1; }
 	cat $(CHECK_DIR)/layout_report.txt
+
+# The report must fail on a DEF that has lost the first spare gate, has the
+# second on a larger master and the inputs of the third on no net.
+layout-report-selftest: $(LAYOUT_REPORT_DEF) $(SPARE_LIST)
+	mkdir -p $(CHECK_DIR)
+	gates=($$(awk -F, '$$3 == "gate" { print $$1 }' $(SPARE_LIST) | head -3)); \
+	awk -v removed=$${gates[0]} -v resized=$${gates[1]} -v floated=$${gates[2]} ' \
+	  /^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } \
+	  $$1 == "-" && $$2 == removed { next } \
+	  $$1 == "-" && $$2 == resized { sub(/x1_ASAP7/, "x2_ASAP7") } \
+	  { gsub("\\( (" removed "|" floated ") [A-Z0-9]+ \\)", ""); print }' $(LAYOUT_REPORT_DEF) > $(CHECK_DIR)/spares_faulty.def; \
+	if $(call layout_report,$(CHECK_DIR)/spares_faulty.def,$(CHECK_DIR)/layout_report_faulty.txt); then \
+	  echo "the layout report passed a DEF with a spare removed, one resized and one floating"; exit 1; fi; \
+	grep -q "^FAIL spares removed: 1 $${gates[0]}$$" $(CHECK_DIR)/layout_report_faulty.txt \
+	  || { echo "the removed spare $${gates[0]} was not found"; exit 1; }; \
+	grep -q "^FAIL spares on another master: 1 {$${gates[1]} " $(CHECK_DIR)/layout_report_faulty.txt \
+	  || { echo "the resized spare $${gates[1]} was not found"; exit 1; }; \
+	grep -q "^FAIL spares with a floating input: [1-9][0-9]* $${gates[2]}/" $(CHECK_DIR)/layout_report_faulty.txt \
+	  || { echo "the floating inputs of $${gates[2]} were not found"; exit 1; }
+	grep "^FAIL" $(CHECK_DIR)/layout_report_faulty.txt

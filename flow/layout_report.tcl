@@ -1,4 +1,4 @@
-# Cells of each unit by strip and channel, and the clock tree by level, in a placed or routed DEF
+# Cells of each unit by strip and channel, the spares, and the clock tree by level, in a placed or routed DEF
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -107,6 +107,7 @@ set unit_rules {
     {^hold\d+$}                                     "hold repair"
     {^(?:rebuffer|load_slew|remap|input|output|scan_out_buffer_)\d+$}  "timing repair and ports"
 }
+lappend unit_rules "^$spare_prefix" spares
 set skipped_types {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE}
 
 # cells by unit and region
@@ -178,6 +179,65 @@ puts $report [format $table_format "cell area (um2)" {*}[lmap region $regions {
 }] [format %.0f [expr [join [lmap region [array names area] {set area($region)}] +]]]]
 puts $report "s, c and n: south strip, channel and north strip of each pair's column"
 puts $report "cells without taps and fill: $total"
+puts $report ""
+
+# Spares against the list of the stage that placed them: none may be gone, on
+# another master or with an input that floats. A spare whose output drives a
+# net has been taken by an ECO, which is allowed.
+set listed 0
+set removed {}
+set changed {}
+set floating {}
+set in_use {}
+array set spare_kinds {}
+array set spare_masters {}
+set list_file [open $::env(REPORT_SPARES)]
+foreach line [split [read $list_file] \n] {
+    if {![regexp {^([^#,][^,]*),([^,]+),(gate|flop|tie),} $line -> name master kind] || $name eq "instance"} {
+        continue
+    }
+    incr listed
+    incr spare_kinds($kind)
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend removed $name
+        continue
+    }
+    incr spare_masters([[$inst getMaster] getName])
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend changed "$name [[$inst getMaster] getName], not $master"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ([$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0))} {
+            lappend floating $name/[[$iterm getMTerm] getName]
+        }
+        if {$kind ne "tie" && [$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend in_use $name
+        }
+    }
+}
+close $list_file
+set present 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr present
+    }
+}
+
+set spare_faults 0
+puts $report "spares: $listed listed by the spares stage in $::env(REPORT_SPARES)\
+    ([join [lmap kind {gate flop tie} {format "%d %ss" [expr {[info exists spare_kinds($kind)] ? $spare_kinds($kind) : 0}] $kind}] {, }]),\
+    $present in the DEF"
+foreach {label items} [list removed $removed "on another master" $changed "with a floating input" $floating] {
+    set verdict [expr {$listed > 0 && [llength $items] == 0 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr spare_faults
+    }
+    puts $report "$verdict spares $label: [llength $items] [lrange $items 0 9]"
+}
+puts $report "spares in use, with an output connected: [llength $in_use] [lrange $in_use 0 9]"
+puts $report "spares by master: [join [lmap master [lsort [array names spare_masters]] {format "%s %d" $master $spare_masters($master)}] {, }]"
 puts $report ""
 
 # Hold cells ahead of each macro input. A buffer chain that feeds both buffers
@@ -335,4 +395,7 @@ foreach port [list $clock_pin $scan_ring_clock] {
 close $report
 if {$faults > 0} {
     error "a clock reaches pins other than clock pins"
+}
+if {$spare_faults > 0} {
+    error "spares of the spares stage are missing, on another master or floating"
 }
