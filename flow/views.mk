@@ -8,9 +8,10 @@ VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 1800
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_SLICE_MAP ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))slice/prach_fe_slices.csv
+VIEWS_SPARE_LIST ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))spares/prach_fe_spares.csv
 VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv _spares.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -54,14 +55,23 @@ $(VIEWS_DIR)/prach_fe_slices.csv: $(VIEWS_DIR)/source.txt flow/views_slices.tcl 
 	  > $(VIEWS_DIR)/slices.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/slices.log; exit 1; }
 	tail -1 $(VIEWS_DIR)/slices.log
 
+# The spares stage gives the spares, their kinds and regions, and the final database their sites.
+$(VIEWS_DIR)/prach_fe_spares.csv: $(VIEWS_DIR)/source.txt flow/views_spares.tcl $(FLOW_COMMON)
+	@test -s $(VIEWS_SPARE_LIST) || { echo "$(VIEWS_SPARE_LIST) is missing: the spares stage writes it"; exit 1; }
+	$(views_env) VIEWS_SPARE_LIST=$(VIEWS_SPARE_LIST) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_spares.tcl \
+	  > $(VIEWS_DIR)/spares.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/spares.log; exit 1; }
+	tail -3 $(VIEWS_DIR)/spares.log
+
 views: $(VIEWS_FILES)
 	ls -l $(VIEWS_FILES)
 
 # Each view is read back in sessions of its own: the abstract and both Liberty
 # files as a top reads them, the netlist with its SPEF and SDC, the GDS, and the
-# slice map against the DEF that the GDS was streamed from.
+# slice and spare maps against the DEF that the GDS was streamed from.
 check_slice_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_slices_check.tcl > $(3) 2>&1
+check_spare_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_spares_check.tcl > $(3) 2>&1
 
 check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
@@ -80,11 +90,13 @@ views-check: $(VIEWS_FILES)
 	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
 	$(call check_slice_maps,$(VIEWS_DIR)/prach_fe_slices.csv,$(VIEWS_CHECK_DIR)/slices_check.txt,$(VIEWS_CHECK_DIR)/slices_check.log) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
+	$(call check_spare_maps,$(VIEWS_DIR)/prach_fe_spares.csv,$(VIEWS_CHECK_DIR)/spares_check.txt,$(VIEWS_CHECK_DIR)/spares_check.log) \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/spares_check.log; exit 1; }
 	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt \
-	  $(VIEWS_CHECK_DIR)/slices_check.txt
+	  $(VIEWS_CHECK_DIR)/slices_check.txt $(VIEWS_CHECK_DIR)/spares_check.txt
 
 # The check must fail on a fast view that has the slow numbers, on a Liberty
-# file that is cut short, and on a slice map with one fault of each kind.
+# file that is cut short, and on a slice or spare map with one fault of each kind.
 views-check-selftest: $(VIEWS_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
@@ -111,6 +123,15 @@ views-check-selftest: $(VIEWS_FILES)
 	    timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_renamed.log 2>&1; then \
 	  echo "the netlist check passed a slice map with a register that the netlist lacks"; exit 1; fi
 	grep -H "^FAIL netlist_slices " $(VIEWS_CHECK_DIR)/netlist_renamed.txt | cut -c1-220
+	$(foreach fault,$(SPARE_FAULTS),awk -F, -v OFS=, '$(spare_fault_edit.$(fault)) { print }' \
+	  $(VIEWS_DIR)/prach_fe_spares.csv > $(VIEWS_CHECK_DIR)/spares_$(fault).csv;)
+	if $(call check_spare_maps,$(spare_maps),$(spare_reports),$(VIEWS_CHECK_DIR)/check_spares_faults.log); then \
+	  echo "the spare map check passed a faulty map"; exit 1; fi
+	grep -q "^PASS spares_sites " $(VIEWS_CHECK_DIR)/check_spares_intact.txt && ! grep "^FAIL" $(VIEWS_CHECK_DIR)/check_spares_intact.txt \
+	  || { echo "the intact spare map did not pass"; exit 1; }
+	$(foreach fault,$(SPARE_FAULTS),grep -q "^FAIL $(spare_fault_check.$(fault)) " $(VIEWS_CHECK_DIR)/check_spares_$(fault).txt \
+	  || { echo "spare map fault $(fault) was not found"; exit 1; };)
+	grep -H "^FAIL" $(wordlist 2,99,$(spare_reports)) | cut -c1-220
 
 # The intact map goes first and must pass. Each faulty map has one fault and
 # the result that must find it. The renamed register must fail the netlist's
@@ -134,6 +155,29 @@ slice_fault_check.other_pin = slices_pins
 slice_fault_check.other_macro = slices_pins
 slice_maps = $(VIEWS_DIR)/prach_fe_slices.csv $(foreach fault,$(SLICE_FAULTS),$(VIEWS_CHECK_DIR)/slices_$(fault).csv)
 slice_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_slices_,$(addsuffix .txt,intact $(SLICE_FAULTS)))
+
+# The same for the spare map, whose first lines are the first cluster's.
+SPARE_FAULTS = moved turned other_master other_kind other_region bad_line dropped empty renamed
+spare_fault_edit.moved = NR == 3 { $$5 = sprintf("%.3f", $$5 + 1.0) }
+spare_fault_edit.turned = NR == 4 { $$7 = ($$7 == "R0" ? "MX" : "R0") }
+spare_fault_edit.other_master = NR == 5 { $$2 = ($$2 == "BUFx2_ASAP7_75t_L" ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L") }
+spare_fault_edit.other_kind = NR == 6 { $$3 = ($$3 == "gate" ? "flop" : "gate") }
+spare_fault_edit.other_region = NR == 7 { $$4 = ($$4 == "front" ? "south" : "front") }
+spare_fault_edit.bad_line = NR == 8 { NF = 6 }
+spare_fault_edit.dropped = NR == 9 { next }
+spare_fault_edit.empty = NR > 2 { next }
+spare_fault_edit.renamed = NR == 10 { $$1 = $$1 "_copy" }
+spare_fault_check.moved = spares_sites
+spare_fault_check.turned = spares_sites
+spare_fault_check.other_master = spares_sites
+spare_fault_check.other_kind = spares_kinds
+spare_fault_check.other_region = spares_kinds
+spare_fault_check.bad_line = spares_lines
+spare_fault_check.dropped = spares_complete
+spare_fault_check.empty = spares_lines
+spare_fault_check.renamed = spares_sites
+spare_maps = $(VIEWS_DIR)/prach_fe_spares.csv $(foreach fault,$(SPARE_FAULTS),$(VIEWS_CHECK_DIR)/spares_$(fault).csv)
+spare_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_spares_,$(addsuffix .txt,intact $(SPARE_FAULTS)))
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
