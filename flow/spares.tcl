@@ -35,9 +35,11 @@ if {$spare_flop_count > $cluster_count} {
     error "$spare_flop_count spare flops for $cluster_count clusters"
 }
 
-# logic areas: the front end, the south strip and the channels
+# logic areas: the front end, the strips south and north of the buffer row,
+# and the channels
 lassign $buffer_row_box row_x0 row_y0 row_x1 row_y1
-set regions [list front $front_end_box south [list $row_x0 [lindex $core_box 1] $row_x1 $row_y0]]
+set regions [list front $front_end_box south [list $row_x0 [lindex $core_box 1] $row_x1 $row_y0] \
+    north [list $row_x0 $row_y1 $row_x1 [lindex $core_box 3]]]
 set k 0
 foreach span $channel_spans {
     lassign $span low high

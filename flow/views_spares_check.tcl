@@ -63,7 +63,7 @@ proc region_of {inst} {
 }
 
 set header "instance,master,kind,region,x_um,y_um,orientation"
-set row_pattern [string map {DECIMAL {\d+\.\d+}} {^([^,\s]+),(\w+),(gate|flop|tie),(front|south|c\d+),(DECIMAL),(DECIMAL),(R0|R90|R180|R270|MX|MY|MXR90|MYR90)$}]
+set row_pattern [string map {DECIMAL {\d+\.\d+}} {^([^,\s]+),(\w+),(gate|flop|tie),(front|south|north|c\d+),(DECIMAL),(DECIMAL),(R0|R90|R180|R270|MX|MY|MXR90|MYR90)$}]
 
 proc result {verdict name detail} {
     puts $::report "$verdict $name $detail"
