@@ -240,6 +240,40 @@ puts $report "spares in use, with an output connected: [llength $in_use] [lrange
 puts $report "spares by master: [join [lmap master [lsort [array names spare_masters]] {format "%s %d" $master $spare_masters($master)}] {, }]"
 puts $report ""
 
+# How far each cell is from the nearest cluster, centre to its tie cell, by the
+# areas that the spares stage shares the clusters over
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] getName] eq $spare_tie_master} {
+        lappend ties [center_of $inst]
+    }
+}
+array set reach {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in $skipped_types || [string match ${spare_prefix}* [$inst getName]]
+            || [llength $ties] == 0} {
+        continue
+    }
+    lassign [center_of $inst] x y
+    set nearest 1e30
+    foreach tie $ties {
+        set nearest [expr {min($nearest, abs([lindex $tie 0] - $x) + abs([lindex $tie 1] - $y))}]
+    }
+    set part [regsub {^n\d+$} [regsub {^s\d+$} [region_of $inst] south] north]
+    lassign [expr {[info exists reach($part)] ? $reach($part) : {0 0.0 0}}] count sum most
+    set reach($part) [list [incr count] [expr {$sum + $nearest}] [expr {max($most, $nearest)}]]
+}
+puts $report "distance from each cell to the nearest spare cluster, centre to its tie, in um"
+puts $report [format "%-6s %7s %7s %7s" area cells mean most]
+foreach part {front south north c0 c1 c2 c3 east row} {
+    if {[info exists reach($part)]} {
+        lassign $reach($part) count sum most
+        puts $report [format "%-6s %7d %7.1f %7.1f" $part $count [expr {$sum / $count / $dbu}] [expr {double($most) / $dbu}]]
+    }
+}
+puts $report ""
+
 # Hold cells ahead of each macro input. A buffer chain that feeds both buffers
 # of a pair counts for each.
 puts $report [format "%-22s %6s %12s %6s %6s" macro inputs "hold cells" mean most]
