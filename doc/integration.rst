@@ -15,11 +15,12 @@ Views
 ``make views`` writes the hand-off views into ``build/views`` from the routed
 database after the ECO. The figures below come from the views of release 1.0
 (commit ``84b7d14``, run record Release 1.0), whose routed database is the
-same as that of the second whole sign-off. It only reads that database and the register map of the
-slice stage, so ``make eco`` must have run first. ``make views-check`` reads
+same as that of the second whole sign-off. It only reads that database, the
+register map of the slice stage and the list of the spares stage, so ``make
+eco`` must have run first. ``make views-check`` reads
 every view back in sessions of its own and fails when one does not load, when
 the FF view is not faster than the SS one, or when a register of the slice
-map is not where the map puts it.
+map or a spare cell of the spare map is not where the map puts it.
 
 =======================  ==============================================================
 file                     content
@@ -32,6 +33,7 @@ file                     content
 ``prach_fe.spef``        parasitics of the routed database, for both corners
 ``prach_fe.sdc``         functional constraints, as the timing models were written
 ``prach_fe_slices.csv``  sites of the 624 sliced registers and the macro pins they face
+``prach_fe_spares.csv``  sites of the 570 spare cells (see Spare cells)
 =======================  ==============================================================
 
 The SRAM macros ship no layout of their own, so the GDS holds their LEF
@@ -269,6 +271,145 @@ named after registers, such as
 that register's input low. A top that finds the registers by a name pattern
 must therefore keep to flops.
 
+Spare cells
+-----------
+
+The block carries spare gates and flops, so that a late logic fix can be
+made in the metal layers alone, with every cell where it stands. The spares
+stage places them after the scan chains are stitched and before detailed
+placement, in 60 clusters. A cluster stands in one row and holds one gate of
+each kind below, a ``TIELOx1`` in its middle that ties every input of the
+cluster low, and, in every second cluster, a spare flop at its east end. Every
+gate and flop output is left open. The cells are fixed in place, so detailed
+placement and the ECO rounds move the logic around them.
+
+=========================  ===============================  ======
+master                     function                         count
+=========================  ===============================  ======
+``NAND2x1_ASAP7_75t_L``    ``Y = !(A & B)``                 60
+``NOR2x1_ASAP7_75t_L``     ``Y = !(A | B)``                 60
+``INVx2_ASAP7_75t_L``      ``Y = !A``                       60
+``BUFx2_ASAP7_75t_L``      ``Y = A``                        60
+``AO21x1_ASAP7_75t_L``     ``Y = (A1 & A2) | B``            60
+``OA21x2_ASAP7_75t_L``     ``Y = (A1 | A2) & B``            60
+``AO22x1_ASAP7_75t_L``     ``Y = (A1 & A2) | (B1 & B2)``    60
+``XOR2x1_ASAP7_75t_L``     ``Y = A ^ B``                    60
+``SDFHx1_ASAP7_75t_L``     scan flop, output ``QN`` only    30
+``TIELOx1_ASAP7_75t_L``    ``L = 0``, the cluster's tie     60
+=========================  ===============================  ======
+
+That makes 480 gates and 30 flops, about 1% of the 49,236 cells of the ECO
+database, and 570 cells with the ties. All are LVT, and none is on the
+flow's dont-use list. The kit has no 2:1 mux, so the AO22 stands in for one:
+the select goes to ``A1``, its inverse from the cluster's inverter to ``B1``,
+and the two data inputs to ``A2`` and ``B2``.
+
+The clusters are shared over the logic areas by their free row area. They
+never stand in a macro's halo, nor in a row of the same area that holds a
+sliced register, so the wires from the sliced registers to their macro pins
+stay as short as before.
+
+==============================  ========  =====  =====  ==============
+area                            clusters  gates  flops  mean / largest
+                                                        distance (um)
+==============================  ========  =====  =====  ==============
+front end                       12        96     6      14.1 / 30.1
+south strip                     14        112    7      12.3 / 32.2
+north strip                     14        112    7      10.8 / 28.2
+channel c0                      6         48     3      9.7 / 21.8
+channel c1                      4         32     2      14.1 / 28.4
+channel c2                      6         48     3      10.7 / 23.8
+channel c3                      4         32     2      11.9 / 26.9
+==============================  ========  =====  =====  ==============
+
+The distances run from the centre of each cell of the area to the tie of
+the nearest cluster, Manhattan, as ``make layout-report`` gives them for the
+ECO database built on commit ``79f65ad`` (run record Spare cells). The 57
+port buffers of the east strip are up to 45.1 um from a cluster. A cluster's
+cells are named ``spare_<n>_<function>``, for example ``spare_20_nand2``,
+``spare_20_tielo`` and ``spare_20_sdfh``, and its tie net is
+``spare_20_tie``.
+
+The gates, the ties and the tie nets are dont_touch, so repair and the ECO
+rounds leave them alone. The flops are not, because the tree builder stops
+on a dont_touch flop. Their ``CLK``, ``D``, ``SI`` and ``SE`` pins are tied low
+like the gates' inputs, so no clock reaches them and they hold no state that
+matters. Sign-off reads their clock pins as constant, and its ``clocks``
+and ``constrained`` checks count no register without a clock and no
+unconstrained endpoint on them (run record Spare cells).
+
+``prach_fe_spares.csv`` lists every spare with its site in the routed
+database. Its first line names the script and the sources that it was
+written from, and the second holds the column names:
+
+==================  ==========================================================
+column              content
+==================  ==========================================================
+``instance``        instance name in ``prach_fe.v``
+``master``          cell master
+``kind``            ``gate``, ``flop`` or ``tie``
+``region``          ``front``, ``south``, ``north`` or the channel ``c0`` to
+                    ``c3``
+``x_um``, ``y_um``  lower-left corner of the placed cell, in um from the
+                    block's lower-left corner
+``orientation``     ``R0`` or ``MX`` (``N`` or ``FS`` in DEF)
+==================  ==========================================================
+
+For example, the line
+
+.. code-block:: text
+
+    spare_20_nand2,NAND2x1_ASAP7_75t_L,gate,south,239.112,9.450,MX
+
+places the NAND2 of cluster 20 in the south strip, below buffer 7, flipped.
+``make views-check`` reads the map back against the DEF of the routed
+database. It passes only when every line parses, every spare is at its
+listed site and orientation and on its listed master, the map names every
+spare of the DEF once, and the kinds, regions and counts agree with the
+flow's settings and the floorplan. ``make layout-report`` fails when a spare
+that the spares stage placed is missing from the database, is on another
+master or has an input on no net or an undriven net.
+
+Using a spare
+~~~~~~~~~~~~~
+
+To find the spare of a given kind nearest to a point, for example a NAND2
+near x = 130 um, y = 110 um in channel c1:
+
+.. code-block:: text
+
+    awk -F, '$2 ~ /^NAND2/ { d = ($5 > 130 ? $5 - 130 : 130 - $5) + ($6 > 110 ? $6 - 110 : 110 - $6);
+        print d, $1, $4 }' build/views/prach_fe_spares.csv | sort -n | head -3
+
+On the views of the run record, this names ``spare_47_nand2`` in c1, 16.2 um
+away, then ``spare_48_nand2`` at 26.4 um.
+
+A metal-only ECO then takes the spare's inputs that it needs off the
+cluster's tie net, wires them and the output to the logic being fixed, and
+routes only the nets that changed (an incremental global route, the old
+wires of the touched nets removed, a detailed route). An input that the fix
+does not use stays on the tie where a low level suits it, such as ``B`` of an
+AO21 used as an AND2. Where it needs a high level, such as ``B`` of an OA21
+used as an OR2 or the second input of a NAND2 used as an inverter, the
+cluster's spare inverter gives one, since its input is tied low. Every cell
+keeps its site, so the base layers do not change. The fixed block must then be timed again in both modes, and
+``make layout-report`` counts the spares whose outputs now drive a net as in
+use.
+
+A spare flop needs more care:
+
+- It is on no scan chain. The stitch stage and the floorplan check skip the
+  ``spare_`` names, so the chains and their lengths stay as they are, and
+  scan neither loads nor observes a spare flop that an ECO takes into use.
+  Its ``SE`` and ``SI`` stay on the tie.
+- Its clock pin is tied, so the ECO must cut ``CLK`` from the tie net and
+  wire it from a leaf of the clock tree: the nearest leaf net that clocks
+  the registers around the fixed logic, of the same clock and behind the
+  same clock gate, so that the new flop is clocked with them. Its hold and
+  the leaf's slew must then be checked.
+- ``SDFHx1`` has only an inverted output, so the logic that it feeds takes
+  ``QN``, or the spare inverter of the same cluster.
+
 Power
 -----
 
@@ -370,4 +511,5 @@ abstract has not been placed in a top and routed to, the supply alignment
 above has not been tried with a top grid, and the views were not compared with
 flat timing of the block inside a top. No top's placer has read the slice
 map. The GDS is the ECO's, as handed to sign-off, and its DRC, LVS and IR
-drop are judged there, not by the views check.
+drop are judged there, not by the views check. No ECO has taken a spare cell
+yet, so the steps under Using a spare have not been tried on this block.

@@ -600,7 +600,9 @@ each delay-line macro.
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan fixes only the macros, the taps and the 624 sliced registers. The
+The floorplan fixes only the macros, the taps and the 624 sliced registers,
+and the spares stage adds 570 fixed spare cells for metal-only ECOs (see the
+integration notes, section Spare cells). The
 placer puts everything else, and the table shows where each unit ended up in
 the signed-off layout (commit ``b516e19``, see the run record Placement of the
 units and the clock tree). The figures are cells without taps and fill, grouped

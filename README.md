@@ -88,9 +88,10 @@ the whole sign-off. Run from a clean checkout of `84b7d14`, it rebuilt the same
 DEF and ended in `SIGNOFF PASS` with the recorded figures, in 59 minutes on
 the default thread counts. `make views` writes the hand-off views (GDS, abstract
 LEF, Liberty at SS and FF, netlist, SPEF, SDC and the map of the sliced
-registers) into `build/views`, and `make views-check` reads them back. `make
-layout-report` counts each unit's cells by channel and strip and walks the
-clock tree level by level. Tool commands and the equivalence targets
+registers and of the spare cells) into `build/views`, and `make views-check`
+reads them back. `make layout-report` counts each unit's cells by channel and
+strip, checks that no spare cell was lost or resized, and walks the clock
+tree level by level. Tool commands and the equivalence targets
 (`equivalence`, `equivalence-layout`) are described in
 [tools/README.rst](tools/README.rst).
 
