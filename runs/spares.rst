@@ -67,6 +67,9 @@ sign-off, six checks             placement 4, routing 6, slack 36, electrical 13
 sign-off, two more               structure 6, equiv 6 items, all passed
 ===============================  =================================================
 
+The spares stage's list and the views' map of the ECO database agree line
+for line (compared with diff), so no spare moved or turned on the way.
+
 Sign-off's slack check read setup +64.9 ps at SS and hold +6.3 ps at FF, on
 an SRAM address input, and +17.2 ps at SS. The views check's own session at
 SS, which is not judged, read hold -6.2 ps from ``scan_in[4]`` to the first
