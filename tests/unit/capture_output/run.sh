@@ -7,12 +7,15 @@ cd "$root"
 here=tests/unit/capture_output
 out=build/unit/capture_output
 vectors=$out/vectors
+gate="rtl/clock_gate.v tb/models/icg_cell.v"
 mkdir -p "$out"
 
 # lint, with every engine count the top allows
 for engines in 1 2 3; do
-    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module seq_capture rtl/seq_capture.v
-    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module bin_out rtl/bin_out.v
+    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module seq_capture $here/lint.vlt \
+        rtl/seq_capture.v $gate
+    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module bin_out $here/lint.vlt \
+        rtl/bin_out.v $gate
 done
 
 # model vectors, remade when the model or the generator changes
@@ -25,13 +28,13 @@ if [ ! -f "$stamp" ] || [ -n "$(find model/prach_model.py model/gen_tables.py \
 fi
 
 build() {
-    verilator --binary --timing -j 2 --x-initial unique -Wno-fatal \
+    verilator --binary --timing -j 2 --x-initial unique -Wno-fatal -Wno-LATCH \
         --top-module "$1" -Mdir "$out/obj_$1" "${@:2}" > "$out/build_$1.log"
 }
 
-build tb_bin_out $here/tb_bin_out.sv rtl/bin_out.v
-build tb_seq_capture $here/tb_seq_capture.sv rtl/seq_capture.v rtl/seq_buffer.v \
-    rtl/clock_gate.v tb/models/icg_cell.v tb/models/fakeram7_2048x39.v
+build tb_bin_out $here/tb_bin_out.sv rtl/bin_out.v $gate
+build tb_seq_capture $here/tb_seq_capture.sv rtl/seq_capture.v rtl/seq_buffer.v $gate \
+    tb/models/fakeram7_2048x39.v
 
 status=0
 run() {

@@ -40,6 +40,7 @@ module tb_bin_out;
     ) dut (
         .clk            (clk),
         .reset          (reset),
+        .test_en        (1'b0),
         .bin_pending    (bin_pending),
         .bin_grant      (bin_grant),
         .bin_issue      (bin_issue),

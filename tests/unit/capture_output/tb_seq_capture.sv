@@ -50,6 +50,7 @@ module tb_seq_capture;
     ) dut (
         .clk            (clk),
         .reset          (reset),
+        .test_en        (1'b0),
         .strobe_d       (strobe_d),
         .settings_load  (settings_load),
         .settings       (settings),
