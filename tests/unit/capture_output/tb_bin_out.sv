@@ -9,6 +9,7 @@ module tb_bin_out;
     always #1 clk = ~clk;
 
     reg reset = 1'b1;
+    reg test_en = 1'b0;
 
     // engine side
     wire [NUM-1:0]    bin_pending;
@@ -40,7 +41,7 @@ module tb_bin_out;
     ) dut (
         .clk            (clk),
         .reset          (reset),
-        .test_en        (1'b0),
+        .test_en        (test_en),
         .bin_pending    (bin_pending),
         .bin_grant      (bin_grant),
         .bin_issue      (bin_issue),
@@ -106,6 +107,70 @@ module tb_bin_out;
                 $display("VIOLATION %0t: %s", $time, what);
         end
     endtask
+
+    // FIFO clock gate
+    // The gated clock must rise exactly at the edges where arrive or test_en
+    // is high. Edges are counted on the rising clock and checked on the
+    // falling one. The gate's latch holds a random state until the clock
+    // first falls, so the first cycle goes unchecked.
+    integer gate_edges = 0;
+    integer gate_edges_seen = 0;
+    reg     gate_checking = 1'b0;
+    reg     sampled_arrive = 1'b0;
+    reg     sampled_test = 1'b0;
+    integer write_cycles = 0;
+    integer write_missed = 0;
+    integer idle_cycles = 0;
+    integer idle_passed = 0;
+    integer test_cycles = 0;
+    integer test_writes = 0;
+    integer test_missed = 0;
+    integer gate_faults = 0;
+
+    always @(posedge dut.u_fifo_gate.gated_clk)
+        gate_edges = gate_edges + 1;
+
+    always @(posedge clk) begin
+        sampled_arrive <= dut.arrive;
+        sampled_test <= test_en;
+    end
+
+    task automatic gate_fault(input bit fault, input string what);
+        if (fault) begin
+            gate_faults = gate_faults + 1;
+            if (gate_faults <= 10)
+                $display("GATE %0t: %s", $time, what);
+        end
+    endtask
+
+    always @(negedge clk) begin
+        integer edges;
+        edges = gate_edges - gate_edges_seen;
+        gate_edges_seen = gate_edges;
+        if (gate_checking) begin
+            if (sampled_test) begin
+                test_cycles = test_cycles + 1;
+                if (sampled_arrive)
+                    test_writes = test_writes + 1;
+                if (edges != 1)
+                    test_missed = test_missed + 1;
+                gate_fault(edges != 1, $sformatf("%0d FIFO clock edges with test_en high", edges));
+            end
+            else if (sampled_arrive) begin
+                write_cycles = write_cycles + 1;
+                if (edges != 1)
+                    write_missed = write_missed + 1;
+                gate_fault(edges != 1, $sformatf("%0d FIFO clock edges in a cycle where a bin arrives", edges));
+            end
+            else begin
+                idle_cycles = idle_cycles + 1;
+                if (edges != 0)
+                    idle_passed = idle_passed + 1;
+                gate_fault(edges != 0, $sformatf("%0d FIFO clock edges in a cycle without a bin", edges));
+            end
+        end
+        gate_checking = 1'b1;
+    end
 
     // fake engines: issue when granted unless held, data four cycles later
     integer issue_ptr [0:NUM-1];
@@ -358,6 +423,31 @@ module tb_bin_out;
         finish_phase("gaps", 1'b0);
 
         check(violations == 0, $sformatf("%0d per-cycle violations", violations));
+
+        // test_en pulses of one to five cycles with no bin in flight
+        // test_en is driven on the falling edge. Set by a nonblocking write on
+        // the rising edge, Verilator showed its new value to the sampling block
+        // above at that same edge, a cycle before the gate's latch saw it.
+        for (int length = 1; length <= 5; length++) begin
+            repeat (3) @(negedge clk);
+            test_en = 1'b1;
+            repeat (length) @(negedge clk);
+            test_en = 1'b0;
+        end
+
+        // both engines always pending, with the FIFO gate held open by test_en
+        repeat (3) @(negedge clk);
+        test_en = 1'b1;
+        @(posedge clk);
+        reset <= 1'b1;
+        gaps_on = 1'b0;
+        repeat (2) @(posedge clk);
+        start_phase();
+        reset <= 1'b0;
+        finish_phase("test_en high", 1'b1);
+        @(negedge clk);
+        test_en = 1'b0;
+
         // one bin a cycle with TREADY high and no holds
         reset <= 1'b1;
         force m_axis_tready = 1'b1;
@@ -370,6 +460,16 @@ module tb_bin_out;
         check(first_end - first_start == 138,
               $sformatf("full rate: first packet of 139 bins took %0d cycles", first_end - first_start + 1));
         release m_axis_tready;
+
+        $display("FIFO gate: %0d arrive cycles, %0d with no single edge", write_cycles, write_missed);
+        $display("FIFO gate: %0d idle cycles, %0d with an edge", idle_cycles, idle_passed);
+        $display("FIFO gate: %0d cycles with test_en high, %0d of them with a bin arriving, %0d with no single edge",
+                 test_cycles, test_writes, test_missed);
+        check(write_missed == 0, "FIFO clock missed in a cycle where a bin arrives");
+        check(idle_passed == 0, "FIFO clock passed in a cycle without a bin");
+        check(test_missed == 0, "FIFO clock missed with test_en high");
+        check(write_cycles > 0 && idle_cycles > 0 && test_writes > 0 && test_cycles > test_writes,
+              "a class of FIFO gate cycles went unchecked");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

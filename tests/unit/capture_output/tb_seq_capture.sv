@@ -10,6 +10,7 @@ module tb_seq_capture;
     always #1 clk = ~clk;
 
     reg reset = 1'b1;
+    reg test_en = 1'b0;
 
     reg         strobe_d = 1'b0;
     reg         settings_load = 1'b0;
@@ -50,7 +51,7 @@ module tb_seq_capture;
     ) dut (
         .clk            (clk),
         .reset          (reset),
-        .test_en        (1'b0),
+        .test_en        (test_en),
         .strobe_d       (strobe_d),
         .settings_load  (settings_load),
         .settings       (settings),
@@ -151,6 +152,82 @@ module tb_seq_capture;
                 $display("VIOLATION %0t: %s", $time, what);
         end
     endfunction
+
+    // FIFO clock gate
+    // The gated clock must rise exactly at the edges where push or test_en is
+    // high. Edges are counted on the rising clock and checked on the falling
+    // one. The gate's latch holds a random state until the clock first falls,
+    // so the first cycle goes unchecked.
+    int  gate_edges = 0;
+    int  gate_edges_seen = 0;
+    bit  gate_checking = 1'b0;
+    bit  sampled_push = 1'b0;
+    bit  sampled_test = 1'b0;
+    int  write_cycles = 0;
+    int  write_missed = 0;
+    int  idle_cycles = 0;
+    int  idle_passed = 0;
+    int  test_cycles = 0;
+    int  test_writes = 0;
+    int  test_missed = 0;
+    int  gate_faults = 0;
+
+    always @(posedge dut.u_fifo_gate.gated_clk)
+        gate_edges++;
+
+    always @(posedge clk) begin
+        sampled_push <= dut.push;
+        sampled_test <= test_en;
+    end
+
+    function automatic void gate_fault(input bit fault, input string what);
+        if (fault) begin
+            gate_faults++;
+            if (gate_faults <= 10)
+                $display("GATE %0t: %s", $time, what);
+        end
+    endfunction
+
+    always @(negedge clk) begin
+        int edges;
+        edges = gate_edges - gate_edges_seen;
+        gate_edges_seen = gate_edges;
+        if (gate_checking) begin
+            if (sampled_test) begin
+                test_cycles++;
+                if (sampled_push)
+                    test_writes++;
+                if (edges != 1)
+                    test_missed++;
+                gate_fault(edges != 1, $sformatf("%0d FIFO clock edges with test_en high", edges));
+            end
+            else if (sampled_push) begin
+                write_cycles++;
+                if (edges != 1)
+                    write_missed++;
+                gate_fault(edges != 1, $sformatf("%0d FIFO clock edges in a push cycle", edges));
+            end
+            else begin
+                idle_cycles++;
+                if (edges != 0)
+                    idle_passed++;
+                gate_fault(edges != 0, $sformatf("%0d FIFO clock edges in a cycle without a push", edges));
+            end
+        end
+        gate_checking = 1'b1;
+    end
+
+    task automatic check_gate();
+        $display("FIFO gate: %0d push cycles, %0d with no single edge", write_cycles, write_missed);
+        $display("FIFO gate: %0d idle cycles, %0d with an edge", idle_cycles, idle_passed);
+        $display("FIFO gate: %0d cycles with test_en high, %0d of them pushing, %0d with no single edge",
+                 test_cycles, test_writes, test_missed);
+        check(write_missed == 0, "FIFO clock missed in a push cycle");
+        check(idle_passed == 0, "FIFO clock passed in a cycle without a push");
+        check(test_missed == 0, "FIFO clock missed with test_en high");
+        check(write_cycles > 0 && idle_cycles > 0 && test_writes > 0 && test_cycles > test_writes,
+              "a class of FIFO gate cycles went unchecked");
+    endtask
 
     // one access a cycle, and jobs as they come
     int jobs = 0;
@@ -485,6 +562,14 @@ module tb_seq_capture;
         @(negedge clk);
         check(drop_count == 8'd0 && !occ_run && !occ_open, "idle after reset");
 
+        // test_en pulses of one to five cycles with nothing to push
+        for (int length = 1; length <= 5; length++) begin
+            repeat (3) @(negedge clk);
+            test_en = 1'b1;
+            repeat (length) @(negedge clk);
+            test_en = 1'b0;
+        end
+
         // PERIOD 0 opens nothing
         strobe(1'b1, 63'h800, 1'b0, 0);
 
@@ -493,8 +578,10 @@ module tb_seq_capture;
         occasion("a1", 1'b1, 1, 8'hFF, 1, 8'hFF, 0, 0);
         side_mode = 0;
 
-        // c2x, second half
+        // c2x, second half, with the FIFO gate held open by test_en
+        test_en = 1'b1;
         occasion("c2x", 1'b1, 1, 8'hFF, 2, 8'hFF, 0, 0);
+        test_en = 1'b0;
 
         // B4 on noise, back to the first half: antennas 0 to 3 released earlier,
         // antenna 4 released in the strobe cycle, 5 to 7 still busy
@@ -550,6 +637,7 @@ module tb_seq_capture;
         occasion("f0", 1'b1, 1, 8'hFF, 0, 8'hFF, 0, 0);
 
         check(violations == 0, $sformatf("%0d per-cycle violations", violations));
+        check_gate();
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "seq_capture bench failed");
