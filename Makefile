@@ -18,7 +18,7 @@ help:
 	@echo "make test          every check that CI runs, in order"
 	@echo "make function      sign-off of the design, testbench and mutants on the RTL"
 	@echo "make unit-tests    unit testbenches against the reference model"
-	@echo "make unit-tests-selftest  the SRAM clock gate test on faulty copies of the wrappers"
+	@echo "make unit-tests-selftest  the clock gate checks of the unit tests on faulty copies of the RTL"
 	@echo "make model-check   self-checks of the reference model and its cases"
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
@@ -53,9 +53,10 @@ UNIT_TESTS = front_end xform_engine capture_output cfg sram_gate
 unit-tests:
 	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
 
-# the SRAM clock gate test must fail on wrappers with a faulty gate enable
+# the clock gate checks must fail on units with a faulty gate enable
 unit-tests-selftest:
 	bash tests/unit/sram_gate/selftest.sh
+	bash tests/unit/capture_output/selftest.sh
 
 # SLVT share of the placed cells, and a DEF over the limit that must fail
 VT_DEF ?= $(FLOW_DIR)/place/prach_fe.def

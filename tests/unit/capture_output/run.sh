@@ -1,22 +1,27 @@
 #!/bin/bash
 # Lint and unit tests of seq_capture and bin_out
+# RTL_DIR may name a folder with other copies of seq_capture.v, bin_out.v,
+# seq_buffer.v and clock_gate.v, and OUT another build folder.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 here=tests/unit/capture_output
-out=build/unit/capture_output
-vectors=$out/vectors
-gate="rtl/clock_gate.v tb/models/icg_cell.v"
+rtl=${RTL_DIR:-rtl}
+out=${OUT:-build/unit/capture_output}
+vectors=build/unit/capture_output/vectors
+gate="$rtl/clock_gate.v tb/models/icg_cell.v"
 mkdir -p "$out"
 
-# lint, with every engine count the top allows
-for engines in 1 2 3; do
-    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module seq_capture $here/lint.vlt \
-        rtl/seq_capture.v $gate
-    verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module bin_out $here/lint.vlt \
-        rtl/bin_out.v $gate
-done
+# lint of the plain RTL, with every engine count the top allows
+if [ "$rtl" = rtl ]; then
+    for engines in 1 2 3; do
+        verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module seq_capture $here/lint.vlt \
+            rtl/seq_capture.v $gate
+        verilator --lint-only -Wall -GNUM_ENGINES=$engines --top-module bin_out $here/lint.vlt \
+            rtl/bin_out.v $gate
+    done
+fi
 
 # model vectors, remade when the model or the generator changes
 stamp=$vectors/done
@@ -32,8 +37,8 @@ build() {
         --top-module "$1" -Mdir "$out/obj_$1" "${@:2}" > "$out/build_$1.log"
 }
 
-build tb_bin_out $here/tb_bin_out.sv rtl/bin_out.v $gate
-build tb_seq_capture $here/tb_seq_capture.sv rtl/seq_capture.v rtl/seq_buffer.v $gate \
+build tb_bin_out $here/tb_bin_out.sv $rtl/bin_out.v $gate
+build tb_seq_capture $here/tb_seq_capture.sv $rtl/seq_capture.v $rtl/seq_buffer.v $gate \
     tb/models/fakeram7_2048x39.v
 
 status=0

@@ -72,16 +72,16 @@ is an estimate.
 
 The test command is `make test`, which `.ci/run` calls on a clean checkout. It
 runs, in order: the locked-limits check, the model's self-checks and its
-regenerated expected outputs, the unit testbenches and the self-test of the
-SRAM clock gate test, the sign-off of the design, testbench, coverage and
-mutants on the RTL, synthesis with its equivalence proof, the flow through
-global placement with its constraint checks, detailed placement with the
-floorplan, slice and SLVT checks and their self-tests, early sign-off on the
-placed DEF, the equivalence proof of the placed netlist with its scan flops,
-the scan shift through every chain, the four-state check after reset, and the
-self-tests of the power report and the DRC window count. On a clean checkout
-of `84b7d14` its 22 targets of that time passed in 17.5 minutes, while a
-sign-off ran beside them.
+regenerated expected outputs, the unit testbenches and the self-tests of their
+SRAM and FIFO clock gate checks, the sign-off of the design, testbench,
+coverage and mutants on the RTL, synthesis with its equivalence proof, the
+flow through global placement with its constraint checks, detailed placement
+with the floorplan, slice and SLVT checks and their self-tests, early sign-off
+on the placed DEF, the equivalence proof of the placed netlist with its scan
+flops, the scan shift through every chain, the four-state check after reset,
+and the self-tests of the power report and the DRC window count. On a clean
+checkout of `84b7d14` its 22 targets of that time passed in 17.5 minutes,
+while a sign-off ran beside them.
 
 `make signoff` builds the layout through routing, the ECO and GDS, runs the
 project's own checks on that database (clock insertion and skew, sliced
