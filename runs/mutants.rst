@@ -439,14 +439,118 @@ therefore pass the top-level testbench. It would rely on the gate staying
 closed, which ``test_en`` and any change to the enable can undo, and on read
 data that the macro's models call undefined after a cycle without a read.
 
+Function checks with the FIFO clock gates
+-----------------------------------------
+
+Commit ``bbe2bc3`` clocks the FIFO entries of ``seq_capture`` (8 x 48 flops)
+and ``bin_out`` (8 x 52) through a ``clock_gate`` each, ``u_fifo_gate``. Its
+enable is the FIFO's write condition, ``push`` in ``seq_capture`` and
+``arrive`` in ``bin_out``, and ``test_en`` (``scan_en`` at the top) forces it
+open. Unlike the SRAM gates, ``push`` is combinational. The gate's latch takes
+it while the clock is low, so the gate passes exactly the edge at which an
+entry is written. The write itself still sits under ``if (push)`` and
+``if (arrive)``. We ran the sign-off's function checks on that RTL, with the
+top-level testbench as it was:
+
+.. code-block:: text
+
+   signoff run signoff/prach_fe.toml --only lock,design,bench,coverage,mutants -j 3 --out build/so_function
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  coverage     3 of 3 items passed, 146 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  bench        15 of 15 items passed, 168 s
+           note: the runs took 97 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 664 s
+           note: survivor 104 (control): rtl/xform_engine.v:235: g_engine[0].u_engine.running stuck at 1
+           note: survivor 107 (control): rtl/xform_engine.v:118: g_engine[0].u_engine.job_accept stuck at 1 in 'reset | job_accept', in the logic of g_engine[0].u_engine.gate_enable
+   figures: bench_drain_cycles=1.6176e+05
+
+All eleven runs ended in BENCH PASS, and the drain is 161,762 cycles as in
+release 1.0. Coverage reached 99.3% of lines (1,924 of 1,938) and 98.4% of
+branches (1,255 of 1,276). The two branches lost since ``892bf33`` are the
+``else`` of the write condition inside each gated block (``bin_out.v`` line
+183, ``seq_capture.v`` line 284). With ``scan_en`` low the gated clock rises
+only when the condition holds, so the top-level testbench can no longer reach
+them. The unit benches reach both in every cycle with ``test_en`` high and
+nothing to write.
+
+===========================  =========  ==========  ======  ==========
+RTL                          draw       caught      needed  survivors
+===========================  =========  ==========  ======  ==========
+release 1.0, ``84b7d14``     all        30 of 30    26      none
+release 1.0, ``84b7d14``     control    18 of 20    14      104, 107
+SRAM gates, ``892bf33``      all        30 of 30    26      none
+SRAM gates, ``892bf33``      control    18 of 20    14      104, 107
+FIFO gates, ``bbe2bc3``      all        30 of 30    26      none
+FIFO gates, ``bbe2bc3``      control    18 of 20    14      104, 107
+===========================  =========  ==========  ======  ==========
+
+The survivors are the same two mutants. Seven drawn mutants sit in the two
+gated units, and all were caught: 4 (``in_region[1]`` of ``bin_out`` stuck at
+1, in ring_reset), 6 and 103 (``cap_req[2]`` and ``issue_ptr[0]`` of
+``seq_capture``), 101, 106 (the first pass's shift, in short_formats), 108 and
+109, all but 4 and 106 in core_reset. No drawn mutant holds a FIFO gate open or moves its enable or test pin,
+so none of the 50 is a fault that only the gate check can see. The run's
+table is ``build/so_function/mutants/mutants.csv``.
+
+FIFO clock gate faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit benches of ``seq_capture`` and ``bin_out`` now count the rising edges
+of ``u_fifo_gate.gated_clk`` and check every cycle after the first falling
+clock: one edge when the write condition or ``test_en`` was high at the rising
+edge, none otherwise. Each drives ``test_en`` in pulses of one to five idle
+cycles and holds it high through a whole pass of traffic (the c2x occasion,
+and a ``bin_out`` phase with both engines pending), with the data checks
+running as usual. A run fails when a class of cycles went unchecked. The
+checks take the write condition from the RTL itself, so a fault in ``push``
+or ``arrive``, which moves the write and the gate together, is left to the
+data checks. Each bench runs with seed 1 only:
+
+===============  ===========  ===========  =====================
+bench            write        idle         ``test_en`` high
+                 cycles       cycles       (of them writing)
+===============  ===========  ===========  =====================
+``seq_capture``  109,688      486,465      39,519 (8,192)
+``bin_out``      2,160        1,722        1,522 (717)
+===============  ===========  ===========  =====================
+
+The gates passed every one of these cycles. ``make unit-tests-selftest`` now
+also builds copies of both units with three gate faults and passes only when
+both benches fail on each, in the count that the fault breaks. We also built
+the top-level testbench on the same copies in Verilator, outside the
+sign-off and with the models in ``tb/models``, and ran its eleven runs. The
+same build of the plain RTL passed all eleven.
+
+======================  ==========================================  ==================
+fault, in both units    unit benches, seq_capture and bin_out       top-level runs
+======================  ==========================================  ==================
+enable held high        fail, an edge in all 486,465 and 1,722      11 pass
+                        idle cycles, every data check passing
+enable a cycle late     fail, 37,506 and 436 writes without an      11 fail, every bin
+                        edge, 37,506 and 437 idle cycles with one   checked wrong
+``test_en`` ignored     fail, no edge in 31,327 and 805 cycles      11 pass
+                        with ``test_en`` high and no write
+======================  ==========================================  ==================
+
+The top-level testbench cannot see two of these faults. A gate held open adds
+edges only in cycles without a write, and the write condition inside the
+gated block then keeps every entry as it was, so no flop of the FIFO changes
+and no pin of the block does. The fault costs only power. The testbench ties
+``scan_en`` low, so an ignored ``test_en`` would show only in scan shift.
+Seeing either needs the gated clock inside the block, and the sign-off's
+testbench must not look there. The unit benches catch all three.
+
 What stays open
 ---------------
 
 104 and 107 remain survivors of the sign-off's check, and the control bar
 allows for them. The engine's unit test now catches the behaviour of 107, but
 the mutant check runs only the top-level testbench, which cannot see it. The
-same holds for an SRAM gate held open or with its test pin ignored, which the
-SRAM gate unit test catches and the top-level testbench cannot see. With the
+same holds for an SRAM or FIFO gate held open or with its test pin ignored,
+which the unit tests catch and the top-level testbench cannot see. With the
 gates, the top-level testbench no longer exposes a design that uses stale
 read data, and no test of the consumers of the read data stands in for that.
 
