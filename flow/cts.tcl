@@ -1,4 +1,4 @@
-# Clock tree on the registers, with the buffers' clock pins hung on it afterwards
+# Clock tree on the registers, with the macros' clock gates hung on it afterwards
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,15 +7,29 @@ set_thread_count $late_thread_count
 set block [ord::get_db_block]
 set directory [stage_dir cts]
 
-# The tree builder would put the macros on a tree of their own, clocked about
-# 150 ps early. Their clock pins come off now and go onto the register tree.
-set macro_clocks {}
+# Every macro is clocked through a gate of its own, with nothing else on the
+# gate's output. The tree builder would put the gates on a tree of their own,
+# clocked about 150 ps early, so their clock pins come off now and go onto the
+# register tree afterwards. The macros stay on the gates' outputs.
+set macro_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend macro_clocks $inst [[$pin getNet] getName]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set net [[$inst findITerm clk] getNet]
+    set gate NULL
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+        }
+    }
+    if {$gate eq "NULL"} {
+        error "the clock pin of [plain_name [$inst getName]] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates $inst $gate [[$gate_clock getNet] getName]
+    $gate_clock disconnect
 }
 
 set_wire_rc -clock -layer $clock_wire_layer
@@ -53,15 +67,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Each macro gets a buffer of its own beside its clock pin, driven from the same
-# net as the nearest ungated leaf buffer and of that buffer's size, so that it is
-# clocked with the leaf's registers. Hung on the leaf net itself, two macros took
-# the leaf's slew to over 100 ps.
+# Each gate stands beside its macro's clock pin, fed from the same net as the
+# nearest ungated leaf buffer, so that the macro is clocked with that leaf's
+# registers and no stage is added on its path. It takes the size that drives
+# the macro's clock pin as a leaf buffer would.
+set gate_master [[ord::get_db] findMaster $macro_gate_master]
 set dbu [$block getDbUnitsPerMicron]
-set count 0
-foreach {inst root} $macro_clocks {
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
+foreach {inst gate root} $macro_gates {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set best {}
     set best_distance 1e30
     foreach {net x y} $leaves {
@@ -76,18 +89,14 @@ foreach {inst root} $macro_clocks {
     }
     set leaf_buffer [[$best getFirstOutput] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
-    set name clkbuf_macro_${count}_$root
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    incr count
-    puts [format "%s clock from %s beside leaf %s, %.1f um away" [$inst getName] [$feed getName] \
-        [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+    [$gate findITerm CLK] connect $feed
+    if {$gate_master eq "NULL" || ![$gate swapMaster $gate_master]} {
+        error "[$gate getName] cannot take the master $macro_gate_master"
+    }
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    puts [format "%s clock gate %s (%s) from %s beside leaf %s, %.1f um away" [$inst getName] [$gate getName] \
+        $macro_gate_master [$feed getName] [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
 detailed_placement

@@ -120,6 +120,12 @@ set clock_max_skew 40
 set clock_insertion_limit 350
 set clock_skew_limit 80
 
+# Each macro's gate drives its 25 fF clock pin alone. ICGx8DC, the kit's
+# strongest gate, takes about 36 ps into it at SS with a 43 ps slew, within what
+# the leaf buffers BUFx8 to BUFx12f gave (33 to 48 ps, slew 34 to 49 ps). ICGx1
+# would take 150 ps with a 310 ps slew, and ICGx5 has a 70 ps slew.
+set macro_gate_master ICGx8DC_ASAP7_75t_L
+
 # repair after the tree
 set setup_margin 10
 set hold_margin 5
