@@ -158,7 +158,8 @@ eco: $(FLOW_DIR)/eco/prach_fe.gds
 eco-signoff: $(FLOW_DIR)/eco_signoff/prach_fe.gds
 	cat $(FLOW_DIR)/eco_signoff/summary_before.txt $(FLOW_DIR)/eco_signoff/summary.txt
 
-# clock insertion and skew at both corners, each in a session of its own
+# clock insertion and skew at both corners, each in a session of its own, and
+# the macros' clock gates; CLOCK_DB may also name a DEF
 CLOCK_STAGE ?= eco
 CLOCK_DB ?= $(FLOW_DIR)/$(CLOCK_STAGE)/prach_fe.odb
 CLOCK_REPORT ?= $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report.txt
@@ -166,7 +167,7 @@ clock_report = rm -f $(2); status=0; for corner in ss ff; do \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_REPORT=$(2) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/clock_report.tcl \
 	    > $(basename $(2))_$$corner.log 2>&1 || status=1; done; cat $(2); exit $$status
 
-.PHONY: check-clock check-clock-selftest
+.PHONY: check-clock check-clock-selftest check-clock-gates-selftest
 check-clock: $(CLOCK_DB)
 	$(call clock_report,$(CLOCK_DB),$(CLOCK_REPORT))
 
@@ -181,6 +182,23 @@ check-clock-selftest: $(FLOW_DIR)/cts/prach_fe.odb
 	grep -q "^FAIL ss core_clk " $(CHECK_DIR)/clock_faulty.txt
 	grep -q "^FAIL ff core_clk " $(CHECK_DIR)/clock_faulty.txt
 	grep "^FAIL" $(CHECK_DIR)/clock_faulty.txt
+
+# The gate checks must fail on a routed DEF with one planted fault of each kind,
+# named by the check and the macro that it fails.
+GATE_FAULTS = macro_gate:u_seqbuf_1 macro_gate:u_seqbuf_3 gate_clock:u_seqbuf_4 gate_enable:u_seqbuf_5 gate_test:u_dline_0
+GATE_FAULT_DEF ?= $(FLOW_DIR)/$(CLOCK_STAGE)/prach_fe.def
+check-clock-gates-selftest: $(GATE_FAULT_DEF)
+	mkdir -p $(CHECK_DIR)
+	FAULT_DEF_IN=$(GATE_FAULT_DEF) FAULT_DEF_OUT=$(CHECK_DIR)/clock_gates_faulty.def \
+	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) tests/clock/gate_faults.tcl > $(CHECK_DIR)/clock_gates_faulty.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/clock_gates_faulty.log; exit 1; }
+	if ( $(call clock_report,$(CHECK_DIR)/clock_gates_faulty.def,$(CHECK_DIR)/clock_gates_faulty.txt) ); then \
+	  echo "the clock report passed faulty macro clock gates"; exit 1; fi
+	for fault in $(GATE_FAULTS); do for corner in ss ff; do \
+	  grep -q "^FAIL $$corner $${fault%:*} $${fault#*:}/u_macro: " $(CHECK_DIR)/clock_gates_faulty.txt \
+	    || { echo "fault $$fault was not found at $$corner"; exit 1; }; \
+	done; done
+	grep "^FAIL" $(CHECK_DIR)/clock_gates_faulty.txt
 
 ROUTE_PICTURE = runs/prach_fe_route.png
 ROUTE_PICTURE_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
