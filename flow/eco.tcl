@@ -15,6 +15,7 @@ set directory [stage_dir $stage]
 # Sign-off's parasitics when a folder of them is given, else our own extraction.
 proc read_parasitics {name} {
     set folder [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+    set files {}
     foreach corner $::corners {
         if {$folder ne ""} {
             set spef [lindex [glob [file join $folder $::eco_spef_pattern($corner)]] 0]
@@ -27,7 +28,9 @@ proc read_parasitics {name} {
         }
         puts "parasitics for $corner from $spef"
         read_spef -corner $corner $spef
+        lappend files $corner $spef
     }
+    constraints_on_wires $files
 }
 read_parasitics before
 summarize_stage $stage summary_before.txt

@@ -16,8 +16,11 @@ write_verilog [file join $directory $design.v]
 # The timer takes the extraction only through SPEF, read for each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file join $directory $design.spef]
+set files {}
 foreach corner $corners {
     read_spef -corner $corner [file join $directory $design.spef]
+    lappend files $corner [file join $directory $design.spef]
 }
+constraints_on_wires $files
 summarize_stage final
 report_paths final

@@ -16,6 +16,18 @@ proc built_constraints {} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# The mean clock arrival that the port budgets count from moves once wires are
+# estimated or extracted, so the constraints are read again on them, and a SPEF
+# after them, since a load that they set is timed wrongly until it is read
+# again. Read only ahead of the SPEF, the ECO timed the input ports' hold 5 to
+# 8 ps better than sign-off did.
+proc constraints_on_wires {{spef_files {}}} {
+    built_constraints
+    foreach {corner spef} $spef_files {
+        read_spef -corner $corner $spef
+    }
+}
+
 proc open_built_stage {stage} {
     read_libraries 0
     read_db [stage_db $stage]

@@ -6,6 +6,8 @@ set sdc_files $shift_sdc_files
 open_built_stage post_cts
 set directory [stage_dir shift_hold]
 estimate_parasitics -placement
+constraints_on_wires
+estimate_parasitics -placement
 summarize_stage shift_hold summary_before.txt
 
 repair_timing -hold -hold_margin $hold_margin
