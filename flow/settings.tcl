@@ -135,17 +135,18 @@ set test_ports {scan_en scan_mode}
 # global route
 set route_layer_adjustment 0.25
 
-# Hold is repaired with margin once, behind the tree. On the global routes only
-# the ends that miss are mended, since many scan paths sit right at that margin.
-set route_hold_margin 2
+# Hold must keep 10 ps at sign-off, because a top that times the block flat
+# reads it 4 to 6 ps worse. Sign-off's extraction reads an end's hold at FF up to
+# 3.6 ps below ours (2.1 ps at the 99th percentile, worst at the SRAM inputs), so
+# the global routes and the ECO mend every end below 14 ps. They mend only the
+# ends that miss, since thousands of scan paths sit just above the margin.
+set route_hold_margin 14
 
 # detailed route and fill
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO, on sign-off's parasitics where given. Sign-off read hold at FF about
-# 2 ps below our own extraction, and a block inside a top loses a few more, so
-# the ECO mends hold up to 8 ps.
-set eco_hold_margin 8
+# ECO, on sign-off's parasitics where given
+set eco_hold_margin 14
 set eco_spef_pattern(ss) SS.spef
 set eco_spef_pattern(ff) FF.spef
