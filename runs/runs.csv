@@ -13,3 +13,6 @@ grid_fix,"frozen RTL, one engine, M7 straps under M9",eco (drc and timing checks
 second_signoff_margin2,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,0.8,0,0 (140 of 696 windows),8070.3,56875,47590,,0.54,second_signoff.rst
 second_signoff,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,5.1,0,0 (140 of 696 windows),8112.2,57448,48163,,0.54,second_signoff.rst
 release_1_0,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco (whole sign-off),57.2,0.0,5.1,0,"0 (five draws of 140 of 696 windows, about 276 distinct)",8112.2,57448,48163,,0.54,release_1_0.rst
+gates_margin8,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),48.7,0.0,5.2,,not run,8096.6,57674,48389,,,sram_clock_gates.rst
+gates_constraints_reread,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),48.7,0.0,6.2,,not run,8096.7,57676,48391,,,sram_clock_gates.rst
+gates_margin14,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),50.0,0.0,10.5,1,not run,8349.4,60755,51470,,,sram_clock_gates.rst
