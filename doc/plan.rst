@@ -482,9 +482,31 @@ Every flop is a scan flop. Eight chains are stitched by location, seven on
 stages of a synchronizer are stitched one after the other, and every chain
 ends on an ordinary flop. Clock gates (``clock_gate``, with ``scan_en`` as the
 test enable) sit on the CIC state and the NCO phase of each antenna, the filter
-array's input queues and MAC array, the engine and the configuration
-registers, 88 in all, two of them on ``ring_clk``. The mode ``shift`` times
+array's input queues and MAC array, the engine, the configuration registers
+and each SRAM, 98 in all, two of them on ``ring_clk``. The mode ``shift`` times
 scan shift at 200 MHz on both clocks.
+
+The SRAMs' Liberty charges 1.345 pJ on every clock edge, whatever ``ce_in``
+says, while the chip enable is high in only 1.8% of the workload's cycles for a
+sequence buffer and 55% for a delay line. Each of the ten macros is therefore
+clocked through a gate of its own (``u_seqbuf_<n>/u_clock_gate``,
+``u_dline_<n>/u_clock_gate``). Its enable is the registered chip enable, the
+same flop that drives the macro's ``ce_in`` (``pair_ctrl_q_<p>`` in the engine,
+``dline_ctrl_q_<n>`` in the filter array), and ``scan_en`` holds it open in
+shift. On the workload the gates took the block's power at TT from 77.9 to
+49.3 mW, and the ten macros' own power by their Liberty from 32.4 to 5.1 mW
+(see the run record SRAM clock gates and hold margin).
+
+The gate is a latch-based ICG, whose latch is open while the clock is low, so
+the enable in the second half of a cycle decides whether the edge that ends
+that cycle reaches the macro. The registered chip enable is high in exactly
+the cycle whose closing edge performs the access, so the macro gets exactly
+the edges at which it samples ``ce_in`` high. The select logic that loads the
+pair register is high a cycle earlier, and a gate driven by it would pass each
+edge one cycle early. The macro would then get the edge that loads the pair
+register, at which it still samples the old ``ce_in``, and miss the edge of
+the access. A lone capture write would be lost, and every engine burst would
+start with an idle edge and lose its last access.
 
 Timing budgets
 --------------
@@ -511,7 +533,42 @@ CIC integrator             state select, one 30-bit add and write-back in one cy
 phase accumulator          one 32-bit add and write-back in one cycle
 ring ports                 4.5 ns each way at 10 ns, about 200 um of wire with repair
                            buffers between the north pins and the ring node
+SRAM gate enable           the chip enable flop and its inverter to the gate's ENA, a
+                           clock gating check against the gate's clock, which comes
+                           from a leaf buffer's input, a stage ahead of the flops
 =========================  ============================================================
+
+The chip enable reaches each SRAM gate from the same flop and inverter that
+drive the macro's ``ce_in``. The gate stands beside the macro, and its clock
+leaves the tree a stage before the flops' clocks do, so the enable has most of
+a cycle for setup and about 100 ps for hold at FF. On the layout built from
+commit ``b283d97`` the ten gates' checks are:
+
+==============  ==================  ==================
+check           flow's timing       sign-off
+==============  ==================  ==================
+setup at SS     507.1 to 583.5 ps   510.7 to 587.2 ps
+hold at FF      86.3 to 113.7 ps    84.5 to 112.5 ps
+==============  ==================  ==================
+
+The flow's figures are those of ``make check-clock`` on its own extraction, and
+sign-off's those of its slack check in mode ``func``. In mode ``shift`` the hold
+figures are the same.
+
+Beyond the specification's limits we keep margins of our own at sign-off: hold
+at least +10 ps at SS and FF in both modes, and setup at SS at least +25 ps. A
+top that times the block flat reads hold inside it 4 to 6 ps worse than the
+block alone, and the hold margin covers that. Sign-off's extraction gives the
+block about 8% less capacitance than ours, so it reads hold at FF lower, by a
+median 0.4 ps and 2.1 ps at the 99th percentile, and by up to 5 ps at some
+SRAM inputs. The flow therefore repairs hold to 14 ps on the global routes and
+in the ECO, which covers the gap at every end that the repair brought to the
+margin (up to 3.6 ps). On the same layout sign-off reads hold at +30.5 ps at
+SS and +10.5 ps at FF in both modes, and setup at +50.0 ps at SS (see the run
+record SRAM clock gates and hold margin). The worst hold ends are write inputs
+of ``u_seqbuf_6`` and ``u_seqbuf_7``, which our extraction puts at 15.0 and
+15.5 ps with gaps of 4.4 and 4.9 ps, so a layout that brings such an end down
+to the margin would read under 10 ps at sign-off.
 
 Floorplan
 ---------
@@ -652,90 +709,91 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters on the west edge at mid-height, and the flow's tree builder
-builds its tree. The root is a BUFx16f at the pin, and the builder takes the
-other buffers from BUFx12f, BUFx12 and BUFx8, with a skew target of 40 ps on
-its own estimate and the wires priced on M5. It builds one tree from the port
-to the registers and the clock gates, and one behind each clock gate with a
-BUFx16f at its root. The macros' clock pins are taken off before it runs,
-because it would otherwise give them a tree of their own, clocked about 150 ps
-early. Afterwards each macro gets a buffer beside its clock pin, of the same
-size as the nearest ungated leaf buffer and fed from the same net, so that the
-macro is clocked with that leaf's registers.
+builds its tree. The root is a BUFx16f, and the builder takes the other buffers
+from BUFx12f, BUFx12 and BUFx8, with a skew target of 40 ps on its own estimate
+and the wires priced on M5. It builds one tree from the port to the registers
+and the clock gates, and one behind each clock gate with a BUFx16f at its root.
 
-Every flop and macro hangs eight cells below the port, counting buffers and
-clock gates, except 697 flops of the filter array and the mixer, which hang
-nine below. The levels, with their cells and where those stand:
+The SRAMs' gates are placed by the flow rather than by the builder. Their
+clock pins are taken off before it runs, with each macro left alone on its
+gate's output. Afterwards each gate is fed from the same net as the nearest
+ungated leaf buffer and placed beside its macro's clock pin, where the flow
+used to put a buffer of the leaf's size. The macro is then clocked with that
+leaf's registers, and the gate adds no stage to its path. The flow stops if a
+macro's clock pin is not driven by a gate of its own.
+
+Each of these gates drives its macro's clock pin alone, 25 fF, and is sized up
+to ICGx8DC, the strongest gate in the kit. By the Liberty at SS, with 30 ps at
+its input, it gives that pin a 43 ps slew, within the 34 to 49 ps of the
+BUFx12f to BUFx8 that drove the pins before. The ICGx1 of the netlist would
+give 310 ps, beyond the macro's timing table, which ends at 227 ps, and ICGx5
+still gives 70 ps. As built, the pins see 32 to 35 ps at SS and 16 to 18 ps at
+FF.
+
+The figures below come from the layout built from commit ``b283d97`` (see the
+run record SRAM clock gates and hold margin). Flops and macros hang six or seven
+cells below the port, counting buffers and clock gates. The levels, with their
+cells and where those stand:
 
 =====  =======  ===========  =======================  ================================
 level  buffers  clock gates  sinks                    where
 =====  =======  ===========  =======================  ================================
-1      1                                              front end, at the pin (the root)
-2      1                                              c0
-3      2                                              east edge of the front end, c1
-4      3                                              front end, south strip, c2
-5      8        1                                     front end, south strip, c2
-6      31       9                                     front end 20, south strip 12,
-                                                      channels 8
-7      60       55                                    front end 53, south strip 38,
-                                                      channels 23, north strip 1
-8      563      21           10,130 flops, 10 macros  front end 317, south strip 131,
-                                                      channels 129, north strip 7
-9      41                    697 flops                front end 8, south strip 33
+1      1                                              c0 (the root)
+2      2                                              c0, c1
+3      3        1                                     front end, c0, c1, c2
+4      8                                              front end 2, south strip 3,
+                                                      channels 3
+5      44       9                                     front end 23, south strip 12,
+                                                      channels 15, north strip 3
+6      206      79           3,970 flops, 4 macros    front end 81, south strip 66,
+                                                      channels 108, north strip 30
+7      369      7            6,857 flops, 6 macros    front end 245, south strip 73,
+                                                      channels 55, north strip 3
 =====  =======  ===========  =======================  ================================
 
-The 710 buffers of ``core_clk`` are 24 BUFx16f, 230 BUFx12f, 122 BUFx12 and
-334 BUFx8, and the 86 clock gates are ICGx2 to ICGx8DC. The BUFx16f are the
-roots of the port's tree and of the larger gated trees. Level 8 holds the leaf
-buffers, the ten macro buffers among them. The first levels run east about
-25 um below mid-height, on M6 with their north-south legs on M7: the level 2
-buffer stands in c0, level 3 branches back to the front end's east edge and on
-to c1, and level 4 reaches c2. From the front end's edge the tree branches
-north into the front end and south into the south strip, where a level 4
-buffer below B0 starts a branch along the strip as far as B3. In c2 the tree
-drives the engine's clock gate, whose own tree spans c1 and c2, and a branch
-about 140 um up that reaches c3. The macros' buffers stand at the top of their
-channels, beside the clock pins at 197 um, and the delay lines' at their pins
-in the front end.
+The 633 buffers of ``core_clk`` are 26 BUFx16f, 284 BUFx12f, 15 BUFx12 and 308
+BUFx8. Its 96 clock gates are ICGx2 to ICGx8DC, and the ten SRAM gates are the
+ICGx8DC at the macros' levels. Levels 0 to 5 run mostly on the clock layers
+(1.8 mm of M6, 1.6 mm of M7, 0.6 mm of M4 and M5 and under 0.1 mm below M4).
+The nets of levels 6 and 7, which reach the registers, are routed as signals,
+mostly on M3 and M4 (2.4 mm of M2, 6.7 mm of M3, 6.7 mm of M4, 3.1 mm of M5 and
+3.0 mm of M6 and M7). The whole tree has 25.8 mm of wire, and the longest path
+from the port covers 439 um to a flop and 465 um to a macro.
 
-The router keeps the nets above the leaves on the clock layers, M4 to M7:
-levels 1 to 7 drive 3.2 mm of M6, 2.1 mm of M7, 1.6 mm of M4 and M5 and only
-0.1 mm below M4, at the pins. The leaf nets are routed as signals, mostly on M3
-and M4 (2.5 mm of M2, 7.0 mm of M3, 6.3 mm of M4, 2.0 mm of M5 and 1.2 mm of M6
-and M7). The whole tree has 25.9 mm of wire.
-
-``ring_clk`` enters on the north edge above B1. Its root and the next two
-levels stand in c0, and six levels with 30 buffers and two clock gates carry it
-down c0 to the ring node in the south strip and to the reset synchronizer below
-the north pins, 175 flops in all.
+``ring_clk`` enters on the north edge above B1. Its tree has four levels, 18
+buffers and two clock gates, most of them in c1, for 175 flops.
 
 ``make check-clock`` reads the late arrivals, derate included, at every flop
-and macro clock pin of the routed database with its own extraction:
+and macro clock pin of the routed database with its own extraction. It also
+checks that each macro's clock pin is driven by a gate of its own: an ICG whose
+output holds only that pin, whose clock comes from ``core_clk`` through buffers
+alone, and whose enable and test enable start on the nets of the macro's
+``ce_in`` and of ``scan_en``, allowing for hold buffers ahead of a pin (two
+macros have one on ``ce_in``). ``make check-clock-gates-selftest`` plants five
+faults in a copy of the routed DEF, and the check names each of them at both
+corners.
 
 ======  ========  ================  ================  =========  ======
 corner  clock     flops (ps)        macros (ps)       insertion  skew
 ======  ========  ================  ================  =========  ======
-SS      core_clk  260.4 to 281.4    276.0 to 297.2    297.2      36.7
-FF      core_clk  157.4 to 175.7    165.9 to 183.0    183.0      25.7
-SS      ring_clk  193.5 to 195.9                      195.9      2.4
-FF      ring_clk  117.7 to 120.2                      120.2      2.5
+SS      core_clk  241.8 to 285.8    251.3 to 283.7    285.8      44.0
+FF      core_clk  140.0 to 174.8    148.2 to 172.8    174.8      34.8
+SS      ring_clk  148.8 to 163.4                      163.4      14.7
+FF      ring_clk  91.8 to 104.7                       104.7      12.9
 ======  ========  ================  ================  =========  ======
 
 The specification limits insertion to 350 ps and skew to 80 ps. Insertion
 follows from the number of stages rather than from the length of wire. On the
-latest path at SS, to the clock pin of ``u_seqbuf_5``, the port and the root
-take 28 ps and the six buffers after them 28 to 39 ps each, 203 ps together.
-The macro's own BUFx8 then drives 25 fF of clock pin and wire in 65 ps, about
-twice what each buffer before it takes, so the macros arrive up to 16 ps after
-the latest flop and set both the insertion (297.2 ps) and most of the skew
-(36.7 ps, of which the flops alone spread 21.0 ps). The 53 ps left under the
-limit is a stage and a half, so the tree could grow by one level and still fit,
-but not by two. The longest path, to a macro, covers about 500 um from cell to
-cell, so the length of the route alone does not decide the limit. The skew
-limit is twice the builder's target, which leaves room for the macros' late
-arrival and for the difference between the builder's estimate and the
-extraction.
+latest path to a macro at SS, to the clock pin of ``u_seqbuf_5``, the port and
+the root take 55 ps and the five buffers after them 27 to 36 ps each, 162 ps
+together. The gate then takes 63 ps, because the net that feeds it carries
+47 fF and reaches it with a 60 ps slew, and the pin is reached at 283.7 ps.
+In release 1.0 the macros' own BUFx8 took 65 ps there, and the macros arrived
+up to 16 ps after the latest flop. They now arrive within the flops' spread,
+so the skew (44.0 ps) is the flops' own, and 64 ps are left under the
+insertion limit. The skew limit is twice the builder's target, which leaves
+room for the difference between the builder's estimate and the extraction.
 
 The macros' 50 ps hold is met with delay cells on their inputs. The delay lines
-and the buffers of pairs 1 and 2 have four to five on each input on average (up
-to eight on ``u_seqbuf_4`` and ``u_seqbuf_5``), and those of pairs 0 and 3
-fewer than one.
+have 2.4 and 3.1 on each input on average, the buffers of pairs 1 and 2 three
+to four, and those of pairs 0 and 3 one or two, with up to six on one input.
