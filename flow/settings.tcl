@@ -136,10 +136,11 @@ set test_ports {scan_en scan_mode}
 set route_layer_adjustment 0.25
 
 # Hold must keep 10 ps at sign-off, because a top that times the block flat
-# reads it 4 to 6 ps worse. Sign-off's extraction reads an end's hold at FF up to
-# 3.6 ps below ours (2.1 ps at the 99th percentile, worst at the SRAM inputs), so
-# the global routes and the ECO mend every end below 14 ps. They mend only the
-# ends that miss, since thousands of scan paths sit just above the margin.
+# reads it 4 to 6 ps worse. Sign-off's extraction reads an end's hold at FF
+# 2.1 ps below ours at the 99th percentile and up to 3.6 ps at the ends near
+# the margin, all SRAM inputs, so the global routes and the ECO mend every end
+# below 14 ps. They mend only the ends that miss, since thousands of scan paths
+# sit just above the margin.
 set route_hold_margin 14
 
 # detailed route and fill
