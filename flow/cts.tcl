@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set directory [stage_dir cts]
 
 # Every macro is clocked through a gate of its own, with nothing else on the
-# gate's output. The tree builder would put the gates on a tree of their own,
-# clocked about 150 ps early, so their clock pins come off now and go onto the
-# register tree afterwards. The macros stay on the gates' outputs.
+# gate's output. The gates' clock pins come off now and go onto the register
+# tree afterwards, beside their macros, and the macros stay on the gates'
+# outputs.
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
