@@ -132,6 +132,12 @@ set clock_max_skew 40
 set clock_insertion_limit 350
 set clock_skew_limit 80
 
+# Each macro's gate drives its 25 fF clock pin alone. ICGx8DC, the kit's
+# strongest gate, takes about 36 ps into it at SS with a 43 ps slew, within what
+# the leaf buffers BUFx8 to BUFx12f gave (33 to 48 ps, slew 34 to 49 ps). ICGx1
+# would take 150 ps with a 310 ps slew, and ICGx5 has a 70 ps slew.
+set macro_gate_master ICGx8DC_ASAP7_75t_L
+
 # repair after the tree
 set setup_margin 10
 set hold_margin 5
@@ -141,17 +147,19 @@ set test_ports {scan_en scan_mode}
 # global route
 set route_layer_adjustment 0.25
 
-# Hold is repaired with margin once, behind the tree. On the global routes only
-# the ends that miss are mended, since many scan paths sit right at that margin.
-set route_hold_margin 2
+# Hold must keep 10 ps at sign-off, because a top that times the block flat
+# reads it 4 to 6 ps worse. Sign-off's extraction reads an end's hold at FF
+# 2.1 ps below ours at the 99th percentile and up to 3.6 ps at the ends near
+# the margin, all SRAM inputs, so the global routes and the ECO mend every end
+# below 14 ps. They mend only the ends that miss, since thousands of scan paths
+# sit just above the margin.
+set route_hold_margin 14
 
 # detailed route and fill
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO, on sign-off's parasitics where given. Sign-off read hold at FF about
-# 2 ps below our own extraction, and a block inside a top loses a few more, so
-# the ECO mends hold up to 8 ps.
-set eco_hold_margin 8
+# ECO, on sign-off's parasitics where given
+set eco_hold_margin 14
 set eco_spef_pattern(ss) SS.spef
 set eco_spef_pattern(ff) FF.spef
