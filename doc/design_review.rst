@@ -260,3 +260,82 @@ the layout.
      - ``make views`` writes the map from the routed database, and ``make
        views-check`` fails on a register away from its listed site.
      - views check and its self-test
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (clock gates for the SRAMs and FIFOs, hold margin,
+spare cells) was read for cases that would break the block. Each finding
+below changed the plan before the work, and the last column names the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - An SRAM gate enabled by the select logic, a cycle ahead of the
+       registered chip enable, passes an idle edge before each burst and
+       drops the edge of its last access. A lone capture write is lost
+       outright.
+     - serious
+     - Each SRAM gate is enabled by the chip-enable flop that drives the
+       macro's ``ce_in``, so it passes exactly the edges where the macro
+       samples ``ce_in`` high.
+     - SRAM gate unit test, whose self-test fails copies with the enable a
+       cycle early and a cycle late; top-level runs fail with the late one
+   * - R24
+     - The macros' clock pins are already the latest sinks (276 to 297 ps
+       at SS, flops at 260 to 281 ps). A gate in series with each macro's
+       buffer adds a stage, which uses up the insertion and skew room and
+       takes the same time off the SRAMs' read setup and input hold.
+     - serious
+     - The gate replaces the macro's buffer beside its clock pin, fed from
+       the same upper-level net with nothing behind it, and is resized to
+       ICGx8DC for the pin's 25 fF.
+     - ``make check-clock`` (insertion and skew at SS and FF)
+   * - R25
+     - The clock tree script takes each macro's clock pin off its net before
+       the tree and hangs it on a new buffer afterwards. With a gate in the
+       RTL that net is the gate's output, so the script stops, or leaves
+       the gate driving nothing.
+     - serious
+     - The script takes the gate's clock pin off before the tree and rehangs
+       it where the macro buffer stood. It stops if a macro is not driven by
+       a gate of its own.
+     - ``make check-clock`` (each macro on its own gate) and
+       ``make check-clock-gates-selftest``
+   * - R26
+     - A fault that keeps a gate open, or ignores its test enable, changes
+       no pin of the block, since extra edges come only with ``ce_in`` (or
+       the FIFO write) low and the top-level testbench holds ``scan_en``
+       low.
+     - minor
+     - The unit tests count the gated clock's edges in every cycle against
+       the access and the test enable. The top-level testbench cannot see
+       these faults without looking inside the block, which it must not.
+     - SRAM gate and capture/``bin_out`` unit tests, and
+       ``make unit-tests-selftest``
+   * - R27
+     - Spare flops added before stitching stop the stitch stage, which
+       refuses a scan flop on neither clock, and the floorplan check fails
+       on scan flops that are on no chain.
+     - minor
+     - Spares are added after stitching, under the prefix ``spare_``, which
+       both scripts skip.
+     - ``make check-floorplan`` (spare flops counted apart) and
+       ``make scan-shift``
+   * - R28
+     - A spare flop with ``dont_touch`` stops the clock tree builder, and a
+       spare without it can be removed or resized by repair.
+     - minor
+     - Spare gates and their tie cells are ``dont_touch``. Spare flops are
+       not, have their clock and data pins tied, and are checked against the
+       spares stage's list at the end.
+     - ``make layout-report`` (spare check) and
+       ``make layout-report-selftest``
