@@ -47,7 +47,7 @@ repair_design
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 }
-repair_hold_misses $eco_hold_margin
+repair_hold_with_macro_margin $eco_hold_margin
 
 # Only new and resized cells may move in legalization.
 set locked {}

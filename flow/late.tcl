@@ -8,6 +8,19 @@ proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
 }
 
+# hold repair with the macros' own hold uncertainty, lifted again afterwards
+proc repair_hold_with_macro_margin {margin} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    set_clock_uncertainty -hold $::macro_hold_uncertainty $pins
+    repair_hold_misses $margin
+    unset_clock_uncertainty -hold $pins
+}
+
 # The port budgets count from the registers' mean clock arrival once the tree stands.
 proc built_constraints {} {
     set ::clock_tree_built 1

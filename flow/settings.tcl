@@ -155,6 +155,10 @@ set route_layer_adjustment 0.25
 # sit just above the margin.
 set route_hold_margin 14
 
+# At the SRAM inputs the gap reached 4.9 ps, so hold repair times the macros'
+# clock pins with 5 ps more hold uncertainty than the constraints' 10 ps.
+set macro_hold_uncertainty 15
+
 # detailed route and fill
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
