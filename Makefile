@@ -100,18 +100,21 @@ drc-windows:
 drc-windows-selftest:
 	bash tests/drc_windows/run.sh
 
-# whole sign-off: layout through the ECO and GDS, the command, and the own checks
+# whole sign-off: layout through the ECO and GDS, the command, and the own checks;
+# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINAL_DIR = $(FLOW_DIR)/eco
 signoff: eco
 	$(MAKE) equivalence-final FINAL_NETLIST=$(FINAL_DIR)/prach_fe.v
-	$(MAKE) check-clock CLOCK_STAGE=eco
+	$(MAKE) check-clock check-clock-gates-selftest CLOCK_STAGE=eco
+	$(MAKE) layout-report layout-report-selftest
 	$(MAKE) check-slices SLICE_DEF=$(FINAL_DIR)/prach_fe.def
 	$(MAKE) check-vt VT_DEF=$(FINAL_DIR)/prach_fe.def
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/prach_fe.v
 	$(MAKE) xcheck
 	$(MAKE) views views-check
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 | tee build/signoff/signoff.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff/signoff.log
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
