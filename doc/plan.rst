@@ -482,9 +482,10 @@ Every flop is a scan flop. Eight chains are stitched by location, seven on
 stages of a synchronizer are stitched one after the other, and every chain
 ends on an ordinary flop. Clock gates (``clock_gate``, with ``scan_en`` as the
 test enable) sit on the CIC state and the NCO phase of each antenna, the filter
-array's input queues and MAC array, the engine, the configuration registers
-and each SRAM, 98 in all, two of them on ``ring_clk``. The mode ``shift`` times
-scan shift at 200 MHz on both clocks.
+array's input queues and MAC array, the engine, the configuration registers,
+the FIFOs of ``seq_capture`` and ``bin_out`` and each SRAM, 100 in all, two of
+them on ``ring_clk``. The mode ``shift`` times scan shift at 200 MHz on both
+clocks.
 
 The SRAMs' Liberty charges 1.345 pJ on every clock edge, whatever ``ce_in``
 says, while the chip enable is high in only 1.8% of the workload's cycles for a
@@ -496,6 +497,13 @@ same flop that drives the macro's ``ce_in`` (``pair_ctrl_q_<p>`` in the engine,
 shift. On the workload the gates took the block's power at TT from 77.9 to
 49.3 mW, and the ten macros' own power by their Liberty from 32.4 to 5.1 mW
 (see the run record SRAM clock gates and hold margin).
+
+The same power record showed ``seq_capture`` and ``bin_out`` clocked on every
+cycle, about 2.1 mW at TT, while their FIFOs, 384 and 416 of their flops, take
+a new entry about once in a thousand cycles. Each FIFO's entries are therefore
+clocked through a gate enabled by the write itself (``push`` and ``arrive``).
+Unlike the SRAMs' gates, these take a combinational enable, since the flops
+load at the edge that ends the cycle in which the write condition holds.
 
 The gate is a latch-based ICG, whose latch is open while the clock is low, so
 the enable in the second half of a cycle decides whether the edge that ends
@@ -563,7 +571,10 @@ block about 8% less capacitance than ours, so it reads hold at FF lower, by a
 median 0.4 ps and 2.1 ps at the 99th percentile, and by up to 5 ps at some
 SRAM inputs. The flow therefore repairs hold to 14 ps on the global routes and
 in the ECO, which covers the gap at every end that the repair brought to the
-margin (up to 3.6 ps). On the same layout sign-off reads hold at +30.5 ps at
+margin (up to 3.6 ps). At the SRAM inputs the gap reached 4.9 ps, so the
+repair times the macros' clock pins with 15 ps of hold uncertainty instead of
+the constraints' 10 ps, which gives those ends 5 ps more. On the layout of
+``b283d97``, before that change, sign-off reads hold at +30.5 ps at
 SS and +10.5 ps at FF in both modes, and setup at +50.0 ps at SS (see the run
 record SRAM clock gates and hold margin). The worst hold ends are write inputs
 of ``u_seqbuf_6`` and ``u_seqbuf_7``, which our extraction puts at 15.0 and
