@@ -34,6 +34,7 @@ UNIT_RULES = [
     ("name", r"^(?:rebuffer|load_slew|remap)\d+$", "layout", "repair buffers"),
     ("name", r"^(?:input|output|scan_out_buffer_)\d+$", "layout", "port buffers"),
     ("name", r"^(?:TAP_TAPCELL_ROW|PHY_EDGE_ROW|FILLER)_", "layout", "taps and fill"),
+    ("name", r"^spare_", "layout", "spare cells"),
 ]
 RULES = [(field, re.compile(pattern), group, label) for field, pattern, group, label in UNIT_RULES]
 SEQUENTIAL = re.compile(r"^S?DFF|^SDFH|^DHL|^DLL")

@@ -1,15 +1,15 @@
 name,figure,value
 prach_fe,bench_drain_cycles,161762
-prach_fe,cell_area_um2,8112.24
+prach_fe,cell_area_um2,8489.96
 prach_fe,core_area_um2,64542.7
 prach_fe,die_area_um2,66770.6
 prach_fe,excepted_endpoints,188
 prach_fe,exceptions,15
-prach_fe,hold_slack_ns,0.005146
+prach_fe,hold_slack_ns,0.01314
 prach_fe,max_delays_ns,0.889
 prach_fe,period_ns,0.889
-prach_fe,power_mw,77.934
-prach_fe,setup_slack_ns,0.057238
-prach_fe,synth_cells,39420
-prach_fe,timed_endpoints,45392
-prach_fe,wire_length_um,365508
+prach_fe,power_mw,47.9039
+prach_fe,setup_slack_ns,0.084713
+prach_fe,synth_cells,39998
+prach_fe,timed_endpoints,45416
+prach_fe,wire_length_um,369838
