@@ -549,19 +549,12 @@ SRAM gate enable           the chip enable flop and its inverter to the gate's E
 The chip enable reaches each SRAM gate from the same flop and inverter that
 drive the macro's ``ce_in``. The gate stands beside the macro, and its clock
 leaves the tree a stage before the flops' clocks do, so the enable has most of
-a cycle for setup and about 100 ps for hold at FF. On the layout built from
-commit ``b283d97`` the ten gates' checks are:
-
-==============  ==================  ==================
-check           flow's timing       sign-off
-==============  ==================  ==================
-setup at SS     507.1 to 583.5 ps   510.7 to 587.2 ps
-hold at FF      86.3 to 113.7 ps    84.5 to 112.5 ps
-==============  ==================  ==================
-
-The flow's figures are those of ``make check-clock`` on its own extraction, and
-sign-off's those of its slack check in mode ``func``. In mode ``shift`` the hold
-figures are the same.
+a cycle for setup and about 100 ps for hold at FF. ``make check-clock`` gives
+the ten gates' checks on its own extraction. On the release 1.1 database they
+are 485.2 to 558.1 ps of setup at SS and 89.3 to 122.3 ps of hold at FF. On
+the layout built from commit ``b283d97`` sign-off read 510.7 to 587.2 ps and
+84.5 to 112.5 ps in mode ``func``, within 4 ps of the flow, and the same hold
+in mode ``shift``.
 
 Beyond the specification's limits we keep margins of our own at sign-off: hold
 at least +10 ps at SS and FF in both modes, and setup at SS at least +25 ps. A
@@ -573,13 +566,13 @@ SRAM inputs. The flow therefore repairs hold to 14 ps on the global routes and
 in the ECO, which covers the gap at every end that the repair brought to the
 margin (up to 3.6 ps). At the SRAM inputs the gap reached 4.9 ps, so the
 repair times the macros' clock pins with 15 ps of hold uncertainty instead of
-the constraints' 10 ps, which gives those ends 5 ps more. On the layout of
-``b283d97``, before that change, sign-off reads hold at +30.5 ps at
-SS and +10.5 ps at FF in both modes, and setup at +50.0 ps at SS (see the run
-record SRAM clock gates and hold margin). The worst hold ends are write inputs
-of ``u_seqbuf_6`` and ``u_seqbuf_7``, which our extraction puts at 15.0 and
-15.5 ps with gaps of 4.4 and 4.9 ps, so a layout that brings such an end down
-to the margin would read under 10 ps at sign-off.
+the constraints' 10 ps, which gives those ends 5 ps more. Before that change,
+on the layout of ``b283d97``, sign-off read +10.5 ps at FF on write inputs of
+``u_seqbuf_6`` and ``u_seqbuf_7``, which our extraction put at 15.0 and
+15.5 ps (run record SRAM clock gates and hold margin). With it, the release
+1.1 sign-off reads hold at +28.8 ps at SS and +13.1 ps at FF in both modes,
+on scan paths in the front end rather than at an SRAM, and setup at +84.7 ps
+at SS (run record Release 1.1).
 
 Floorplan
 ---------
@@ -784,26 +777,27 @@ alone, and whose enable and test enable start on the nets of the macro's
 ``ce_in`` and of ``scan_en``, allowing for hold buffers ahead of a pin (two
 macros have one on ``ce_in``). ``make check-clock-gates-selftest`` plants five
 faults in a copy of the routed DEF, and the check names each of them at both
-corners.
+corners. On the release 1.1 database it reads:
 
 ======  ========  ================  ================  =========  ======
 corner  clock     flops (ps)        macros (ps)       insertion  skew
 ======  ========  ================  ================  =========  ======
-SS      core_clk  241.8 to 285.8    251.3 to 283.7    285.8      44.0
-FF      core_clk  140.0 to 174.8    148.2 to 172.8    174.8      34.8
-SS      ring_clk  148.8 to 163.4                      163.4      14.7
-FF      ring_clk  91.8 to 104.7                       104.7      12.9
+SS      core_clk  235.6 to 275.8    254.6 to 281.1    281.1      45.5
+FF      core_clk  140.5 to 181.4    146.5 to 181.4    181.4      40.9
+SS      ring_clk  188.8 to 203.6                      203.6      14.8
+FF      ring_clk  112.9 to 122.9                      122.9      10.0
 ======  ========  ================  ================  =========  ======
 
 The specification limits insertion to 350 ps and skew to 80 ps. Insertion
 follows from the number of stages rather than from the length of wire. On the
-latest path to a macro at SS, to the clock pin of ``u_seqbuf_5``, the port and
-the root take 55 ps and the five buffers after them 27 to 36 ps each, 162 ps
-together. The gate then takes 63 ps, because the net that feeds it carries
-47 fF and reaches it with a 60 ps slew, and the pin is reached at 283.7 ps.
-In release 1.0 the macros' own BUFx8 took 65 ps there, and the macros arrived
-up to 16 ps after the latest flop. They now arrive within the flops' spread,
-so the skew (44.0 ps) is the flops' own, and 64 ps are left under the
+layout of ``b283d97``, on the latest path to a macro at SS, to the clock pin of
+``u_seqbuf_5``, the port and the root take 55 ps and the five buffers after
+them 27 to 36 ps each, 162 ps together. The gate then takes 63 ps, because the
+net that feeds it carries 47 fF and reaches it with a 60 ps slew, and the pin
+is reached at 283.7 ps. In release 1.0 the macros' own BUFx8 took 65 ps there,
+and the macros arrived up to 16 ps after the latest flop. On that layout they
+arrived within the flops' spread. On the release 1.1 database the latest macro
+arrives at 281.1 ps, 5.3 ps after the latest flop, which leaves 69 ps under the
 insertion limit. The skew limit is twice the builder's target, which leaves
 room for the difference between the builder's estimate and the extraction.
 

@@ -20,6 +20,25 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 in [doc/integration.rst](doc/integration.rst), and the run records in
 [runs/](runs/).
 
+## Release 1.1
+
+Release 1.1 is commit `b45f6a5`, with the function, outline, pins and limits
+of release 1.0. `make signoff` on a clean checkout of it, with an empty build
+folder, rebuilt the layout, proved the final netlist and ended in `SIGNOFF
+PASS` (28 checks passed, 6 not applicable), with every own check and the
+hand-off views' checks passing. `.ci/run` passed all 25 targets on a clean
+checkout of the same commit. The record is
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+The release is about power. The workload at TT now takes 47.9 mW, from
+77.9 mW, because each SRAM and the FIFOs of the capture unit and `bin_out`
+are clocked only when they are written or read
+([runs/power_baseline.rst](runs/power_baseline.rst) gives the split that led
+there). Hold keeps 10 ps at sign-off at both corners in both modes, for a top
+that times the block flat. `make equivalence-final` proves the routed netlist
+against the RTL, and 570 spare cells (480 gates in 60 clusters and 30 flops)
+stand ready for metal-only ECOs, listed in the hand-off views.
+
 ## Release 1.0
 
 Release 1.0 is commit `84b7d14`. `make signoff` on a clean checkout of it,
@@ -27,7 +46,8 @@ with an empty build folder, rebuilt the layout and ended in `SIGNOFF PASS`
 (29 checks passed, 5 not applicable), with every own check and the hand-off
 views' checks passing. The same build also passed the sign-off's release
 bars. `.ci/run` passed all 22 targets on a clean checkout of the same
-commit. The record is [runs/release_1_0.rst](runs/release_1_0.rst).
+commit. The record is [runs/release_1_0.rst](runs/release_1_0.rst). Release
+1.0 stays buildable from its commit.
 
 Closed for the release: the drain is timed from the sequence's last sample,
 with the filter chain's group delay derived in the plan. The plan describes
@@ -38,35 +58,34 @@ under Status.
 
 ## Targets and results
 
-Every figure below comes from commit `84b7d14`, from the release run of
-`make signoff` or, where marked, from the CI run on the same commit. The
-layout, and so every layout figure, is the same as that of the second whole
-sign-off on `b516e19`
-([runs/second_signoff.rst](runs/second_signoff.rst)). The RTL was frozen at
-`d72baf2` and changed once since, for the commit rule of design review R17.
+Every figure below comes from commit `b45f6a5`, from the release run of
+`make signoff` or, where marked, from the CI run on the same commit. The RTL
+was frozen at `d72baf2` and has changed three times since, as Status lists.
 The SRAMs have a typical timing view only, with a 10% derate, so their timing
-is an estimate.
+is an estimate. Release 1.0's figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst), and the two releases side by
+side in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 | target | specification | measured | source | commit |
 |---|---|---|---|---|
-| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +57.2 ps (FF +219.9 ps) | sign-off `slack` | `84b7d14` |
-| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +16.9 ps SS, +5.1 ps FF | sign-off `slack` | `84b7d14` |
-| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,170 ps, hold +5.1 ps | sign-off `slack` | `84b7d14` |
-| clock insertion, flops and SRAM clock pins | <= 350 ps | 297.2 ps SS, 183.0 ps FF | `make check-clock` | `84b7d14` |
-| clock skew | <= 80 ps | 36.7 ps SS, 25.7 ps FF | `make check-clock` | `84b7d14` |
-| all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (180 us) | 161,762 cycles (20% to spare) | testbench run `workload`, sign-off `goals` | `84b7d14` |
-| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` | `84b7d14` |
-| coverage of lines and branches | >= 90% | 99.3%, 98.5% | sign-off `coverage` | `84b7d14` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` | `84b7d14` |
-| placed cells after the tree, hold repair and ECO | about 50,000 | 48,163 | sign-off `placement` | `84b7d14` |
-| SLVT share | <= 28% of cells | 5.2% | `make check-vt` | `84b7d14` |
-| outline | die <= 66,771 um2, width 1.25 x height, 54% | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um at 54.0% | sign-off `goals`, `make check-floorplan` (CI run) | `84b7d14` |
-| sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `84b7d14` |
-| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `84b7d14` |
-| static IR drop | <= 3% per rail | 0.54% (3.75 mV) VDD, 0.44% (3.07 mV) VSS, fed at every M9 strap | sign-off `ir` | `84b7d14` |
-| power on the workload run | reported | 77.9 mW at TT | sign-off `power` | `84b7d14` |
-| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `84b7d14` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on five draws of 140 of 696 windows (about 276 distinct) | sign-off `drc`, `lvs` | `84b7d14` |
+| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +84.7 ps (FF +236.5 ps) | sign-off `slack` | `b45f6a5` |
+| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +28.8 ps SS, +13.1 ps FF | sign-off `slack` | `b45f6a5` |
+| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,167 ps, hold +13.1 ps | sign-off `slack` | `b45f6a5` |
+| clock insertion, flops and SRAM clock pins | <= 350 ps | 281.1 ps SS, 181.4 ps FF | `make check-clock` | `b45f6a5` |
+| clock skew | <= 80 ps | 45.5 ps SS, 40.9 ps FF | `make check-clock` | `b45f6a5` |
+| all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (180 us) | 161,762 cycles (20% to spare) | testbench run `workload`, sign-off `goals` | `b45f6a5` |
+| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` | `b45f6a5` |
+| coverage of lines and branches | >= 90% | 99.3%, 98.4% | sign-off `coverage` | `b45f6a5` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` | `b45f6a5` |
+| placed cells after the tree, hold repair and ECO | about 50,000 | 52,412, of them 570 spares | sign-off `placement` | `b45f6a5` |
+| SLVT share | <= 28% of cells | 1.9% | `make check-vt` | `b45f6a5` |
+| outline | die <= 66,771 um2, width 1.25 x height, 54% | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um at 54.1% | sign-off `goals`, `make check-floorplan` (CI run) | `b45f6a5` |
+| sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `b45f6a5` |
+| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `b45f6a5` |
+| static IR drop | <= 3% per rail | 0.38% (2.68 mV) VDD, 0.31% (2.19 mV) VSS, fed at every M9 strap | sign-off `ir` | `b45f6a5` |
+| power on the workload run | reported | 47.9 mW at TT (77.9 mW in release 1.0) | sign-off `power` | `b45f6a5` |
+| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `b45f6a5` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on three draws of 140 of 696 windows (238 distinct) | sign-off `drc`, `lvs` | `b45f6a5` |
 
 ## Building and testing
 
@@ -80,15 +99,17 @@ with the floorplan, slice and SLVT checks and their self-tests, early sign-off
 on the placed DEF, the equivalence proof of the placed netlist with its scan
 flops, the scan shift through every chain, the four-state check after reset,
 and the self-tests of the power report and the DRC window count. On a clean
-checkout of `84b7d14` its 22 targets of that time passed in 17.5 minutes,
-while a sign-off ran beside them.
+checkout of `b45f6a5` all 25 targets passed in 22 minutes, while a sign-off
+ran beside them.
 
 `make signoff` builds the layout through routing, the ECO and GDS, runs the
-project's own checks on that database (clock insertion and skew, sliced
-registers, SLVT share, scan shift, four-state reset, hand-off views), and then
-the whole sign-off. Run from a clean checkout of `84b7d14`, it rebuilt the same
-DEF and ended in `SIGNOFF PASS` with the recorded figures, in 59 minutes on
-the default thread counts. `make views` writes the hand-off views (GDS, abstract
+project's own checks on that database (the equivalence proof of the final
+netlist, clock insertion and skew, a clock gate of its own for each SRAM, the
+spare cells, sliced registers, SLVT share, scan shift, four-state reset,
+hand-off views, and the self-tests of the gate and spare checks), and then the
+whole sign-off. `SIGNOFF_FLAGS=--record` makes the sign-off write its figures
+to `runs/signoff.csv`. Run from a clean checkout of `b45f6a5`, it ended in
+`SIGNOFF PASS` in 66 minutes on the default thread counts. `make views` writes the hand-off views (GDS, abstract
 LEF, Liberty at SS and FF, netlist, SPEF, SDC and the map of the sliced
 registers and of the spare cells) into `build/views`, and `make views-check`
 reads them back. `make layout-report` counts each unit's cells by channel and
@@ -110,13 +131,17 @@ file and is never committed.
 
 The RTL was frozen at commit `d72baf2`, with the outline above. From there on,
 a change of the RTL needs a reason from a report, a review or a failing test,
-recorded in `runs/`. One change followed: a COMMIT written while a commit is
-in flight is now rejected and flagged in STATUS bit 2
-([runs/second_signoff.rst](runs/second_signoff.rst)).
+recorded in `runs/`. Three changes followed:
+
+| commit | change | reason |
+|---|---|---|
+| `95f7abb` | a COMMIT written while a commit is in flight is rejected and flagged in STATUS bit 2 | design review R17 ([runs/second_signoff.rst](runs/second_signoff.rst)) |
+| `892bf33` | each SRAM clocked through its own gate, enabled by its registered chip enable | power record of release 1.0 ([runs/power_baseline.rst](runs/power_baseline.rst)) |
+| `bbe2bc3` | the FIFO entries of `seq_capture` and `bin_out` clocked through a gate enabled by the write | the same power record |
 
 What is open:
 
-- The testbench's eleven runs take 104 s together in the release sign-off,
+- The testbench's eleven runs take 109 s together in the release sign-off,
   against the project's own aim of 40 s for CI, which is not a target of the
   specification. The simulated design, not the testbench, takes most of the
   time.
@@ -127,14 +152,19 @@ What is open:
   engine's clock gate open while the engine is idle, which the engine's unit
   test now checks. The top-level testbench cannot see the gate, because the
   sign-off's testbench must not look inside the block.
+- The same holds for the new gates: a gate held open or a test enable ignored
+  changes no pin, and only the unit tests catch it. With the SRAMs gated, the
+  models' inversion of stale read data no longer reaches the top-level runs.
 - Output saturation is reachable only when a transform's last pass sits at
   its bound, which no top-level case reaches, so the top-level testbench
   checks the saturation counter only at 0. The `bin_out` unit test checks it
   with saturating bins.
-- Hold at FF has 5.1 ps to spare, on an SRAM address input. A top that times
-  the block flat may read hold a few picoseconds worse than the block alone.
+- Hold at FF has 13.1 ps, 3.1 ps above our own margin of 10 ps for a top that
+  times the block flat. At the SRAM inputs the margin rests on the extra hold
+  uncertainty that the repair gives their clock pins.
 - The IR drop is fed at every M9 strap, and the chip's own bumps are not
   modelled.
-- The DRC deck ran on five draws of 140 of the die's 696 windows, about 276
-  distinct windows by our estimate, so about 60% of the die has not been
-  checked.
+- The DRC deck ran on three draws of 140 of the die's 696 windows on the
+  release 1.1 layout, 238 distinct windows by our estimate, so about 66% of
+  the die has not been checked.
+- No metal-only ECO has used the spare cells yet.
