@@ -205,12 +205,30 @@ other layers, counts 238 distinct windows of 696 over the three draws, 34% of
 the die. No window of these draws lacked a strap. The release 1.0 draws read
 another layout and are not counted. About 458 windows were not checked.
 
+Release bars
+------------
+
+We then ran the sign-off once more on the same build with the release bars
+(``signoff run signoff/prach_fe.toml --release -j 8``), under which nothing
+may be open and the figures are compared with the recorded ones. It ended the
+same way, in 52 minutes 42 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3074 s
+   PASS  mutants      2 of 2 items passed, 3157 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach_fe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` on a clean clone of ``b45f6a5``, with an empty home folder and
 build folder, passed all 25 targets in 22 minutes 1 s, while the release
-sign-off was running beside it.
+sign-off was running beside it. It passed again, in 20 minutes 49 s, on
+``fa4e782``, which adds this record, the figures in the README and the plan,
+and the spare cells' row in the power report.
 
 What was not run or stays open
 ------------------------------

@@ -26,8 +26,9 @@ Release 1.1 is commit `b45f6a5`, with the function, outline, pins and limits
 of release 1.0. `make signoff` on a clean checkout of it, with an empty build
 folder, rebuilt the layout, proved the final netlist and ended in `SIGNOFF
 PASS` (28 checks passed, 6 not applicable), with every own check and the
-hand-off views' checks passing. `.ci/run` passed all 25 targets on a clean
-checkout of the same commit. The record is
+hand-off views' checks passing. The same build also passed the sign-off's
+release bars. `.ci/run` passed all 25 targets on a clean checkout of the same
+commit. The record is
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
 The release is about power. The workload at TT now takes 47.9 mW, from
