@@ -13,9 +13,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the routed
-database after the ECO. The figures below come from the views of release 1.0
-(commit ``84b7d14``, run record Release 1.0), whose routed database is the
-same as that of the second whole sign-off. It only reads that database, the
+database after the ECO. The figures below come from the views of release 1.1
+(commit ``b45f6a5``, run record Release 1.1). It only reads that database, the
 register map of the slice stage and the list of the spares stage, so ``make
 eco`` must have run first. ``make views-check`` reads
 every view back in sessions of its own and fails when one does not load, when
@@ -42,9 +41,15 @@ corners. The SDC is written out by the timer, with each port delay tied to a
 register clock pin at the mean clock arrival, and without the driving cells
 (see Clocks and port budgets). The netlist, SPEF and SDC time the block on
 their own, and ``make views-check`` does exactly that at SS (setup slack
-51.2 ps, hold slack 12.2 ps, every loaded net annotated). That session leaves
-out the sign-off's parasitic corners and derates, so its figures differ from
-the sign-off's.
+75.7 ps, every loaded net annotated). That session leaves out the sign-off's
+parasitic corners, so its figures differ from the sign-off's. Its hold slack
+is -4.5 ps, from ``scan_in[2]`` into the first flop of its chain, where
+sign-off reads +28.8 ps. The written SDC ties the port delays to one
+register's clock pin, and the timer launches from that pin's early arrival
+(190 ps) while it captures at the flop's late arrival (230 ps). Sign-off counts
+the ports from the registers' mean arrival instead. A top that times the block
+from these three files should take its input budgets from the mean arrival
+given under Clocks and port budgets.
 
 Outline and pins
 ----------------
@@ -104,15 +109,15 @@ block (see the specification, section Clocks, resets and test).
 ============  ========  =====================  ==================================
 clock         period    uncertainty            insertion at the ECO database, SS
 ============  ========  =====================  ==================================
-``core_clk``  889 ps    25 ps setup, 10 hold   260 to 281 ps at the flops,
-                                               276 to 297 ps at the SRAMs
-``ring_clk``  10 ns     300 ps setup, 10 hold  194 to 196 ps
+``core_clk``  889 ps    25 ps setup, 10 hold   236 to 276 ps at the flops,
+                                               255 to 281 ps at the SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  189 to 204 ps
 ============  ========  =====================  ==================================
 
 These figures include the 5% derate. At FF the core tree reaches the flops
-between 157 and 176 ps. The port
+between 141 and 181 ps. The port
 budgets below count from the mean clock arrival at the block's registers
-(252 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
+(232 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
 the DDC's and the framer's registers are clocked at that same moment. The
 top's tree must therefore balance those registers against the block's
 registers, not against its pin, and feed the pin earlier by the block's own
@@ -163,18 +168,18 @@ with propagated clocks, at zero input slew and 5 fF:
 ===============  ===================  ============  =======  =======
 arc              pin                  clock         SS (ps)  FF (ps)
 ===============  ===================  ============  =======  =======
-clock to output  ``m_axis_tvalid``    ``core_clk``  392.8    229.6
-clock to output  ``m_axis_tdata[0]``  ``core_clk``  405.1    234.7
-clock to output  ``ring_out_frame``   ``ring_clk``  295.1    171.4
-clock to output  ``scan_out[0]``      ``core_clk``  486.0    274.3
-setup            ``s_axis_tvalid``    ``core_clk``  -104.8   -71.6
-hold             ``s_axis_tvalid``    ``core_clk``  180.5    117.0
-setup            ``sf_strobe``        ``core_clk``  -112.4   -75.3
-hold             ``sf_strobe``        ``core_clk``  192.2    121.1
-setup            ``m_axis_tready``    ``core_clk``  79.5     38.0
-hold             ``m_axis_tready``    ``core_clk``  167.4    110.5
-setup            ``ring_in_frame``    ``ring_clk``  306.5    152.6
-hold             ``ring_in_frame``    ``ring_clk``  102.2    74.1
+clock to output  ``m_axis_tvalid``    ``core_clk``  377.1    217.1
+clock to output  ``m_axis_tdata[0]``  ``core_clk``  423.1    239.8
+clock to output  ``ring_out_frame``   ``ring_clk``  312.6    178.2
+clock to output  ``scan_out[0]``      ``core_clk``  450.0    250.1
+setup            ``s_axis_tvalid``    ``core_clk``  -31.2    -26.8
+hold             ``s_axis_tvalid``    ``core_clk``  110.1    72.9
+setup            ``sf_strobe``        ``core_clk``  -62.7    -44.8
+hold             ``sf_strobe``        ``core_clk``  134.4    88.2
+setup            ``m_axis_tready``    ``core_clk``  101.9    41.8
+hold             ``m_axis_tready``    ``core_clk``  124.4    86.5
+setup            ``ring_in_frame``    ``ring_clk``  329.8    167.5
+hold             ``ring_in_frame``    ``ring_clk``  -30.1    -4.1
 ===============  ===================  ============  =======  =======
 
 Every one of the 68 outputs is faster at FF, by a factor of 0.56 to 0.60. The
@@ -199,7 +204,7 @@ A few things are worth knowing before the views are used at the top:
   one-period exception to the synchronizer cannot be carried into the model,
   so the setup arc is the plain one to their clock, which is tighter than
   sign-off.
-- The Liberty area (36,319 um2) is not the outline's area. The outline is
+- The Liberty area (36,697 um2) is not the outline's area. The outline is
   in the LEF.
 
 Sliced registers
@@ -416,8 +421,9 @@ Power
 The specification's IR budget (section Floorplan) assumes 3 mW for each
 2048x39 SRAM and 1.5 mW for each 256x64 SRAM, and sign-off takes the same
 figures. On the testbench's workload run at TT, sign-off puts the block at
-77.9 mW, so four blocks draw about 0.31 W. The block's own static drop is 3.75 mV (0.54%) on ``VDD``
-and 3.07 mV (0.44%) on ``VSS``, at the first delay-line SRAM, with a source on
+47.9 mW, so four blocks draw about 0.19 W. The block's own static drop is
+2.68 mV (0.38%) on ``VDD`` and 2.19 mV (0.31%) on ``VSS``, at the first
+delay-line SRAM, with a source on
 every M9 strap. The drop of the top's grid at the block's straps comes on top
 of that, and the chip's budget must allow for both. The SRAM models carry no
 power of their own, so every power figure here is an estimate.

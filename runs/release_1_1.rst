@@ -247,3 +247,13 @@ What was not run or stays open
 - The SRAMs have a typical timing view only, with a 10% derate, and their
   power is Liberty's plus the specification's assumed figure.
 - No metal-only ECO has used a spare yet.
+- ``make views-check`` times the views' netlist, SPEF and SDC at SS as a
+  sanity figure that it does not judge. It reads setup +75.7 ps and hold
+  -4.5 ps, from ``scan_in[2]`` into the first flop of its chain (release 1.0
+  read +12.2 ps there), where sign-off reads +28.8 ps. The written SDC ties
+  the port delays to one register's clock pin, launched at its early arrival
+  (190 ps) against the flop's late one (230 ps), while sign-off counts from
+  the registers' mean arrival. The views script also picks that pin before it
+  reads the SPEF. Read in that order it picks another pin and gives -2.2 ps,
+  so the order alone does not explain the gap. The integration notes tell a
+  top to take its input budgets from the mean arrival.
