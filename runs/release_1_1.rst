@@ -36,7 +36,7 @@ took 65 minutes 48 s and ended in ``SIGNOFF PASS``:
 The ``record`` check is not applicable in a run that writes the figures. The
 other five have nothing to judge here, as in release 1.0. The DEF of this run
 is byte for byte the one that an earlier build of the same inputs gave on this
-machine (MD5 ``195cc289``), which the two extra DRC draws below read.
+machine (MD5 ``195cc289``), which the four extra DRC draws below read.
 
 What changed
 ------------
@@ -197,13 +197,29 @@ views-check`` passed every item, among them:
 DRC on other windows
 --------------------
 
-Beside the release run we ran the ``drc`` check twice more on the same
-layout, with seeds 53 and 67, each into a folder of its own. Both passed with
-0 violations (128,878 and 128,286 stock markers in 13 rules, not judged).
-``flow/drc_windows.py``, which now places a window without M6 or M7 by its
-other layers, counts 238 distinct windows of 696 over the three draws, 34% of
-the die. No window of these draws lacked a strap. The release 1.0 draws read
-another layout and are not counted. About 458 windows were not checked.
+Beside the release run we ran the ``drc`` check four more times on the same
+layout, each with a seed of its own and into a folder of its own, for example:
+
+.. code-block:: text
+
+   signoff run signoff/prach_fe.toml --only drc --seed 53 -j 3 --out build/so_drc11_seed53
+
+==============  =======  ==========  ====================  ======
+draw            windows  violations  stock markers         result
+==============  =======  ==========  ====================  ======
+default seed    140      0           127,776 in 14 rules   PASS
+seed 53         140      0           128,878 in 13 rules   PASS
+seed 67         140      0           128,286 in 13 rules   PASS
+seed 79         140      0           127,785 in 13 rules   PASS
+seed 83         140      0           128,431 in 13 rules   PASS
+==============  =======  ==========  ====================  ======
+
+The extra draws read the GDS of an earlier build of the same inputs, whose
+DEF is the release's byte for byte. ``flow/drc_windows.py``, which now places
+a window without M6 or M7 by its other layers, counts 238 distinct windows of
+696 over the first three draws and 289 over all five, 42% of the die. No
+window of these draws lacked a strap. The release 1.0 draws read another
+layout and are not counted. About 407 windows were not checked.
 
 Release bars
 ------------
@@ -243,7 +259,7 @@ What was not run or stays open
 - The hold margin at the SRAM inputs rests on the 15 ps of hold uncertainty in
   repair. At 13.1 ps, FF hold is 3.1 ps above our own margin.
 - The IR drop is fed at every M9 strap, not at the chip's bumps.
-- DRC covered about 238 of the die's 696 windows on this layout.
+- DRC covered about 289 of the die's 696 windows on this layout.
 - The SRAMs have a typical timing view only, with a 10% derate, and their
   power is Liberty's plus the specification's assumed figure.
 - No metal-only ECO has used a spare yet.

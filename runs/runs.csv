@@ -16,4 +16,4 @@ release_1_0,"frozen RTL with the commit rejection, one engine, 39,420 cells",eco
 gates_margin8,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),48.7,0.0,5.2,,not run,8096.6,57674,48389,,,sram_clock_gates.rst
 gates_constraints_reread,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),48.7,0.0,6.2,,not run,8096.7,57676,48391,,,sram_clock_gates.rst
 gates_margin14,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),50.0,0.0,10.5,1,not run,8349.4,60755,51470,,,sram_clock_gates.rst
-release_1_1,"two RTL changes for power (SRAM and FIFO clock gates), one engine, 39,998 cells, 570 spares",eco (whole sign-off),84.7,0.0,13.1,0,"0 (three draws of 140 of 696 windows, 238 distinct)",8490.0,61697,52412,,0.38,release_1_1.rst
+release_1_1,"two RTL changes for power (SRAM and FIFO clock gates), one engine, 39,998 cells, 570 spares",eco (whole sign-off),84.7,0.0,13.1,0,"0 (five draws of 140 of 696 windows, 289 distinct)",8490.0,61697,52412,,0.38,release_1_1.rst

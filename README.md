@@ -86,7 +86,7 @@ side in [runs/release_1_1.rst](runs/release_1_1.rst).
 | static IR drop | <= 3% per rail | 0.38% (2.68 mV) VDD, 0.31% (2.19 mV) VSS, fed at every M9 strap | sign-off `ir` | `b45f6a5` |
 | power on the workload run | reported | 47.9 mW at TT (77.9 mW in release 1.0) | sign-off `power` | `b45f6a5` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `b45f6a5` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on three draws of 140 of 696 windows (238 distinct) | sign-off `drc`, `lvs` | `b45f6a5` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on five draws of 140 of 696 windows (289 distinct) | sign-off `drc`, `lvs` | `b45f6a5` |
 
 ## Building and testing
 
@@ -165,7 +165,7 @@ What is open:
   uncertainty that the repair gives their clock pins.
 - The IR drop is fed at every M9 strap, and the chip's own bumps are not
   modelled.
-- The DRC deck ran on three draws of 140 of the die's 696 windows on the
-  release 1.1 layout, 238 distinct windows by our estimate, so about 66% of
+- The DRC deck ran on five draws of 140 of the die's 696 windows on the
+  release 1.1 layout, 289 distinct windows by our estimate, so about 58% of
   the die has not been checked.
 - No metal-only ECO has used the spare cells yet.
