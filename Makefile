@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tools/checks.mk
+include eco/eco1.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
