@@ -31,3 +31,47 @@ $(ECO1_SOURCE)/patches.txt: $(ECO1_PATCHES) $(ECO1_ORIGINALS) eco/eco1.mk
 # the patched ring node's unit testbench
 eco1-unit-tests: $(ECO1_SOURCE)/patches.txt
 	bash $(ECO1_SOURCE)/tests/unit/cfg/run.sh
+
+# synthesis of the patched copy, the reference of the ECO's equivalence proofs
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+eco1_synth_vars = SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDE=$(ECO1_SOURCE)/rtl
+
+.PHONY: eco1-synth eco1-equivalence eco1
+eco1-synth: $(ECO1_SOURCE)/patches.txt
+	$(MAKE) synth $(eco1_synth_vars)
+
+eco1-equivalence: eco1-synth
+	$(MAKE) equivalence $(eco1_synth_vars)
+
+# The ECO starts from the rebuilt release 1.1 database, which must be the one
+# that was signed off.
+ECO1_BASE_DEF_MD5 = 195cc289d85f572039c20dad8599fefe
+ECO1_FLOW_DIR = $(ECO1_DIR)/flow
+ECO1_STAGE_DIR = $(ECO1_FLOW_DIR)/eco1
+ECO1_CHAIN_AFTER = u_cfg_ring/status_copy[12]$$_SDFFE_PP0P_
+
+$(ECO1_STAGE_DIR)/prach_fe.odb: $(FLOW_DIR)/eco/prach_fe.odb $(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/stitch/prach_fe_chains.csv \
+                                eco/eco1/changes.txt flow/eco1.tcl $(LATE_COMMON) $(FLOW_COMMON)
+	echo "$(ECO1_BASE_DEF_MD5)  $(FLOW_DIR)/eco/prach_fe.def" | md5sum -c --quiet \
+	  || { echo "the base is not the release 1.1 layout"; exit 1; }
+	mkdir -p $(ECO1_STAGE_DIR)
+	ECO_BUILD=$(ECO1_FLOW_DIR) ECO_CHANGES=eco/eco1/changes.txt ECO_CHAINS_IN=$(FLOW_DIR)/stitch/prach_fe_chains.csv \
+	  ECO_CHAIN_AFTER='$(ECO1_CHAIN_AFTER)' $(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/eco1.tcl \
+	  > $(ECO1_STAGE_DIR)/eco1.log 2>&1 || { tail -30 $(ECO1_STAGE_DIR)/eco1.log; exit 1; }
+
+$(ECO1_STAGE_DIR)/prach_fe.def $(ECO1_STAGE_DIR)/prach_fe.v $(ECO1_STAGE_DIR)/prach_fe_chains.csv: $(ECO1_STAGE_DIR)/prach_fe.odb
+	@test -s $@
+
+# timing of each mode in a session of its own
+$(ECO1_STAGE_DIR)/summary_%.txt: $(ECO1_STAGE_DIR)/prach_fe.odb flow/eco1_report.tcl
+	ECO_BUILD=$(ECO1_FLOW_DIR) ECO_MODE=$* $(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/eco1_report.tcl \
+	  > $(ECO1_STAGE_DIR)/report_$*.log 2>&1 || { tail -30 $(ECO1_STAGE_DIR)/report_$*.log; exit 1; }
+
+$(ECO1_STAGE_DIR)/prach_fe.gds: $(ECO1_STAGE_DIR)/prach_fe.def flow/gds.py
+	timeout $(FLOW_TIMEOUT) klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@ -rd platform=$(ASAP7_DIR) \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+eco1: $(ECO1_STAGE_DIR)/prach_fe.gds $(ECO1_STAGE_DIR)/summary_func.txt $(ECO1_STAGE_DIR)/summary_shift.txt
+	cat $(ECO1_STAGE_DIR)/summary_func.txt $(ECO1_STAGE_DIR)/summary_shift.txt
+	tail -1 $(ECO1_STAGE_DIR)/gds.log
