@@ -216,7 +216,8 @@ route-picture: $(ROUTE_PICTURE_DEF)
 # cells of each unit by strip and channel, the spares, and the clock tree by level
 LAYOUT_REPORT_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
 SPARE_LIST = $(FLOW_DIR)/spares/prach_fe_spares.csv
-layout_report = REPORT_DEF=$(1) REPORT_SPARES=$(SPARE_LIST) REPORT_FILE=$(2) \
+SPARES_USED ?=
+layout_report = REPORT_DEF=$(1) REPORT_SPARES=$(SPARE_LIST) REPORT_SPARES_USED=$(SPARES_USED) REPORT_FILE=$(2) \
 	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/layout_report.tcl > $(basename $(2)).log 2>&1
 
 .PHONY: layout-report layout-report-selftest

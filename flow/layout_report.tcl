@@ -191,6 +191,7 @@ set floating {}
 set in_use {}
 array set spare_kinds {}
 array set spare_masters {}
+array set used_kind {}
 set list_file [open $::env(REPORT_SPARES)]
 foreach line [split [read $list_file] \n] {
     if {![regexp {^([^#,][^,]*),([^,]+),(gate|flop|tie),} $line -> name master kind] || $name eq "instance"} {
@@ -214,6 +215,7 @@ foreach line [split [read $list_file] \n] {
         }
         if {$kind ne "tie" && [$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend in_use $name
+            set used_kind($name) $kind
         }
     }
 }
@@ -236,7 +238,35 @@ foreach {label items} [list removed $removed "on another master" $changed "with 
     }
     puts $report "$verdict spares $label: [llength $items] [lrange $items 0 9]"
 }
-puts $report "spares in use, with an output connected: [llength $in_use] [lrange $in_use 0 9]"
+set in_use [lsort -unique $in_use]
+set used_kinds {}
+foreach kind {gate flop} {
+    set used [llength [lmap name $in_use {expr {$used_kind($name) eq $kind ? $name : [continue]}}]]
+    set all [expr {[info exists spare_kinds($kind)] ? $spare_kinds($kind) : 0}]
+    lappend used_kinds [format "%ss %d in use, %d free" $kind $used [expr {$all - $used}]]
+}
+puts $report "spares in use, with an output connected: [llength $in_use] ([join $used_kinds {, }])"
+
+# An ECO's list of the spares that it takes must match the spares in use.
+if {[info exists ::env(REPORT_SPARES_USED)] && $::env(REPORT_SPARES_USED) ne ""} {
+    set taken {}
+    set list_file [open $::env(REPORT_SPARES_USED)]
+    foreach line [split [read $list_file] \n] {
+        if {[regexp {^([^#,][^,]*),} $line -> name] && $name ne "instance"} {
+            lappend taken $name
+        }
+    }
+    close $list_file
+    set taken [lsort -unique $taken]
+    set unlisted [lmap name $in_use {expr {$name in $taken ? [continue] : $name}}]
+    set unused [lmap name $taken {expr {$name in $in_use ? [continue] : $name}}]
+    set verdict [expr {[llength $taken] > 0 && [llength $unlisted] == 0 && [llength $unused] == 0 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr spare_faults
+    }
+    puts $report "$verdict spares in use against $::env(REPORT_SPARES_USED): [llength $taken] listed,\
+        in use but not listed: [llength $unlisted] [lrange $unlisted 0 9], listed but not in use: [llength $unused] [lrange $unused 0 9]"
+}
 puts $report "spares by master: [join [lmap master [lsort [array names spare_masters]] {format "%s %d" $master $spare_masters($master)}] {, }]"
 puts $report ""
 
@@ -431,5 +461,5 @@ if {$faults > 0} {
     error "a clock reaches pins other than clock pins"
 }
 if {$spare_faults > 0} {
-    error "spares of the spares stage are missing, on another master or floating"
+    error "spares of the spares stage are missing, on another master, floating or not as the ECO lists them"
 }
