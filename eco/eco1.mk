@@ -37,7 +37,7 @@ ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
 ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 eco1_synth_vars = SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDE=$(ECO1_SOURCE)/rtl
 
-.PHONY: eco1-synth eco1-equivalence eco1
+.PHONY: eco1-synth eco1-equivalence eco1 eco1-function eco1-layout-report-selftest
 eco1-synth: $(ECO1_SOURCE)/patches.txt
 	$(MAKE) synth $(eco1_synth_vars)
 
@@ -75,3 +75,23 @@ $(ECO1_STAGE_DIR)/prach_fe.gds: $(ECO1_STAGE_DIR)/prach_fe.def flow/gds.py
 eco1: $(ECO1_STAGE_DIR)/prach_fe.gds $(ECO1_STAGE_DIR)/summary_func.txt $(ECO1_STAGE_DIR)/summary_shift.txt
 	cat $(ECO1_STAGE_DIR)/summary_func.txt $(ECO1_STAGE_DIR)/summary_shift.txt
 	tail -1 $(ECO1_STAGE_DIR)/gds.log
+
+# lock, design and testbench of the ECO's configuration, on the patched copy
+ECO1_FUNCTION_CHECKS ?= lock,design,bench
+eco1-function: $(ECO1_SOURCE)/patches.txt
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/prach_fe_eco1.toml --only $(ECO1_FUNCTION_CHECKS) -j $(TOOL_THREADS) \
+	  --out build/signoff/eco1_function | tee build/signoff/eco1_function.log
+	tail -1 build/signoff/eco1_function.log | grep -q "SIGNOFF PARTIAL"
+
+# The layout report must fail when the ECO's list leaves out a spare in use and
+# names a free one.
+eco1-layout-report-selftest: SPARES_USED = $(ECO1_DIR)/check/spares_used_faulty.csv
+eco1-layout-report-selftest: $(ECO1_STAGE_DIR)/prach_fe.def
+	mkdir -p $(ECO1_DIR)/check
+	awk -F, 'NR == 3 { next } { print } END { print "spare_0_xor2,XOR2x1_ASAP7_75t_L,not taken" }' \
+	  $(ECO1_STAGE_DIR)/spares_used.csv > $(ECO1_DIR)/check/spares_used_faulty.csv
+	if $(call layout_report,$(ECO1_STAGE_DIR)/prach_fe.def,$(ECO1_DIR)/check/layout_report_faulty.txt); then \
+	  echo "the layout report passed a list of spares in use that is wrong"; exit 1; fi
+	grep "^FAIL spares in use against .*in use but not listed: 1 .*listed but not in use: 1 spare_0_xor2" \
+	  $(ECO1_DIR)/check/layout_report_faulty.txt

@@ -9,6 +9,7 @@ VIEWS_TIMEOUT ?= 1800
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_SLICE_MAP ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))slice/prach_fe_slices.csv
 VIEWS_SPARE_LIST ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))spares/prach_fe_spares.csv
+VIEWS_SPARE_USED ?=
 VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv _spares.csv)
@@ -58,7 +59,7 @@ $(VIEWS_DIR)/prach_fe_slices.csv: $(VIEWS_DIR)/source.txt flow/views_slices.tcl 
 # The spares stage gives the spares, their kinds and regions, and the final database their sites.
 $(VIEWS_DIR)/prach_fe_spares.csv: $(VIEWS_DIR)/source.txt flow/views_spares.tcl $(FLOW_COMMON)
 	@test -s $(VIEWS_SPARE_LIST) || { echo "$(VIEWS_SPARE_LIST) is missing: the spares stage writes it"; exit 1; }
-	$(views_env) VIEWS_SPARE_LIST=$(VIEWS_SPARE_LIST) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_spares.tcl \
+	$(views_env) VIEWS_SPARE_LIST=$(VIEWS_SPARE_LIST) VIEWS_SPARE_USED=$(VIEWS_SPARE_USED) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_spares.tcl \
 	  > $(VIEWS_DIR)/spares.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/spares.log; exit 1; }
 	tail -3 $(VIEWS_DIR)/spares.log
 
@@ -157,7 +158,7 @@ slice_maps = $(VIEWS_DIR)/prach_fe_slices.csv $(foreach fault,$(SLICE_FAULTS),$(
 slice_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_slices_,$(addsuffix .txt,intact $(SLICE_FAULTS)))
 
 # The same for the spare map, whose first lines are the first cluster's.
-SPARE_FAULTS = moved turned other_master other_kind other_region bad_line dropped empty renamed
+SPARE_FAULTS = moved turned other_master other_kind other_region bad_line dropped empty renamed use_flipped
 spare_fault_edit.moved = NR == 3 { $$5 = sprintf("%.3f", $$5 + 1.0) }
 spare_fault_edit.turned = NR == 4 { $$7 = ($$7 == "R0" ? "MX" : "R0") }
 spare_fault_edit.other_master = NR == 5 { $$2 = ($$2 == "BUFx2_ASAP7_75t_L" ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L") }
@@ -167,6 +168,7 @@ spare_fault_edit.bad_line = NR == 8 { NF = 6 }
 spare_fault_edit.dropped = NR == 9 { next }
 spare_fault_edit.empty = NR > 2 { next }
 spare_fault_edit.renamed = NR == 10 { $$1 = $$1 "_copy" }
+spare_fault_edit.use_flipped = NR == 11 { $$8 = ($$8 == "free" ? "taken" : "free") }
 spare_fault_check.moved = spares_sites
 spare_fault_check.turned = spares_sites
 spare_fault_check.other_master = spares_sites
@@ -176,6 +178,7 @@ spare_fault_check.bad_line = spares_lines
 spare_fault_check.dropped = spares_complete
 spare_fault_check.empty = spares_lines
 spare_fault_check.renamed = spares_sites
+spare_fault_check.use_flipped = spares_use
 spare_maps = $(VIEWS_DIR)/prach_fe_spares.csv $(foreach fault,$(SPARE_FAULTS),$(VIEWS_CHECK_DIR)/spares_$(fault).csv)
 spare_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_spares_,$(addsuffix .txt,intact $(SPARE_FAULTS)))
 

@@ -62,8 +62,8 @@ proc region_of {inst} {
     return row
 }
 
-set header "instance,master,kind,region,x_um,y_um,orientation"
-set row_pattern [string map {DECIMAL {\d+\.\d+}} {^([^,\s]+),(\w+),(gate|flop|tie),(front|south|north|c\d+),(DECIMAL),(DECIMAL),(R0|R90|R180|R270|MX|MY|MXR90|MYR90)$}]
+set header "instance,master,kind,region,x_um,y_um,orientation,use"
+set row_pattern [string map {DECIMAL {\d+\.\d+}} {^([^,\s]+),(\w+),(gate|flop|tie),(front|south|north|c\d+),(DECIMAL),(DECIMAL),(R0|R90|R180|R270|MX|MY|MXR90|MYR90),([^,]+)$}]
 
 proc result {verdict name detail} {
     puts $::report "$verdict $name $detail"
@@ -104,12 +104,12 @@ proc check_map {map_file report_file} {
             }
             continue
         }
-        if {![regexp $row_pattern $line -> name master kind region x y orientation]} {
+        if {![regexp $row_pattern $line -> name master kind region x y orientation use]} {
             lappend bad $line_number
             continue
         }
         lappend names $name
-        set row($name) [list $master $kind $region $x $y $orientation]
+        set row($name) [list $master $kind $region $x $y $orientation $use]
     }
     set verdict [expr {$generator && $header_seen && [llength $names] > 0 && [llength $bad] == 0 ? "PASS" : "FAIL"}]
     result $verdict spares_lines "[llength $names] rows, generator [expr {$generator ? $script : "not named"}],\
@@ -121,7 +121,7 @@ proc check_map {map_file report_file} {
     set turned {}
     set other_master {}
     foreach name [array names row] {
-        lassign $row($name) master kind region x y orientation
+        lassign $row($name) master kind region x y orientation use
         if {![info exists inst_of($name)]} {
             lappend missing $name
             continue
@@ -191,6 +191,31 @@ proc check_map {map_file report_file} {
     set verdict [expr {$counts_ok && [llength $wrong_kind] + [llength $wrong_region] == 0 ? "PASS" : "FAIL"}]
     result $verdict spares_kinds "[join $figures {, }], kind not that of the master: [first_ten $wrong_kind],\
         outside their listed region: [first_ten $wrong_region]"
+
+    # A gate or flop marked in use drives a net, and one marked free drives none.
+    set wrong_use {}
+    set used 0
+    foreach name [array names row] {
+        lassign $row($name) master kind region x y orientation use
+        if {$kind eq "tie" || ![info exists inst_of($name)]} {
+            continue
+        }
+        set driving 0
+        foreach iterm [$inst_of($name) getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set driving 1
+            }
+        }
+        if {$use ne "free"} {
+            incr used
+        }
+        if {$driving != ($use ne "free")} {
+            lappend wrong_use "$name@[expr {$driving ? "driving" : "idle"}]"
+        }
+    }
+    set verdict [expr {[llength $wrong_use] == 0 ? "PASS" : "FAIL"}]
+    result $verdict spares_use "$used marked in use, marked against what the DEF shows: [first_ten $wrong_use]"
     close $::report
 }
 
