@@ -128,7 +128,7 @@ eco1_checks = CHECK_DIR=$(ECO1_CHECK_DIR) CHECKS_DIR=$(ECO1_DIR)/checks
 eco1_views = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FROM=$(ECO1_STAGE_DIR) VIEWS_SLICE_MAP=$(FLOW_DIR)/slice/prach_fe_slices.csv \
              VIEWS_SPARE_LIST=$(SPARE_LIST) VIEWS_SPARE_USED=$(ECO1_STAGE_DIR)/spares_used.csv VIEWS_CONFIG=$(ECO1_CONFIG)
 signoff: eco1 eco1-synth
-	$(MAKE) eco1-unit-tests eco1-layout-report-selftest
+	$(MAKE) eco1-unit-tests eco1-layout-report-selftest eco1-drc-windows-selftest
 	$(MAKE) equivalence-final FINAL_NETLIST=$(eco1_final).v FINAL_REFERENCE=$(ECO1_SYNTH_DIR)/ref_layout.v \
 	  FINAL_STAGES=$(ECO1_SYNTH_DIR)/stages EQCHECK_DIR=$(ECO1_SYNTH_DIR)/eqcheck
 	$(MAKE) check-clock check-clock-gates-selftest CLOCK_DB=$(eco1_final).odb CLOCK_REPORT=$(ECO1_CHECK_DIR)/clock_report.txt \

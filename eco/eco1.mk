@@ -37,7 +37,7 @@ ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
 ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 eco1_synth_vars = SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDE=$(ECO1_SOURCE)/rtl
 
-.PHONY: eco1-synth eco1-equivalence eco1 eco1-function eco1-layout-report-selftest
+.PHONY: eco1-synth eco1-equivalence eco1 eco1-function eco1-layout-report-selftest eco1-drc-windows eco1-drc-windows-selftest
 eco1-synth: $(ECO1_SOURCE)/patches.txt
 	$(MAKE) synth $(eco1_synth_vars)
 
@@ -95,3 +95,14 @@ eco1-layout-report-selftest: $(ECO1_STAGE_DIR)/prach_fe.def
 	  echo "the layout report passed a list of spares in use that is wrong"; exit 1; fi
 	grep "^FAIL spares in use against .*in use but not listed: 1 .*listed but not in use: 1 spare_0_xor2" \
 	  $(ECO1_DIR)/check/layout_report_faulty.txt
+
+# DRC windows over the nets that the ECO rerouted, against the drc runs in ECO1_DRC_RUNS
+ECO1_DRC_RUNS ?= build/signoff/prach_fe-eco1/drc
+eco1-drc-windows: $(ECO1_STAGE_DIR)/prach_fe.def
+	$(PYTHON) flow/eco_windows.py $(FLOW_DIR)/eco/prach_fe.def $(ECO1_STAGE_DIR)/prach_fe.def $(ECO1_DRC_RUNS)
+
+# It must fail when no net differs.
+eco1-drc-windows-selftest: $(FLOW_DIR)/eco/prach_fe.def
+	if $(PYTHON) flow/eco_windows.py $(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/eco/prach_fe.def $(ECO1_DRC_RUNS) \
+	    2> $(ECO1_DIR)/drc_windows_selftest.log; then echo "the window count passed two equal DEFs"; exit 1; fi
+	grep "no net differs" $(ECO1_DIR)/drc_windows_selftest.log

@@ -95,6 +95,29 @@ def drawn_windows(folder):
     raise InputError(f"{report}: the drc check does not say how many windows it drew")
 
 
+def folder_windows(folder, straps=True, listing=False):
+    """The windows of one drc run, and how many were placed by other layers."""
+    paths = sorted(glob.glob(folder + "/window*.gds"))
+    if not paths:
+        raise InputError(f"{folder}: no window GDS files")
+    drawn = drawn_windows(folder)
+    if len(paths) != drawn:
+        raise InputError(f"{folder}: {len(paths)} window GDS files, but the check drew {drawn}")
+
+    # A draw never repeats a window, so two files at one place mean one was misplaced.
+    windows = {}
+    fallback = 0
+    for path in paths:
+        window, placed_by = place(path, straps)
+        if window in windows:
+            raise InputError(f"{path} and {windows[window]} are both placed at {window}")
+        windows[window] = path
+        fallback += placed_by != "strap"
+        if listing:
+            print(f"{path}: column {window[0]}, row {window[1]}, by {placed_by}")
+    return set(windows), fallback, len(paths)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--list", action="store_true", help="print where each window was placed")
@@ -106,26 +129,9 @@ def main():
     runs = {}
     try:
         for folder in args.folders:
-            paths = sorted(glob.glob(folder + "/window*.gds"))
-            if not paths:
-                raise InputError(f"{folder}: no window GDS files")
-            drawn = drawn_windows(folder)
-            if len(paths) != drawn:
-                raise InputError(f"{folder}: {len(paths)} window GDS files, but the check drew {drawn}")
-
-            # A draw never repeats a window, so two files at one place mean one was misplaced.
-            windows = {}
-            fallback = 0
-            for path in paths:
-                window, placed_by = place(path, not args.without_straps)
-                if window in windows:
-                    raise InputError(f"{path} and {windows[window]} are both placed at {window}")
-                windows[window] = path
-                fallback += placed_by != "strap"
-                if args.list:
-                    print(f"{path}: column {window[0]}, row {window[1]}, by {placed_by}")
-            runs[folder] = set(windows)
-            print(f"{folder}: {len(paths)} windows, {len(windows)} distinct, {fallback} placed by other layers")
+            windows, fallback, count = folder_windows(folder, not args.without_straps, args.list)
+            runs[folder] = windows
+            print(f"{folder}: {count} windows, {len(windows)} distinct, {fallback} placed by other layers")
     except (OSError, RuntimeError, InputError) as error:
         print(f"FAIL {error}")
         return 1
