@@ -142,6 +142,7 @@ signoff: eco1 eco1-synth
 	$(MAKE) views views-check $(eco1_views)
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff/signoff_eco1.log
+	$(MAKE) eco1-drc-windows | tee build/signoff/eco1_drc_windows.log
 	tail -1 build/signoff/signoff_eco1.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
