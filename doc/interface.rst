@@ -117,12 +117,19 @@ address  name        dir   reset       bits
 0x0A     DROPS       r     0x00        dropped antenna occasions, saturating at 255
 0x0B     SAT_LO      r     0x00        saturated output values, bits 7:0
 0x0C     SAT_HI      r     0x00        saturated output values, bits 15:8, saturating
+0x0D     SAT_HELD    r     0x00        SAT bits 15:8 as at the last SAT_LO read
+                                           (from release 1.2)
+0x0E     REVISION    r     0x01        register set revision (from release 1.2)
 0x0F     ID          r     0xA7        block identity
 =======  ==========  ====  ==========  ==================================================
 
 Reads of PERIOD to FREQ_3 return the shadow registers. Reads of COMMIT and of
-unused addresses return 0, and writes to read-only or unused addresses do
-nothing. Bit 3 of FORMAT is unused and reads as written.
+the unused addresses 0x10 to 0xFF return 0, and writes to read-only or unused
+addresses do nothing. Bit 3 of FORMAT is unused and reads as written.
+
+SAT_HELD and REVISION were added in release 1.2. In releases 1.0 and 1.1 both
+addresses are unused and read 0, so software tells a release 1.2 block by
+REVISION reading 0x01 before it relies on SAT_HELD.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
@@ -153,6 +160,25 @@ and repeats once the ring has acknowledged and the request has fallen, so the
 ring's copy is at most a few microseconds old. A ring read returns the ring's
 copy.
 
+Reading SAT
+~~~~~~~~~~~
+
+SAT is 16 bits, so it takes two ring reads, and a status transfer can land
+between them. Software reads SAT_LO and then SAT_HELD. The read of SAT_LO
+also takes bits 15:8 of SAT from the same copy in the same cycle, and
+SAT_HELD returns them until the block's next SAT_LO read, so frames to other
+registers or other blocks may come in between. A transfer in the cycle of the
+SAT_LO read lands after both bytes have been taken.
+
+SAT_LO and SAT_HI keep their release 1.1 behaviour. SAT_HI alone follows the
+live copy, which suits a driver that only polls the high byte. Read as a pair
+they can mix two copies. For example, with SAT at 0x00FF when SAT_LO is read
+(0xFF) and at 0x0102 by the time SAT_HI is read (0x01), software assembles
+0x01FF, 253 too high. In the other order it gets 0x0002. SAT_LO then SAT_HELD
+gives 0x00FF in both cases.
+
+After a ring reset SAT_HELD reads 0 until the first SAT_LO read.
+
 Resets
 ------
 
@@ -168,14 +194,14 @@ bit 1 (core was reset) is set and stays set until the core loads a commit. A
 commit whose request is still high when the core leaves reset is loaded at the
 next strobe, as any other. The ring side and its registers are untouched.
 
-A ring reset alone clears the shadow registers, the ring's status copy and the
-ring side of both handshakes. The staging registers have no reset, so they
-cannot change while the core may be loading them. ``ring_out_frame`` is low
-during the reset and until the node has seen ``ring_in_frame`` low for a
-cycle. The core keeps running on its active settings. A commit in flight is
-either completed (if the core had already loaded it) or never loaded (if not);
-after the reset the ring side waits for the acknowledge to be low before it
-accepts a new commit.
+A ring reset alone clears the shadow registers, the ring's status copy,
+SAT_HELD and the ring side of both handshakes. The staging registers have no
+reset, so they cannot change while the core may be loading them.
+``ring_out_frame`` is low during the reset and until the node has seen
+``ring_in_frame`` low for a cycle. The core keeps running on its active
+settings. A commit in flight is either completed (if the core had already
+loaded it) or never loaded (if not); after the reset the ring side waits for
+the acknowledge to be low before it accepts a new commit.
 
 In the first cycle after a reset ends, a port accepts traffic as usual: a
 sample with a strobe in that cycle opens an occasion if the active settings
@@ -195,6 +221,8 @@ commit request and strobe in the same cycle   the request is seen at a later str
                                               has passed the synchronizer
 ring write during a commit in flight          goes to the shadow register only
 COMMIT during a commit in flight              rejected, STATUS bit 2 set, staging unchanged
+status update in the cycle of a SAT_LO read   SAT_LO and SAT_HELD both from the copy before
+                                              it, the new copy from the next read on
 occasion finds its region busy                not captured for that antenna, one drop counted
 opening strobe while capturing                no occasion, one drop per antenna counted
 engine queue full at occasion end             that engine's antennas dropped and counted
