@@ -387,7 +387,10 @@ and ``nco_mixer`` takes samples only while it is high.
 
 Settings travel as one 63-bit word: PERIOD [7:0], RATE [9:8], SHORT [10],
 REPS [14:11], SKIP [30:15], FREQ [62:31]. Status travels as 25 bits: the core
-reset flag [0], DROPS [8:1], SAT [24:9].
+reset flag [0], DROPS [8:1], SAT [24:9]. The ring node keeps the last word it
+received as its status copy. From release 1.2 a read of SAT_LO also holds bits
+24:17 of that copy for SAT_HELD, so that SAT can be read whole (see the
+interface specification, section Reading SAT).
 
 Sample streams
 ~~~~~~~~~~~~~~
@@ -479,13 +482,15 @@ test mode (``scan_mode`` high) the pin drives the reset directly.
 
 Every flop is a scan flop. Eight chains are stitched by location, seven on
 ``core_clk`` and one on ``ring_clk``, so no chain crosses a clock. The two
-stages of a synchronizer are stitched one after the other, and every chain
-ends on an ordinary flop. Clock gates (``clock_gate``, with ``scan_en`` as the
-test enable) sit on the CIC state and the NCO phase of each antenna, the filter
-array's input queues and MAC array, the engine, the configuration registers,
-the FIFOs of ``seq_capture`` and ``bin_out`` and each SRAM, 100 in all, two of
-them on ``ring_clk``. The mode ``shift`` times scan shift at 200 MHz on both
-clocks.
+stages of a synchronizer are stitched one after the other, and every chain ends
+on an ordinary flop. In release 1.2 the eight SAT_HELD flops, which are spare
+flops, join the ``ring_clk`` chain between ``status_copy[12]`` and
+``status_copy[9]``, so that chain holds 183 flops. Clock gates (``clock_gate``,
+with ``scan_en`` as the test enable) sit on the CIC state and the NCO phase of
+each antenna, the filter array's input queues and MAC array, the engine, the
+configuration registers, the FIFOs of ``seq_capture`` and ``bin_out`` and each
+SRAM, 100 in all, two of them on ``ring_clk``. The mode ``shift`` times scan
+shift at 200 MHz on both clocks.
 
 The SRAMs' Liberty charges 1.345 pJ on every clock edge, whatever ``ce_in``
 says, while the chip enable is high in only 1.8% of the workload's cycles for a
@@ -661,15 +666,17 @@ each delay-line macro.
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan fixes only the macros, the taps and the 624 sliced registers,
-and the spares stage adds 570 fixed spare cells for metal-only ECOs (see the
-integration notes, section Spare cells). The
-placer puts everything else, and the table shows where each unit ended up in
-the signed-off layout (commit ``b516e19``, see the run record Placement of the
-units and the clock tree). The figures are cells without taps and fill, grouped
-by the RTL path in their instance names, and their area. ``make layout-report``
-writes them from the routed database, split by channel and by the strips above
-and below each pair of buffers.
+The floorplan fixes only the macros, the taps and the 624 sliced registers, and
+the spares stage adds 570 fixed spare cells for metal-only ECOs (see the
+integration notes, section Spare cells). Release 1.2 is such an ECO of the
+release 1.1 layout (ECO 1), which takes 61 of them for SAT_HELD and REVISION
+and leaves every cell where it stood. The placer puts everything else, and the
+table shows where each unit ended up in the signed-off layout (commit
+``b516e19``, see the run record Placement of the units and the clock tree). The
+figures are cells without taps and fill, grouped by the RTL path in their
+instance names, and their area. ``make layout-report`` writes them from the
+routed database, split by channel and by the strips above and below each pair
+of buffers.
 
 ==============  ======  ======  ===========================================
 region          cells   um2     content
@@ -767,7 +774,10 @@ mostly on M3 and M4 (2.4 mm of M2, 6.7 mm of M3, 6.7 mm of M4, 3.1 mm of M5 and
 from the port covers 439 um to a flop and 465 um to a macro.
 
 ``ring_clk`` enters on the north edge above B1. Its tree has four levels, 18
-buffers and two clock gates, most of them in c1, for 175 flops.
+buffers and two clock gates, most of them in c1, for 175 flops. In release
+1.2 it also clocks the eight SAT_HELD flops on five of its leaves, which
+raised its skew at SS from 14.8 to 23.6 ps and its insertion to 214.0 ps
+(ECO 1 stage).
 
 ``make check-clock`` reads the late arrivals, derate included, at every flop
 and macro clock pin of the routed database with its own extraction. It also
