@@ -339,3 +339,143 @@ or run that covers it.
        spares stage's list at the end.
      - ``make layout-report`` (spare check) and
        ``make layout-report-selftest``
+
+Release 1.1 and the release 1.2 plan
+------------------------------------
+
+Release 1.1 as built, and the plan for release 1.2 (a metal-only ECO of the
+release 1.1 layout and a corrected hand-off SDC), were read for cases that
+would break the block or its sign-off. Each finding below changed the plan
+before the work, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - SAT is read as two ring reads, SAT_LO (0x0B) and SAT_HI (0x0C), each
+       from the live status copy, which every status transfer refreshes.
+       With the count at 0x00FF when SAT_LO is read (0xFF) and at 0x0102
+       before SAT_HI is read (0x01), software assembles 0x01FF, 253 too
+       high, or 0x0002 in the other order.
+     - serious
+     - SAT_LO and SAT_HI are unchanged. A SAT_LO read holds the high byte of
+       the same copy in the same cycle, a new read-only register SAT_HELD
+       (0x0D) returns it, and REVISION (0x0E) reads 0x01 (interface
+       specification, section Reading SAT). The change is made on spare
+       cells of the release 1.1 layout (ECO 1).
+     - the ring node's SAT read bench, which fails on the release 1.1 RTL
+       and passes on the patched one (run record SAT read test of ECO 1),
+       and ``make equivalence-final`` and the sign-off's ``equiv`` on the
+       ECO netlist
+   * - R30
+     - The hand-off SDC ties the port delays to one register's clock pin, so
+       the views' own session launches from that pin's early arrival and
+       reads -4.5 ps of hold at ``scan_in[2]``, where sign-off reads
+       +28.8 ps. One SDC also serves both corners, though the mean clock
+       arrival is 232.1 ps at SS and 138.7 ps at FF.
+     - serious
+     - The port budgets refer to the clock as sign-off counts it at each
+       corner, and the views check compares every port path with sign-off
+       within a stated tolerance.
+     - ``make views-check``, path by path against sign-off, and its
+       self-test (run record Hand-off SDC)
+   * - R31
+     - Changing the RTL in place makes the identical base impossible. make
+       synthesizes the new RTL, so the base is a new implementation whose
+       DEF differs from release 1.1's. With the RTL kept at release 1.1
+       instead, the equivalence reference is the old RTL and the proof of
+       the ECO fails.
+     - serious
+     - The RTL, the testbench and the flow scripts stay at release 1.1
+       (``b45f6a5``), so make rebuilds its layout. The change is a set of
+       patches in ``eco/eco1`` that make applies to a copy in
+       ``build/eco1/source``. The copy is synthesized on its own as the
+       reference of the ECO's proofs, and has a sign-off configuration of
+       its own whose frozen table holds the release 1.1 layout.
+     - ``make eco1``, which stops unless the rebuilt base DEF has release
+       1.1's MD5, the sign-off's frozen check (placement, base layers, pins,
+       pin order and outline pass, ECO 1 stage), and
+       ``make equivalence-final`` and ``equiv`` on the ECO netlist
+   * - R32
+     - A changed top-level testbench no longer matches the locked copy, so
+       ``make lock``, ``make function`` and the sign-off's lock check fail.
+     - serious
+     - ``tb/`` stays as locked. The testbench change is one of ECO 1's
+       patches and is applied to the copy only.
+     - ``make lock`` and the sign-off's ``lock`` under the ECO
+       configuration (``make eco1-function``) in CI, and ``lock`` in the
+       release run (run record Release 1.2)
+   * - R33
+     - A SAT_HI that returned a captured byte would break existing
+       software. Read HI then LO, with the count going from 0x00FF to 0x0305
+       between polls, it gives 0x0005, and a driver that polls SAT_HI alone
+       reads 0 for ever.
+     - serious
+     - SAT_HI keeps its behaviour, and the held byte has an address of its
+       own (SAT_HELD).
+     - the SAT read bench: both read orders give release 1.1's values, and
+       SAT_HI polled alone follows the live copy after every transfer (run
+       record SAT read test of ECO 1)
+   * - R34
+     - The bar for the hand-off SDC, the views' timing within a few
+       picoseconds of sign-off, cannot be met by any SDC, because the views'
+       session leaves out sign-off's parasitic corners (setup 75.7 against
+       84.7 ps on internal paths).
+     - serious
+     - Each port path is compared with sign-off's slack on the same path
+       within a stated tolerance. The gap on internal paths stays
+       documented (integration notes, section Views).
+     - ``make views-check``, path by path (run record Hand-off SDC)
+   * - R35
+     - The scan shift check reads the stitch stage's chain file. With eight
+       spare flops in the ring chain that file is eight flops short, so the
+       check fails and ``make signoff`` stops.
+     - minor
+     - ECO 1 writes its own chain file, with 183 flops in chain 7, and the
+       base's file stays as it is.
+     - ``make scan-shift`` on the ECO netlist with the ECO's chain file, 8
+       chains and 0 mismatches. With the base's file chain 7 fails, with
+       ``scan_out`` at x from cycle 175 (ECO 1 stage).
+   * - R36
+     - Few spare flops stand near the ring node, and loading a ring leaf
+       delays the sinks already on it, which threatens hold into the new
+       flops and along the chain.
+     - minor
+     - Every ring path is timed again, and hold is met with spare buffers
+       only. The held flops stand 19 to 93 um from the ring node on leaves
+       2, 3, 4, 5 and 7, and one spare buffer delays the chain's link into
+       ``status_copy[4]``.
+     - timing of every ring path through the new logic in both modes on
+       our extraction, setup at least 4.3 ns at SS and hold at least
+       19.1 ps at FF (ECO 1 stage), and sign-off's slack at SS and FF in
+       both modes (run record Release 1.2)
+   * - R37
+     - The unit bench does not count for sign-off's mutants, and an extra
+       bench does not count at a release, so a mutant that survives in the
+       new logic cannot be answered there.
+     - minor
+     - The top-level testbench's patch reads REVISION, and SAT as SAT_LO
+       then SAT_HELD, in every run, and its ``ring_reset`` run writes 0x0D
+       and 0x0E and reads SAT_HELD after a ring reset. A survivor in the
+       new logic is answered with a top-level case that saturates, or listed
+       with its reason while the release bars hold.
+     - sign-off's mutants under the ECO configuration (run record
+       Release 1.2)
+   * - R38
+     - "An undecided point fails" cannot hold for sign-off's ``rtl`` check,
+       which leaves undecided points to random runs by design, and the
+       plan's list of frozen figures left out ``cells_removed``.
+     - minor
+     - An undecided point fails ``make equivalence-final`` and sign-off's
+       ``equiv``, and ``rtl`` keeps its documented behaviour.
+       ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` are goals of 0 in the ECO's configuration.
+     - the release record's frozen figures (run record Release 1.2). On the
+       ECO 1 stage they read 0 cells added, removed, resized and moved, and
+       122 nets routed again.
