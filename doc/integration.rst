@@ -284,9 +284,11 @@ made in the metal layers alone, with every cell where it stands. The spares
 stage places them after the scan chains are stitched and before detailed
 placement, in 60 clusters. A cluster stands in one row and holds one gate of
 each kind below, a ``TIELOx1`` in its middle that ties every input of the
-cluster low, and, in every second cluster, a spare flop at its east end. Every
-gate and flop output is left open. The cells are fixed in place, so detailed
-placement and the ECO rounds move the logic around them.
+cluster low, and, in every second cluster, a spare flop at its east end. A
+spare's output is left open until an ECO takes it into use. The cells are
+fixed in place, so detailed placement and the flow's ECO rounds move the
+logic around them. Release 1.2 has taken 61 of them (see ECO 1 in release
+1.2).
 
 =========================  ===============================  ======
 master                     function                         count
@@ -337,11 +339,11 @@ cells are named ``spare_<n>_<function>``, for example ``spare_20_nand2``,
 
 The gates, the ties and the tie nets are dont_touch, so repair and the ECO
 rounds leave them alone. The flops are not, because the tree builder stops
-on a dont_touch flop. Their ``CLK``, ``D``, ``SI`` and ``SE`` pins are tied low
-like the gates' inputs, so no clock reaches them and they hold no state that
-matters. Sign-off reads their clock pins as constant, and its ``clocks``
-and ``constrained`` checks count no register without a clock and no
-unconstrained endpoint on them (run record Spare cells).
+on a dont_touch flop. A free flop has its ``CLK``, ``D``, ``SI`` and ``SE``
+pins tied low like the gates' inputs, so no clock reaches it and it holds no
+state that matters. Sign-off reads the free flops' clock pins as constant,
+and its ``clocks`` and ``constrained`` checks count no register without a
+clock and no unconstrained endpoint on them (run record Spare cells).
 
 ``prach_fe_spares.csv`` lists every spare with its site in the routed
 database. Its first line names the script and the sources that it was
@@ -358,22 +360,32 @@ column              content
 ``x_um``, ``y_um``  lower-left corner of the placed cell, in um from the
                     block's lower-left corner
 ``orientation``     ``R0`` or ``MX`` (``N`` or ``FS`` in DEF)
+``use``             the function that an ECO gave the spare, from the ECO's
+                    list of the spares it takes, or ``free``
 ==================  ==========================================================
 
-For example, the line
+For example, the lines
 
 .. code-block:: text
 
-    spare_20_nand2,NAND2x1_ASAP7_75t_L,gate,south,239.112,9.450,MX
+    spare_20_nand2,NAND2x1_ASAP7_75t_L,gate,south,239.112,9.450,MX,free
+    spare_15_sdfh,SDFHx1_ASAP7_75t_L,flop,south,125.064,9.450,MX,sat_held[0]
 
-places the NAND2 of cluster 20 in the south strip, below buffer 7, flipped.
-``make views-check`` reads the map back against the DEF of the routed
-database. It passes only when every line parses, every spare is at its
-listed site and orientation and on its listed master, the map names every
-spare of the DEF once, and the kinds, regions and counts agree with the
-flow's settings and the floorplan. ``make layout-report`` fails when a spare
-that the spares stage placed is missing from the database, is on another
-master or has an input on no net or an undriven net.
+of the release 1.2 map place the NAND2 of cluster 20 in the south strip,
+below buffer 7, flipped and free, and the flop of cluster 15, which holds
+bit 0 of SAT_HELD. ``make views-check`` reads the map back against the DEF of
+the routed database. It passes only when every line parses, every spare is at
+its listed site and orientation and on its listed master, the map names every
+spare of the DEF once, the kinds, regions and counts agree with the flow's
+settings and the floorplan, and every gate or flop marked in use drives a net
+while every one marked free drives none. Its self-test flips the use of one
+spare (``use_flipped``) and must see the check fail. ``make layout-report``
+fails when a spare that the spares stage placed is missing from the
+database, is on another master or has an input on no net or an undriven net.
+It counts the spares in use and free by kind, and, given an ECO's list of the
+spares it takes (``SPARES_USED``), fails when the spares in use differ from
+that list. ``make eco1-layout-report-selftest`` feeds it a list that leaves
+out one spare in use and names a free one, and the report must fail on both.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -383,11 +395,11 @@ near x = 130 um, y = 110 um in channel c1:
 
 .. code-block:: text
 
-    awk -F, '$2 ~ /^NAND2/ { d = ($5 > 130 ? $5 - 130 : 130 - $5) + ($6 > 110 ? $6 - 110 : 110 - $6);
-        print d, $1, $4 }' build/views/prach_fe_spares.csv | sort -n | head -3
+    awk -F, '$2 ~ /^NAND2/ && $8 == "free" { d = ($5 > 130 ? $5 - 130 : 130 - $5) + ($6 > 110 ? $6 - 110 : 110 - $6);
+        print d, $1, $4 }' build/eco1/views/prach_fe_spares.csv | sort -n | head -3
 
-On the views of the run record, this names ``spare_47_nand2`` in c1, 16.2 um
-away, then ``spare_48_nand2`` at 26.4 um.
+On the release 1.2 map this names ``spare_47_nand2`` in c1, 16.2 um away,
+then ``spare_48_nand2`` at 26.4 um, the same two as on release 1.1's.
 
 A metal-only ECO then takes the spare's inputs that it needs off the
 cluster's tie net, wires them and the output to the logic being fixed, and
@@ -396,24 +408,120 @@ wires of the touched nets removed, a detailed route). An input that the fix
 does not use stays on the tie where a low level suits it, such as ``B`` of an
 AO21 used as an AND2. Where it needs a high level, such as ``B`` of an OA21
 used as an OR2 or the second input of a NAND2 used as an inverter, the
-cluster's spare inverter gives one, since its input is tied low. Every cell
-keeps its site, so the base layers do not change. The fixed block must then be timed again in both modes, and
-``make layout-report`` counts the spares whose outputs now drive a net as in
-use.
+cluster's spare inverter gives one, since its input is tied low. Tying both
+``A`` inputs of an OA21 to one net makes an AND2, and of an AO21 an OR2, with
+no high level at all. Every cell keeps its site, so the base layers do not
+change. The fixed block must then be timed again in both modes. The ECO
+should also write the list of the spares that it takes, with their
+functions, so that ``make layout-report`` can hold the spares in use to it
+and the views can mark them.
 
 A spare flop needs more care:
 
-- It is on no scan chain. The stitch stage and the floorplan check skip the
-  ``spare_`` names, so the chains and their lengths stay as they are, and
-  scan neither loads nor observes a spare flop that an ECO takes into use.
-  Its ``SE`` and ``SI`` stay on the tie.
+- A free spare flop is on no scan chain, because the stitch stage and the
+  floorplan check skip the ``spare_`` names. An ECO that takes one into use
+  puts it on a chain of its own clock, or scan neither loads nor observes
+  it. It wires ``SE`` from the nearest net of the scan enable, ``SI`` from
+  the flop before it, and the next flop's ``SI`` from the new flop's ``QN``.
+  The chains then differ from the stitch stage's, so the ECO writes a chain
+  file of its own for ``make scan-shift``, and the base's file is left as it
+  is.
 - Its clock pin is tied, so the ECO must cut ``CLK`` from the tie net and
-  wire it from a leaf of the clock tree: the nearest leaf net that clocks
-  the registers around the fixed logic, of the same clock and behind the
-  same clock gate, so that the new flop is clocked with them. Its hold and
-  the leaf's slew must then be checked.
+  wire it from a leaf net of the clock tree that clocks the registers around
+  the fixed logic, of the same clock and behind the same clock gate, if
+  any. Every new sink loads its leaf and delays the sinks already on it, so
+  the tree's skew, the leaf's slew and the hold of the paths around the leaf
+  must be checked again.
+- The ECO may add no cell, so a path short of hold is delayed with a spare
+  buffer, the only delay it has.
 - ``SDFHx1`` has only an inverted output, so the logic that it feeds takes
   ``QN``, or the spare inverter of the same cluster.
+
+ECO 1 in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds SAT_HELD and REVISION to the ring node (see the interface
+specification, section Reading SAT) as a metal-only ECO of the release 1.1
+layout. It takes 61 spares from 15 of the 60 clusters, 53 gates and 8 flops,
+43 of them in the south strip around the ring node, and leaves 427 gates and
+22 flops free. ``eco/eco1/changes.txt`` lists every spare that it takes, with
+its function and the net on each pin, and every pin of the frozen design
+that it moves to another net.
+
+=============================================  ======================================
+function                                       spares
+=============================================  ======================================
+held flops ``sat_held[7:0]``                   8 SDFHx1
+hold or load of each bit, inverted             8 AO22
+next state of each bit, with the ring reset    8 NOR2
+true value of each bit                         8 INV
+each bit into the read data                    8 AO21
+read strobe and address decode                 7 NOR2, 3 NAND2, 8 OA21 as AND2, 1 INV
+REVISION bit 0                                 1 AO21 as OR2
+hold delay on the ring chain                   1 BUFx2
+=============================================  ======================================
+
+The held flops are those of clusters 15, 17, 51, 47, 41, 1, 13 and 23, in bit
+order. Each held bit is a 2:1 mux on inverted values. The AO22 passes the
+status copy's ``QN`` on a SAT_LO read and the flop's own ``QN`` otherwise, the
+NOR2 with the ring reset gives ``D``, the INV gives the true value, and the
+AO21 ORs it into the ``D`` of ``ring_out_data`` when SAT_HELD is read. The
+decode builds the read strobe from the ring node's frame flops and the frame
+marker, and takes the address from ``ring_out_data``, as the RTL does.
+
+``make eco1`` starts from the rebuilt release 1.1 database, and stops unless
+its DEF has the MD5 of the signed-off one. It rewires the spares, removes the
+wires of every touched net and routes them again, and fails if any cell was
+added, removed, moved, turned or resized. On the ECO 1 stage the router ended
+with 0 violations, and sign-off's frozen check found placement, base layers,
+pins, pin order and outline unchanged, 0 cells added, removed, moved or
+resized, and 122 nets routed again.
+
+The held flops stand 19 to 93 um from the ring node. Their clock pins hang
+on leaves 2, 3, 4, 5 and 7 of the ``ring_clk`` tree, and none on leaf 0,
+which feeds the ring's two clock gates. The new sinks raised the tree's skew
+at SS from 14.8 to 23.6 ps, at an insertion of 214.0 ps, against the
+specification's 80 and 350 ps. The farthest held flop's clock pin sees 65 ps
+of slew at SS.
+
+The held flops join chain 7 on ``ring_clk`` between ``status_copy[12]`` and
+``status_copy[9]``, in bit order, each with ``SE`` from the nearest scan
+enable net. The ECO's chain file (``build/eco1/flow/eco1/prach_fe_chains.csv``)
+holds 183 flops in chain 7. ``make scan-shift`` on the ECO netlist with that
+file passed all 8 chains with 0 mismatches. With the base's file, chain 7
+failed, with ``scan_out`` at x from cycle 175.
+
+One spare buffer, ``spare_15_buf``, delays the chain's link from
+``status_copy[15]`` into ``status_copy[4]`` for hold, and that link reads
+28.6 ps of hold at FF. On our own extraction (``make eco1``) the ECO database
+reads, in the functional mode, setup +75.7 ps at SS and hold +17.0 ps at SS
+and +12.9 ps at FF, and in shift setup +1,796.7 ps at SS and hold +12.9 ps at
+FF. The ring paths through the new logic have at least 4.3 ns of setup at SS
+and 19.1 ps of hold at FF (ECO 1 stage). Sign-off's figures are in the run
+record Release 1.2.
+
+On the ECO database ``make layout-report`` counts 61 spares in use and 509
+free, and finds the ones in use to be exactly those of the ECO's list
+(``build/eco1/flow/eco1/spares_used.csv``). ``make equivalence-final``
+checks the ECO netlist against the synthesis of the patched RTL and fails on
+an undecided point. Its result is in the run record Release 1.2.
+
+``make signoff`` builds the views of release 1.2 into ``build/eco1/views`` as
+one of its steps, while ``make signoff-base`` builds those of release 1.1
+into ``build/views``. To build the release 1.2 views alone after ``make
+eco1``, give ``make views`` the ECO's variables as the signoff target does:
+
+.. code-block:: text
+
+    make views views-check VIEWS_DIR=build/eco1/views VIEWS_FROM=build/eco1/flow/eco1 \
+        VIEWS_SLICE_MAP=build/flow/slice/prach_fe_slices.csv \
+        VIEWS_SPARE_LIST=build/flow/spares/prach_fe_spares.csv \
+        VIEWS_SPARE_USED=build/eco1/flow/eco1/spares_used.csv \
+        VIEWS_CONFIG=signoff/prach_fe_eco1.toml
+
+The slice map and the spares stage's list are the base's, because the ECO
+moved no cell. The views' netlist then holds the new logic, and the spare map
+marks the 61 spares in use with their functions.
 
 Power
 -----
@@ -445,6 +553,7 @@ low (see the interface specification, section Resets). In functional mode
    ``ring_out_frame`` low until then, so one low cycle at the start of the
    ring lets every block join.
 4. Read ``ID`` (0xA7) from each block to see that the ring is whole.
+   ``REVISION`` reads 0x01 on a block of release 1.2 and 0 on earlier ones.
 5. Write ``PERIOD``, ``FORMAT``, ``SKIP_LO``, ``SKIP_HI`` and ``FREQ_0`` to
    ``FREQ_3``, then write ``COMMIT``.
 6. The block loads the new settings at the first strobe that finds the commit
@@ -517,5 +626,5 @@ abstract has not been placed in a top and routed to, the supply alignment
 above has not been tried with a top grid, and the views were not compared with
 flat timing of the block inside a top. No top's placer has read the slice
 map. The GDS is the ECO's, as handed to sign-off, and its DRC, LVS and IR
-drop are judged there, not by the views check. No ECO has taken a spare cell
-yet, so the steps under Using a spare have not been tried on this block.
+drop are judged there, not by the views check. ECO 1 is the only ECO so far
+that has followed the steps under Using a spare on this block.
