@@ -18,6 +18,9 @@ foreach corner $::corners {
 constraints_on_wires $spef_files
 summarize_stage $stage summary_$mode.txt
 
+# slew and capacitance against the libraries' and the SDC's limits
+report_check_types -max_slew -max_capacitance -violators > [file join $directory electrical_$mode.rpt]
+
 # every path through the new logic, the ring_clk ends, and the worst of each kind
 set new_nets [get_nets eco1_*]
 set report [file join $directory paths_$mode.rpt]
