@@ -129,8 +129,7 @@ eco1_views = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FROM=$(ECO1_STAGE_DIR) VIEWS_SLIC
              VIEWS_SPARE_LIST=$(SPARE_LIST) VIEWS_SPARE_USED=$(ECO1_STAGE_DIR)/spares_used.csv VIEWS_CONFIG=$(ECO1_CONFIG)
 signoff: eco1 eco1-synth
 	$(MAKE) eco1-unit-tests eco1-layout-report-selftest eco1-drc-windows-selftest
-	$(MAKE) equivalence-final FINAL_NETLIST=$(eco1_final).v FINAL_REFERENCE=$(ECO1_SYNTH_DIR)/ref_layout.v \
-	  FINAL_STAGES=$(ECO1_SYNTH_DIR)/stages EQCHECK_DIR=$(ECO1_SYNTH_DIR)/eqcheck
+	$(MAKE) eco1-equivalence-final eco1-equivalence-final-selftest
 	$(MAKE) check-clock check-clock-gates-selftest CLOCK_DB=$(eco1_final).odb CLOCK_REPORT=$(ECO1_CHECK_DIR)/clock_report.txt \
 	  GATE_FAULT_DEF=$(eco1_final).def $(eco1_checks)
 	$(MAKE) layout-report layout-report-selftest LAYOUT_REPORT_DEF=$(eco1_final).def SPARES_USED=$(ECO1_STAGE_DIR)/spares_used.csv \

@@ -106,3 +106,32 @@ eco1-drc-windows-selftest: $(FLOW_DIR)/eco/prach_fe.def
 	if $(PYTHON) flow/eco_windows.py $(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/eco/prach_fe.def $(ECO1_DRC_RUNS) \
 	    2> $(ECO1_DIR)/drc_windows_selftest.log; then echo "the window count passed two equal DEFs"; exit 1; fi
 	grep "no net differs" $(ECO1_DIR)/drc_windows_selftest.log
+
+# The ECO's proof reads a copy of its netlist in which each held flop carries the
+# name of its register, with the patched synthesis as the guide. Without the
+# names the proof found no partner for the held flops and gave no answer.
+ECO1_PROOF_DIR = $(ECO1_DIR)/proof
+ECO1_PROOF_NETLIST = $(ECO1_PROOF_DIR)/prach_fe.v
+eco1_proof_names = $(PYTHON) flow/eco_proof_names.py $(1) eco/eco1/changes.txt 'u_cfg_ring/' '$$_SDFFE_PP0P_' $(2)
+eco1_final_proof = FINAL_REFERENCE=$(ECO1_SYNTH_DIR)/ref_layout.v FINAL_STAGES=$(ECO1_SYNTH_DIR)/stages
+
+$(ECO1_PROOF_NETLIST): $(ECO1_STAGE_DIR)/prach_fe.v eco/eco1/changes.txt flow/eco_proof_names.py
+	mkdir -p $(@D)
+	$(call eco1_proof_names,$<,$@)
+
+.PHONY: eco1-equivalence-final eco1-equivalence-final-selftest
+eco1-equivalence-final: $(ECO1_PROOF_NETLIST) eco1-synth
+	$(MAKE) equivalence-final FINAL_NETLIST=$(ECO1_PROOF_NETLIST) $(eco1_final_proof) EQCHECK_DIR=$(ECO1_SYNTH_DIR)/eqcheck
+
+# The names only guide the search: a copy with the names of two held flops
+# swapped must not be proved.
+eco1-equivalence-final-selftest: $(ECO1_PROOF_NETLIST) eco1-synth
+	sed -e 's/\\u_cfg_ring\/sat_held\[0\]\$$_SDFFE_PP0P_ /SWAPPED /' \
+	    -e 's/\\u_cfg_ring\/sat_held\[1\]\$$_SDFFE_PP0P_ /\\u_cfg_ring\/sat_held[0]$$_SDFFE_PP0P_ /' \
+	    -e 's/SWAPPED /\\u_cfg_ring\/sat_held[1]$$_SDFFE_PP0P_ /' $(ECO1_PROOF_NETLIST) > $(ECO1_PROOF_DIR)/swapped.v
+	test $$(grep -c 'sat_held\[[01]\]\$$_SDFFE_PP0P_  (' $(ECO1_PROOF_DIR)/swapped.v) -eq 2
+	! cmp -s $(ECO1_PROOF_NETLIST) $(ECO1_PROOF_DIR)/swapped.v
+	if $(MAKE) equivalence-final FINAL_NETLIST=$(ECO1_PROOF_DIR)/swapped.v $(eco1_final_proof) \
+	    EQCHECK_DIR=$(ECO1_SYNTH_DIR)/eqcheck_swapped > $(ECO1_PROOF_DIR)/swapped.log 2>&1; then \
+	  echo "the proof passed a netlist with two held flops' names swapped"; exit 1; fi
+	grep "^not proved: verdict\|eqcheck failed with exit code" $(ECO1_PROOF_DIR)/swapped.log
