@@ -5,7 +5,7 @@ ECO1_SOURCE = $(ECO1_DIR)/source
 ECO1_PATCHES = $(wildcard eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/unit.patch)
 ECO1_ORIGINALS = $(shell find rtl tb tests/unit -type f) design.json
 
-.PHONY: eco1-source eco1-unit-tests
+.PHONY: eco1-source eco1-unit-tests eco1-unit-tests-before
 
 eco1-source: $(ECO1_SOURCE)/patches.txt
 
@@ -31,3 +31,20 @@ $(ECO1_SOURCE)/patches.txt: $(ECO1_PATCHES) $(ECO1_ORIGINALS) eco/eco1.mk
 # the patched ring node's unit testbench
 eco1-unit-tests: $(ECO1_SOURCE)/patches.txt
 	bash $(ECO1_SOURCE)/tests/unit/cfg/run.sh
+
+# The SAT read test on the release 1.1 RTL, with the test patch alone, must fail
+# on the SAT_LO and SAT_HELD pair. Any other failure, or none, fails this target.
+ECO1_BEFORE = $(ECO1_DIR)/before
+ECO1_BEFORE_PATCHES ?= eco/eco1/unit.patch
+ECO1_BEFORE_LOG = $(ECO1_BEFORE)/build/unit/cfg/sat_read.log
+eco1-unit-tests-before: $(ECO1_BEFORE_PATCHES) $(ECO1_ORIGINALS)
+	rm -rf $(ECO1_BEFORE)
+	mkdir -p $(ECO1_BEFORE)/tests
+	cp -r rtl tb $(ECO1_BEFORE)/
+	cp -r tests/unit $(ECO1_BEFORE)/tests/
+	for patch in $(ECO1_BEFORE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_BEFORE) < $$patch || exit 1; \
+	done
+	if bash $(ECO1_BEFORE)/tests/unit/cfg/run.sh > $(ECO1_BEFORE)/run.log 2>&1; then \
+	  echo "the unit tests passed on the release 1.1 RTL"; exit 1; fi
+	grep -m 3 "FAIL at .*: SAT_LO then SAT_HELD read" $(ECO1_BEFORE_LOG)
