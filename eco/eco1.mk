@@ -5,7 +5,7 @@ ECO1_SOURCE = $(ECO1_DIR)/source
 ECO1_PATCHES = $(wildcard eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/unit.patch)
 ECO1_ORIGINALS = $(shell find rtl tb tests/unit -type f) design.json
 
-.PHONY: eco1-source eco1-unit-tests eco1-unit-tests-before
+.PHONY: eco1-source eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest
 
 eco1-source: $(ECO1_SOURCE)/patches.txt
 
@@ -31,6 +31,10 @@ $(ECO1_SOURCE)/patches.txt: $(ECO1_PATCHES) $(ECO1_ORIGINALS) eco/eco1.mk
 # the patched ring node's unit testbench
 eco1-unit-tests: $(ECO1_SOURCE)/patches.txt
 	bash $(ECO1_SOURCE)/tests/unit/cfg/run.sh
+
+# the SAT read bench on faulty copies of the held byte and REVISION
+eco1-unit-tests-selftest: $(ECO1_SOURCE)/patches.txt
+	bash $(ECO1_SOURCE)/tests/unit/cfg/sat_selftest.sh
 
 # The SAT read test on the release 1.1 RTL, with the test patch alone, must fail
 # on the SAT_LO and SAT_HELD pair. Any other failure, or none, fails this target.
