@@ -44,7 +44,7 @@
  capture window. The window's last sample completes the capture's last output
 --- a/tb/prach_fe_runs.svh
 +++ b/tb/prach_fe_runs.svh
-@@ -203,7 +203,13 @@
+@@ -203,7 +203,14 @@
          for (int r = 2; r < 8; r++)
              expect_read(8'(r), 8'h00, "settings after reset");
          expect_read(REG_COMMIT, 8'h00, "COMMIT");
@@ -52,6 +52,7 @@
 +        expect_read(REG_SAT_HELD, 8'h00, "SAT_HELD after reset");
 +        expect_read(REG_REVISION, 8'h01, "REVISION");
 +        expect_read(8'h10, 8'h00, "unused address");
++        expect_read(8'h8E, 8'h00, "REVISION with bit 7 set");
 +        ring_write(REG_SAT_HELD, 8'h55);
 +        ring_write(REG_REVISION, 8'hAA);
 +        expect_read(REG_SAT_HELD, 8'h00, "SAT_HELD after a write");
@@ -59,7 +60,7 @@
          ring_write(REG_FORMAT, 8'h2B);
          expect_read(REG_FORMAT, 8'h2B, "FORMAT with bit 3");
          ring_write(REG_ID, 8'h55);
-@@ -273,7 +279,10 @@
+@@ -273,7 +280,10 @@
          configure(A1, 8'd1);
          ring_write(REG_COMMIT, 8'h01);
          expect_read(REG_STATUS, 8'h01, "commit in flight");
