@@ -94,6 +94,82 @@ That copy is not kept. It shows that offset 2 does land in the read's own
 cycle, and the SAT_LO checks at offsets 1 and 2, which expect the new and the
 old low byte, pass only if the bench's count of edges is right.
 
+Faulty copies
+-------------
+
+``make eco1-unit-tests-selftest`` writes eleven faulty copies of the patched
+``cfg_ring.v`` and runs the SAT bench on each. It passes only if the bench
+passes on the ring node as it is and fails on every copy, and it did (3.5
+minutes). The last column comes from the patched top-level testbench, built as
+the sign-off builds it with each faulty ring node in turn, and its eleven
+runs. That was done by hand, and its script is not kept.
+
+===============  ===========================================  ==========  ====================
+fault            change                                       SAT bench   top-level runs
+                                                              failures    that fail
+===============  ===========================================  ==========  ====================
+held_live        SAT_HELD reads the live high byte            45          none
+held_never       no read loads the byte                       57          none
+held_any_read    every read loads it                          3           none
+held_any_frame   any data byte at 0x0B loads it               1           none
+held_low_nibble  SAT_LO decoded on address bits 3:0           1           none
+held_newest      the new word's byte in the copy's cycle      1           none
+held_late        loaded one cycle after the read              1           none
+held_no_reset    no reset                                     5           none
+held_written     a write to 0x0D loads it                     1           ring_reset
+revision_value   REVISION reads 0x03                          2           all eleven
+revision_alias   0x8E reads as REVISION                       1           ring_reset
+===============  ===========================================  ==========  ====================
+
+The top-level runs read SAT_HELD only while SAT is 0, so a fault that changes
+which byte is held, or when, cannot show there. The bench starts from zeros in
+the sign-off, so a lost reset of the byte does not show either. revision_alias
+passed all eleven runs at first, and ring_reset now reads 0x8E and fails on
+it (checked on that run alone).
+
+Top-level testbench
+-------------------
+
+The patched testbench reads REVISION and SAT_HELD in every run after the
+resets, reads SAT as SAT_LO and then SAT_HELD, with the live SAT_HI read after
+them not lower, and in ring_reset writes to 0x0D and 0x0E, reads 0x10 and
+0x8E, and reads SAT_HELD after a ring reset that follows a SAT_LO read. On the
+release 1.1 RTL every run fails on REVISION (``revision: register 0e reads
+00, expected 01``), while its SAT_HELD checks pass there, since 0x0D read 0.
+
+``make eco1-source``, then ``signoff run signoff/prach_fe_eco1.toml --only
+lock,design,bench -j 4 --out build/signoff/eco1_bench``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 62 s
+            note: the runs took 104 s in all; over 40 s makes gatesim and mutants slow
+
+The release 1.1 testbench took 103 s in the same check (``signoff run
+signoff/prach_fe.toml --only design,bench``), with the same note, and the
+eleven runs simulate 15,181,441 core cycles against 15,184,974 with the patch.
+
+Coverage and mutants
+--------------------
+
+Both ran under the ECO configuration on the final patches, each with ``-j 4``
+and its own ``--out`` (``build/signoff/eco1_coverage`` and
+``build/signoff/eco1_mutants``).
+
+=====================================  ==================  ==================
+figure                                 release 1.1         ECO 1
+=====================================  ==================  ==================
+lines covered                          99.3%               99.28%, 1,933 of 1,947
+branches covered                       98.4%               98.36%, 1,260 of 1,281
+mutants caught, all / control          30 of 30, 18 of 20  30 of 30, 18 of 20
+=====================================  ==================  ==================
+
+Every line and branch of the new logic is covered. The two survivors are the
+ones of release 1.1, ``running`` and ``job_accept`` stuck at 1 in
+``xform_engine``. None of the 50 mutants drawn lies in the new logic, so the
+sign-off's draw says nothing about it. The table of faulty copies above stands
+in for it, and the faults of the held byte are caught only by the unit bench.
+
 Not covered
 -----------
 
