@@ -5,7 +5,7 @@ ECO1_SOURCE = $(ECO1_DIR)/source
 ECO1_PATCHES = $(wildcard eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/unit.patch)
 ECO1_ORIGINALS = $(shell find rtl tb tests/unit -type f) design.json
 
-.PHONY: eco1-source eco1-unit-tests
+.PHONY: eco1-source eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest
 
 eco1-source: $(ECO1_SOURCE)/patches.txt
 
@@ -135,3 +135,24 @@ eco1-equivalence-final-selftest: $(ECO1_PROOF_NETLIST) eco1-synth
 	    EQCHECK_DIR=$(ECO1_SYNTH_DIR)/eqcheck_swapped > $(ECO1_PROOF_DIR)/swapped.log 2>&1; then \
 	  echo "the proof passed a netlist with two held flops' names swapped"; exit 1; fi
 	grep "^not proved: verdict\|eqcheck failed with exit code" $(ECO1_PROOF_DIR)/swapped.log
+
+# the SAT read bench on faulty copies of the held byte and REVISION
+eco1-unit-tests-selftest: $(ECO1_SOURCE)/patches.txt
+	bash $(ECO1_SOURCE)/tests/unit/cfg/sat_selftest.sh
+
+# The SAT read test on the release 1.1 RTL, with the test patch alone, must fail
+# on the SAT_LO and SAT_HELD pair. Any other failure, or none, fails this target.
+ECO1_BEFORE = $(ECO1_DIR)/before
+ECO1_BEFORE_PATCHES ?= eco/eco1/unit.patch
+ECO1_BEFORE_LOG = $(ECO1_BEFORE)/build/unit/cfg/sat_read.log
+eco1-unit-tests-before: $(ECO1_BEFORE_PATCHES) $(ECO1_ORIGINALS)
+	rm -rf $(ECO1_BEFORE)
+	mkdir -p $(ECO1_BEFORE)/tests
+	cp -r rtl tb $(ECO1_BEFORE)/
+	cp -r tests/unit $(ECO1_BEFORE)/tests/
+	for patch in $(ECO1_BEFORE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_BEFORE) < $$patch || exit 1; \
+	done
+	if bash $(ECO1_BEFORE)/tests/unit/cfg/run.sh > $(ECO1_BEFORE)/run.log 2>&1; then \
+	  echo "the unit tests passed on the release 1.1 RTL"; exit 1; fi
+	grep -m 3 "FAIL at .*: SAT_LO then SAT_HELD read" $(ECO1_BEFORE_LOG)
