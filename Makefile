@@ -128,7 +128,7 @@ eco1_checks = CHECK_DIR=$(ECO1_CHECK_DIR) CHECKS_DIR=$(ECO1_DIR)/checks
 eco1_views = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FROM=$(ECO1_STAGE_DIR) VIEWS_SLICE_MAP=$(FLOW_DIR)/slice/prach_fe_slices.csv \
              VIEWS_SPARE_LIST=$(SPARE_LIST) VIEWS_SPARE_USED=$(ECO1_STAGE_DIR)/spares_used.csv VIEWS_CONFIG=$(ECO1_CONFIG)
 signoff: eco1 eco1-synth
-	$(MAKE) eco1-unit-tests eco1-layout-report-selftest eco1-drc-windows-selftest
+	$(MAKE) eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest eco1-layout-report-selftest eco1-drc-windows-selftest
 	$(MAKE) eco1-equivalence-final eco1-equivalence-final-selftest
 	$(MAKE) check-clock check-clock-gates-selftest CLOCK_DB=$(eco1_final).odb CLOCK_REPORT=$(ECO1_CHECK_DIR)/clock_report.txt \
 	  GATE_FAULT_DEF=$(eco1_final).def $(eco1_checks)
@@ -145,7 +145,7 @@ signoff: eco1 eco1-synth
 	tail -1 build/signoff/signoff_eco1.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
-CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function eco1-unit-tests eco1-function synth equivalence ci-flow check-flow-selftest \
+CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest eco1-function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
              power-report-selftest drc-windows-selftest
