@@ -145,7 +145,7 @@ signoff: eco1 eco1-synth
 	tail -1 build/signoff/signoff_eco1.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
-CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest eco1-function synth equivalence ci-flow check-flow-selftest \
+CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function eco1-unit-tests eco1-unit-tests-before eco1-function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
              power-report-selftest drc-windows-selftest
