@@ -131,7 +131,7 @@ eco1-equivalence-final-selftest: $(ECO1_PROOF_NETLIST) eco1-synth
 	    -e 's/SWAPPED /\\u_cfg_ring\/sat_held[1]$$_SDFFE_PP0P_ /' $(ECO1_PROOF_NETLIST) > $(ECO1_PROOF_DIR)/swapped.v
 	test $$(grep -c 'sat_held\[[01]\]\$$_SDFFE_PP0P_  (' $(ECO1_PROOF_DIR)/swapped.v) -eq 2
 	! cmp -s $(ECO1_PROOF_NETLIST) $(ECO1_PROOF_DIR)/swapped.v
-	if $(MAKE) equivalence-final FINAL_NETLIST=$(ECO1_PROOF_DIR)/swapped.v $(eco1_final_proof) \
+	if $(MAKE) equivalence-final FINAL_NETLIST=$(ECO1_PROOF_DIR)/swapped.v $(eco1_final_proof) EQCHECK_TIMEOUT=1200 \
 	    EQCHECK_DIR=$(ECO1_SYNTH_DIR)/eqcheck_swapped > $(ECO1_PROOF_DIR)/swapped.log 2>&1; then \
 	  echo "the proof passed a netlist with two held flops' names swapped"; exit 1; fi
 	grep "^not proved: verdict\|eqcheck failed with exit code" $(ECO1_PROOF_DIR)/swapped.log
