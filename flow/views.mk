@@ -11,7 +11,7 @@ VIEWS_SLICE_MAP ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))slice/prach_fe_slices.cs
 VIEWS_SPARE_LIST ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))spares/prach_fe_spares.csv
 VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv _spares.csv)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc _slices.csv _spares.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -36,17 +36,31 @@ $(VIEWS_DIR)/prach_fe.lef $(VIEWS_DIR)/prach_fe.v $(VIEWS_DIR)/prach_fe.spef &: 
 	$(views_env) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_layout.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
 
-# one corner a session, and the SDC from the slow one
+# one corner a session
 views_timing = $(views_env) VIEWS_CORNER=$(1) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views.tcl \
 	  > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 views_timing_inputs = $(VIEWS_DIR)/prach_fe.spef flow/views.tcl $(VIEWS_SDC) $(SDC_FUNC) $(FLOW_COMMON)
 
-$(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe.sdc &: $(views_timing_inputs)
-	VIEWS_SDC_OUT=$(VIEWS_DIR)/prach_fe.sdc $(call views_timing,ss)
+$(VIEWS_DIR)/prach_fe_ss.lib: $(views_timing_inputs)
+	$(call views_timing,ss)
 
 # The fast corner waits for the slow one, so that make -j stays within VIEWS_THREADS.
 $(VIEWS_DIR)/prach_fe_ff.lib: $(views_timing_inputs) | $(VIEWS_DIR)/prach_fe_ss.lib
 	$(call views_timing,ff)
+
+# The hand-off SDC of each corner is written from the netlist and SPEF, with
+# each port budget as a number, and in a timer session like the sign-off's.
+views_sdc = $(views_env) VIEWS_CORNER=$(1) VIEWS_FUNC_SDC=$(SDC_FUNC) timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$(1).log; exit 1; }
+views_sdc_inputs = $(VIEWS_DIR)/prach_fe.v $(VIEWS_DIR)/prach_fe.spef flow/views_sdc.tcl $(SDC_FUNC) $(FLOW_COMMON)
+
+$(VIEWS_DIR)/prach_fe_ss.sdc: $(views_sdc_inputs) | $(VIEWS_DIR)/prach_fe_ff.lib
+	$(call views_sdc,ss)
+	tail -3 $(VIEWS_DIR)/sdc_ss.log
+
+$(VIEWS_DIR)/prach_fe_ff.sdc: $(views_sdc_inputs) | $(VIEWS_DIR)/prach_fe_ss.sdc
+	$(call views_sdc,ff)
+	tail -3 $(VIEWS_DIR)/sdc_ff.log
 
 # The slice stage gives the registers, their groups and pins, and the final database their sites.
 $(VIEWS_DIR)/prach_fe_slices.csv: $(VIEWS_DIR)/source.txt flow/views_slices.tcl $(FLOW_COMMON)

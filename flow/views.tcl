@@ -18,13 +18,11 @@ set_propagated_clock [all_clocks]
 set directory $::env(VIEWS_DIR)
 read_spef -corner $corner [file join $directory $design.spef]
 
-# constraints as the views see them
-if {[info exists ::env(VIEWS_SDC_OUT)]} {
-    write_sdc $::env(VIEWS_SDC_OUT)
-}
-
 # block timing at this corner, for comparison with the model's arcs
 report_checks -path_delay max -corner $corner -group_path_count 3 > [file join $directory paths_$corner.rpt]
 report_checks -path_delay min -corner $corner -group_path_count 3 >> [file join $directory paths_$corner.rpt]
 
+# The model writer sets the port delays, loads and derates of the SDC aside
+# and times every input from zero, so the arcs do not depend on how the port
+# budgets refer to the clock. Driving cells are not set aside.
 write_timing_model -corner $corner -library_name ${design}_$corner [file join $directory ${design}_$corner.lib]

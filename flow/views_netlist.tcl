@@ -65,7 +65,7 @@ set verdict [expr {$listed > 0 && [llength $not_found] == 0 ? "PASS" : "FAIL"}]
 result $verdict netlist_slices "$listed registers in the slice map, not flops of the netlist: [llength $not_found] [lrange $not_found 0 9]"
 
 # Every net of the netlist must have its parasitics, and every SDC line must run.
-read_sdc [file join $directory $design.sdc]
+read_sdc [file join $directory ${design}_ss.sdc]
 read_spef [file join $directory $design.spef]
 # Outputs that drive nothing have no wire and count for nothing here.
 sta::redirect_string_begin
