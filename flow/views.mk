@@ -90,7 +90,39 @@ check_spare_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_RE
 check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
 
-views-check: $(VIEWS_FILES)
+# The sign-off's slack check runs on the layout that the views come from, and
+# its table of the worst path to each endpoint is what the port paths of the
+# views' own sessions are held to.
+VIEWS_SIGNOFF_CONFIG ?= signoff/prach_fe.toml
+VIEWS_SIGNOFF_DIR = $(VIEWS_CHECK_DIR)/signoff
+
+# Port paths may differ from sign-off by this much. The views' SPEF is the
+# router's own extraction, and sign-off extracts again with OpenROAD and the
+# kit's via resistances. On release 1.1 that moved port slack by up to 16.8 ps
+# at SS and 12.8 ps at FF, and with sign-off's SPEF by nothing.
+VIEWS_PORT_TOLERANCE_PS = 20
+
+$(VIEWS_CHECK_DIR)/signoff_inputs.txt: FORCE
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "$(VIEWS_SIGNOFF_CONFIG) $(VIEWS_DEF)" | cmp -s - $@ || echo "$(VIEWS_SIGNOFF_CONFIG) $(VIEWS_DEF)" > $@
+
+# The DEF is no prerequisite here, because make would build it through the flow.
+$(VIEWS_CHECK_DIR)/signoff.log: $(VIEWS_CHECK_DIR)/signoff_inputs.txt $(VIEWS_DIR)/source.txt \
+	  $(VIEWS_SIGNOFF_CONFIG) $(SDC_FUNC) $(SDC_SHIFT)
+	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
+	python3 -c 'import os, sys, tomllib; layout = tomllib.load(open(sys.argv[1], "rb"))["files"]["def"]; \
+	  sys.exit(os.path.realpath(layout) != os.path.realpath(sys.argv[2]))' $(VIEWS_SIGNOFF_CONFIG) $(VIEWS_DEF) \
+	  || { echo "$(VIEWS_SIGNOFF_CONFIG) times another layout than $(VIEWS_DEF)"; exit 1; }
+	timeout $(VIEWS_TIMEOUT) $(SIGNOFF) run $(VIEWS_SIGNOFF_CONFIG) --only slack -j $(VIEWS_THREADS) \
+	  --out $(VIEWS_SIGNOFF_DIR) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+check_ports = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$(1) CHECK_SDC=$(2) CHECK_REPORT=$(3) \
+	  CHECK_SIGNOFF=$(VIEWS_SIGNOFF_DIR)/timing/func/$(subst ss,SS,$(subst ff,FF,$(1)))/sta.tsv \
+	  CHECK_TOLERANCE_PS=$(VIEWS_PORT_TOLERANCE_PS) \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_ports.tcl > $(basename $(3)).log 2>&1
+
+views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_DIR)/prach_fe_ff.lib,$(VIEWS_CHECK_DIR)/views_check.txt) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/views_check.log; exit 1; }
@@ -98,6 +130,8 @@ views-check: $(VIEWS_FILES)
 	  CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_check.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_check.log; exit 1; }
+	$(foreach corner,ss ff,$(call check_ports,$(corner),$(VIEWS_DIR)/prach_fe_$(corner).sdc,$(VIEWS_CHECK_DIR)/ports_$(corner).txt) \
+	  || { grep -h "^FAIL" $(VIEWS_CHECK_DIR)/ports_$(corner).txt | head -20; tail -3 $(VIEWS_CHECK_DIR)/ports_$(corner).log; exit 1; };)
 	timeout $(VIEWS_TIMEOUT) klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/prach_fe.gds \
 	  -rd lef=$(VIEWS_DIR)/prach_fe.lef -rd design=prach_fe -rd report=$(VIEWS_CHECK_DIR)/gds_check.txt \
 	  > $(VIEWS_CHECK_DIR)/gds_check.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds_check.log; exit 1; }
@@ -106,8 +140,9 @@ views-check: $(VIEWS_FILES)
 	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
 	$(call check_spare_maps,$(VIEWS_DIR)/prach_fe_spares.csv,$(VIEWS_CHECK_DIR)/spares_check.txt,$(VIEWS_CHECK_DIR)/spares_check.log) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/spares_check.log; exit 1; }
-	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt \
-	  $(VIEWS_CHECK_DIR)/slices_check.txt $(VIEWS_CHECK_DIR)/spares_check.txt
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/ports_ss.txt \
+	  $(VIEWS_CHECK_DIR)/ports_ff.txt $(VIEWS_CHECK_DIR)/gds_check.txt $(VIEWS_CHECK_DIR)/slices_check.txt \
+	  $(VIEWS_CHECK_DIR)/spares_check.txt
 
 # The check must fail on a fast view that has the slow numbers, on a Liberty
 # file that is cut short, and on a slice or spare map with one fault of each kind.

@@ -1,4 +1,4 @@
-# Times the hand-off netlist with its own SPEF and SDC at SS, as the chip team would
+# Reads the hand-off netlist with its own SPEF and SDC at SS, as the chip team would
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -89,9 +89,6 @@ foreach line [split [string trim $annotation] \n] {
 set verdict [expr {[llength $unannotated] == 0 ? "PASS" : "FAIL"}]
 result $verdict spef_annotation "[llength $unannotated] loaded drivers without parasitics [lrange $unannotated 0 9], $dangling outputs that drive nothing"
 
-# slack as a sanity figure, not judged here
-set_propagated_clock [all_clocks]
-puts $report [format "slack ss setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 close $report
 
 if {$failures > 0} {
