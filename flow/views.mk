@@ -145,8 +145,10 @@ views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	  $(VIEWS_CHECK_DIR)/spares_check.txt
 
 # The check must fail on a fast view that has the slow numbers, on a Liberty
-# file that is cut short, and on a slice or spare map with one fault of each kind.
-views-check-selftest: $(VIEWS_FILES)
+# file that is cut short, on a slow SDC with one budget shifted by twice the
+# tolerance, one port without budgets and the sign-off's helper, and on a slice
+# or spare map with one fault of each kind.
+views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/slow_as_fast.lib,$(VIEWS_CHECK_DIR)/check_slow_as_fast.txt); then \
@@ -156,6 +158,15 @@ views-check-selftest: $(VIEWS_FILES)
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
 	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
 	grep "ERROR STA" $(VIEWS_CHECK_DIR)/check_cut_short.log
+	awk -v shift=$$(( 2 * $(VIEWS_PORT_TOLERANCE_PS) )) \
+	  '/^set_input_delay .* -max .*\{sf_strobe\}\]$$/ { $$2 = sprintf("%.4f", $$2 + shift) } !/_delay .*\{ring_in_frame\}\]$$/ { print }' \
+	  $(VIEWS_DIR)/prach_fe_ss.sdc > $(VIEWS_CHECK_DIR)/faulty_ss.sdc
+	echo "source /opt/signoff/sdc.tcl" >> $(VIEWS_CHECK_DIR)/faulty_ss.sdc
+	if $(call check_ports,ss,$(VIEWS_CHECK_DIR)/faulty_ss.sdc,$(VIEWS_CHECK_DIR)/check_faulty_ss.txt); then \
+	  echo "the port check passed a faulty SDC"; exit 1; fi
+	grep "^FAIL port_slack_diff ss setup sf_strobe " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
+	grep -m 3 "^FAIL port_path_missing ss setup ring_in_frame " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
+	grep "^FAIL sdc_plain " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
 	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
 	$(foreach fault,$(SLICE_FAULTS),awk -F, -v OFS=, '$(slice_fault_edit.$(fault)) { print }' \
 	  $(VIEWS_DIR)/prach_fe_slices.csv > $(VIEWS_CHECK_DIR)/slices_$(fault).csv;)
