@@ -24,7 +24,7 @@ help:
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
 	@echo "make signoff       layout to GDS, the sign-off command and the own checks"
-	@echo "make views         hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice map"
+	@echo "make views         hand-off views: GDS, LEF, Liberty and SDC at SS and FF, netlist, SPEF, slice and spare maps"
 	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
 	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
 	@echo "make drc-windows   distinct DRC windows over the drc folders in DRC_RUNS"
@@ -113,7 +113,7 @@ signoff: eco
 	$(MAKE) check-vt VT_DEF=$(FINAL_DIR)/prach_fe.def
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/prach_fe.v
 	$(MAKE) xcheck
-	$(MAKE) views views-check
+	$(MAKE) views views-check VIEWS_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff/signoff.log
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"

@@ -111,11 +111,12 @@ hand-off views, and the self-tests of the gate and spare checks), and then the
 whole sign-off. `SIGNOFF_FLAGS=--record` makes the sign-off write its figures
 to `runs/signoff.csv`. Run from a clean checkout of `b45f6a5`, it ended in
 `SIGNOFF PASS` in 66 minutes on the default thread counts. `make views` writes the hand-off views (GDS, abstract
-LEF, Liberty at SS and FF, netlist, SPEF, SDC and the map of the sliced
+LEF, Liberty and SDC at SS and FF, netlist, SPEF and the map of the sliced
 registers and of the spare cells) into `build/views`, and `make views-check`
-reads them back. `make layout-report` counts each unit's cells by channel and
-strip, checks that no spare cell was lost or resized, and walks the clock
-tree level by level. `make power-report POWER_RUN=DIR` splits the power of a
+reads them back and holds the slack of every port path to the sign-off's.
+`make layout-report` counts each unit's cells by channel and strip, checks
+that no spare cell was lost or resized, and walks the clock tree level by
+level. `make power-report POWER_RUN=DIR` splits the power of a
 sign-off run by kind, unit and macro, as in
 [runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the
 equivalence targets (`equivalence`, `equivalence-layout`, `equivalence-final`
