@@ -18,8 +18,10 @@ database after the ECO. The figures below come from the views of release 1.1
 register map of the slice stage and the list of the spares stage, so ``make
 eco`` must have run first. ``make views-check`` reads
 every view back in sessions of its own and fails when one does not load, when
-the FF view is not faster than the SS one, or when a register of the slice
-map or a spare cell of the spare map is not where the map puts it.
+the FF view is not faster than the SS one, when the slack of a port path
+timed from the netlist, SPEF and SDC strays from the sign-off's (see Hand-off
+SDC), or when a register of the slice map or a spare cell of the spare map is
+not where the map puts it.
 
 =======================  ==============================================================
 file                     content
@@ -30,26 +32,18 @@ file                     content
 ``prach_fe_ff.lib``      timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
 ``prach_fe.v``           routed netlist, without fill and tap cells
 ``prach_fe.spef``        parasitics of the routed database, for both corners
-``prach_fe.sdc``         functional constraints, as the timing models were written
+``prach_fe_ss.sdc``      functional constraints at SS, port budgets in ps (see Hand-off SDC)
+``prach_fe_ff.sdc``      functional constraints at FF, port budgets in ps
 ``prach_fe_slices.csv``  sites of the 624 sliced registers and the macro pins they face
 ``prach_fe_spares.csv``  sites of the 570 spare cells (see Spare cells)
 =======================  ==============================================================
 
 The SRAM macros ship no layout of their own, so the GDS holds their LEF
 shapes. The kit has one set of extraction rules, so one SPEF serves both
-corners. The SDC is written out by the timer, with each port delay tied to a
-register clock pin at the mean clock arrival, and without the driving cells
-(see Clocks and port budgets). The netlist, SPEF and SDC time the block on
-their own, and ``make views-check`` does exactly that at SS (setup slack
-75.7 ps, every loaded net annotated). That session leaves out the sign-off's
-parasitic corners, so its figures differ from the sign-off's. Its hold slack
-is -4.5 ps, from ``scan_in[2]`` into the first flop of its chain, where
-sign-off reads +28.8 ps. The written SDC ties the port delays to one
-register's clock pin, and the timer launches from that pin's early arrival
-(190 ps) while it captures at the flop's late arrival (230 ps). Sign-off counts
-the ports from the registers' mean arrival instead. A top that times the block
-from these three files should take its input budgets from the mean arrival
-given under Clocks and port budgets.
+corners. The SPEF is the router's own extraction of the routed database,
+while sign-off extracts the layout again in OpenROAD and adds the kit's via
+resistances. Timed from the views, internal paths therefore read 75.7 ps of
+setup slack at SS against the sign-off's 84.7 ps (run record Hand-off SDC).
 
 Outline and pins
 ----------------
@@ -138,10 +132,80 @@ The figures are the maximum delays outside the block, and every minimum is 0.
 Sign-off drives every input from a ``BUFx4_ASAP7_75t_L`` and loads every
 output with 5 fF, or 10 fF on ``m_axis_tdata``, ``m_axis_tuser``,
 ``m_axis_tvalid`` and ``m_axis_tlast``. The driving cells are left out of the
-SDC that the views were written from, because a timing model writer may count
-a port's driver into its arcs, the clock port's too. ``core_rst_n`` and
-``ring_rst_n`` are asynchronous and reach only their synchronizers, where they
-get one core period and no hold check.
+constraints that the timing views are written from, because a timing model
+writer may count a port's driver into its arcs, the clock port's too. The
+hand-off SDC keeps them. ``core_rst_n`` and ``ring_rst_n`` are asynchronous
+and reach only their synchronizers, where they get one core period and no
+hold check.
+
+Hand-off SDC
+------------
+
+``prach_fe_ss.sdc`` and ``prach_fe_ff.sdc`` hold the functional mode of the
+block for a top that times the netlist and SPEF of the views at that corner:
+clocks, uncertainty, case analysis, drivers and loads, derates, the budgets
+above and the exceptions of the crossings and resets. The constraints that
+sign-off reads tie every port budget to the register whose clock arrival is
+nearest the mean, and the timer picks that register again in each session
+from the parasitics that it has read by then. Each corner's file is therefore
+written from the netlist and SPEF of the views, with every budget turned into
+a delay against the clock at the block's pin. Sign-off counts a maximum delay
+from that register's late arrival and a minimum delay from its early arrival,
+and the SDC does the same:
+
+==========  ======  ============  =============  ============
+clock       corner  mean arrival  early arrival  late arrival
+==========  ======  ============  =============  ============
+core_clk    SS      232.1 ps      212.8 ps       251.5 ps
+ring_clk    SS      185.4 ps      173.3 ps       195.7 ps
+core_clk    FF      138.4 ps      128.5 ps       148.2 ps
+ring_clk    FF      111.9 ps      104.7 ps       118.3 ps
+==========  ======  ============  =============  ============
+
+The early and late arrivals are those of the register nearest the mean,
+which the file's header names. For example, ``sf_strobe`` has its 356 ps at
+SS as
+
+.. code-block:: text
+
+    set_input_delay 212.7697 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
+    set_input_delay 607.5261 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
+
+and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 251.5 =
+192.5 ps, with a minimum of -212.8 ps. A top that clocks the DDC's and the
+framer's registers at the block's mean arrival, as Clocks and port budgets
+asks, meets the same budgets as sign-off. The SDC of one corner must not be
+used at the other, because the FF tree is about 90 ps faster. The timing
+views do not depend on it, since the model writer sets port delays aside.
+
+``make views-check`` runs the sign-off's slack check on the database that the
+views come from (the configuration is ``VIEWS_SIGNOFF_CONFIG``, by default
+``signoff/prach_fe.toml``) and reads its table of the worst path to each
+endpoint. It then times the netlist, SPEF and SDC at each corner and compares
+every endpoint whose worst path starts or ends at a port, in either table,
+on the sign-off's path to it. The check fails on a difference of more than
+20 ps, on negative slack, and on a path that one side lacks. The differences
+come from the SPEF alone: read with the sign-off's own SPEF, the same netlist
+and SDC give the sign-off's slack on all 403 port paths at SS and 394 at FF
+to within 0.05 ps. The tolerance covers the largest difference measured on
+the release 1.1 database with a few picoseconds to spare:
+
+==============================  ===============  ===============  ==============  ==============
+ports                           setup, SS (ps)   hold, SS (ps)    setup, FF (ps)  hold, FF (ps)
+==============================  ===============  ===============  ==============  ==============
+``s_axis_*``, ``sf_strobe``     -5.6 to -2.6     -2.8 to +6.3     -5.6 to -0.3    -0.5 to +4.3
+``m_axis_tready``               -6.9 to -3.4     -2.2 to +5.5     -2.1 to -0.6    -0.3 to +2.0
+``m_axis_*`` outputs            -7.4 to +12.9    -6.2 to +11.1    -3.8 to +7.3    -5.5 to +4.4
+``ring_*``                      -16.8 to +14.6   -8.9 to +15.5    -8.4 to +12.8   -4.9 to +7.4
+``scan_*``                      -5.4 to +8.3     -10.6 to +6.3    -2.0 to +7.4    -7.4 to +1.9
+``core_rst_n``, ``ring_rst_n``  -3.7                              -1.7
+==============================  ===============  ===============  ==============  ==============
+
+A positive difference means that the views read more slack than sign-off
+(run record Hand-off SDC). The least hold slack on a port path at SS is
+18.2 ps from the views, from ``scan_in[2]`` into the first flop of its chain,
+where sign-off reads 28.8 ps. At FF the views read 16.3 ps on the scan inputs
+and sign-off 16.6 ps.
 
 Timing views
 ------------
