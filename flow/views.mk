@@ -12,7 +12,7 @@ VIEWS_SPARE_LIST ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))spares/prach_fe_spares.
 VIEWS_SPARE_USED ?=
 VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef .sdc _slices.csv _spares.csv)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc _slices.csv _spares.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -37,17 +37,31 @@ $(VIEWS_DIR)/prach_fe.lef $(VIEWS_DIR)/prach_fe.v $(VIEWS_DIR)/prach_fe.spef &: 
 	$(views_env) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_layout.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
 
-# one corner a session, and the SDC from the slow one
+# one corner a session
 views_timing = $(views_env) VIEWS_CORNER=$(1) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views.tcl \
 	  > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 views_timing_inputs = $(VIEWS_DIR)/prach_fe.spef flow/views.tcl $(VIEWS_SDC) $(SDC_FUNC) $(FLOW_COMMON)
 
-$(VIEWS_DIR)/prach_fe_ss.lib $(VIEWS_DIR)/prach_fe.sdc &: $(views_timing_inputs)
-	VIEWS_SDC_OUT=$(VIEWS_DIR)/prach_fe.sdc $(call views_timing,ss)
+$(VIEWS_DIR)/prach_fe_ss.lib: $(views_timing_inputs)
+	$(call views_timing,ss)
 
 # The fast corner waits for the slow one, so that make -j stays within VIEWS_THREADS.
 $(VIEWS_DIR)/prach_fe_ff.lib: $(views_timing_inputs) | $(VIEWS_DIR)/prach_fe_ss.lib
 	$(call views_timing,ff)
+
+# The hand-off SDC of each corner is written from the netlist and SPEF, with
+# each port budget as a number, and in a timer session like the sign-off's.
+views_sdc = $(views_env) VIEWS_CORNER=$(1) VIEWS_FUNC_SDC=$(SDC_FUNC) timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$(1).log; exit 1; }
+views_sdc_inputs = $(VIEWS_DIR)/prach_fe.v $(VIEWS_DIR)/prach_fe.spef flow/views_sdc.tcl $(SDC_FUNC) $(FLOW_COMMON)
+
+$(VIEWS_DIR)/prach_fe_ss.sdc: $(views_sdc_inputs) | $(VIEWS_DIR)/prach_fe_ff.lib
+	$(call views_sdc,ss)
+	tail -3 $(VIEWS_DIR)/sdc_ss.log
+
+$(VIEWS_DIR)/prach_fe_ff.sdc: $(views_sdc_inputs) | $(VIEWS_DIR)/prach_fe_ss.sdc
+	$(call views_sdc,ff)
+	tail -3 $(VIEWS_DIR)/sdc_ff.log
 
 # The slice stage gives the registers, their groups and pins, and the final database their sites.
 $(VIEWS_DIR)/prach_fe_slices.csv: $(VIEWS_DIR)/source.txt flow/views_slices.tcl $(FLOW_COMMON)
@@ -77,7 +91,39 @@ check_spare_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_RE
 check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
 
-views-check: $(VIEWS_FILES)
+# The sign-off's slack check runs on the layout that the views come from, and
+# its table of the worst path to each endpoint is what the port paths of the
+# views' own sessions are held to.
+VIEWS_SIGNOFF_CONFIG ?= signoff/prach_fe.toml
+VIEWS_SIGNOFF_DIR = $(VIEWS_CHECK_DIR)/signoff
+
+# Port paths may differ from sign-off by this much. The views' SPEF is the
+# router's own extraction, and sign-off extracts again with OpenROAD and the
+# kit's via resistances. On release 1.1 that moved port slack by up to 16.8 ps
+# at SS and 12.8 ps at FF, and with sign-off's SPEF by nothing.
+VIEWS_PORT_TOLERANCE_PS = 20
+
+$(VIEWS_CHECK_DIR)/signoff_inputs.txt: FORCE
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "$(VIEWS_SIGNOFF_CONFIG) $(VIEWS_DEF)" | cmp -s - $@ || echo "$(VIEWS_SIGNOFF_CONFIG) $(VIEWS_DEF)" > $@
+
+# The DEF is no prerequisite here, because make would build it through the flow.
+$(VIEWS_CHECK_DIR)/signoff.log: $(VIEWS_CHECK_DIR)/signoff_inputs.txt $(VIEWS_DIR)/source.txt \
+	  $(VIEWS_SIGNOFF_CONFIG) $(SDC_FUNC) $(SDC_SHIFT)
+	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
+	python3 -c 'import os, sys, tomllib; layout = tomllib.load(open(sys.argv[1], "rb"))["files"]["def"]; \
+	  sys.exit(os.path.realpath(layout) != os.path.realpath(sys.argv[2]))' $(VIEWS_SIGNOFF_CONFIG) $(VIEWS_DEF) \
+	  || { echo "$(VIEWS_SIGNOFF_CONFIG) times another layout than $(VIEWS_DEF)"; exit 1; }
+	timeout $(VIEWS_TIMEOUT) $(SIGNOFF) run $(VIEWS_SIGNOFF_CONFIG) --only slack -j $(VIEWS_THREADS) \
+	  --out $(VIEWS_SIGNOFF_DIR) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+check_ports = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$(1) CHECK_SDC=$(2) CHECK_REPORT=$(3) \
+	  CHECK_SIGNOFF=$(VIEWS_SIGNOFF_DIR)/timing/func/$(subst ss,SS,$(subst ff,FF,$(1)))/sta.tsv \
+	  CHECK_TOLERANCE_PS=$(VIEWS_PORT_TOLERANCE_PS) \
+	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_ports.tcl > $(basename $(3)).log 2>&1
+
+views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_DIR)/prach_fe_ff.lib,$(VIEWS_CHECK_DIR)/views_check.txt) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/views_check.log; exit 1; }
@@ -85,6 +131,8 @@ views-check: $(VIEWS_FILES)
 	  CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_check.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_check.log; exit 1; }
+	$(foreach corner,ss ff,$(call check_ports,$(corner),$(VIEWS_DIR)/prach_fe_$(corner).sdc,$(VIEWS_CHECK_DIR)/ports_$(corner).txt) \
+	  || { grep -h "^FAIL" $(VIEWS_CHECK_DIR)/ports_$(corner).txt | head -20; tail -3 $(VIEWS_CHECK_DIR)/ports_$(corner).log; exit 1; };)
 	timeout $(VIEWS_TIMEOUT) klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/prach_fe.gds \
 	  -rd lef=$(VIEWS_DIR)/prach_fe.lef -rd design=prach_fe -rd report=$(VIEWS_CHECK_DIR)/gds_check.txt \
 	  > $(VIEWS_CHECK_DIR)/gds_check.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds_check.log; exit 1; }
@@ -93,12 +141,15 @@ views-check: $(VIEWS_FILES)
 	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
 	$(call check_spare_maps,$(VIEWS_DIR)/prach_fe_spares.csv,$(VIEWS_CHECK_DIR)/spares_check.txt,$(VIEWS_CHECK_DIR)/spares_check.log) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/spares_check.log; exit 1; }
-	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/gds_check.txt \
-	  $(VIEWS_CHECK_DIR)/slices_check.txt $(VIEWS_CHECK_DIR)/spares_check.txt
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/ports_ss.txt \
+	  $(VIEWS_CHECK_DIR)/ports_ff.txt $(VIEWS_CHECK_DIR)/gds_check.txt $(VIEWS_CHECK_DIR)/slices_check.txt \
+	  $(VIEWS_CHECK_DIR)/spares_check.txt
 
 # The check must fail on a fast view that has the slow numbers, on a Liberty
-# file that is cut short, and on a slice or spare map with one fault of each kind.
-views-check-selftest: $(VIEWS_FILES)
+# file that is cut short, on a slow SDC with one budget shifted by twice the
+# tolerance, one port without budgets and the sign-off's helper, and on a slice
+# or spare map with one fault of each kind.
+views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/slow_as_fast.lib,$(VIEWS_CHECK_DIR)/check_slow_as_fast.txt); then \
@@ -108,6 +159,15 @@ views-check-selftest: $(VIEWS_FILES)
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
 	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
 	grep "ERROR STA" $(VIEWS_CHECK_DIR)/check_cut_short.log
+	awk -v shift=$$(( 2 * $(VIEWS_PORT_TOLERANCE_PS) )) \
+	  '/^set_input_delay .* -max .*\{sf_strobe\}\]$$/ { $$2 = sprintf("%.4f", $$2 + shift) } !/_delay .*\{ring_in_frame\}\]$$/ { print }' \
+	  $(VIEWS_DIR)/prach_fe_ss.sdc > $(VIEWS_CHECK_DIR)/faulty_ss.sdc
+	echo "source /opt/signoff/sdc.tcl" >> $(VIEWS_CHECK_DIR)/faulty_ss.sdc
+	if $(call check_ports,ss,$(VIEWS_CHECK_DIR)/faulty_ss.sdc,$(VIEWS_CHECK_DIR)/check_faulty_ss.txt); then \
+	  echo "the port check passed a faulty SDC"; exit 1; fi
+	grep "^FAIL port_slack_diff ss setup sf_strobe " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
+	grep -m 3 "^FAIL port_path_missing ss setup ring_in_frame " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
+	grep "^FAIL sdc_plain " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
 	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
 	$(foreach fault,$(SLICE_FAULTS),awk -F, -v OFS=, '$(slice_fault_edit.$(fault)) { print }' \
 	  $(VIEWS_DIR)/prach_fe_slices.csv > $(VIEWS_CHECK_DIR)/slices_$(fault).csv;)
