@@ -137,7 +137,7 @@ signoff: eco1 eco1-synth
 	$(MAKE) check-slices SLICE_DEF=$(eco1_final).def $(eco1_checks)
 	$(MAKE) check-vt VT_DEF=$(eco1_final).def
 	$(MAKE) scan-shift SCAN_NETLIST=$(eco1_final).v SCAN_CHAINS=$(ECO1_STAGE_DIR)/prach_fe_chains.csv $(eco1_checks)
-	$(MAKE) xcheck XCHECK_NETLIST=$(eco1_final).v $(eco1_synth_vars) $(eco1_checks)
+	$(MAKE) eco1-xcheck
 	$(MAKE) views views-check $(eco1_views)
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff/signoff_eco1.log

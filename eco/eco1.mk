@@ -156,3 +156,21 @@ eco1-unit-tests-before: $(ECO1_BEFORE_PATCHES) $(ECO1_ORIGINALS)
 	if bash $(ECO1_BEFORE)/tests/unit/cfg/run.sh > $(ECO1_BEFORE)/run.log 2>&1; then \
 	  echo "the unit tests passed on the release 1.1 RTL"; exit 1; fi
 	grep -m 3 "FAIL at .*: SAT_LO then SAT_HELD read" $(ECO1_BEFORE_LOG)
+
+# Four-state run from reset on the patched RTL and the ECO's netlist. It takes the
+# recipes of xcheck but none of its prerequisites, so that a patched source list
+# never reaches the base's synthesis or layout.
+ECO1_XCHECK_DIR = $(ECO1_DIR)/checks/xcheck
+.PHONY: eco1-xcheck
+eco1-xcheck: $(ECO1_SOURCE)/patches.txt
+	@test -s $(ECO1_STAGE_DIR)/prach_fe.v || { echo "$(ECO1_STAGE_DIR)/prach_fe.v is missing: make eco1 builds it"; exit 1; }
+	mkdir -p $(ECO1_XCHECK_DIR)
+	$(call cell_models,$(ECO1_STAGE_DIR)/prach_fe.v,$(ECO1_XCHECK_DIR)/cells.v)
+	status=0; \
+	$(call xcheck_sim,-I $(ECO1_SOURCE)/rtl $(ECO1_RTL_FILES),$(ECO1_XCHECK_DIR)/rtl.log) || status=1; \
+	echo "patched RTL:"; tail -12 $(ECO1_XCHECK_DIR)/rtl.log; \
+	$(call xcheck_sim,-nospecify $(ECO1_STAGE_DIR)/prach_fe.v $(ECO1_XCHECK_DIR)/cells.v,$(ECO1_XCHECK_DIR)/netlist.log) || status=1; \
+	echo "$(ECO1_STAGE_DIR)/prach_fe.v:"; tail -12 $(ECO1_XCHECK_DIR)/netlist.log; \
+	exit $$status
+	grep -qx "XCHECK PASS" $(ECO1_XCHECK_DIR)/rtl.log
+	grep -qx "XCHECK PASS" $(ECO1_XCHECK_DIR)/netlist.log
