@@ -371,7 +371,7 @@ before the work, and the last column names the test or run that covers it.
        cells of the release 1.1 layout (ECO 1).
      - the ring node's SAT read bench, which fails on the release 1.1 RTL
        and passes on the patched one (run record SAT read test of ECO 1),
-       and ``make equivalence-final`` and the sign-off's ``equiv`` on the
+       and ``make eco1-equivalence-final`` and the sign-off's ``equiv`` on the
        ECO netlist
    * - R30
      - The hand-off SDC ties the port delays to one register's clock pin, so
@@ -449,12 +449,12 @@ before the work, and the last column names the test or run that covers it.
      - minor
      - Every ring path is timed again, and hold is met with spare buffers
        only. The held flops stand 19 to 93 um from the ring node on leaves
-       2, 3, 4, 5 and 7, and one spare buffer delays the chain's link into
-       ``status_copy[4]``.
+       2, 3, 4, 5 and 7, and two spare buffers delay the chain's links into
+       ``status_copy[4]`` and ``ring_out_data[6]``.
      - timing of every ring path through the new logic in both modes on
-       our extraction, setup at least 4.3 ns at SS and hold at least
-       19.1 ps at FF (ECO 1 stage), and sign-off's slack at SS and FF in
-       both modes (run record Release 1.2)
+       our extraction, setup at least 4.39 ns at SS and hold at least
+       19.0 ps at FF (run record ECO 1 layout), and sign-off's slack at SS
+       and FF in both modes (run record Release 1.2)
    * - R37
      - The unit bench does not count for sign-off's mutants, and an extra
        bench does not count at a release, so a mutant that survives in the
@@ -476,6 +476,4 @@ before the work, and the last column names the test or run that covers it.
        ``equiv``, and ``rtl`` keeps its documented behaviour.
        ``cells_added``, ``cells_removed``, ``cells_moved`` and
        ``cells_resized`` are goals of 0 in the ECO's configuration.
-     - the release record's frozen figures (run record Release 1.2). On the
-       ECO 1 stage they read 0 cells added, removed, resized and moved, and
-       122 nets routed again.
+     - the release record's frozen figures (run record Release 1.2)

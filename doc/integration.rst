@@ -351,7 +351,7 @@ each kind below, a ``TIELOx1`` in its middle that ties every input of the
 cluster low, and, in every second cluster, a spare flop at its east end. A
 spare's output is left open until an ECO takes it into use. The cells are
 fixed in place, so detailed placement and the flow's ECO rounds move the
-logic around them. Release 1.2 has taken 61 of them (see ECO 1 in release
+logic around them. Release 1.2 has taken 65 of them (see ECO 1 in release
 1.2).
 
 =========================  ===============================  ======
@@ -506,8 +506,8 @@ ECO 1 in release 1.2
 
 Release 1.2 adds SAT_HELD and REVISION to the ring node (see the interface
 specification, section Reading SAT) as a metal-only ECO of the release 1.1
-layout. It takes 61 spares from 15 of the 60 clusters, 53 gates and 8 flops,
-43 of them in the south strip around the ring node, and leaves 427 gates and
+layout. It takes 65 spares from 16 of the 60 clusters, 57 gates and 8 flops,
+47 of them in the south strip around the ring node, and leaves 423 gates and
 22 flops free. ``eco/eco1/changes.txt`` lists every spare that it takes, with
 its function and the net on each pin, and every pin of the frozen design
 that it moves to another net.
@@ -522,31 +522,40 @@ true value of each bit                         8 INV
 each bit into the read data                    8 AO21
 read strobe and address decode                 7 NOR2, 3 NAND2, 8 OA21 as AND2, 1 INV
 REVISION bit 0                                 1 AO21 as OR2
-hold delay on the ring chain                   1 BUFx2
+ring reset to the held flops                   3 BUFx2
+hold delay on the ring chain                   2 BUFx2
 =============================================  ======================================
 
 The held flops are those of clusters 15, 17, 51, 47, 41, 1, 13 and 23, in bit
 order. Each held bit is a 2:1 mux on inverted values. The AO22 passes the
 status copy's ``QN`` on a SAT_LO read and the flop's own ``QN`` otherwise, the
-NOR2 with the ring reset gives ``D``, the INV gives the true value, and the
-AO21 ORs it into the ``D`` of ``ring_out_data`` when SAT_HELD is read. The
-decode builds the read strobe from the ring node's frame flops and the frame
-marker, and takes the address from ``ring_out_data``, as the RTL does.
+NOR2 beside the flop adds the ring reset and gives ``D``, the INV gives the
+true value, and the AO21 ORs it into the ``D`` of ``ring_out_data`` when
+SAT_HELD is read. The decode builds the read strobe from the ring node's
+frame flops and the frame marker, and takes the address from
+``ring_out_data``, as the RTL does. Every gate that reads a ring flop sits in
+one of the clusters nearest the node (18 to 51 um away), so those flops'
+outputs keep their slew. The ring reset is taken from the ring's own
+inverter beside the node (``rebuffer3099``) and reaches the eight NOR2 cells
+through three spare buffers. The first layout took it from the reset
+synchronizer at the north edge, and sign-off then failed that NAND2 on
+capacitance (70 fF) and the NOR2 inputs on slew (1.04 ns). The run record
+ECO 1 layout has the three layouts that led here.
 
 ``make eco1`` starts from the rebuilt release 1.1 database, and stops unless
 its DEF has the MD5 of the signed-off one. It rewires the spares, removes the
 wires of every touched net and routes them again, and fails if any cell was
-added, removed, moved, turned or resized. On the ECO 1 stage the router ended
-with 0 violations, and sign-off's frozen check found placement, base layers,
-pins, pin order and outline unchanged, 0 cells added, removed, moved or
-resized, and 122 nets routed again.
+added, removed, moved, turned or resized. The router ended with 0
+violations, and sign-off's frozen check finds placement, base layers, pins,
+pin order and outline unchanged and 0 cells added, removed, moved or
+resized. The nets routed again are counted in the run record Release 1.2.
 
 The held flops stand 19 to 93 um from the ring node. Their clock pins hang
 on leaves 2, 3, 4, 5 and 7 of the ``ring_clk`` tree, and none on leaf 0,
 which feeds the ring's two clock gates. The new sinks raised the tree's skew
-at SS from 14.8 to 23.6 ps, at an insertion of 214.0 ps, against the
-specification's 80 and 350 ps. The farthest held flop's clock pin sees 65 ps
-of slew at SS.
+at SS from 14.8 to 23.5 ps (16.9 ps at FF), at an insertion of 214.0 ps,
+against the specification's 80 and 350 ps (``make check-clock`` on the ECO
+database). The farthest held flop's clock pin sees 65 ps of slew at SS.
 
 The held flops join chain 7 on ``ring_clk`` between ``status_copy[12]`` and
 ``status_copy[9]``, in bit order, each with ``SE`` from the nearest scan
@@ -555,20 +564,27 @@ holds 183 flops in chain 7. ``make scan-shift`` on the ECO netlist with that
 file passed all 8 chains with 0 mismatches. With the base's file, chain 7
 failed, with ``scan_out`` at x from cycle 175.
 
-One spare buffer, ``spare_15_buf``, delays the chain's link from
-``status_copy[15]`` into ``status_copy[4]`` for hold, and that link reads
-28.6 ps of hold at FF. On our own extraction (``make eco1``) the ECO database
-reads, in the functional mode, setup +75.7 ps at SS and hold +17.0 ps at SS
-and +12.9 ps at FF, and in shift setup +1,796.7 ps at SS and hold +12.9 ps at
-FF. The ring paths through the new logic have at least 4.3 ns of setup at SS
-and 19.1 ps of hold at FF (ECO 1 stage). Sign-off's figures are in the run
-record Release 1.2.
+Loading a leaf with a far flop clocks its other sinks later, which cost two
+scan links of the ring chain their hold margin. Two spare buffers delay
+them: ``spare_15_buf`` on the link from ``status_copy[15]`` into
+``status_copy[4]``, and ``spare_22_buf`` on the link from ``shadow[3][1]``
+into ``ring_out_data[6]``. On our own extraction (``make eco1``) the ECO
+database reads, in the functional mode, setup +75.7 ps at SS and hold
++17.0 ps at SS and +13.0 ps at FF, and in shift setup +1,888.6 ps at SS.
+The ring paths through the new logic have at least 4.39 ns of setup at SS
+and 19.0 ps of hold at FF. Sign-off's figures are in the run record
+Release 1.2.
 
-On the ECO database ``make layout-report`` counts 61 spares in use and 509
+On the ECO database ``make layout-report`` counts 65 spares in use and 505
 free, and finds the ones in use to be exactly those of the ECO's list
-(``build/eco1/flow/eco1/spares_used.csv``). ``make equivalence-final``
-checks the ECO netlist against the synthesis of the patched RTL and fails on
-an undecided point. Its result is in the run record Release 1.2.
+(``build/eco1/flow/eco1/spares_used.csv``). ``make eco1-equivalence-final``
+proves the ECO netlist against the synthesis of the patched RTL and fails on
+an undecided point. The proof reads a copy of the netlist in which each held
+flop carries the name of its register (``flow/eco_proof_names.py``), because
+a register that only a SAT_LO read loads is never loaded by the random runs
+that pair registers by behaviour, and without the names the proof gave no
+answer. Its self-test swaps the names of two held flops, and the proof then
+does not pass.
 
 ``make signoff`` builds the views of release 1.2 into ``build/eco1/views`` as
 one of its steps, while ``make signoff-base`` builds those of release 1.1
@@ -581,11 +597,11 @@ eco1``, give ``make views`` the ECO's variables as the signoff target does:
         VIEWS_SLICE_MAP=build/flow/slice/prach_fe_slices.csv \
         VIEWS_SPARE_LIST=build/flow/spares/prach_fe_spares.csv \
         VIEWS_SPARE_USED=build/eco1/flow/eco1/spares_used.csv \
-        VIEWS_CONFIG=signoff/prach_fe_eco1.toml
+        VIEWS_SIGNOFF_CONFIG=signoff/prach_fe_eco1.toml
 
 The slice map and the spares stage's list are the base's, because the ECO
 moved no cell. The views' netlist then holds the new logic, and the spare map
-marks the 61 spares in use with their functions.
+marks the 65 spares in use with their functions.
 
 Power
 -----

@@ -669,7 +669,7 @@ Placement of the units
 The floorplan fixes only the macros, the taps and the 624 sliced registers, and
 the spares stage adds 570 fixed spare cells for metal-only ECOs (see the
 integration notes, section Spare cells). Release 1.2 is such an ECO of the
-release 1.1 layout (ECO 1), which takes 61 of them for SAT_HELD and REVISION
+release 1.1 layout (ECO 1), which takes 65 of them for SAT_HELD and REVISION
 and leaves every cell where it stood. The placer puts everything else, and the
 table shows where each unit ended up in the signed-off layout (commit
 ``b516e19``, see the run record Placement of the units and the clock tree). The
@@ -776,7 +776,7 @@ from the port covers 439 um to a flop and 465 um to a macro.
 ``ring_clk`` enters on the north edge above B1. Its tree has four levels, 18
 buffers and two clock gates, most of them in c1, for 175 flops. In release
 1.2 it also clocks the eight SAT_HELD flops on five of its leaves, which
-raised its skew at SS from 14.8 to 23.6 ps and its insertion to 214.0 ps
+raised its skew at SS from 14.8 to 23.5 ps and its insertion to 214.0 ps
 (ECO 1 stage).
 
 ``make check-clock`` reads the late arrivals, derate included, at every flop
