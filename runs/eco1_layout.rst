@@ -11,8 +11,8 @@ under a minute from the rebuilt release 1.1 database (DEF MD5
 each one on our own extraction (``flow/eco1_report.tcl``) and, for the last
 two, on the sign-off's ``--only slack,electrical,clocks``.
 
-First layout
-------------
+First change list
+-----------------
 
 The first change list put the eight held flops on the spare flops nearest to
 the ring node (19 to 93 um away) and each bit's logic in the spare clusters
@@ -31,10 +31,11 @@ into status_copy[19]), so we went back and gave the link into status_copy[4]
 a spare buffer instead. Hold at FF was then 12.9 ps, with the port paths of
 release 1.1 the worst.
 
-Second layout
--------------
+Second change list
+------------------
 
-The sign-off's electrical check failed that layout, although slack passed:
+The sign-off's electrical check failed the first list's layout with its
+hold buffer, although slack passed:
 
 .. code-block:: text
 
@@ -48,30 +49,32 @@ in clusters up to 90 um from the node, and the bits' flops reached 357 ps of
 slew. The third change list takes the reset from the ring's own inverter
 beside the node (``rebuffer3099``) through three spare buffers, one for each
 group of held flops, and puts every gate that reads a ring flop in the
-nearest clusters (18 to 51 um). Our session now reports slew and
-capacitance too (``electrical_func.rpt``), and was clean.
+nearest clusters (18 to 51 um). The second change list does that, and our
+session now reports slew and capacitance too (``electrical_func.rpt``),
+which was clean.
 
-Third layout
-------------
+Final change list
+-----------------
 
-The sign-off passed slack, electrical and clocks, with hold at FF of
-11.8 ps on one more scan link, into ring_out_data[6] on leaf 7 (13.2 ps on
-our extraction). A second spare buffer on that link gave the final layout.
+On the second list's layout the sign-off passed slack, electrical and
+clocks, with hold at FF of 11.8 ps on one more scan link, into
+ring_out_data[6] on leaf 7 (13.2 ps on our extraction). The final list adds
+a second spare buffer on that link.
 
 Results
 -------
 
-==================================  ==========  =========  ==========  ==========
-layout                              hold FF     hold SS    setup SS    electrical
-==================================  ==========  =========  ==========  ==========
-release 1.1 (own extraction)        14.0        18.8       75.7        clean
-first, nearest leaves               11.5        17.0       75.7        not run
-first, far flops on leaves 4 and 1  10.2        not read   not read    not run
-first, hold buffer                  12.9        17.0       75.7        not run
-second (sign-off)                   12.1        28.8       84.7        33 slew, 1 cap
-third (sign-off)                    11.8        28.7       84.7        clean
-final (own extraction)              13.0        17.0       75.7        clean
-==================================  ==========  =========  ==========  ==========
+=========================================  ========  ========  ========  ==============
+layout                                     hold FF   hold SS   setup SS  electrical
+=========================================  ========  ========  ========  ==============
+release 1.1, own extraction                14.0      18.8      75.7      clean
+first list, nearest leaves, own            11.5      17.0      75.7      not run
+first list, far flops on leaves 4 and 1    10.2      not read  not read  not run
+first list with a hold buffer, own         12.9      17.0      75.7      not run
+the same, sign-off                         12.1      28.8      84.7      33 slew, 1 cap
+second list, sign-off                      11.8      28.7      84.7      clean
+final list, own                            13.0      17.0      75.7      clean
+=========================================  ========  ========  ========  ==============
 
 Slacks are in ps in the functional mode. The sign-off's figures of the final
 layout are in the release record (Release 1.2). The final layout uses 65

@@ -17,8 +17,8 @@ gates_margin8,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),
 gates_constraints_reread,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),48.7,0.0,6.2,,not run,8096.7,57676,48391,,,sram_clock_gates.rst
 gates_margin14,"SRAM clock gates, one engine, 39,297 cells",eco (sign-off slack),50.0,0.0,10.5,1,not run,8349.4,60755,51470,,,sram_clock_gates.rst
 release_1_1,"two RTL changes for power (SRAM and FIFO clock gates), one engine, 39,998 cells, 570 spares",eco (whole sign-off),84.7,0.0,13.1,0,"0 (five draws of 140 of 696 windows, 289 distinct)",8490.0,61697,52412,,0.38,release_1_1.rst
-eco1_first,"ECO 1 on release 1.1, 61 spares, held flops on their nearest leaves",eco1 (own extraction),75.7,0.0,11.5,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
-eco1_first_far_leaves,"ECO 1, far held flops moved to leaves 4 and 1",eco1 (own extraction),75.7,0.0,10.2,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
-eco1_second,"ECO 1, 61 spares, a spare buffer for hold into status_copy[4]",eco1 (sign-off slack),84.7,0.0,12.1,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
-eco1_third,"ECO 1, 64 spares, decode beside the node, reset through three spare buffers",eco1 (sign-off slack),84.7,0.0,11.8,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
-eco1_final,"ECO 1, 65 spares, a second spare buffer for hold into ring_out_data[6]",eco1 (own extraction),75.7,0.0,13.0,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
+eco1_first,"ECO 1 on release 1.1, first change list, 60 spares, held flops on their nearest leaves",eco1 (own extraction),75.7,0.0,11.5,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
+eco1_first_far_leaves,"ECO 1, first change list, far held flops moved to leaves 4 and 1",eco1 (own extraction),75.7,0.0,10.2,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
+eco1_first_hold_buffer,"ECO 1, first change list, 61 spares, a spare buffer for hold into status_copy[4]",eco1 (sign-off slack),84.7,0.0,12.1,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
+eco1_second,"ECO 1, second change list, 64 spares, decode beside the node, reset through three spare buffers",eco1 (sign-off slack),84.7,0.0,11.8,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
+eco1_final,"ECO 1, final change list, 65 spares, a second spare buffer for hold into ring_out_data[6]",eco1 (own extraction),75.7,0.0,13.0,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
