@@ -22,3 +22,4 @@ eco1_first_far_leaves,"ECO 1, first change list, far held flops moved to leaves 
 eco1_first_hold_buffer,"ECO 1, first change list, 61 spares, a spare buffer for hold into status_copy[4]",eco1 (sign-off slack),84.7,0.0,12.1,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
 eco1_second,"ECO 1, second change list, 64 spares, decode beside the node, reset through three spare buffers",eco1 (sign-off slack),84.7,0.0,11.8,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
 eco1_final,"ECO 1, final change list, 65 spares, a second spare buffer for hold into ring_out_data[6]",eco1 (own extraction),75.7,0.0,13.0,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
+release_1_2,"release 1.1 layout with ECO 1 (SAT_HELD and REVISION on 65 spares, metal only), 39,474 cells in the patched synthesis",eco1 (whole sign-off),84.7,0.0,13.1,0,"0 (default draw of 140 of 696 windows; 50 of the 160 windows that the rerouted nets cross)",8490.0,61697,52412,,0.38,release_1_2.rst

@@ -13,3 +13,17 @@ prach_fe,setup_slack_ns,0.084713
 prach_fe,synth_cells,39998
 prach_fe,timed_endpoints,45416
 prach_fe,wire_length_um,369838
+prach_fe-eco1,bench_drain_cycles,161762
+prach_fe-eco1,cell_area_um2,8489.96
+prach_fe-eco1,core_area_um2,64542.7
+prach_fe-eco1,die_area_um2,66770.6
+prach_fe-eco1,excepted_endpoints,188
+prach_fe-eco1,exceptions,15
+prach_fe-eco1,hold_slack_ns,0.0131
+prach_fe-eco1,max_delays_ns,0.889
+prach_fe-eco1,period_ns,0.889
+prach_fe-eco1,power_mw,47.907
+prach_fe-eco1,setup_slack_ns,0.084713
+prach_fe-eco1,synth_cells,39474
+prach_fe-eco1,timed_endpoints,45448
+prach_fe-eco1,wire_length_um,375415

@@ -1,0 +1,221 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``e709659``. It is release 1.1's layout with one
+metal-only ECO (ECO 1), which adds the SAT_HELD and REVISION registers to the
+ring node on spare cells, and a hand-off SDC for each corner. Every cell of
+release 1.1 keeps its site and master. The RTL, the testbench and the scripts
+that build the layout are those of release 1.1 (``b45f6a5``), and the change
+is a set of patches in ``eco/eco1`` that make applies to a copy.
+
+We cloned the commit into an empty folder with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. It rebuilt release 1.1's layout
+(DEF MD5 ``195cc289``, as signed off), built ECO 1 on it, ran the project's
+own checks on the ECO database and the hand-off views, and then the ECO
+configuration's whole sign-off at ``-j 8``. It took 97 minutes 34 s and ended
+in ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 313 s
+   PASS  frozen       5 of 5 items passed, 395 s
+   PASS  slack        36 of 36 items passed, 762 s
+   PASS  rtl          7 of 7 items passed, 2382 s
+           note: not a full proof: 208 of 33674 compare points rest on 20000 random
+                 cycles (g_engine[0].u_engine.u_butterfly.round_i[10], ... )
+   PASS  gatesim      22 of 22 items passed, 2952 s
+   PASS  drc          3 of 3 items passed, 3312 s
+           note: the deck ran on 140 of the die's 696 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3330 s
+           note: survivor 104 (control): .../eco1/source/rtl/xform_engine.v:235: g_engine[0].u_engine.running stuck at 1
+           note: survivor 107 (control): .../eco1/source/rtl/xform_engine.v:118: g_engine[0].u_engine.job_accept stuck at 1 ...
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prach_fe-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's own build, from the same clone, gave the same DEF as every earlier
+build of the final change list on this machine (MD5 ``83de2184``). ``.ci/run``
+passed 28 of 28 targets on a clean clone of ``16665bf``, which differs from
+the release commit in documents only, in 23 minutes 30 s while the sign-off
+ran beside it.
+
+The fault and its test
+----------------------
+
+SAT, the 16-bit count of saturated output values, is read as SAT_LO and
+SAT_HI, each from the ring's live status copy, so a status transfer between
+the two reads tears it (0x00FF becomes 0x01FF or 0x0002). The new unit bench
+of the ring node (run record SAT read test of ECO 1) reads SAT_LO, lets the
+copy carry into bit 8, and expects one consistent value from SAT_HELD. On
+the release 1.1 RTL, with the test patch alone, it failed as it should:
+
+.. code-block:: text
+
+   FAIL at 1310000 ps: SAT_LO then SAT_HELD read 00ff, expected 12ff (1302 after the read)
+   FAIL at 110000 ps: REVISION: register 0e reads 00, expected 01
+   741 passed, 59 failed
+
+On the patched RTL it passed, 800 of 800, and ``cfg_tb`` 327 of 327 in both
+runs. ``make eco1-unit-tests-before`` and ``make eco1-unit-tests`` keep both
+in CI. The patched top-level testbench reads REVISION and SAT_HELD in every
+run and passed the sign-off's bench (15 of 15), and gatesim on the patched
+synthesis and on the ECO's routed netlist (22 of 22).
+
+The ECO
+-------
+
+``eco/eco1/changes.txt`` names 65 spares and their functions: 8 SDFHx1 flops
+for ``sat_held``, and 57 gates (15 NOR2, 9 AO21, 9 INV, 8 AO22, 8 OA21,
+3 NAND2 and 5 BUFx2) in 16 of the 60 clusters. 423 gates and 22 flops stay
+free. The run record ECO 1 layout has the change lists that led here.
+
+=========  =============================  =============================================
+spares     sites (um)                     function
+=========  =============================  =============================================
+8 SDFHx1   clusters 15, 17, 51, 47, 41,   ``sat_held[0]`` to ``[7]``, 19 to 93 um from
+           1, 13, 23                      the ring node, on ring_clk leaves 2 to 7
+40 gates   clusters 15, 23, 14, 22, 16,   per bit: hold or load (AO22), true value
+           13, 46, 40                     (INV), read data (AO21); the decode; REVISION
+8 NOR2     clusters 17, 18, 51, 47, 41,   each bit's next state with the ring reset
+           1, 12, 24
+3 BUFx2    clusters 23, 46, 14            the ring reset to the three groups of flops
+2 BUFx2    clusters 15, 22                hold delay on two links of the ring chain
+=========  =============================  =============================================
+
+The views' spare map (``build/eco1/views/prach_fe_spares.csv``) gives each
+spare's site and the function in its new ``use`` column. By region, 47 of
+the 65 stand in the south strip, 8 in channel c1, 6 in c0, 2 in c2 and 2 in
+the front. The sign-off's frozen check on the ECO's DEF against the rebuilt
+release 1.1 DEF:
+
+================  =====
+figure            value
+================  =====
+cells_added       0
+cells_removed     0
+cells_resized     0
+cells_moved       0
+nets_rerouted     129
+================  =====
+
+placement, base_layers, pins, pin_order and outline all passed with 0
+changes, and the router ended with 0 violations. ``flow/eco_windows.py``
+counts the same 129 nets from the two DEFs. Most are short, but the scan
+enable nets that the held flops joined run over much of the die, so the 129
+nets cross 160 of the die's 696 DRC windows. The sign-off's default draw
+checked 50 of them with 0 violations, and 110 were not checked.
+
+The held flops joined the ring_clk chain between ``status_copy[12]`` and
+``status_copy[9]``. ``make scan-shift`` with the ECO's own chain file passed
+all eight chains (183 flops in chain 7, 2,979 bits, 0 mismatches). With the
+base's chain file chain 7 fails, as it should, from cycle 175.
+
+Proofs
+------
+
+- The sign-off's ``equiv`` proved the ECO netlist against the patched
+  synthesis: 60 of 60 outputs, 11,020 of 11,020 registers' next states,
+  574 of 574 macro inputs.
+- ``make eco1-equivalence-final`` proved it against the patched RTL's
+  reference: 934 of 934 compare points, 45,062 netlist points matched, in
+  26 s on 6 threads. The proof reads a copy in which the held flops carry
+  their registers' names. Without the names it gave no answer (exit code 2)
+  on four tries of 12 to 13 minutes each (tools/README.rst, section ECO
+  netlist). With two held flops' names swapped, the self-test's copy also
+  ended with exit code 2, after 789 s, so it was not proved.
+- The sign-off's ``rtl`` passed as documented: 208 of 33,674 compare points
+  rest on 20,000 random cycles, all in the butterfly's ``round_i``, as in
+  release 1.1.
+
+Timing
+------
+
+================================  ================  ================
+sign-off figure                   release 1.1       release 1.2
+================================  ================  ================
+setup SS / TT / FF (func)         +84.7 / +183.7 /  +84.7 / +185.0 /
+                                  +236.5 ps         +236.0 ps
+hold SS / TT / FF (both modes)    +28.8 / +19.3 /   +26.6 / +19.3 /
+                                  +13.1 ps          +13.1 ps
+setup in mode shift, SS           +2,166.7 ps       +1,890.5 ps
+ring_clk worst hold, FF           +13.8 ps          +13.1 ps
+ring_clk insertion / skew, SS     203.6 / 14.8 ps   214.0 / 23.5 ps
+core_clk insertion / skew, SS     281.1 / 45.5 ps   281.1 / 45.5 ps
+================================  ================  ================
+
+The clock figures are ``make check-clock``'s. Hold at SS fell from +28.8 to
++26.6 ps on the same port path in both releases, from ``scan_in[2]`` into
+the filter's input FIFO, whose cells and wires the ECO did not change. The
+mean core_clk arrival that its budget counts from moved from 232.11 to
+232.15 ps, and we have not traced the rest of the 2.2 ps. The worst ring_clk
+hold path at FF went from +13.8 ps (``u_status_req_sync``) to +13.1 ps, on
+``shadow[6][1]`` into ``commit_rejected``, a path that the ECO did not
+reroute but whose leaves carry held flops now. Shift setup fell because the input
+``ring_in_frame`` now also reaches the held flops through the decode. Every
+figure keeps the project's margins (setup at least +25 ps at SS, hold at
+least +10 ps).
+
+The paths through the new logic, on our own extraction of the same
+database (``ring_paths_func.tsv`` of ``make eco1``), worst of each group:
+
+=========================================  =====  ============  =========  =========
+endpoints                                  ends   setup SS      hold FF    hold SS
+=========================================  =====  ============  =========  =========
+``D`` of the held flops                    8      +4,388.6 ps   +65.2 ps   +151.3 ps
+``SI`` of the held flops (chain)           7      +9,465.0 ps   +19.0 ps   +50.3 ps
+``D`` of ``ring_out_data``                 8      +4,503.6 ps   +54.5 ps   +125.7 ps
+``status_copy[9]`` ``SI`` (chain out)      1      +9,537.7 ps   +37.4 ps   +77.4 ps
+``status_copy[4]`` ``SI`` (hold buffer)    1      +9,562.7 ps   +28.8 ps   +69.1 ps
+``ring_out_data[6]`` ``SI`` (hold buffer)  1      +9,496.2 ps   +52.7 ps   +111.8 ps
+=========================================  =====  ============  =========  =========
+
+The first held flop's ``SI`` hangs on an existing net, so its path is not in
+that table, but it is among the sign-off's ring_clk ends.
+
+Other figures
+-------------
+
+=====================================  ==============  ==============
+figure                                 release 1.1     release 1.2
+=====================================  ==============  ==============
+power at TT on the workload            47.90 mW        47.91 mW
+static IR drop VDD / VSS               0.38% / 0.31%   0.38% / 0.31%
+placed cells (spares included)         52,412          52,412
+wire length                            369,838 um      375,410 um
+drain of the workload                  161,762 cycles  161,762 cycles
+coverage, lines / branches             99.3% / 98.4%   99.3% / 98.4%
+mutants, all / control                 30 of 30,       30 of 30,
+                                       18 of 20        18 of 20
+DRC, default draw                      0 violations    0 violations
+=====================================  ==============  ==============
+
+No drawn mutant fell in the new logic. The top-level testbench reaches no
+output saturation, so SAT is 0 in all its runs and the held byte is always
+0 there. Of eleven faulty copies of the new logic, the top level catches
+only a write that loads 0x0D and a wrong REVISION value (and 0x8E read as
+REVISION, for which a read was added). The unit bench catches all eleven
+(``make eco1-unit-tests-selftest``).
+
+Hand-off SDC
+------------
+
+The views now carry ``prach_fe_ss.sdc`` and ``prach_fe_ff.sdc``, with every
+port budget as a number from that corner's clock arrival (run record
+Hand-off SDC). ``make views-check`` on the ECO's views compared every port
+path with the sign-off's ``--only slack`` on the same database: 416 port
+paths at SS and 408 at FF, all within the 20 ps tolerance (-16.7 to +14.1 ps
+at SS on the ring ports, the widest group), and no port path with negative
+slack. The remaining gap is the views' SPEF, which is the router's own
+extraction, not the sign-off's.
+
+Not run or open
+---------------
+
+- The sign-off's release bars (``--release``) were not run on this build.
+- 110 of the 160 DRC windows that the rerouted nets cross were not checked,
+  nor was any other draw of the ECO's layout.
+- The held byte's logic is checked only by the unit bench, since the
+  top-level testbench cannot saturate. The two control mutants of release
+  1.1 still survive.
+- The views' SPEF comes from the router's extraction, which differs from
+  the sign-off's by up to 16.7 ps on port paths.
