@@ -20,6 +20,36 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 in [doc/integration.rst](doc/integration.rst), and the run records in
 [runs/](runs/).
 
+## Release 1.2
+
+Release 1.2 is commit `e709659`. It is the layout of release 1.1 with one
+metal-only ECO: every cell keeps its site and master, 65 spare cells (8 flops
+and 57 gates) take new logic, and only metal and vias changed (129 nets
+routed again). The ECO adds two read-only ring registers. SAT_HELD (0x0D)
+returns the high byte of SAT as it was at the last SAT_LO read, so that SAT_LO
+and then SAT_HELD give one consistent count, and REVISION (0x0E) reads 0x01
+(see [doc/interface.rst](doc/interface.rst), Reading SAT). The hand-off views
+now carry an SDC for each corner, with every port budget as a number, and
+`make views-check` compares every port path with the sign-off.
+
+The RTL, testbench and layout scripts stay as at release 1.1. The change and
+its tests are patches in [eco/eco1](eco/eco1), applied to a copy under
+`build/eco1`, and the ECO is the stage `make eco1`, driven by the change list
+[eco/eco1/changes.txt](eco/eco1/changes.txt) and checked against the MD5 of
+release 1.1's DEF. Its sign-off configuration is
+[signoff/prach_fe_eco1.toml](signoff/prach_fe_eco1.toml), with a frozen table
+and goals of no cell added, removed, moved or resized. `make signoff` on a
+clean checkout of `e709659`, with an empty build folder, rebuilt release 1.1's
+layout, built the ECO, ran every own check on the ECO database and the views,
+and ended in `SIGNOFF PASS` (29 checks passed, 5 not applicable) in 98
+minutes. `.ci/run` passed all 28 targets on a clean checkout of `16665bf`,
+which differs from it in documents only. The record is
+[runs/release_1_2.rst](runs/release_1_2.rst), the test that failed before the
+change [runs/sat_read_test.rst](runs/sat_read_test.rst), and the ECO's layouts
+[runs/eco1_layout.rst](runs/eco1_layout.rst). Releases 1.1 and 1.0 stay
+buildable from their commits, and `make signoff-base` still builds and signs
+off release 1.1 from this one.
+
 ## Release 1.1
 
 Release 1.1 is commit `b45f6a5`, with the function, outline, pins and limits
@@ -59,34 +89,35 @@ under Status.
 
 ## Targets and results
 
-Every figure below comes from commit `b45f6a5`, from the release run of
-`make signoff` or, where marked, from the CI run on the same commit. The RTL
-was frozen at `d72baf2` and has changed three times since, as Status lists.
-The SRAMs have a typical timing view only, with a 10% derate, so their timing
-is an estimate. Release 1.0's figures are in
-[runs/release_1_0.rst](runs/release_1_0.rst), and the two releases side by
-side in [runs/release_1_1.rst](runs/release_1_1.rst).
+Every figure below comes from commit `e709659`, from the release run of
+`make signoff` on the ECO configuration or, where marked, from the CI run of
+`16665bf` or a run of release 1.1. The RTL was frozen at `d72baf2`, changed
+three times in place up to release 1.1, and once more by the ECO's patch, as
+Status lists. The SRAMs have a typical timing view only, with a 10% derate,
+so their timing is an estimate. Release 1.1's figures and release 1.2's side
+by side are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
 | target | specification | measured | source | commit |
 |---|---|---|---|---|
-| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +84.7 ps (FF +236.5 ps) | sign-off `slack` | `b45f6a5` |
-| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +28.8 ps SS, +13.1 ps FF | sign-off `slack` | `b45f6a5` |
-| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,167 ps, hold +13.1 ps | sign-off `slack` | `b45f6a5` |
-| clock insertion, flops and SRAM clock pins | <= 350 ps | 281.1 ps SS, 181.4 ps FF | `make check-clock` | `b45f6a5` |
-| clock skew | <= 80 ps | 45.5 ps SS, 40.9 ps FF | `make check-clock` | `b45f6a5` |
-| all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (180 us) | 161,762 cycles (20% to spare) | testbench run `workload`, sign-off `goals` | `b45f6a5` |
-| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` | `b45f6a5` |
-| coverage of lines and branches | >= 90% | 99.3%, 98.4% | sign-off `coverage` | `b45f6a5` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` | `b45f6a5` |
-| placed cells after the tree, hold repair and ECO | about 50,000 | 52,412, of them 570 spares | sign-off `placement` | `b45f6a5` |
-| SLVT share | <= 28% of cells | 1.9% | `make check-vt` | `b45f6a5` |
-| outline | die <= 66,771 um2, width 1.25 x height, 54% | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um at 54.1% | sign-off `goals`, `make check-floorplan` (CI run) | `b45f6a5` |
-| sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `b45f6a5` |
-| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `b45f6a5` |
-| static IR drop | <= 3% per rail | 0.38% (2.68 mV) VDD, 0.31% (2.19 mV) VSS, fed at every M9 strap | sign-off `ir` | `b45f6a5` |
-| power on the workload run | reported | 47.9 mW at TT (77.9 mW in release 1.0) | sign-off `power` | `b45f6a5` |
-| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `b45f6a5` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on five draws of 140 of 696 windows (289 distinct) | sign-off `drc`, `lvs` | `b45f6a5` |
+| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +84.7 ps (FF +236.0 ps) | sign-off `slack` | `e709659` |
+| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +26.6 ps SS, +13.1 ps FF | sign-off `slack` | `e709659` |
+| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +1,890 ps, hold +13.1 ps | sign-off `slack` | `e709659` |
+| clock insertion, flops and SRAM clock pins | <= 350 ps | core 281.1 ps SS, 181.4 ps FF; ring 214.0 ps SS | `make check-clock` | `e709659` |
+| clock skew | <= 80 ps | core 45.5 ps SS, 40.9 ps FF; ring 23.5 ps SS | `make check-clock` | `e709659` |
+| all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (180 us) | 161,762 cycles (20% to spare) | testbench run `workload`, sign-off `goals` | `e709659` |
+| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` | `e709659` |
+| coverage of lines and branches | >= 90% | 99.3%, 98.4% | sign-off `coverage` | `e709659` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` | `e709659` |
+| placed cells after the tree, hold repair and ECO | about 50,000 | 52,412, of them 570 spares (65 in use) | sign-off `placement` | `e709659` |
+| cells added, removed, moved, resized by ECO 1 | 0 (the ECO's own goals) | 0, 0, 0, 0 (129 nets routed again) | sign-off `frozen`, `goals` | `e709659` |
+| SLVT share | <= 28% of cells | 1.9% | `make check-vt` | `e709659` |
+| outline | die <= 66,771 um2, width 1.25 x height, 54% | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um at 54.1% | sign-off `goals`; `make check-floorplan` (CI run) | `e709659` |
+| sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `e709659` |
+| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `16665bf` |
+| static IR drop | <= 3% per rail | 0.38% (2.68 mV) VDD, 0.31% (2.19 mV) VSS, fed at every M9 strap | sign-off `ir` | `e709659` |
+| power on the workload run | reported | 47.9 mW at TT (77.9 mW in release 1.0) | sign-off `power` | `e709659` |
+| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `e709659` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on the default draw of 140 of 696 windows | sign-off `drc`, `lvs` | `e709659` |
 
 ## Building and testing
 
@@ -94,33 +125,43 @@ The test command is `make test`, which `.ci/run` calls on a clean checkout. It
 runs, in order: the locked-limits check, the model's self-checks and its
 regenerated expected outputs, the unit testbenches and the self-tests of their
 SRAM and FIFO clock gate checks, the sign-off of the design, testbench,
-coverage and mutants on the RTL, synthesis with its equivalence proof, the
-flow through global placement with its constraint checks, detailed placement
-with the floorplan, slice and SLVT checks and their self-tests, early sign-off
-on the placed DEF, the equivalence proof of the placed netlist with its scan
-flops, the scan shift through every chain, the four-state check after reset,
-and the self-tests of the power report and the DRC window count. On a clean
-checkout of `b45f6a5` all 25 targets passed in 22 minutes, while a sign-off
-ran beside them.
+coverage and mutants on the RTL, the patched ring node's unit bench and the
+same bench on the release 1.1 RTL (where its SAT read test must fail), the
+ECO configuration's lock, design and testbench checks on the patched copy,
+synthesis with its equivalence proof, the flow through global placement with
+its constraint checks, detailed placement with the floorplan, slice and SLVT
+checks and their self-tests, early sign-off on the placed DEF, the
+equivalence proof of the placed netlist with its scan flops, the scan shift
+through every chain, the four-state check after reset, and the self-tests of
+the power report and the DRC window count. On a clean checkout of `16665bf`
+all 28 targets passed in 23.5 minutes, while a sign-off ran beside them.
 
-`make signoff` builds the layout through routing, the ECO and GDS, runs the
-project's own checks on that database (the equivalence proof of the final
-netlist, clock insertion and skew, a clock gate of its own for each SRAM, the
-spare cells, sliced registers, SLVT share, scan shift, four-state reset,
-hand-off views, and the self-tests of the gate and spare checks), and then the
-whole sign-off. `SIGNOFF_FLAGS=--record` makes the sign-off write its figures
-to `runs/signoff.csv`. Run from a clean checkout of `b45f6a5`, it ended in
-`SIGNOFF PASS` in 66 minutes on the default thread counts. `make views` writes the hand-off views (GDS, abstract
-LEF, Liberty and SDC at SS and FF, netlist, SPEF and the map of the sliced
-registers and of the spare cells) into `build/views`, and `make views-check`
-reads them back and holds the slack of every port path to the sign-off's.
-`make layout-report` counts each unit's cells by channel and strip, checks
-that no spare cell was lost or resized, and walks the clock tree level by
-level. `make power-report POWER_RUN=DIR` splits the power of a
-sign-off run by kind, unit and macro, as in
+`make signoff` builds release 1.2. It rebuilds release 1.1's layout through
+routing, its ECO rounds and GDS, builds ECO 1 on it (`make eco1`), and runs
+the project's own checks on the ECO's database: the patched unit bench before
+and after the change and on faulty copies, the equivalence proof of the ECO
+netlist against the patched RTL with its self-test, clock insertion and skew
+with a clock gate of its own for each SRAM, the spare cells against the ECO's
+list, sliced registers, SLVT share, scan shift with the ECO's chain file,
+four-state reset, and the hand-off views. It then runs the ECO configuration's
+whole sign-off and counts the checked DRC windows over the rerouted nets.
+`SIGNOFF_FLAGS=--record` makes the sign-off write its figures to
+`runs/signoff.csv`. Run from a clean checkout of `e709659`, it ended in
+`SIGNOFF PASS` in 98 minutes on the default thread counts. `make signoff-base`
+does the same for release 1.1 alone, with its own configuration.
+
+`make views` writes the hand-off views (GDS, abstract LEF, Liberty and SDC at
+SS and FF, netlist, SPEF and the maps of the sliced registers and of the spare
+cells) into `build/views`, or into `build/eco1/views` for release 1.2 as
+`make signoff` calls it, and `make views-check` reads them back and holds the
+slack of every port path to the sign-off's. `make layout-report` counts each
+unit's cells by channel and strip, the spares in use and free, and walks the
+clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
+of a sign-off run by kind, unit and macro, as in
 [runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the
 equivalence targets (`equivalence`, `equivalence-layout`, `equivalence-final`
-with its self-test) are described in [tools/README.rst](tools/README.rst).
+and `eco1-equivalence-final` with their self-tests) are described in
+[tools/README.rst](tools/README.rst).
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
@@ -133,17 +174,19 @@ file and is never committed.
 
 The RTL was frozen at commit `d72baf2`, with the outline above. From there on,
 a change of the RTL needs a reason from a report, a review or a failing test,
-recorded in `runs/`. Three changes followed:
+recorded in `runs/`. Three changes followed in `rtl/`, and one more as the
+patch of ECO 1, which leaves `rtl/` as it was:
 
 | commit | change | reason |
 |---|---|---|
 | `95f7abb` | a COMMIT written while a commit is in flight is rejected and flagged in STATUS bit 2 | design review R17 ([runs/second_signoff.rst](runs/second_signoff.rst)) |
 | `892bf33` | each SRAM clocked through its own gate, enabled by its registered chip enable | power record of release 1.0 ([runs/power_baseline.rst](runs/power_baseline.rst)) |
 | `bbe2bc3` | the FIFO entries of `seq_capture` and `bin_out` clocked through a gate enabled by the write | the same power record |
+| `7300fce` (`eco/eco1/rtl.patch`) | a SAT_LO read holds SAT's high byte for the new register SAT_HELD (0x0D), and REVISION (0x0E) reads 0x01; SAT_LO and SAT_HI unchanged | design review R29, a torn SAT read, shown by the unit test that fails on release 1.1 ([runs/sat_read_test.rst](runs/sat_read_test.rst)) |
 
 What is open:
 
-- The testbench's eleven runs take 109 s together in the release sign-off,
+- The testbench's eleven runs take 112 s together in the release sign-off,
   against the project's own aim of 40 s for CI, which is not a target of the
   specification. The simulated design, not the testbench, takes most of the
   time.
@@ -160,7 +203,12 @@ What is open:
 - Output saturation is reachable only when a transform's last pass sits at
   its bound, which no top-level case reaches, so the top-level testbench
   checks the saturation counter only at 0. The `bin_out` unit test checks it
-  with saturating bins.
+  with saturating bins. For the same reason the held byte of SAT_HELD is
+  always 0 at the top level, so its logic is checked only by the ring node's
+  unit bench, which catches all eleven faulty copies of the new logic where
+  the top level catches two. No drawn mutant fell in the new logic. A SAT_LO
+  read whose data byte arrives in a cycle of ring reset is not specified and
+  not tested.
 - Hold at FF has 13.1 ps, 3.1 ps above our own margin of 10 ps for a top that
   times the block flat. At the SRAM inputs the margin rests on the extra hold
   uncertainty that the repair gives their clock pins.
@@ -168,5 +216,14 @@ What is open:
   modelled.
 - The DRC deck ran on five draws of 140 of the die's 696 windows on the
   release 1.1 layout, 289 distinct windows by our estimate, so about 58% of
-  the die has not been checked.
-- No metal-only ECO has used the spare cells yet.
+  the die has not been checked. On release 1.2's layout it ran on the default
+  draw only. The 129 nets that ECO 1 routed again cross 160 windows, and 110
+  of them were not checked.
+- The views' SPEF is the router's own extraction, so the views' port paths
+  differ from the sign-off's by up to 16.7 ps, and `make views-check` allows
+  20 ps. An extraction as the sign-off makes it matched within 0.05 ps in a
+  trial, and is not adopted (run record Hand-off SDC).
+- The proof of the ECO netlist needs the held flops' register names in its
+  copy of the netlist. Without them it gave no answer in four tries.
+- The sign-off's release bars (`--release`) were not run on release 1.2.
+- ECO 1 took 65 spares. 423 spare gates and 22 spare flops stay free.
