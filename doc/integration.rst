@@ -12,11 +12,14 @@ specification (PRACH receive front end: specification).
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the routed
-database after the ECO. The figures below come from the views of release 1.1
-(commit ``b45f6a5``, run record Release 1.1). It only reads that database, the
-register map of the slice stage and the list of the spares stage, so ``make
-eco`` must have run first. ``make views-check`` reads
+The views of release 1.2 are written into ``build/eco1/views`` by ``make
+signoff``, from the database of ECO 1 (see Spare cells). ``make views`` alone
+writes those of release 1.1 into ``build/views`` from the routed database
+after the ECO rounds. Unless marked, the figures below come from the views of
+release 1.1 (commit ``b45f6a5``, run record Release 1.1), and ECO 1 changed
+none of the port-facing ones (run record Release 1.2). The views only read
+the database, the register map of the slice stage and the list of the spares
+stage, so ``make eco`` (or ``make eco1``) must have run first. ``make views-check`` reads
 every view back in sessions of its own and fails when one does not load, when
 the FF view is not faster than the SS one, when the slack of a port path
 timed from the netlist, SPEF and SDC strays from the sign-off's (see Hand-off
@@ -35,7 +38,7 @@ file                     content
 ``prach_fe_ss.sdc``      functional constraints at SS, port budgets in ps (see Hand-off SDC)
 ``prach_fe_ff.sdc``      functional constraints at FF, port budgets in ps
 ``prach_fe_slices.csv``  sites of the 624 sliced registers and the macro pins they face
-``prach_fe_spares.csv``  sites of the 570 spare cells (see Spare cells)
+``prach_fe_spares.csv``  sites and use of the 570 spare cells (see Spare cells)
 =======================  ==============================================================
 
 The SRAM macros ship no layout of their own, so the GDS holds their LEF
