@@ -16,8 +16,8 @@ The views of release 1.2 are written into ``build/eco1/views`` by ``make
 signoff``, from the database of ECO 1 (see Spare cells). ``make views`` alone
 writes those of release 1.1 into ``build/views`` from the routed database
 after the ECO rounds. Unless marked, the figures below come from the views of
-release 1.1 (commit ``b45f6a5``, run record Release 1.1), and ECO 1 changed
-none of the port-facing ones (run record Release 1.2). The views only read
+release 1.1 (commit ``b45f6a5``, run record Release 1.1). The port checks
+of the release 1.2 views are in the run record Release 1.2. The views only read
 the database, the register map of the slice stage and the list of the spares
 stage, so ``make eco`` (or ``make eco1``) must have run first. ``make views-check`` reads
 every view back in sessions of its own and fails when one does not load, when
