@@ -169,8 +169,42 @@ endpoints                                  ends   setup SS      hold FF    hold 
 ``ring_out_data[6]`` ``SI`` (hold buffer)  1      +9,496.2 ps   +52.7 ps   +111.8 ps
 =========================================  =====  ============  =========  =========
 
-The first held flop's ``SI`` hangs on an existing net, so its path is not in
-that table, but it is among the sign-off's ring_clk ends.
+Each end on its own, worst path in ps (functional mode; the held flops are
+``sat_held[0]`` to ``[7]`` on spares 15, 17, 51, 47, 41, 1, 13 and 23):
+
+.. code-block:: text
+
+   end                                setup SS  hold FF  hold SS
+   spare_13_sdfh/D                      4431.0     69.4    156.4
+   spare_13_sdfh/SI                     9507.3     57.8    110.8
+   spare_15_sdfh/D                      4398.3     87.6    187.8
+   spare_17_sdfh/D                      4435.2     74.3    168.5
+   spare_17_sdfh/SI                     9566.6     19.0     50.3
+   spare_1_sdfh/D                       4422.9     86.4    193.3
+   spare_1_sdfh/SI                      9465.0     58.0    115.9
+   spare_23_sdfh/D                      4388.6     94.6    202.7
+   spare_23_sdfh/SI                     9532.1     38.6     81.8
+   spare_41_sdfh/D                      4431.3     65.2    151.3
+   spare_41_sdfh/SI                     9501.6     45.9     93.3
+   spare_47_sdfh/D                      4407.3    100.9    208.9
+   spare_47_sdfh/SI                     9479.0     62.0    119.0
+   spare_51_sdfh/D                      4456.9     79.6    178.8
+   spare_51_sdfh/SI                     9492.4     54.0    114.3
+   ring_out_data[0]/D                   4561.2     54.5    125.7
+   ring_out_data[1]/D                   4552.8    100.9    216.3
+   ring_out_data[2]/D                   4548.3    113.2    227.7
+   ring_out_data[3]/D                   4528.9    104.1    209.6
+   ring_out_data[4]/D                   4588.2     84.9    176.2
+   ring_out_data[5]/D                   4557.7     84.6    176.8
+   ring_out_data[6]/D                   4538.2     68.1    149.3
+   ring_out_data[6]/SI                  9496.2     52.7    111.8
+   ring_out_data[7]/D                   4503.6     73.2    154.3
+   status_copy[4]/SI                    9562.7     28.8     69.1
+   status_copy[9]/SI                    9537.7     37.4     77.4
+
+The first held flop's ``SI`` (spare 15) hangs on an existing net, so its
+path is not in the table, but it is among the sign-off's ring_clk ends, whose
+worst hold is +13.1 ps on another path.
 
 Other figures
 -------------
