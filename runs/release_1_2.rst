@@ -83,8 +83,80 @@ spares     sites (um)                     function
 =========  =============================  =============================================
 
 The views' spare map (``build/eco1/views/prach_fe_spares.csv``) gives each
-spare's site and the function in its new ``use`` column. By region, 47 of
-the 65 stand in the south strip, 8 in channel c1, 6 in c0, 2 in c2 and 2 in
+spare's site and the function in its new ``use`` column. From that map of
+this run, every spare in use with its master, region, site (x, y in um) and
+function:
+
+.. code-block:: text
+
+   spare_1_nor2    NOR2x1_ASAP7_75t_L   front    20.466   30.510  sat_held[5] next state with reset
+   spare_1_sdfh    SDFHx1_ASAP7_75t_L   front    23.274   30.510  sat_held[5]
+   spare_12_nor2   NOR2x1_ASAP7_75t_L   south    53.028    9.450  sat_held[6] next state with reset
+   spare_13_ao21   AO21x1_ASAP7_75t_L   south    76.626    9.450  SAT_HELD read data bit 6
+   spare_13_ao22   AO22x1_ASAP7_75t_L   south    77.328    9.450  sat_held[6] hold or load (inverted)
+   spare_13_inv    INVx2_ASAP7_75t_L    south    75.978    9.450  sat_held[6] true value
+   spare_13_nor2   NOR2x1_ASAP7_75t_L   south    75.654    9.450  address bits 7 to 4 zero
+   spare_13_oa21   OA21x2_ASAP7_75t_L   south    76.950    9.450  SAT_LO read (AND)
+   spare_13_sdfh   SDFHx1_ASAP7_75t_L   south    78.462    9.450  sat_held[6]
+   spare_14_ao21   AO21x1_ASAP7_75t_L   south   100.602    9.450  SAT_HELD read data bit 4
+   spare_14_ao22   AO22x1_ASAP7_75t_L   south   101.304    9.450  sat_held[4] hold or load (inverted)
+   spare_14_buf    BUFx2_ASAP7_75t_L    south   100.170    9.450  ring reset to held flops 4
+   spare_14_inv    INVx2_ASAP7_75t_L    south    99.954    9.450  sat_held[4] true value
+   spare_14_nand2  NAND2x1_ASAP7_75t_L  south    99.306    9.450  read strobe with high address bits zero (inverted)
+   spare_14_nor2   NOR2x1_ASAP7_75t_L   south    99.630    9.450  address bits 2 and 1 set
+   spare_14_oa21   OA21x2_ASAP7_75t_L   south   100.926    9.450  address low bits 101 (AND)
+   spare_15_ao21   AO21x1_ASAP7_75t_L   south   123.228    9.450  SAT_HELD read data bit 0
+   spare_15_ao22   AO22x1_ASAP7_75t_L   south   123.930    9.450  sat_held[0] hold or load (inverted)
+   spare_15_buf    BUFx2_ASAP7_75t_L    south   122.796    9.450  hold delay on the chain into status_copy[4]
+   spare_15_inv    INVx2_ASAP7_75t_L    south   122.580    9.450  sat_held[0] true value
+   spare_15_nand2  NAND2x1_ASAP7_75t_L  south   121.932    9.450  address bit 5 or 4
+   spare_15_nor2   NOR2x1_ASAP7_75t_L   south   122.256    9.450  address bits 2 and 0 set
+   spare_15_oa21   OA21x2_ASAP7_75t_L   south   123.552    9.450  address low bits 110 (AND)
+   spare_15_sdfh   SDFHx1_ASAP7_75t_L   south   125.064    9.450  sat_held[0]
+   spare_16_ao21   AO21x1_ASAP7_75t_L   south   147.204    9.450  SAT_HELD read data bit 1
+   spare_16_ao22   AO22x1_ASAP7_75t_L   south   147.906    9.450  sat_held[7] hold or load (inverted)
+   spare_16_inv    INVx2_ASAP7_75t_L    south   146.556    9.450  sat_held[1] true value
+   spare_16_nor2   NOR2x1_ASAP7_75t_L   south   146.232    9.450  read strobe at 0x08 to 0x0F
+   spare_16_oa21   OA21x2_ASAP7_75t_L   south   147.528    9.450  SAT_HELD read (AND)
+   spare_17_ao21   AO21x1_ASAP7_75t_L   south   169.830    9.720  SAT_HELD read data bit 7
+   spare_17_inv    INVx2_ASAP7_75t_L    south   169.182    9.720  sat_held[7] true value
+   spare_17_nor2   NOR2x1_ASAP7_75t_L   south   168.858    9.720  sat_held[0] next state with reset
+   spare_17_sdfh   SDFHx1_ASAP7_75t_L   south   171.666    9.720  sat_held[1]
+   spare_18_nor2   NOR2x1_ASAP7_75t_L   south   192.834    9.450  sat_held[1] next state with reset
+   spare_22_ao21   AO21x1_ASAP7_75t_L   south    71.496   24.570  SAT_HELD read data bit 5
+   spare_22_ao22   AO22x1_ASAP7_75t_L   south    72.198   24.570  sat_held[5] hold or load (inverted)
+   spare_22_buf    BUFx2_ASAP7_75t_L    south    71.064   24.570  hold delay on the chain into ring_out_data[6]
+   spare_22_inv    INVx2_ASAP7_75t_L    south    70.848   24.570  sat_held[5] true value
+   spare_22_nor2   NOR2x1_ASAP7_75t_L   south    70.524   24.570  armed and read hit
+   spare_22_oa21   OA21x2_ASAP7_75t_L   south    71.820   24.570  read data byte (AND)
+   spare_23_ao21   AO21x1_ASAP7_75t_L   south   129.060   24.570  REVISION read data bit 0 (OR)
+   spare_23_ao22   AO22x1_ASAP7_75t_L   south   129.762   24.570  sat_held[1] hold or load (inverted)
+   spare_23_buf    BUFx2_ASAP7_75t_L    south   128.628   24.570  ring reset to held flops 0
+   spare_23_inv    INVx2_ASAP7_75t_L    south   128.412   24.570  SAT_LO read (inverted)
+   spare_23_nand2  NAND2x1_ASAP7_75t_L  south   127.764   24.570  address bit 7 or 6
+   spare_23_nor2   NOR2x1_ASAP7_75t_L   south   128.088   24.570  address bits 1 and 0 set
+   spare_23_oa21   OA21x2_ASAP7_75t_L   south   129.384   24.570  address low bits 011 (AND)
+   spare_23_sdfh   SDFHx1_ASAP7_75t_L   south   130.896   24.570  sat_held[7]
+   spare_24_nor2   NOR2x1_ASAP7_75t_L   south   187.002   24.570  sat_held[7] next state with reset
+   spare_40_ao21   AO21x1_ASAP7_75t_L   c0       72.684   46.170  SAT_HELD read data bit 3
+   spare_40_ao22   AO22x1_ASAP7_75t_L   c0       73.386   46.170  sat_held[3] hold or load (inverted)
+   spare_40_inv    INVx2_ASAP7_75t_L    c0       72.036   46.170  sat_held[3] true value
+   spare_40_oa21   OA21x2_ASAP7_75t_L   c0       73.008   46.170  REVISION read (AND)
+   spare_41_nor2   NOR2x1_ASAP7_75t_L   c0       71.064   73.710  sat_held[4] next state with reset
+   spare_41_sdfh   SDFHx1_ASAP7_75t_L   c0       73.872   73.710  sat_held[4]
+   spare_46_ao21   AO21x1_ASAP7_75t_L   c1      130.950   52.920  SAT_HELD read data bit 2
+   spare_46_ao22   AO22x1_ASAP7_75t_L   c1      131.652   52.920  sat_held[2] hold or load (inverted)
+   spare_46_buf    BUFx2_ASAP7_75t_L    c1      130.518   52.920  ring reset to held flops 2 and 3
+   spare_46_inv    INVx2_ASAP7_75t_L    c1      130.302   52.920  sat_held[2] true value
+   spare_46_nor2   NOR2x1_ASAP7_75t_L   c1      129.978   52.920  data byte position
+   spare_46_oa21   OA21x2_ASAP7_75t_L   c1      131.274   52.920  high zero and frame (AND)
+   spare_47_nor2   NOR2x1_ASAP7_75t_L   c1      129.330   94.770  sat_held[3] next state with reset
+   spare_47_sdfh   SDFHx1_ASAP7_75t_L   c1      132.138   94.770  sat_held[3]
+   spare_51_nor2   NOR2x1_ASAP7_75t_L   c2      187.596   73.710  sat_held[2] next state with reset
+   spare_51_sdfh   SDFHx1_ASAP7_75t_L   c2      190.404   73.710  sat_held[2]
+
+
+By region, 47 of the 65 stand in the south strip, 8 in channel c1, 6 in c0, 2 in c2 and 2 in
 the front. The sign-off's frozen check on the ECO's DEF against the rebuilt
 release 1.1 DEF:
 
