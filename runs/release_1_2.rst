@@ -35,9 +35,9 @@ in ``SIGNOFF PASS``:
 
 The ECO's own build, from the same clone, gave the same DEF as every earlier
 build of the final change list on this machine (MD5 ``83de2184``). ``.ci/run``
-passed 28 of 28 targets on a clean clone of ``16665bf``, which differs from
-the release commit in documents only, in 23 minutes 30 s while the sign-off
-ran beside it.
+passed 28 of 28 targets on a clean clone of ``e709659`` in 23 minutes 48 s,
+while the sign-off's release bars ran beside it, and before that on
+``16665bf``, which differs in documents only, in 23 minutes 30 s.
 
 The fault and its test
 ----------------------

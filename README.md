@@ -42,8 +42,8 @@ and goals of no cell added, removed, moved or resized. `make signoff` on a
 clean checkout of `e709659`, with an empty build folder, rebuilt release 1.1's
 layout, built the ECO, ran every own check on the ECO database and the views,
 and ended in `SIGNOFF PASS` (29 checks passed, 5 not applicable) in 98
-minutes. `.ci/run` passed all 28 targets on a clean checkout of `16665bf`,
-which differs from it in documents only. The record is
+minutes. `.ci/run` passed all 28 targets on a clean checkout of the same
+commit in 24 minutes. The record is
 [runs/release_1_2.rst](runs/release_1_2.rst), the test that failed before the
 change [runs/sat_read_test.rst](runs/sat_read_test.rst), and the ECO's layouts
 [runs/eco1_layout.rst](runs/eco1_layout.rst). Releases 1.1 and 1.0 stay
@@ -90,8 +90,8 @@ under Status.
 ## Targets and results
 
 Every figure below comes from commit `e709659`, from the release run of
-`make signoff` on the ECO configuration or, where marked, from the CI run of
-`16665bf` or a run of release 1.1. The RTL was frozen at `d72baf2`, changed
+`make signoff` on the ECO configuration or, where marked, from the CI run on
+the same commit. The RTL was frozen at `d72baf2`, changed
 three times in place up to release 1.1, and once more by the ECO's patch, as
 Status lists. The SRAMs have a typical timing view only, with a 10% derate,
 so their timing is an estimate. Release 1.1's figures and release 1.2's side
@@ -113,7 +113,7 @@ by side are in [runs/release_1_2.rst](runs/release_1_2.rst).
 | SLVT share | <= 28% of cells | 1.9% | `make check-vt` | `e709659` |
 | outline | die <= 66,771 um2, width 1.25 x height, 54% | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um at 54.1% | sign-off `goals`; `make check-floorplan` (CI run) | `e709659` |
 | sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `e709659` |
-| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `16665bf` |
+| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `e709659` |
 | static IR drop | <= 3% per rail | 0.38% (2.68 mV) VDD, 0.31% (2.19 mV) VSS, fed at every M9 strap | sign-off `ir` | `e709659` |
 | power on the workload run | reported | 47.9 mW at TT (77.9 mW in release 1.0) | sign-off `power` | `e709659` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `e709659` |
@@ -133,8 +133,8 @@ its constraint checks, detailed placement with the floorplan, slice and SLVT
 checks and their self-tests, early sign-off on the placed DEF, the
 equivalence proof of the placed netlist with its scan flops, the scan shift
 through every chain, the four-state check after reset, and the self-tests of
-the power report and the DRC window count. On a clean checkout of `16665bf`
-all 28 targets passed in 23.5 minutes, while a sign-off ran beside them.
+the power report and the DRC window count. On a clean checkout of `e709659`
+all 28 targets passed in 24 minutes, while a sign-off ran beside them.
 
 `make signoff` builds release 1.2. It rebuilds release 1.1's layout through
 routing, its ECO rounds and GDS, builds ECO 1 on it (`make eco1`), and runs
