@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/views.mk
 include tools/checks.mk
 include eco/eco1.mk
+include tools/eco1_proof.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
