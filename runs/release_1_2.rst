@@ -37,7 +37,11 @@ The ECO's own build, from the same clone, gave the same DEF as every earlier
 build of the final change list on this machine (MD5 ``83de2184``). ``.ci/run``
 passed 28 of 28 targets on a clean clone of ``e709659`` in 23 minutes 48 s,
 while the sign-off's release bars ran beside it, and before that on
-``16665bf``, which differs in documents only, in 23 minutes 30 s.
+``16665bf``, which differs in documents only, in 23 minutes 30 s. After the
+release, ``a5153ae`` moved the make targets of the ECO's proof and its
+self-test from ``eco/eco1.mk`` into ``tools/eco1_proof.mk``, recipes
+unchanged, because they name the equivalence tool. ``make
+eco1-equivalence-final`` proved the same 934 of 934 points from there.
 
 The fault and its test
 ----------------------
