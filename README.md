@@ -47,8 +47,8 @@ commit in 24 minutes. The record is
 [runs/release_1_2.rst](runs/release_1_2.rst), the test that failed before the
 change [runs/sat_read_test.rst](runs/sat_read_test.rst), and the ECO's layouts
 [runs/eco1_layout.rst](runs/eco1_layout.rst). Releases 1.1 and 1.0 stay
-buildable from their commits, and `make signoff-base` still builds and signs
-off release 1.1 from this one.
+buildable from their commits. `make signoff-base` keeps release 1.1's own
+sign-off target in this one, and was not run on it.
 
 ## Release 1.1
 
