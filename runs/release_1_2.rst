@@ -33,6 +33,11 @@ in ``SIGNOFF PASS``:
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS prach_fe-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+A second run on the same build with ``--release`` (``--out
+build/signoff/eco1_release``) also ended in ``SIGNOFF PASS`` in 69 minutes
+34 s: 30 passed, the record check among them with 16 of 16 figures within
+its bounds, and antenna, rebuilt, levels and faults not applicable.
+
 The ECO's own build, from the same clone, gave the same DEF as every earlier
 build of the final change list on this machine (MD5 ``83de2184``). ``.ci/run``
 passed 28 of 28 targets on a clean clone of ``e709659`` in 23 minutes 48 s,
@@ -321,7 +326,6 @@ extraction, not the sign-off's.
 Not run or open
 ---------------
 
-- The sign-off's release bars (``--release``) were not run on this build.
 - 110 of the 160 DRC windows that the rerouted nets cross were not checked,
   nor was any other draw of the ECO's layout.
 - The held byte's logic is checked only by the unit bench, since the

@@ -42,8 +42,9 @@ and goals of no cell added, removed, moved or resized. `make signoff` on a
 clean checkout of `e709659`, with an empty build folder, rebuilt release 1.1's
 layout, built the ECO, ran every own check on the ECO database and the views,
 and ended in `SIGNOFF PASS` (29 checks passed, 5 not applicable) in 98
-minutes. `.ci/run` passed all 28 targets on a clean checkout of the same
-commit in 24 minutes. The record is
+minutes. The same build also passed the sign-off's release bars (30 checks
+passed, the recorded figures among them). `.ci/run` passed all 28 targets on
+a clean checkout of the same commit in 24 minutes. The record is
 [runs/release_1_2.rst](runs/release_1_2.rst), the test that failed before the
 change [runs/sat_read_test.rst](runs/sat_read_test.rst), and the ECO's layouts
 [runs/eco1_layout.rst](runs/eco1_layout.rst). Releases 1.1 and 1.0 stay
@@ -225,5 +226,4 @@ What is open:
   trial, and is not adopted (run record Hand-off SDC).
 - The proof of the ECO netlist needs the held flops' register names in its
   copy of the netlist. Without them it gave no answer in four tries.
-- The sign-off's release bars (`--release`) were not run on release 1.2.
 - ECO 1 took 65 spares. 423 spare gates and 22 spare flops stay free.
