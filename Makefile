@@ -7,14 +7,12 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tools/checks.mk
-include eco/eco1.mk
-include tools/eco1_proof.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
 .PHONY: help test ci-targets lock function model-check cases-check unit-tests unit-tests-selftest check-vt check-vt-selftest \
-        check-slices-selftest signoff signoff-base power-report rvt-leakage power-report-selftest drc-windows drc-windows-selftest
+        check-slices-selftest signoff power-report rvt-leakage power-report-selftest drc-windows drc-windows-selftest
 
 help:
 	@echo "make test          every check that CI runs, in order"
@@ -24,8 +22,7 @@ help:
 	@echo "make model-check   self-checks of the reference model and its cases"
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
-	@echo "make signoff       release 1.2: the release 1.1 layout, ECO 1 on it, its own checks and its sign-off"
-	@echo "make signoff-base  release 1.1: layout to GDS, the sign-off command and the own checks"
+	@echo "make signoff       layout to GDS, the own checks, the hand-off views and the sign-off command"
 	@echo "make views         hand-off views: GDS, LEF, Liberty and SDC at SS and FF, netlist, SPEF, slice and spare maps"
 	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
 	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
@@ -55,6 +52,11 @@ cases-check:
 UNIT_TESTS = front_end xform_engine capture_output cfg sram_gate
 unit-tests:
 	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
+
+# The SAT read bench must fail on every faulty copy of the held byte and REVISION.
+.PHONY: sat-read-selftest
+sat-read-selftest:
+	bash tests/unit/cfg/sat_selftest.sh
 
 # the clock gate checks must fail on units with a faulty gate enable
 unit-tests-selftest:
@@ -103,11 +105,12 @@ drc-windows:
 drc-windows-selftest:
 	bash tests/drc_windows/run.sh
 
-# Release 1.1: layout through the ECO and GDS, the command and the own checks.
+# Layout through the ECO and GDS, the own checks and the sign-off command.
 # SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL_DIR = $(FLOW_DIR)/eco
-signoff-base: eco
+signoff: eco
+	$(MAKE) sat-read-selftest
 	$(MAKE) equivalence-final FINAL_NETLIST=$(FINAL_DIR)/prach_fe.v
 	$(MAKE) check-clock check-clock-gates-selftest CLOCK_STAGE=eco
 	$(MAKE) layout-report layout-report-selftest
@@ -120,33 +123,8 @@ signoff-base: eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff/signoff.log
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
 
-# Release 1.2: the release 1.1 layout rebuilt, ECO 1 on it, the own checks on the
-# ECO's database with the patched RTL and the ECO's chains, and its sign-off.
-ECO1_CONFIG = signoff/prach_fe_eco1.toml
-ECO1_CHECK_DIR = $(ECO1_DIR)/check
-eco1_final = $(ECO1_STAGE_DIR)/prach_fe
-eco1_checks = CHECK_DIR=$(ECO1_CHECK_DIR) CHECKS_DIR=$(ECO1_DIR)/checks
-eco1_views = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FROM=$(ECO1_STAGE_DIR) VIEWS_SLICE_MAP=$(FLOW_DIR)/slice/prach_fe_slices.csv \
-             VIEWS_SPARE_LIST=$(SPARE_LIST) VIEWS_SPARE_USED=$(ECO1_STAGE_DIR)/spares_used.csv VIEWS_SIGNOFF_CONFIG=$(ECO1_CONFIG)
-signoff: eco1 eco1-synth
-	$(MAKE) eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest eco1-layout-report-selftest eco1-drc-windows-selftest
-	$(MAKE) eco1-equivalence-final eco1-equivalence-final-selftest
-	$(MAKE) check-clock check-clock-gates-selftest CLOCK_DB=$(eco1_final).odb CLOCK_REPORT=$(ECO1_CHECK_DIR)/clock_report.txt \
-	  GATE_FAULT_DEF=$(eco1_final).def $(eco1_checks)
-	$(MAKE) layout-report layout-report-selftest LAYOUT_REPORT_DEF=$(eco1_final).def SPARES_USED=$(ECO1_STAGE_DIR)/spares_used.csv \
-	  $(eco1_checks)
-	$(MAKE) check-slices SLICE_DEF=$(eco1_final).def $(eco1_checks)
-	$(MAKE) check-vt VT_DEF=$(eco1_final).def
-	$(MAKE) scan-shift SCAN_NETLIST=$(eco1_final).v SCAN_CHAINS=$(ECO1_STAGE_DIR)/prach_fe_chains.csv $(eco1_checks)
-	$(MAKE) eco1-xcheck
-	$(MAKE) views views-check $(eco1_views)
-	mkdir -p build/signoff
-	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff/signoff_eco1.log
-	$(MAKE) eco1-drc-windows | tee build/signoff/eco1_drc_windows.log
-	tail -1 build/signoff/signoff_eco1.log | grep -q "^SIGNOFF PASS"
-
 # CI: each target runs alone and is counted
-CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function eco1-unit-tests eco1-unit-tests-before eco1-function synth equivalence ci-flow check-flow-selftest \
+CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
              power-report-selftest drc-windows-selftest

@@ -203,7 +203,14 @@
         for (int r = 2; r < 8; r++)
             expect_read(8'(r), 8'h00, "settings after reset");
         expect_read(REG_COMMIT, 8'h00, "COMMIT");
-        expect_read(8'h0D, 8'h00, "unused address");
+        expect_read(REG_SAT_HELD, 8'h00, "SAT_HELD after reset");
+        expect_read(REG_REVISION, 8'h01, "REVISION");
+        expect_read(8'h10, 8'h00, "unused address");
+        expect_read(8'h8E, 8'h00, "REVISION with bit 7 set");
+        ring_write(REG_SAT_HELD, 8'h55);
+        ring_write(REG_REVISION, 8'hAA);
+        expect_read(REG_SAT_HELD, 8'h00, "SAT_HELD after a write");
+        expect_read(REG_REVISION, 8'h01, "REVISION after a write");
         ring_write(REG_FORMAT, 8'h2B);
         expect_read(REG_FORMAT, 8'h2B, "FORMAT with bit 3");
         ring_write(REG_ID, 8'h55);
@@ -273,7 +280,10 @@
         configure(A1, 8'd1);
         ring_write(REG_COMMIT, 8'h01);
         expect_read(REG_STATUS, 8'h01, "commit in flight");
+        expect_sat(0, 0, "SAT before the ring reset");
         ring_reset_pulse(4);
+        expect_read(REG_SAT_HELD, 8'h00, "SAT_HELD after the ring reset");
+        expect_read(REG_REVISION, 8'h01, "REVISION after the ring reset");
         expect_status(REG_STATUS, 8'h01, 8'h00, "commit flag after the ring reset");
         expect_read(REG_PERIOD, 8'h00, "PERIOD after the ring reset");
         open_now(C0, 8'hFF);

@@ -15,6 +15,8 @@ module prach_fe_tb;
     localparam bit [7:0] REG_DROPS   = 8'h0A;
     localparam bit [7:0] REG_SAT_LO  = 8'h0B;
     localparam bit [7:0] REG_SAT_HI  = 8'h0C;
+    localparam bit [7:0] REG_SAT_HELD = 8'h0D;
+    localparam bit [7:0] REG_REVISION = 8'h0E;
     localparam bit [7:0] REG_ID      = 8'h0F;
 
     localparam bit [7:0] CMD_WRITE = 8'h01;
@@ -696,15 +698,19 @@ module prach_fe_tb;
             $display("%s: register %02h reads %02h", what, address, value);
     endtask
 
+    // SAT is read as SAT_LO and then SAT_HELD, which holds the high byte of the
+    // same count. SAT_HI, read last, is live and can only have grown since.
     task automatic expect_sat(int want_low, int want_high, string what);
         bit [7:0] low;
+        bit [7:0] held;
         bit [7:0] high;
         int       polls = 0;
         int       value;
         do begin
             ring_read(REG_SAT_LO, low);
+            ring_read(REG_SAT_HELD, held);
             ring_read(REG_SAT_HI, high);
-            value = {high, low};
+            value = {held, low};
             polls++;
         end while ((value < want_low || value > want_high) && polls < 150);
         checks++;
@@ -712,6 +718,9 @@ module prach_fe_tb;
             fail($sformatf("%s: SAT reads %0d, expected %0d to %0d", what, value, want_low, want_high));
         else
             $display("%s: SAT %0d", what, value);
+        checks++;
+        if (high < held)
+            fail($sformatf("%s: SAT_HI reads %02h, below the held byte %02h", what, high, held));
     endtask
 
     // settings of a case, then the commit
@@ -930,6 +939,8 @@ module prach_fe_tb;
         core_high_at = 300;
         wait_until(400);
         expect_read(REG_ID, 8'hA7, "identity");
+        expect_read(REG_REVISION, 8'h01, "revision");
+        expect_read(REG_SAT_HELD, 8'h00, "SAT_HELD before any SAT_LO read");
 
         case (test_name)
             "workload":          run_workload();

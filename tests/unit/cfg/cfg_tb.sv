@@ -10,6 +10,8 @@ module cfg_tb;
     localparam logic [7:0] DROPS = 8'h0A;
     localparam logic [7:0] SAT_LO = 8'h0B;
     localparam logic [7:0] SAT_HI = 8'h0C;
+    localparam logic [7:0] SAT_HELD = 8'h0D;
+    localparam logic [7:0] REVISION = 8'h0E;
     localparam logic [7:0] ID = 8'h0F;
     localparam logic [62:0] SETTINGS_RESET = 63'h800;
 
@@ -404,6 +406,8 @@ module cfg_tb;
         ring_read(DROPS, 8'h00);
         ring_read(SAT_LO, 8'h00);
         ring_read(SAT_HI, 8'h00);
+        ring_read(SAT_HELD, 8'h00);
+        ring_read(REVISION, 8'h01);
         ring_read(ID, 8'hA7);
         ring_read(COMMIT, 8'h00);
 
@@ -417,9 +421,11 @@ module cfg_tb;
         ring_write(STATUS, 8'hFF);
         ring_write(DROPS, 8'hFF);
         ring_read(STATUS, 8'h02);
-        ring_write(8'h0D, 8'h55);
-        ring_read(8'h0D, 8'h00);
-        ring_read(8'h0E, 8'h00);
+        // SAT_HELD and REVISION are read-only, and SAT was 0 at the last SAT_LO read
+        ring_write(SAT_HELD, 8'h55);
+        ring_write(REVISION, 8'hAA);
+        ring_read(SAT_HELD, 8'h00);
+        ring_read(REVISION, 8'h01);
         ring_read(8'h10, 8'h00);
         ring_read(8'h88, 8'h00);
         ring_read(8'hFF, 8'h00);
@@ -463,6 +469,7 @@ module cfg_tb;
         ring_wait(20);
         ring_read(DROPS, 8'h5A);
         ring_read(SAT_LO, 8'hEF);
+        ring_read(SAT_HELD, 8'hBE);
         ring_read(SAT_HI, 8'hBE);
         @(negedge core_clk);
         drop_count = 8'hC3;
@@ -471,6 +478,7 @@ module cfg_tb;
         ring_read(DROPS, 8'hC3);
         ring_read(SAT_LO, 8'h34);
         ring_read(SAT_HI, 8'h12);
+        ring_read(SAT_HELD, 8'h12);
         ring_read(STATUS, 8'h02);
 
         $display("commit and load");
@@ -585,6 +593,9 @@ module cfg_tb;
         check(active_settings === second_settings, "a ring reset leaves the active settings");
         ring_read(STATUS, 8'h00);
         ring_read(DROPS, 8'hC3);
+        ring_read(SAT_HELD, 8'h00);
+        ring_read(SAT_LO, 8'h34);
+        ring_read(SAT_HELD, 8'h12);
 
         $display("frame in the first cycle after a ring reset");
         queue_idle(3, 1'b1);

@@ -19,6 +19,10 @@ verilator --binary --timing -j 2 --timescale 1ps/1ps --x-initial unique --sched-
     -Wno-DECLFILENAME -Wno-LATCH \
     --top-module cfg_tb -Mdir "$out/obj" \
     tests/unit/cfg/cfg_tb.sv rtl/cfg_ring.v rtl/cfg_sync.v $wrappers > "$out/build.log"
+verilator --binary --timing -j 2 --timescale 1ps/1ps --x-initial unique --sched-zero-delay \
+    -Wno-DECLFILENAME -Wno-LATCH \
+    --top-module sat_read_tb -Mdir "$out/sat_read_obj" \
+    tests/unit/cfg/sat_read_tb.sv rtl/cfg_ring.v $wrappers > "$out/sat_read_build.log"
 
 # two runs with different clock phases and start states
 status=0
@@ -29,4 +33,9 @@ run() {
 }
 run phase_a 1 0 0
 run phase_b 7 3170 611
+
+# the ring node alone, its status handshake driven by the bench
+echo "run sat_read"
+timeout 60 "$out/sat_read_obj/Vsat_read_tb" +verilator+rand+reset+2 +verilator+seed+3 \
+    | tee "$out/sat_read.log" || status=1
 exit $status

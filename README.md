@@ -32,24 +32,32 @@ and then SAT_HELD give one consistent count, and REVISION (0x0E) reads 0x01
 now carry an SDC for each corner, with every port budget as a number, and
 `make views-check` compares every port path with the sign-off.
 
-The RTL, testbench and layout scripts stay as at release 1.1. The change and
-its tests are patches in [eco/eco1](eco/eco1), applied to a copy under
-`build/eco1`, and the ECO is the stage `make eco1`, driven by the change list
-[eco/eco1/changes.txt](eco/eco1/changes.txt) and checked against the MD5 of
-release 1.1's DEF. Its sign-off configuration is
-[signoff/prach_fe_eco1.toml](signoff/prach_fe_eco1.toml), with a frozen table
-and goals of no cell added, removed, moved or resized. `make signoff` on a
-clean checkout of `e709659`, with an empty build folder, rebuilt release 1.1's
-layout, built the ECO, ran every own check on the ECO database and the views,
-and ended in `SIGNOFF PASS` (29 checks passed, 5 not applicable) in 98
-minutes. The same build also passed the sign-off's release bars (30 checks
-passed, the recorded figures among them). `.ci/run` passed all 28 targets on
-a clean checkout of the same commit in 24 minutes. The record is
-[runs/release_1_2.rst](runs/release_1_2.rst), the test that failed before the
-change [runs/sat_read_test.rst](runs/sat_read_test.rst), and the ECO's layouts
-[runs/eco1_layout.rst](runs/eco1_layout.rst). Releases 1.1 and 1.0 stay
-buildable from their commits. `make signoff-base` keeps release 1.1's own
-sign-off target in this one, and was not run on it.
+At release 1.2 the RTL, testbench and layout scripts stayed as at release
+1.1. The change and its tests were patches applied to a copy, and the ECO was
+a scripted stage on the rebuilt release 1.1 database, checked against the MD5
+of its DEF, with a sign-off configuration of its own that held every cell's
+site and master. `make signoff` on a clean checkout of `e709659`, with an
+empty build folder, rebuilt release 1.1's layout, built the ECO, ran every own
+check on the ECO database and the views, and ended in `SIGNOFF PASS` (29
+checks passed, 5 not applicable) in 98 minutes. The same build also passed the
+sign-off's release bars (30 checks passed, the recorded figures among them).
+`.ci/run` passed all 28 targets on a clean checkout of the same commit in 24
+minutes. The record is [runs/release_1_2.rst](runs/release_1_2.rst), the test
+that failed before the change [runs/sat_read_test.rst](runs/sat_read_test.rst),
+and the ECO's layouts [runs/eco1_layout.rst](runs/eco1_layout.rst).
+
+After release 1.2 the ECO's patches were applied to `rtl/`, `tb/` and the
+unit tests, and the ECO's own build (its patches, stage, configuration and
+proof targets) left the head, since its base can no longer be rebuilt there.
+Release 1.2 builds from `e709659`.
+
+The testbench of the specification's lock is now release 1.2's, the one with
+the ECO's patch. The earlier release commits still rebuild their layouts and
+views, but `make signoff` there now fails the sign-off's `lock` check, because
+`tb/` at those commits is release 1.1's testbench. Their sign-off records
+stand as run: releases 1.0 and 1.1 ran their own testbench, and release 1.2's
+bench, coverage, mutants and gate-level runs ran the patched one. Signing one
+of them off again would need the lock of its time.
 
 ## Release 1.1
 
@@ -124,44 +132,35 @@ by side are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
 The test command is `make test`, which `.ci/run` calls on a clean checkout. It
 runs, in order: the locked-limits check, the model's self-checks and its
-regenerated expected outputs, the unit testbenches and the self-tests of their
-SRAM and FIFO clock gate checks, the sign-off of the design, testbench,
-coverage and mutants on the RTL, the patched ring node's unit bench and the
-same bench on the release 1.1 RTL (where its SAT read test must fail), the
-ECO configuration's lock, design and testbench checks on the patched copy,
-synthesis with its equivalence proof, the flow through global placement with
-its constraint checks, detailed placement with the floorplan, slice and SLVT
-checks and their self-tests, early sign-off on the placed DEF, the
+regenerated expected outputs, the unit testbenches (the ring node's SAT read
+bench among them) and the self-tests of their SRAM and FIFO clock gate
+checks, the sign-off of the design, testbench, coverage and mutants on the
+RTL, synthesis with its equivalence proof, the flow through global placement
+with its constraint checks, detailed placement with the floorplan, slice and
+SLVT checks and their self-tests, early sign-off on the placed DEF, the
 equivalence proof of the placed netlist with its scan flops, the scan shift
 through every chain, the four-state check after reset, and the self-tests of
-the power report and the DRC window count. On a clean checkout of `e709659`
-all 28 targets passed in 24 minutes, while a sign-off ran beside them.
+the power report and the DRC window count.
 
-`make signoff` builds release 1.2. It rebuilds release 1.1's layout through
-routing, its ECO rounds and GDS, builds ECO 1 on it (`make eco1`), and runs
-the project's own checks on the ECO's database: the patched unit bench before
-and after the change and on faulty copies, the equivalence proof of the ECO
-netlist against the patched RTL with its self-test, clock insertion and skew
-with a clock gate of its own for each SRAM, the spare cells against the ECO's
-list, sliced registers, SLVT share, scan shift with the ECO's chain file,
-four-state reset, and the hand-off views. It then runs the ECO configuration's
-whole sign-off and counts the checked DRC windows over the rerouted nets.
+`make signoff` builds the layout through routing, its ECO rounds and GDS, and
+runs the project's own checks on the final database: the SAT read bench on
+faulty copies of the ring node, the equivalence proof of the final netlist,
+clock insertion and skew with a clock gate of its own for each SRAM, the spare
+cells, sliced registers, SLVT share, scan shift, four-state reset, and the
+hand-off views. It then runs the sign-off command on the whole design.
 `SIGNOFF_FLAGS=--record` makes the sign-off write its figures to
-`runs/signoff.csv`. Run from a clean checkout of `e709659`, it ended in
-`SIGNOFF PASS` in 98 minutes on the default thread counts. `make signoff-base`
-does the same for release 1.1 alone, with its own configuration.
+`runs/signoff.csv`.
 
 `make views` writes the hand-off views (GDS, abstract LEF, Liberty and SDC at
 SS and FF, netlist, SPEF and the maps of the sliced registers and of the spare
-cells) into `build/views`, or into `build/eco1/views` for release 1.2 as
-`make signoff` calls it, and `make views-check` reads them back and holds the
+cells) into `build/views`, and `make views-check` reads them back and holds the
 slack of every port path to the sign-off's. `make layout-report` counts each
 unit's cells by channel and strip, the spares in use and free, and walks the
 clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
 of a sign-off run by kind, unit and macro, as in
 [runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the
 equivalence targets (`equivalence`, `equivalence-layout`, `equivalence-final`
-and `eco1-equivalence-final` with their self-tests) are described in
+with their self-tests) are described in
 [tools/README.rst](tools/README.rst).
 
 The project needs the installed sign-off command `signoff`, the synthesis,
@@ -175,15 +174,16 @@ file and is never committed.
 
 The RTL was frozen at commit `d72baf2`, with the outline above. From there on,
 a change of the RTL needs a reason from a report, a review or a failing test,
-recorded in `runs/`. Three changes followed in `rtl/`, and one more as the
-patch of ECO 1, which leaves `rtl/` as it was:
+recorded in `runs/`. Three changes followed in `rtl/`, one more as the patch of
+ECO 1, which left `rtl/` as it was, and then the same patch in `rtl/`:
 
 | commit | change | reason |
 |---|---|---|
 | `95f7abb` | a COMMIT written while a commit is in flight is rejected and flagged in STATUS bit 2 | design review R17 ([runs/second_signoff.rst](runs/second_signoff.rst)) |
 | `892bf33` | each SRAM clocked through its own gate, enabled by its registered chip enable | power record of release 1.0 ([runs/power_baseline.rst](runs/power_baseline.rst)) |
 | `bbe2bc3` | the FIFO entries of `seq_capture` and `bin_out` clocked through a gate enabled by the write | the same power record |
-| `7300fce` (`eco/eco1/rtl.patch`) | a SAT_LO read holds SAT's high byte for the new register SAT_HELD (0x0D), and REVISION (0x0E) reads 0x01; SAT_LO and SAT_HI unchanged | design review R29, a torn SAT read, shown by the unit test that fails on release 1.1 ([runs/sat_read_test.rst](runs/sat_read_test.rst)) |
+| `7300fce` (ECO 1's patch at `e709659`) | a SAT_LO read holds SAT's high byte for the new register SAT_HELD (0x0D), and REVISION (0x0E) reads 0x01; SAT_LO and SAT_HI unchanged | design review R29, a torn SAT read, shown by the unit test that fails on release 1.1 ([runs/sat_read_test.rst](runs/sat_read_test.rst)) |
+| after release 1.2: ECO 1 in `rtl/` | the same change, taken from ECO 1's patch into `rtl/`, `tb/` and the unit tests; the register map stays as in release 1.2, so REVISION reads 0x01 | design review R29 (ECO 1); a new layout is built from the RTL, so the patch has no base left to apply to |
 
 What is open:
 
