@@ -116,7 +116,7 @@ signoff: eco
 	$(MAKE) layout-report layout-report-selftest
 	$(MAKE) check-slices SLICE_DEF=$(FINAL_DIR)/prach_fe.def
 	$(MAKE) check-vt VT_DEF=$(FINAL_DIR)/prach_fe.def
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/prach_fe.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/prach_fe.v SCAN_CHAINS=$(FLOW_DIR)/chain_order/prach_fe_chains.csv
 	$(MAKE) xcheck
 	$(MAKE) views views-check VIEWS_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)
 	mkdir -p build/signoff

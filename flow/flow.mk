@@ -112,9 +112,16 @@ clean-flow:
 
 # Clock tree to final database
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place/prach_fe.odb))
-LATE_STAGES = cts post_cts shift_hold global_route route final eco_func eco eco_signoff
+LATE_STAGES = cts chain_order post_cts shift_hold global_route route final eco_func eco eco_signoff
 LATE_COMMON = flow/late.tcl $(LAYOUT_HOOKS)
-$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_SDC) $(LATE_COMMON)))
+$(eval $(call flow_stage,chain_order,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_DIR)/stitch/prach_fe_chains.csv $(FLOW_SDC) $(LATE_COMMON)))
+$(eval $(call flow_stage,post_cts,$(FLOW_DIR)/chain_order/prach_fe.odb $(FLOW_SDC) $(LATE_COMMON)))
+
+$(FLOW_DIR)/stitch/prach_fe_chains.csv: $(FLOW_DIR)/stitch/prach_fe.odb
+	@test -s $@
+
+$(FLOW_DIR)/chain_order/prach_fe_chains.csv: $(FLOW_DIR)/chain_order/prach_fe.odb
+	@test -s $@
 $(eval $(call flow_stage,shift_hold,$(FLOW_DIR)/post_cts/prach_fe.odb $(SDC_SHIFT) $(LATE_COMMON)))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/shift_hold/prach_fe.odb $(LATE_COMMON)))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/global_route/prach_fe.odb $(LATE_COMMON)))

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] late.tcl]
 
-open_built_stage cts
+open_built_stage chain_order
 estimate_parasitics -placement
 summarize_stage post_cts summary_before.txt
 

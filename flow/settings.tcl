@@ -94,9 +94,17 @@ set sync_first_stage {[./]meta(\$|\[|$)}
 set scan_bin_height 10.8
 set scan_out_driver BUFx2_ASAP7_75t_L
 
+# After the clock tree each chain is walked leaf by leaf down the tree, so that
+# a link joins flops on one leaf or on leaves with the nearest common parent.
+# A leaf that lies farther than the bound from its neighbour in the walk moves
+# to where it adds the least wire. A few leaves have no nearer place, and the
+# stage fails on a link over the limit, twice the longest stitched link (73 um).
+set link_bound 40.0
+set link_limit 150.0
+
 # global placement
 set place_density 0.62
-set place_seed 1
+set place_seed [expr {[info exists ::env(FLOW_PLACE_SEED)] ? $::env(FLOW_PLACE_SEED) : 1}]
 
 # slices
 set slice_engine_pattern {^g_engine\[(\d+)\][./]u_engine[./](?:\w+[./])?pair_(rdata|wdata|addr|ctrl)_q_(\d+)(?:_reg)?\[(\d+)\]}
