@@ -158,11 +158,11 @@ foreach chain [lsort -integer [array names chain_members]] {
     }
 
     # Within a leaf the units go nearest first, from where the last leaf ended.
-    set here [pin_xy [[instance [lindex $units 0 0]] findITerm SI]]
-    set groups {}
+    set here [unit_in [lindex $units 0]]
+    set sequence {}
+    set leaf_of {}
     foreach leaf [leaf_walk $root child mean] {
         set left $leaf_units($leaf)
-        set group {}
         while {[llength $left] > 0} {
             set best 0
             set best_distance 1e30
@@ -175,31 +175,37 @@ foreach chain [lsort -integer [array names chain_members]] {
             }
             set unit [lindex $left $best]
             set left [lreplace $left $best $best]
-            lappend group $unit
+            lappend sequence $unit
+            lappend leaf_of $leaf
             set here [unit_out $unit]
         }
-        lappend groups $group
     }
 
-    # A leaf that joins its neighbour in the walk over a longer link than the
-    # bound moves, turned round where that is shorter, to where it adds the
-    # least wire.
+    # A run of one leaf's units that joins the unit before it over a longer
+    # link than the bound moves, turned round where that is shorter, to the
+    # place between two units of the chain where it adds the least wire.
     set bound [expr {$link_bound * $dbu}]
     for {set pass 0} {$pass < 5} {incr pass} {
         set moved 0
-        for {set k 1} {$k < [llength $groups]} {incr k} {
-            set group [lindex $groups $k]
-            if {[distance [unit_out [lindex $groups [expr {$k - 1}] end]] [unit_in [lindex $group 0]]] <= $bound} {
+        for {set k 1} {$k < [llength $sequence]} {incr k} {
+            if {[distance [unit_out [lindex $sequence [expr {$k - 1}]]] [unit_in [lindex $sequence $k]]] <= $bound} {
                 continue
             }
-            set rest [lreplace $groups $k $k]
+            set end $k
+            while {$end + 1 < [llength $sequence] && [lindex $leaf_of [expr {$end + 1}]] eq [lindex $leaf_of $k]} {
+                incr end
+            }
+            set run [lrange $sequence $k $end]
+            set run_leaves [lrange $leaf_of $k $end]
+            set rest [lreplace $sequence $k $end]
+            set rest_leaves [lreplace $leaf_of $k $end]
             set best_cost 1e30
-            foreach candidate [list $group [lreverse $group]] {
+            foreach candidate [list $run [lreverse $run]] {
                 set first [unit_in [lindex $candidate 0]]
                 set last [unit_out [lindex $candidate end]]
                 for {set place 1} {$place < [llength $rest]} {incr place} {
-                    set left [unit_out [lindex $rest [expr {$place - 1}] end]]
-                    set right [unit_in [lindex $rest $place 0]]
+                    set left [unit_out [lindex $rest [expr {$place - 1}]]]
+                    set right [unit_in [lindex $rest $place]]
                     set cost [expr {[distance $left $first] + [distance $last $right] - [distance $left $right]}]
                     if {$cost < $best_cost} {
                         set best_cost $cost
@@ -208,7 +214,11 @@ foreach chain [lsort -integer [array names chain_members]] {
                 }
             }
             lassign $best place candidate
-            set groups [linsert $rest $place $candidate]
+            if {$place == $k && $candidate eq $run} {
+                continue
+            }
+            set sequence [linsert $rest $place {*}$candidate]
+            set leaf_of [linsert $rest_leaves $place {*}$run_leaves]
             incr moved
         }
         if {$moved == 0} {
@@ -216,10 +226,8 @@ foreach chain [lsort -integer [array names chain_members]] {
         }
     }
     set members {}
-    foreach group $groups {
-        foreach unit $group {
-            lappend members {*}$unit
-        }
+    foreach unit $sequence {
+        lappend members {*}$unit
     }
 
     # No chain may end on a synchronizer's first stage, and the ring chain ends at the south pins.
