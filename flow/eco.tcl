@@ -12,27 +12,9 @@ open_built_stage $source_stage
 set block [ord::get_db_block]
 set directory [stage_dir $stage]
 
-# Sign-off's parasitics when a folder of them is given, else our own extraction.
-proc read_parasitics {name} {
-    set folder [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-    set files {}
-    foreach corner $::corners {
-        if {$folder ne ""} {
-            set spef [lindex [glob [file join $folder $::eco_spef_pattern($corner)]] 0]
-        } else {
-            set spef [file join [stage_dir $::stage] ${name}.spef]
-            if {$corner eq [lindex $::corners 0]} {
-                extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-                write_spef $spef
-            }
-        }
-        puts "parasitics for $corner from $spef"
-        read_spef -corner $corner $spef
-        lappend files $corner $spef
-    }
-    constraints_on_wires $files
-}
-read_parasitics before
+# the source stage's parasitics, extracted as the sign-off extracts them
+set spef $::env(ECO_SPEF)
+constraints_on_wires [concat {*}[lmap corner $corners {list $corner $spef}]]
 summarize_stage $stage summary_before.txt
 
 # each cell's master and place before the repair
@@ -47,7 +29,7 @@ repair_design
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 }
-repair_hold_with_macro_margin $eco_hold_margin
+repair_hold_with_macro_margin $eco_hold_margin $eco_macro_hold_uncertainty
 
 # Only new and resized cells may move in legalization.
 set locked {}
@@ -94,11 +76,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name [file join $directory check_placement.rpt]
 
-# database and DEF ahead of extraction
 save_stage $stage
 write_verilog [file join $directory $design.v]
-
-set ::env(ECO_SPEF_DIR) ""
-read_parasitics $design
-summarize_stage $stage
-report_paths $stage

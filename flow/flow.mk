@@ -112,7 +112,7 @@ clean-flow:
 
 # Clock tree to final database
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place/prach_fe.odb))
-LATE_STAGES = cts chain_order post_cts shift_hold global_route route final eco_func eco eco_signoff
+LATE_STAGES = cts chain_order post_cts shift_hold global_route route final eco_func eco
 LATE_COMMON = flow/late.tcl $(LAYOUT_HOOKS)
 $(eval $(call flow_stage,chain_order,$(FLOW_DIR)/cts/prach_fe.odb $(FLOW_DIR)/stitch/prach_fe_chains.csv $(FLOW_SDC) $(LATE_COMMON)))
 $(eval $(call flow_stage,post_cts,$(FLOW_DIR)/chain_order/prach_fe.odb $(FLOW_SDC) $(LATE_COMMON)))
@@ -135,39 +135,57 @@ $(FLOW_DIR)/%/prach_fe.gds: $(FLOW_DIR)/%/prach_fe.def flow/gds.py
 	timeout $(FLOW_TIMEOUT) klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@ -rd platform=$(ASAP7_DIR) \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-# ECO on the final database, a round for each mode; ECO_SPEF_DIR may name sign-off's parasitics
-ECO_SPEF_DIR ?=
+# parasitics of a routed stage, extracted as the sign-off extracts them
+$(FLOW_DIR)/%/prach_fe.spef: $(FLOW_DIR)/%/prach_fe.def flow/extract.tcl flow/settings.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.new timeout $(FLOW_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit \
+	  flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	mv $@.new $@
+
+# timing of a routed stage in one mode on those parasitics
+stage_timing = TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_SPEF=$(FLOW_DIR)/$(1)/prach_fe.spef TIMING_SUMMARY=$(3) \
+	$(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/stage_timing.tcl > $(FLOW_DIR)/$(1)/timing_$(2).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1)/timing_$(2).log; exit 1; }
+
+$(FLOW_DIR)/final/summary.txt: $(FLOW_DIR)/final/prach_fe.spef flow/stage_timing.tcl
+	$(call stage_timing,final,func,summary.txt)
+
+# ECO on the final database, a round for each mode
 eco_round = mkdir -p $(FLOW_DIR)/$(2); \
-	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) ECO_SPEF_DIR=$(4) $(flow_env) timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/eco.tcl \
-	  > $(FLOW_DIR)/$(2)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2)/$(2).log; exit 1; }
+	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) ECO_SPEF=$(FLOW_DIR)/$(1)/prach_fe.spef $(flow_env) timeout $(FLOW_TIMEOUT) \
+	  $(PNR_SCRIPT) flow/eco.tcl > $(FLOW_DIR)/$(2)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2)/$(2).log; exit 1; }
 
-$(FLOW_DIR)/eco_func/prach_fe.odb: $(FLOW_DIR)/final/prach_fe.odb flow/eco.tcl $(LATE_COMMON) $(FLOW_COMMON) $(FLOW_SDC)
-	$(call eco_round,final,eco_func,func,$(ECO_SPEF_DIR))
+$(FLOW_DIR)/eco_func/prach_fe.odb: $(FLOW_DIR)/final/prach_fe.odb $(FLOW_DIR)/final/prach_fe.spef flow/eco.tcl $(LATE_COMMON) \
+                                   $(FLOW_COMMON) $(FLOW_SDC)
+	$(call eco_round,final,eco_func,func)
 
-$(FLOW_DIR)/eco/prach_fe.odb: $(FLOW_DIR)/eco_func/prach_fe.odb $(SDC_SHIFT)
-	$(call eco_round,eco_func,eco,shift,)
+$(FLOW_DIR)/eco/prach_fe.odb: $(FLOW_DIR)/eco_func/prach_fe.odb $(FLOW_DIR)/eco_func/prach_fe.spef $(SDC_SHIFT)
+	$(call eco_round,eco_func,eco,shift)
+
+$(FLOW_DIR)/eco_func/prach_fe.def: $(FLOW_DIR)/eco_func/prach_fe.odb
+	@test -s $@
 
 $(FLOW_DIR)/eco/prach_fe.def $(FLOW_DIR)/eco/prach_fe.v: $(FLOW_DIR)/eco/prach_fe.odb
 	@test -s $@
 
-# a further round on the ECO's database, with sign-off's parasitics of that database
-SIGNOFF_PARASITICS ?= build/signoff/backend_timing/parasitics
-$(FLOW_DIR)/eco_signoff/prach_fe.odb: $(FLOW_DIR)/eco/prach_fe.odb
-	$(call eco_round,eco,eco_signoff,func,$(SIGNOFF_PARASITICS))
+$(FLOW_DIR)/eco_func/summary.txt: $(FLOW_DIR)/eco_func/prach_fe.spef flow/stage_timing.tcl
+	$(call stage_timing,eco_func,func,summary.txt)
 
-.PHONY: route gds eco eco-signoff
-route: $(FLOW_DIR)/final/prach_fe.odb
+$(FLOW_DIR)/eco/summary.txt: $(FLOW_DIR)/eco/prach_fe.spef flow/stage_timing.tcl
+	$(call stage_timing,eco,shift,summary.txt)
+
+$(FLOW_DIR)/eco/summary_func.txt: $(FLOW_DIR)/eco/prach_fe.spef flow/stage_timing.tcl
+	$(call stage_timing,eco,func,summary_func.txt)
+
+.PHONY: route gds eco
+route: $(FLOW_DIR)/final/summary.txt
 	cat $(FLOW_DIR)/final/summary.txt
 
 gds: $(FLOW_DIR)/final/prach_fe.gds
 	tail -1 $(FLOW_DIR)/final/gds.log
 
-eco: $(FLOW_DIR)/eco/prach_fe.gds
-	cat $(FLOW_DIR)/eco_func/summary.txt $(FLOW_DIR)/eco/summary.txt
+eco: $(FLOW_DIR)/eco/prach_fe.gds $(FLOW_DIR)/eco_func/summary.txt $(FLOW_DIR)/eco/summary.txt $(FLOW_DIR)/eco/summary_func.txt
+	cat $(FLOW_DIR)/eco_func/summary.txt $(FLOW_DIR)/eco/summary.txt $(FLOW_DIR)/eco/summary_func.txt
 	tail -1 $(FLOW_DIR)/eco/gds.log
-
-eco-signoff: $(FLOW_DIR)/eco_signoff/prach_fe.gds
-	cat $(FLOW_DIR)/eco_signoff/summary_before.txt $(FLOW_DIR)/eco_signoff/summary.txt
 
 # clock insertion and skew at both corners, each in a session of its own, and
 # the macros' clock gates; CLOCK_DB may also name a DEF

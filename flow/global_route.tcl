@@ -13,7 +13,7 @@ summarize_stage global_route summary_before.txt
 global_route -start_incremental
 repair_design_with_test_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_with_macro_margin $route_hold_margin
+repair_hold_with_macro_margin $route_hold_margin $macro_hold_uncertainty
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $directory congestion_repaired.rpt]
 global_connect

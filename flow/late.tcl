@@ -9,14 +9,14 @@ proc repair_hold_misses {margin} {
 }
 
 # hold repair with the macros' own hold uncertainty, lifted again afterwards
-proc repair_hold_with_macro_margin {margin} {
+proc repair_hold_with_macro_margin {margin uncertainty} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             lappend pins [get_pins [$inst getName]/clk]
         }
     }
-    set_clock_uncertainty -hold $::macro_hold_uncertainty $pins
+    set_clock_uncertainty -hold $uncertainty $pins
     repair_hold_misses $margin
     unset_clock_uncertainty -hold $pins
 }

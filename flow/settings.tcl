@@ -156,22 +156,29 @@ set test_ports {scan_en scan_mode}
 set route_layer_adjustment 0.25
 
 # Hold must keep 10 ps at sign-off, because a top that times the block flat
-# reads it 4 to 6 ps worse. Sign-off's extraction reads an end's hold at FF
-# 2.1 ps below ours at the 99th percentile and up to 3.6 ps at the ends near
-# the margin, all SRAM inputs, so the global routes and the ECO mend every end
-# below 14 ps. They mend only the ends that miss, since thousands of scan paths
-# sit just above the margin.
-set route_hold_margin 14
+# reads it 4 to 6 ps worse. The ECO rounds time on the sign-off's extraction,
+# on which our timer read every hold end of release 1.2 at FF within 0.2 ps of
+# the sign-off, and SRAM inputs within 0.7 ps, so they mend every end below
+# 11 ps. They mend only the ends that miss, since thousands of scan paths sit
+# just above the margin.
+set eco_hold_margin 11
+set eco_macro_hold_uncertainty 10
 
-# At the SRAM inputs the gap reached 4.9 ps, so hold repair times the macros'
-# clock pins with 5 ps more hold uncertainty than the constraints' 10 ps.
+# At global route the router's estimate read scan ends at FF 0.3 ps better
+# than the final extraction at the median and 2.5 ps at the 99th percentile,
+# and SRAM inputs up to 14 ps better. Scan and data ends get the ECO's margin,
+# and the ECO mends those that drift below it. SRAM inputs are timed with
+# 5 ps more hold uncertainty than the constraints' 10 ps.
+set route_hold_margin 11
 set macro_hold_uncertainty 15
 
 # detailed route and fill
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO, on sign-off's parasitics where given
-set eco_hold_margin 14
-set eco_spef_pattern(ss) SS.spef
-set eco_spef_pattern(ff) FF.spef
+# Routed stages are timed on an extraction made as the sign-off makes it, in
+# OpenROAD with the kit's via resistances (the platform's setRC.tcl, in ohm a
+# cut). The router's own extraction read port paths up to 16.8 ps and hold
+# ends at FF up to 3.6 ps away from the sign-off's.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
