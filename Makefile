@@ -33,10 +33,12 @@ lock:
 	$(SIGNOFF) lock
 
 # testbench, coverage and mutants on the RTL, through the sign-off command
+# The mutants take most of CI's time, and nothing else runs beside them there.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_THREADS ?= 12
 function:
 	mkdir -p build
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out build/signoff/function \
 	  | tee build/function.log
 	tail -1 build/function.log | grep -q "SIGNOFF PARTIAL"
 
@@ -49,9 +51,15 @@ cases-check:
 	$(PYTHON) model/gen_tables.py --check
 
 # unit testbenches
+# The benches and their self-tests write folders of their own, so they run side by side.
 UNIT_TESTS = front_end xform_engine capture_output cfg sram_gate
+UNIT_SELFTESTS = sram_gate capture_output
+.PHONY: $(addprefix unit-test-,$(UNIT_TESTS)) $(addprefix unit-selftest-,$(UNIT_SELFTESTS))
 unit-tests:
-	for unit in $(UNIT_TESTS); do bash tests/unit/$$unit/run.sh || exit 1; done
+	$(MAKE) -j $(words $(UNIT_TESTS)) --output-sync=target $(addprefix unit-test-,$(UNIT_TESTS))
+
+$(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
+	bash tests/unit/$*/run.sh
 
 # The SAT read bench must fail on every faulty copy of the held byte and REVISION.
 .PHONY: sat-read-selftest
@@ -60,8 +68,10 @@ sat-read-selftest:
 
 # the clock gate checks must fail on units with a faulty gate enable
 unit-tests-selftest:
-	bash tests/unit/sram_gate/selftest.sh
-	bash tests/unit/capture_output/selftest.sh
+	$(MAKE) -j $(words $(UNIT_SELFTESTS)) --output-sync=target $(addprefix unit-selftest-,$(UNIT_SELFTESTS))
+
+$(addprefix unit-selftest-,$(UNIT_SELFTESTS)): unit-selftest-%:
+	bash tests/unit/$*/selftest.sh
 
 # SLVT share of the placed cells, and a DEF over the limit that must fail
 VT_DEF ?= $(FLOW_DIR)/place/prach_fe.def
