@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/hold.mk
 include flow/views.mk
 include tools/checks.mk
 include eco/eco1.mk
@@ -30,6 +31,7 @@ help:
 	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
 	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
 	@echo "make drc-windows   distinct DRC windows over the drc folders in DRC_RUNS"
+	@echo "make hold-report   hold cells of a flow folder (HOLD_FLOW_DIR) by pin, stage and scan link clock relation"
 
 # specification's locked limits
 lock:
