@@ -472,12 +472,15 @@ def class_tables(layout):
         untimed = [p for p in served if p not in slacks]
 
         def stage_cells(selected):
-            return sum(1 for p in selected for c in served[p]["cells"] if layout.origin[c] == stage)
-        rows.append([stage, f"{source} {mode}", f"{margin:g}", len(served), len(below), stage_cells(below),
-                     len(met), stage_cells(met), ps(median([slacks[p] for p in met])), len(untimed)])
+            return {c for p in selected for c in served[p]["cells"] if layout.origin[c] == stage}
+        below_cells = stage_cells(below)
+        met_cells = stage_cells(met) - below_cells
+        rows.append([stage, f"{source} {mode}", f"{margin:g}", len(served), len(below), len(below_cells),
+                     len(met), len(met_cells), ps(median([slacks[p] for p in met])), len(untimed)])
     if rows:
         lines += ["Pins served by each stage's cells, against their slack at FF where the stage began and the "
-                  "stage's margin (cells counts the stage's own cells on them)", "",
+                  "stage's margin; the cells are the stage's own, those on the pins that met it serve no pin "
+                  "below it", "",
                   table(["stage", "began on", "margin", "pins", "below", "cells", "met", "cells", "met med",
                          "untimed"], rows), ""]
 
@@ -652,6 +655,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    os.makedirs(args.out, exist_ok=True)
     report = os.path.join(args.out, "hold_cells.txt")
     if os.path.exists(report):
         os.remove(report)
