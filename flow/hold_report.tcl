@@ -38,6 +38,9 @@ if {$wires eq "placement"} {
     if {![file exists $wires]} {
         error "no parasitics $wires"
     }
+    foreach wire_corner $corners {
+        read_spef -corner $wire_corner $wires
+    }
     constraints_on_wires [list ss $wires ff $wires]
 }
 set block [ord::get_db_block]
