@@ -159,7 +159,10 @@ slack of every port path to the sign-off's. `make layout-report` counts each
 unit's cells by channel and strip, the spares in use and free, and walks the
 clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
 of a sign-off run by kind, unit and macro, as in
-[runs/power_baseline.rst](runs/power_baseline.rst). Tool commands and the
+[runs/power_baseline.rst](runs/power_baseline.rst). `make hold-report` sorts
+the hold cells of a flow folder (`HOLD_FLOW_DIR`) by the pin they serve, the
+stage and mode that put them in and the clock relation of the scan links they
+mend, as in [runs/hold_cause.rst](runs/hold_cause.rst). Tool commands and the
 equivalence targets (`equivalence`, `equivalence-layout`, `equivalence-final`
 and `eco1-equivalence-final` with their self-tests) are described in
 [tools/README.rst](tools/README.rst).
