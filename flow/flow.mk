@@ -242,7 +242,13 @@ route-picture: $(ROUTE_PICTURE_DEF)
 LAYOUT_REPORT_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
 SPARE_LIST = $(FLOW_DIR)/spares/prach_fe_spares.csv
 SPARES_USED ?=
+
+# Hold repair cells at most half of release 1.2's, in count and in area: 9,267
+# cells of 732.7 um2 (7,308 BUFx2 of 0.0729 um2 and 1,959 BUFx4 of 0.1021 um2).
+HOLD_CELLS_MAX ?= 4600
+HOLD_AREA_MAX_UM2 ?= 366.3
 layout_report = REPORT_DEF=$(1) REPORT_SPARES=$(SPARE_LIST) REPORT_SPARES_USED=$(SPARES_USED) REPORT_FILE=$(2) \
+	  REPORT_HOLD_MAX_CELLS=$(or $(3),$(HOLD_CELLS_MAX)) REPORT_HOLD_MAX_AREA_UM2=$(or $(4),$(HOLD_AREA_MAX_UM2)) \
 	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/layout_report.tcl > $(basename $(2)).log 2>&1
 
 .PHONY: layout-report layout-report-selftest
@@ -253,7 +259,8 @@ layout-report: $(LAYOUT_REPORT_DEF) $(SPARE_LIST)
 	cat $(CHECK_DIR)/layout_report.txt
 
 # The report must fail on a DEF that has lost the first spare gate, has the
-# second on a larger master and the inputs of the third on no net.
+# second on a larger master and the inputs of the third on no net, and on hold
+# cells over targets of one cell and 0.1 um2.
 layout-report-selftest: $(LAYOUT_REPORT_DEF) $(SPARE_LIST)
 	mkdir -p $(CHECK_DIR)
 	gates=($$(awk -F, '$$3 == "gate" { print $$1 }' $(SPARE_LIST) | head -3)); \
@@ -271,3 +278,7 @@ layout-report-selftest: $(LAYOUT_REPORT_DEF) $(SPARE_LIST)
 	grep -q "^FAIL spares with a floating input: [1-9][0-9]* $${gates[2]}/" $(CHECK_DIR)/layout_report_faulty.txt \
 	  || { echo "the floating inputs of $${gates[2]} were not found"; exit 1; }
 	grep "^FAIL" $(CHECK_DIR)/layout_report_faulty.txt
+	if $(call layout_report,$(LAYOUT_REPORT_DEF),$(CHECK_DIR)/layout_report_hold.txt,1,0.1); then \
+	  echo "the layout report passed hold cells over their targets"; exit 1; fi
+	grep "^FAIL hold_cells .*, at most 1$$" $(CHECK_DIR)/layout_report_hold.txt
+	grep "^FAIL hold_area_um2 .*, at most 0.1$$" $(CHECK_DIR)/layout_report_hold.txt

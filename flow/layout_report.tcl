@@ -270,6 +270,32 @@ if {[info exists ::env(REPORT_SPARES_USED)] && $::env(REPORT_SPARES_USED) ne ""}
 puts $report "spares by master: [join [lmap master [lsort [array names spare_masters]] {format "%s %d" $master $spare_masters($master)}] {, }]"
 puts $report ""
 
+# hold repair cells against the targets, where given
+set hold_count 0
+set hold_area 0.0
+array set hold_masters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        set master [$inst getMaster]
+        incr hold_count
+        set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr hold_masters([$master getName])
+    }
+}
+puts $report [format "hold repair cells: %d, %.1f um2 (%s)" $hold_count $hold_area \
+    [join [lmap master [lsort [array names hold_masters]] {format "%s %d" $master $hold_masters($master)}] {, }]]
+set hold_faults 0
+foreach {label value limit} [list cells $hold_count REPORT_HOLD_MAX_CELLS area_um2 [format %.1f $hold_area] REPORT_HOLD_MAX_AREA_UM2] {
+    if {[info exists ::env($limit)] && $::env($limit) ne ""} {
+        set verdict [expr {$value <= $::env($limit) ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr hold_faults
+        }
+        puts $report "$verdict hold_$label $value, at most $::env($limit)"
+    }
+}
+puts $report ""
+
 # How far each cell is from the nearest cluster, centre to its tie cell, by the
 # areas that the spares stage shares the clusters over
 set ties {}
@@ -459,6 +485,9 @@ foreach port [list $clock_pin $scan_ring_clock] {
 close $report
 if {$faults > 0} {
     error "a clock reaches pins other than clock pins"
+}
+if {$hold_faults > 0} {
+    error "the hold repair cells exceed their target"
 }
 if {$spare_faults > 0} {
     error "spares of the spares stage are missing, on another master, floating or not as the ECO lists them"
