@@ -9,14 +9,17 @@ HOLD_FINAL_SPEF ?= $(HOLD_FLOW_DIR)/$(HOLD_FINAL_STAGE)/prach_fe.spef
 HOLD_THREADS ?= 4
 HOLD_THRESHOLDS ?= 5 10 14
 
-# the mode that each stage repairs, and the stage and mode whose timing each began from
-HOLD_MODES ?= post_cts=func shift_hold=shift global_route=func eco_func=func eco=shift eco_signoff=func
-HOLD_INPUT_CHECKS ?= post_cts=cts:func:hold_margin shift_hold=post_cts:shift:hold_margin
+# The stages from the last one before any hold repair, which is the chain
+# order's since the chains are reordered on the tree (cts for release 1.2), the
+# mode that each stage repairs, and the stage and mode whose timing each began from.
+HOLD_ORDER ?= chain_order post_cts shift_hold global_route route final eco_func eco
+hold_before = $(firstword $(HOLD_ORDER))
+HOLD_MODES ?= post_cts=func shift_hold=shift global_route=func eco_func=func eco=shift
+HOLD_INPUT_CHECKS ?= post_cts=$(hold_before):func:hold_margin shift_hold=post_cts:shift:hold_margin
 HOLD_LIBERTY ?= $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_*.lib*)
 
 # Sessions as STAGE:MODE:DATABASE:WIRES. The stage before repair and the stages
 # that the checks name are timed on placement estimates, the final one on its SPEF.
-hold_before = $(firstword $(LATE_STAGES))
 hold_placed = $(sort $(hold_before):func $(hold_before):shift \
                 $(foreach check,$(HOLD_INPUT_CHECKS),$(subst $() ,:,$(wordlist 2,3,$(subst =, ,$(subst :, ,$(check)))))))
 hold_sessions = $(foreach session,$(hold_placed),$(session):$(HOLD_FLOW_DIR)/$(firstword $(subst :, ,$(session)))/prach_fe.odb:placement) \
@@ -35,7 +38,7 @@ hold-report: $(HOLD_FINAL_DB)
 	    timeout $(FLOW_TIMEOUT) $(PNR_SCRIPT) flow/hold_report.tcl > $(hold_session_dir)/$${stage}_$${mode}.log 2>&1 \
 	    || { tail -5 $(hold_session_dir)/$${stage}_$${mode}.log; echo "FAIL timing session $$stage $$mode"; exit 1; }; \
 	done
-	$(PYTHON) flow/hold_report.py --flow $(HOLD_FLOW_DIR) --order $(LATE_STAGES) --final $(HOLD_FINAL_STAGE) \
+	$(PYTHON) flow/hold_report.py --flow $(HOLD_FLOW_DIR) --order $(HOLD_ORDER) --final $(HOLD_FINAL_STAGE) \
 	  --final-def $(HOLD_FINAL_DEF) $(addprefix --mode ,$(HOLD_MODES)) $(addprefix --input-check ,$(HOLD_INPUT_CHECKS)) \
 	  --sessions $(hold_session_dir) --thresholds $(HOLD_THRESHOLDS) --liberty $(HOLD_LIBERTY) --out $(HOLD_REPORT_DIR) \
 	  > $(HOLD_REPORT_DIR)/hold_report.log
@@ -56,7 +59,7 @@ hold-report-selftest: $(HOLD_FINAL_DEF)
 	    > $(hold_selftest_dir)/floating.log 2>&1; then \
 	  echo "the hold report passed a hold cell whose output is on no net"; exit 1; fi; \
 	grep "^FAIL hold cell $$cell drives no pin" $(hold_selftest_dir)/floating.log
-	for stage in $(LATE_STAGES); do \
+	for stage in $(HOLD_ORDER); do \
 	  if [ -e $(HOLD_FLOW_DIR)/$$stage ]; then ln -s $(abspath $(HOLD_FLOW_DIR))/$$stage $(hold_selftest_dir)/flow/$$stage; fi; \
 	done
 	rm $(hold_selftest_dir)/flow/shift_hold

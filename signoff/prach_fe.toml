@@ -51,3 +51,14 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode reset_sync hands the pins straight to the logic, and the tester drives them against their own clocks"
+
+# Release 1.3 cuts the hold repair at its cause, and may not spend more cell
+# area or power than release 1.2 (8,490.0 um2 and 47.91 mW at TT), although
+# ECO 1's logic now comes as synthesized cells beside all 570 spares.
+[[goal]]
+figure = "cell_area_um2"
+max = 8490.0
+
+[[goal]]
+figure = "power_mw"
+max = 47.91
