@@ -8,6 +8,14 @@ proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
 }
 
+# The delay cells are free to the hold repair alone.
+proc with_delay_cells {script} {
+    set cells [get_lib_cells [lmap name $::hold_delay_cells {format */%s $name}]]
+    unset_dont_use $cells
+    uplevel 1 $script
+    set_dont_use $cells
+}
+
 # hold repair with the macros' own hold uncertainty, lifted again afterwards
 proc repair_hold_with_macro_margin {margin uncertainty} {
     set pins {}
@@ -17,7 +25,7 @@ proc repair_hold_with_macro_margin {margin uncertainty} {
         }
     }
     set_clock_uncertainty -hold $uncertainty $pins
-    repair_hold_misses $margin
+    with_delay_cells {repair_hold_misses $margin}
     unset_clock_uncertainty -hold $pins
 }
 

@@ -9,7 +9,7 @@ summarize_stage post_cts summary_before.txt
 buffer_ports
 repair_design_with_test_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_delay_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name [file join [stage_dir post_cts] check_placement.rpt]

@@ -149,6 +149,11 @@ set macro_gate_master ICGx8DC_ASAP7_75t_L
 # repair after the tree
 set setup_margin 10
 set hold_margin 5
+
+# Hold repair may also use the kit's delay cells, which the dont-use list
+# keeps out of every other step. At FF HB4xp67 gives 44 ps in BUFx4's area,
+# where BUFx2 gives 14 ps.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set shift_sdc_files constraints/shift.sdc
 set test_ports {scan_en scan_mode}
 

@@ -10,7 +10,7 @@ constraints_on_wires
 estimate_parasitics -placement
 summarize_stage shift_hold summary_before.txt
 
-repair_timing -hold -hold_margin $hold_margin
+with_delay_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name [file join $directory check_placement.rpt]
