@@ -72,11 +72,12 @@ foreach clock [all_clocks] {
         $verdict $corner $clock_name $insertion $clock_insertion_limit $skew $clock_skew_limit]
 }
 
-# the net that a pin's signal starts on, before any buffers
+# the net that a pin's signal starts on, before any buffers or the hold
+# repair's delay cells
 proc source_net {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9]xp)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set net [[[$driver getInst] findITerm A] getNet]

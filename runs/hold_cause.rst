@@ -25,12 +25,15 @@ own extraction, read as the ECO reads it. Pins are timed in both modes and the
 links in functional mode, since an SI reads the same in both (at ``cts`` they
 differ by 1.1 ps at most, at ``eco`` not at all).
 
-The run was made on a complete build of release 1.2's base layout, read in
-place, and took 48 s on four threads:
+The run was made on a complete build of release 1.2's base layout (``make
+eco`` on a checkout of ``e709659``, here in ``REL12``), read in place, and took
+48 s on four threads. In that flow the last stage before any hold repair is
+``cts``, so the stages are named for it:
 
 .. code-block:: text
 
-   make hold-report HOLD_FLOW_DIR=/var/cache/prach_fe/rel12_build/flow HOLD_REPORT_DIR=build/hold_rel12
+   make hold-report HOLD_FLOW_DIR=REL12/build/flow HOLD_REPORT_DIR=build/hold_rel12 \
+     HOLD_ORDER="cts post_cts shift_hold global_route route final eco_func eco"
 
 It writes ``hold_cells.txt`` with the tables below, and CSV files of every
 cell, repaired pin and link. ``make hold-report-selftest`` with the same two
@@ -169,7 +172,8 @@ narrowly. The choice of BUFx2 and BUFx4 over the delay cells matters only on
 the SRAM and data pins. The SRAM clock pins' extra 5 ps and the shift round add
 little, and the shift round undid nothing.
 
-What we would try, none of it tried here: stitch or reorder the chains after
+What we would try, none of it tried here (the run record Hold repair at its
+cause tries each of them on the release 1.3 netlist): stitch or reorder the chains after
 the clock tree so that a chain stays within a leaf or a gate where the routing
 allows, use the misses-only repair at ``post_cts`` and ``shift_hold``, let the
 hold repair use the HB cells, which the ``*xp*`` dont-use pattern now keeps
