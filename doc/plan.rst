@@ -480,12 +480,14 @@ Each reset pin passes through a ``reset_sync`` into its own domain and acts
 synchronously, because the kit's scan flops have no asynchronous reset. In
 test mode (``scan_mode`` high) the pin drives the reset directly.
 
-Every flop is a scan flop. Eight chains are stitched by location, seven on
-``core_clk`` and one on ``ring_clk``, so no chain crosses a clock. The two
-stages of a synchronizer are stitched one after the other, and every chain ends
-on an ordinary flop. In release 1.2 the eight SAT_HELD flops, which are spare
-flops, join the ``ring_clk`` chain between ``status_copy[12]`` and
-``status_copy[9]``, so that chain holds 183 flops. Clock gates (``clock_gate``,
+Every flop is a scan flop. Eight chains are stitched by location after global
+placement, seven on ``core_clk`` and one on ``ring_clk``, so no chain crosses
+a clock, and the chains are balanced to within three flops. The two stages of a
+synchronizer are stitched one after the other, and every chain ends on an
+ordinary flop. Once the clock tree stands, each chain keeps its flops and its
+ends and is ordered again, leaf by leaf down the tree (see Scan chains on the
+clock tree below). The ``ring_clk`` chain holds 183 flops, the eight that hold
+SAT_HELD among them. Clock gates (``clock_gate``,
 with ``scan_en`` as the test enable) sit on the CIC state and the NCO phase of
 each antenna, the filter array's input queues and MAC array, the engine, the
 configuration registers, the FIFOs of ``seq_capture`` and ``bin_out`` and each
@@ -564,20 +566,53 @@ in mode ``shift``.
 Beyond the specification's limits we keep margins of our own at sign-off: hold
 at least +10 ps at SS and FF in both modes, and setup at SS at least +25 ps. A
 top that times the block flat reads hold inside it 4 to 6 ps worse than the
-block alone, and the hold margin covers that. Sign-off's extraction gives the
-block about 8% less capacitance than ours, so it reads hold at FF lower, by a
-median 0.4 ps and 2.1 ps at the 99th percentile, and by up to 5 ps at some
-SRAM inputs. The flow therefore repairs hold to 14 ps on the global routes and
-in the ECO, which covers the gap at every end that the repair brought to the
-margin (up to 3.6 ps). At the SRAM inputs the gap reached 4.9 ps, so the
-repair times the macros' clock pins with 15 ps of hold uncertainty instead of
-the constraints' 10 ps, which gives those ends 5 ps more. Before that change,
-on the layout of ``b283d97``, sign-off read +10.5 ps at FF on write inputs of
-``u_seqbuf_6`` and ``u_seqbuf_7``, which our extraction put at 15.0 and
-15.5 ps (run record SRAM clock gates and hold margin). With it, the release
-1.1 sign-off reads hold at +28.8 ps at SS and +13.1 ps at FF in both modes,
-on scan paths in the front end rather than at an SRAM, and setup at +84.7 ps
-at SS (run record Release 1.1).
+block alone, and the hold margin covers that. The routed stages are timed on
+parasitics extracted as the sign-off extracts them, in OpenROAD with the kit's
+via resistances, and there our timer reads every hold end of the release 1.2
+layout at FF within 0.2 ps of the sign-off, and SRAM inputs within 0.7 ps.
+The router's own extraction, which the flow used up to release 1.2, read them
+up to 3.6 and 6.4 ps better, so the margin then had to be 14 ps. The ECO
+rounds therefore mend every end below 11 ps, and the global route repair aims
+at the same 11 ps on its own estimates, with the macros' clock pins timed with
+15 ps of hold uncertainty instead of the constraints' 10 ps, because the
+estimates read SRAM inputs up to 14 ps better than the final extraction (run
+record Hold repair at its cause).
+
+Hold repair uses BUFx2, BUFx4 and the kit's delay cells HB1xp67 to HB4xp67,
+which every other step leaves alone. At FF HB4xp67 delays 44 ps in the area
+of a BUFx4, which delays 17 ps, so the SRAM inputs, which need about 50 ps,
+and the ring to core data ends that the mode ``shift`` times across the two
+trees take a few cells each rather than up to nine.
+
+Scan chains on the clock tree
+-----------------------------
+
+A scan link goes from one flop's QN to the next flop's SI with hardly any wire
+between them, so its hold slack at FF is the clock to QN (about 32 ps after
+the early derate) less the SI hold time (about 6 ps), the 10 ps uncertainty
+and whatever the two clock paths differ by. Where both flops hang on one leaf
+buffer the paths share all but the last wire and the link keeps about 16 ps.
+Where the paths part higher up, the 5% derates act on the part they do not
+share, and a link whose paths part at the root loses 12 to 14 ps to them. In
+release 1.2, stitched by location alone, half of the links joined flops under
+different clock gates, and 9,267 hold cells stood in the layout, 7,448 of them
+on scan inputs (run record Hold cells of the release 1.2 layout by cause).
+
+The chains are therefore ordered again after the tree (stage ``chain_order``).
+Each chain keeps the flops that the stitch gave it, its scan ports and its
+synchronizer pairs. Its flops are taken leaf by leaf in the order of a walk
+down the clock tree, with the children of every branch in the mean stitched
+position of their flops, so that consecutive leaves share the nearest parent
+and the chain still runs from its south input up and back down to its south
+output. Within a leaf the flops go nearest first. A run of one leaf's flops
+that lies more than 40 um from the flop before it moves to the place between
+two flops of the chain where it adds the least wire, and the stage fails on a
+link longer than the core's height. It writes the chain file that the final
+scan shift and the hand-off views read. On the release layout about 91% of
+the links join flops on one leaf, and the links' wire is about a fifth less
+than stitched. The rule for a link is its hold slack at FF with the derates
+and with the common clock path removed, at least the repair margin: the walk
+leaves few links below it, and the repair mends those.
 
 Floorplan
 ---------
@@ -811,6 +846,8 @@ arrives at 281.1 ps, 5.3 ps after the latest flop, which leaves 69 ps under the
 insertion limit. The skew limit is twice the builder's target, which leaves
 room for the difference between the builder's estimate and the extraction.
 
-The macros' 50 ps hold is met with delay cells on their inputs. The delay lines
-have 2.4 and 3.1 on each input on average, the buffers of pairs 1 and 2 three
-to four, and those of pairs 0 and 3 one or two, with up to six on one input.
+The macros' 50 ps hold is met with hold cells on their inputs. In release 1.1
+the delay lines had 2.4 and 3.1 BUFx2 or BUFx4 on each input on average, the
+buffers of pairs 1 and 2 three to four, and those of pairs 0 and 3 one or two,
+with up to six on one input. From release 1.3 the hold repair also takes the
+kit's delay cells, and an input needs one to three.
