@@ -477,3 +477,119 @@ before the work, and the last column names the test or run that covers it.
        ``cells_added``, ``cells_removed``, ``cells_moved`` and
        ``cells_resized`` are goals of 0 in the ECO's configuration.
      - the release record's frozen figures (run record Release 1.2)
+
+Release 1.2 and the release 1.3 plan
+------------------------------------
+
+Release 1.2 as built, and the plan for release 1.3 (a new layout in which the
+hold repair is cut at its cause, with ECO 1 taken into the RTL), were read for
+cases that would break the block, its sign-off or its hand-off. Each finding
+below changed the plan before the work, and the last column names the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R39
+     - Hold repair takes 9,267 of release 1.2's 52,412 placed cells (6,045
+       in release 1.0). The chains are stitched by location before the tree,
+       whichever gate or leaf clocks a flop, and the cells cost area,
+       leakage and room beside the SRAM pins, and every ECO reroutes among
+       them.
+     - serious
+     - Every hold cell is classed by pin, stage and clock relation first, and
+       the flow changes what the table blames: the chain order, the margin
+       stacked on the uncertainty, and the repair cell. No margin is given
+       away, and hold cells and their area are held to half of release
+       1.2's.
+     - the cause table before and after (run records Hold cells of the
+       release 1.2 layout by cause and Release 1.3), ``make layout-report``,
+       sign-off slack in both modes
+   * - R40
+     - The views' SPEF is the router's own extraction. Port paths differ from
+       the sign-off's by up to 16.7 ps and views-check allows 20 ps, so a
+       port budget wrong by 15 ps would pass on a path whose gap is small.
+     - serious
+     - The views' SPEF is extracted as the sign-off extracts it, and the
+       tolerance is derived from the match on the same layout.
+     - ``make views-check``, and its self-test, which fails the router's
+       SPEF
+   * - R41
+     - CI took 24 minutes at release 1.2 against its 20-minute aim, with
+       ECO 1's patched bench, the bench on the release 1.1 RTL and the ECO
+       configuration's checks added.
+     - minor
+     - With ECO 1 in the RTL its own CI steps leave, the unit benches run
+       side by side and the function checks get the cores that CI leaves
+       idle.
+     - ``.ci/run`` time on the release commit (run record Release 1.3)
+   * - R42
+     - ECO 1's 129 rerouted nets cross 160 of the 696 DRC windows, and 110 of
+       them were not checked; only the default draw ran on release 1.2's
+       layout.
+     - minor
+     - Stays open for release 1.2, whose layout release 1.3 replaces.
+       Release 1.3 runs the default draw and two further seeds.
+     - DRC draws on the release 1.3 layout, windows counted (run record
+       Release 1.3)
+   * - R43
+     - A chain order by leaf alone still leaves links near the repair
+       margin. A link within one leaf has about 16 ps at FF, and links whose
+       clock paths part near the root lose up to about 16 ps more to the
+       derate and end below the +10 ps sign-off margin.
+     - serious
+     - The link rule is its timed hold slack at FF, derated and with the
+       common path removed, at least the repair margin, preferring one leaf
+       or leaves with a common parent. The cause table gives that slack
+       before repair. The repair margin falls from 14 to 11 ps only because
+       the routed stages are now timed on the sign-off's extraction, which
+       our timer matched within 0.7 ps at every hold end.
+     - the cause table, hold cells by class after the change, sign-off hold
+       in both modes (run records Hold repair at its cause and Release 1.3)
+   * - R44
+     - One run cannot judge an idea: two placements of nearly the same
+       netlist gave 3,950 and 5,055 hold cells after the tree, so an idea
+       worth 1,000 cells cannot be told from scatter.
+     - serious
+     - A baseline of the new netlist on three placement seeds, with its
+       spread recorded. An idea counts when its gain on the same seeds
+       exceeds the spread.
+     - the baseline and idea runs (run record Hold repair at its cause)
+   * - R45
+     - Stitching after the tree takes the chains out of CI: CI's floorplan
+       check reads the placed DEF and would find about 11,000 scan flops on
+       no chain, and the scan shift and the placed netlist's proof read the
+       stitch stage's chains.
+     - serious
+     - The chains stay stitched at placement. After the tree only the order
+       within each chain changes, and the chain file is written again.
+     - CI's floorplan check and scan shift, and the scan shift on the final
+       netlist with the reordered chains in ``make signoff``
+   * - R46
+     - The new testbench lock fails the earlier releases' own sign-off, since
+       ``tb/`` at ``e709659`` is release 1.1's testbench. A line saying that
+       release 1.2 was signed off against release 1.1's testbench would be
+       false, since its bench and gate-level runs ran the patched one.
+     - serious
+     - The README says that the earlier commits rebuild their layouts and
+       views but fail ``lock`` against the current lock, that their records
+       stand, and which testbench each release's bench ran.
+     - README, Release 1.2 section
+   * - R47
+     - The release's caps measured other things: an area cap of 8,490 um2
+       less half the hold area is missed by a layout that exactly halves the
+       hold area, since ECO 1's logic now comes as synthesized cells; a power
+       cap of 47.9 mW is below release 1.2's recorded 47.907 mW; the layout
+       report gives no hold cell area; the views carry no chain file.
+     - minor
+     - ``cell_area_um2`` at most 8,490.0 um2 and ``power_mw`` at most
+       47.91 mW as goals of the configuration. The hold target is on the
+       hold cells' count and area, with a line in the layout report. The
+       views carry the final chain file and views-check reads it back.
+     - sign-off goals, ``make layout-report``, ``make views-check``
