@@ -13,16 +13,16 @@ VIEWS_SPARE_USED ?=
 VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc _slices.csv _spares.csv)
-views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
+views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
 
 .PHONY: views views-check views-check-selftest clean-views
 
 # The views only read the layout and never rebuild it, since the flow owns it.
-# A stamp of the database and GDS takes the place of a prerequisite, so that a
-# new ECO still renews every view.
-views_source = $(VIEWS_DB) $(VIEWS_FROM)/prach_fe.gds
+# A stamp of the database, DEF and GDS takes the place of a prerequisite, so
+# that a new ECO still renews every view.
+views_source = $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_FROM)/prach_fe.gds
 $(VIEWS_DIR)/source.txt: FORCE
 	@for file in $(views_source); do test -s $$file || { echo "$$file is missing: make eco builds it"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR)
@@ -33,9 +33,18 @@ FORCE:
 $(VIEWS_DIR)/prach_fe.gds: $(VIEWS_DIR)/source.txt
 	cp $(VIEWS_FROM)/prach_fe.gds $@
 
-$(VIEWS_DIR)/prach_fe.lef $(VIEWS_DIR)/prach_fe.v $(VIEWS_DIR)/prach_fe.spef &: $(VIEWS_DIR)/source.txt flow/views_layout.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/prach_fe.lef $(VIEWS_DIR)/prach_fe.v &: $(VIEWS_DIR)/source.txt flow/views_layout.tcl $(FLOW_COMMON)
 	$(views_env) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_layout.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
+
+# The SPEF is extracted from the DEF in OpenROAD with the kit's via
+# resistances, as sign-off extracts it, and not by the router. The kit has
+# one set of rules, and sign-off's SPEF is the same at every corner, so one
+# file serves both.
+$(VIEWS_DIR)/prach_fe.spef: $(VIEWS_DIR)/source.txt flow/views_spef.tcl flow/settings.tcl
+	$(views_env) timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_DIR)/spef.log; exit 1; }
+	grep "^via resistance" $(VIEWS_DIR)/spef.log
 
 # one corner a session
 views_timing = $(views_env) VIEWS_CORNER=$(1) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views.tcl \
@@ -97,11 +106,13 @@ check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DI
 VIEWS_SIGNOFF_CONFIG ?= signoff/prach_fe.toml
 VIEWS_SIGNOFF_DIR = $(VIEWS_CHECK_DIR)/signoff
 
-# Port paths may differ from sign-off by this much. The views' SPEF is the
-# router's own extraction, and sign-off extracts again with OpenROAD and the
-# kit's via resistances. On release 1.1 that moved port slack by up to 16.8 ps
-# at SS and 12.8 ps at FF, and with sign-off's SPEF by nothing.
-VIEWS_PORT_TOLERANCE_PS = 20
+# Port paths may differ from sign-off by this much. The views' SPEF is
+# extracted as sign-off extracts it, and on release 1.1 the largest gap over
+# the 403 port paths at SS and 394 at FF was 0.001 ps, the rounding of the
+# sign-off's table (slack in ns to six places). The tolerance is that gap plus
+# a step of 1 ps, in whole picoseconds. The router's own extraction strays by
+# up to 15.1 ps at SS and 10.8 ps at FF, and the self-test fails it at SS.
+VIEWS_PORT_TOLERANCE_PS = 1
 
 $(VIEWS_CHECK_DIR)/signoff_inputs.txt: FORCE
 	@mkdir -p $(VIEWS_CHECK_DIR)
@@ -119,6 +130,7 @@ $(VIEWS_CHECK_DIR)/signoff.log: $(VIEWS_CHECK_DIR)/signoff_inputs.txt $(VIEWS_DI
 	mv $@.new $@
 
 check_ports = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$(1) CHECK_SDC=$(2) CHECK_REPORT=$(3) \
+	  CHECK_SPEF=$(or $(4),$(VIEWS_DIR)/prach_fe.spef) \
 	  CHECK_SIGNOFF=$(VIEWS_SIGNOFF_DIR)/timing/func/$(subst ss,SS,$(subst ff,FF,$(1)))/sta.tsv \
 	  CHECK_TOLERANCE_PS=$(VIEWS_PORT_TOLERANCE_PS) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_ports.tcl > $(basename $(3)).log 2>&1
@@ -141,14 +153,14 @@ views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
 	$(call check_spare_maps,$(VIEWS_DIR)/prach_fe_spares.csv,$(VIEWS_CHECK_DIR)/spares_check.txt,$(VIEWS_CHECK_DIR)/spares_check.log) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/spares_check.log; exit 1; }
-	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/ports_ss.txt \
-	  $(VIEWS_CHECK_DIR)/ports_ff.txt $(VIEWS_CHECK_DIR)/gds_check.txt $(VIEWS_CHECK_DIR)/slices_check.txt \
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt \
+	  $(VIEWS_CHECK_DIR)/ports_ss.txt $(VIEWS_CHECK_DIR)/ports_ff.txt $(VIEWS_CHECK_DIR)/gds_check.txt $(VIEWS_CHECK_DIR)/slices_check.txt \
 	  $(VIEWS_CHECK_DIR)/spares_check.txt
 
 # The check must fail on a fast view that has the slow numbers, on a Liberty
 # file that is cut short, on a slow SDC with one budget shifted by twice the
-# tolerance, one port without budgets and the sign-off's helper, and on a slice
-# or spare map with one fault of each kind.
+# tolerance, one port without budgets and the sign-off's helper, on the
+# router's own SPEF, and on a slice or spare map with one fault of each kind.
 views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
@@ -159,8 +171,8 @@ views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	if $(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_CHECK_DIR)/cut_short.lib,$(VIEWS_CHECK_DIR)/check_cut_short.txt); then \
 	  echo "the check passed a Liberty file that is cut short"; exit 1; fi
 	grep "ERROR STA" $(VIEWS_CHECK_DIR)/check_cut_short.log
-	awk -v shift=$$(( 2 * $(VIEWS_PORT_TOLERANCE_PS) )) \
-	  '/^set_input_delay .* -max .*\{sf_strobe\}\]$$/ { $$2 = sprintf("%.4f", $$2 + shift) } !/_delay .*\{ring_in_frame\}\]$$/ { print }' \
+	awk -v tolerance=$(VIEWS_PORT_TOLERANCE_PS) \
+	  '/^set_input_delay .* -max .*\{sf_strobe\}\]$$/ { $$2 = sprintf("%.4f", $$2 + 2 * tolerance) } !/_delay .*\{ring_in_frame\}\]$$/ { print }' \
 	  $(VIEWS_DIR)/prach_fe_ss.sdc > $(VIEWS_CHECK_DIR)/faulty_ss.sdc
 	echo "source /opt/signoff/sdc.tcl" >> $(VIEWS_CHECK_DIR)/faulty_ss.sdc
 	if $(call check_ports,ss,$(VIEWS_CHECK_DIR)/faulty_ss.sdc,$(VIEWS_CHECK_DIR)/check_faulty_ss.txt); then \
@@ -168,6 +180,12 @@ views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	grep "^FAIL port_slack_diff ss setup sf_strobe " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
 	grep -m 3 "^FAIL port_path_missing ss setup ring_in_frame " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
 	grep "^FAIL sdc_plain " $(VIEWS_CHECK_DIR)/check_faulty_ss.txt
+	$(views_env) CHECK_SPEF=$(VIEWS_CHECK_DIR)/router.spef timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_router_spef.tcl \
+	  > $(VIEWS_CHECK_DIR)/router_spef.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/router_spef.log; exit 1; }
+	if $(call check_ports,ss,$(VIEWS_DIR)/prach_fe_ss.sdc,$(VIEWS_CHECK_DIR)/check_router_spef.txt,$(VIEWS_CHECK_DIR)/router.spef); then \
+	  echo "the port check passed the router's own SPEF"; exit 1; fi
+	grep -m 5 "^FAIL port_slack_diff ss " $(VIEWS_CHECK_DIR)/check_router_spef.txt
+	grep "^largest gap " $(VIEWS_CHECK_DIR)/check_router_spef.txt
 	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
 	$(foreach fault,$(SLICE_FAULTS),awk -F, -v OFS=, '$(slice_fault_edit.$(fault)) { print }' \
 	  $(VIEWS_DIR)/prach_fe_slices.csv > $(VIEWS_CHECK_DIR)/slices_$(fault).csv;)

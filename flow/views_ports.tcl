@@ -37,7 +37,7 @@ set thread_count $::env(VIEWS_THREADS)
 read_libraries
 read_verilog [file join $directory $design.v]
 link_design $design
-read_spef [file join $directory $design.spef]
+read_spef $::env(CHECK_SPEF)
 read_sdc $sdc_file
 
 set port_names {}
@@ -137,6 +137,7 @@ proc port_group {name} {
 # Each endpoint of a port path in either table is compared on the sign-off's path to it.
 set compared {}
 set other_start 0
+set largest {0.0 "no path"}
 foreach key [lsort [dict keys $ends]] {
     lassign $key side endpoint
     set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -164,6 +165,9 @@ foreach key [lsort [dict keys $ends]] {
     }
     set difference [expr {$ours - $theirs}]
     dict lappend compared "$check [port_group $port]" [list $difference $ours $theirs]
+    if {abs($difference) > abs([lindex $largest 0])} {
+        set largest [list $difference "$check $startpoint -> $endpoint"]
+    }
     if {abs($difference) > $tolerance} {
         result FAIL port_slack_diff [format "%s %s %s -> %s: %.1f ps here, %.1f ps in sign-off, %+.1f ps apart" \
             $corner $check $startpoint $endpoint $ours $theirs $difference]
@@ -191,8 +195,9 @@ foreach group [concat [dict keys $port_groups] other] {
     }
 }
 puts $report "endpoints whose worst path here starts elsewhere than in the sign-off's table: $other_start"
+puts $report [format "largest gap %s: %+.3f ps, %s, with %s" $corner {*}$largest [file tail $::env(CHECK_SPEF)]]
 
-# internal paths as a figure only, since the views' SPEF is not the sign-off's
+# internal paths as a figure only
 puts $report [format "worst slack %s, internal paths included: setup %.1f ps, hold %.1f ps" $corner \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 close $report
