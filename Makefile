@@ -26,7 +26,7 @@ help:
 	@echo "make place         floorplan, power grid, scan and placement"
 	@echo "make signoff       release 1.2: the release 1.1 layout, ECO 1 on it, its own checks and its sign-off"
 	@echo "make signoff-base  release 1.1: layout to GDS, the sign-off command and the own checks"
-	@echo "make views         hand-off views: GDS, LEF, Liberty and SDC at SS and FF, netlist, SPEF, slice and spare maps"
+	@echo "make views         hand-off views: GDS, LEF, Liberty and SDC at SS and FF, netlist, SPEF, slice and spare maps, chains"
 	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
 	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
 	@echo "make drc-windows   distinct DRC windows over the drc folders in DRC_RUNS"
@@ -127,7 +127,8 @@ ECO1_CHECK_DIR = $(ECO1_DIR)/check
 eco1_final = $(ECO1_STAGE_DIR)/prach_fe
 eco1_checks = CHECK_DIR=$(ECO1_CHECK_DIR) CHECKS_DIR=$(ECO1_DIR)/checks
 eco1_views = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_FROM=$(ECO1_STAGE_DIR) VIEWS_SLICE_MAP=$(FLOW_DIR)/slice/prach_fe_slices.csv \
-             VIEWS_SPARE_LIST=$(SPARE_LIST) VIEWS_SPARE_USED=$(ECO1_STAGE_DIR)/spares_used.csv VIEWS_SIGNOFF_CONFIG=$(ECO1_CONFIG)
+             VIEWS_SPARE_LIST=$(SPARE_LIST) VIEWS_SPARE_USED=$(ECO1_STAGE_DIR)/spares_used.csv VIEWS_SIGNOFF_CONFIG=$(ECO1_CONFIG) \
+             VIEWS_CHAINS=$(ECO1_STAGE_DIR)/prach_fe_chains.csv
 signoff: eco1 eco1-synth
 	$(MAKE) eco1-unit-tests eco1-unit-tests-before eco1-unit-tests-selftest eco1-layout-report-selftest eco1-drc-windows-selftest
 	$(MAKE) eco1-equivalence-final eco1-equivalence-final-selftest

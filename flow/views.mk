@@ -12,7 +12,12 @@ VIEWS_SPARE_LIST ?= $(dir $(patsubst %/,%,$(VIEWS_FROM)))spares/prach_fe_spares.
 VIEWS_SPARE_USED ?=
 VIEWS_DEF = $(VIEWS_FROM)/prach_fe.def
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc _slices.csv _spares.csv)
+# The chain order of the flow's last stage. A stage that reorders the chains
+# writes its own file, and this then names it.
+VIEWS_CHAINS ?= $(FLOW_DIR)/stitch/prach_fe_chains.csv
+
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/prach_fe,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc _slices.csv _spares.csv \
+  _chains.csv)
 views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SDC=$(VIEWS_SDC)
 
 $(VIEWS_FILES) views-check views-check-selftest: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -86,12 +91,26 @@ $(VIEWS_DIR)/prach_fe_spares.csv: $(VIEWS_DIR)/source.txt flow/views_spares.tcl 
 	  > $(VIEWS_DIR)/spares.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/spares.log; exit 1; }
 	tail -3 $(VIEWS_DIR)/spares.log
 
+# The chains of the flow's last stage, with each chain's ports from the final
+# database. The chain file is stamped like the layout, by name and time.
+$(VIEWS_DIR)/chains_source.txt: FORCE
+	@test -s $(VIEWS_CHAINS) || { echo "$(VIEWS_CHAINS) is missing: the flow's last stage writes it"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	@ls -l --time-style=full-iso $(VIEWS_CHAINS) | cmp -s - $@ || ls -l --time-style=full-iso $(VIEWS_CHAINS) > $@
+
+$(VIEWS_DIR)/prach_fe_chains.csv: $(VIEWS_DIR)/source.txt $(VIEWS_DIR)/chains_source.txt flow/views_chains.tcl flow/scan_links.tcl \
+  $(FLOW_COMMON)
+	$(views_env) VIEWS_CHAINS=$(VIEWS_CHAINS) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) flow/views_chains.tcl \
+	  > $(VIEWS_DIR)/chains.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_DIR)/chains.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/chains.log
+
 views: $(VIEWS_FILES)
 	ls -l $(VIEWS_FILES)
 
 # Each view is read back in sessions of its own: the abstract and both Liberty
-# files as a top reads them, the netlist with its SPEF and SDC, the GDS, and the
-# slice and spare maps against the DEF that the GDS was streamed from.
+# files as a top reads them, the netlist with its SPEF and SDC, the chain file
+# against the netlist, the GDS, and the slice and spare maps against the DEF
+# that the GDS was streamed from.
 check_slice_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_slices_check.tcl > $(3) 2>&1
 check_spare_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
@@ -135,6 +154,11 @@ check_ports = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER
 	  CHECK_TOLERANCE_PS=$(VIEWS_PORT_TOLERANCE_PS) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_ports.tcl > $(basename $(3)).log 2>&1
 
+# The chain files are read against the views' netlist, with the clocks of its
+# SDC at SS. A link may pass through buffers and inverters, and nothing else.
+check_chains = rm -f $(2); VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) CHECK_SDC=$(VIEWS_DIR)/prach_fe_ss.sdc \
+	  CHECK_CHAINS="$(1)" CHECK_REPORTS="$(2)" timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_chains_check.tcl > $(3) 2>&1
+
 views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call check_libraries,$(VIEWS_DIR)/prach_fe_ss.lib,$(VIEWS_DIR)/prach_fe_ff.lib,$(VIEWS_CHECK_DIR)/views_check.txt) \
@@ -143,6 +167,8 @@ views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	  CHECK_REPORT=$(VIEWS_CHECK_DIR)/netlist_check.txt \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist_check.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_check.log; exit 1; }
+	$(call check_chains,$(VIEWS_DIR)/prach_fe_chains.csv,$(VIEWS_CHECK_DIR)/chains_check.txt,$(VIEWS_CHECK_DIR)/chains_check.log) \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/chains_check.log; exit 1; }
 	$(foreach corner,ss ff,$(call check_ports,$(corner),$(VIEWS_DIR)/prach_fe_$(corner).sdc,$(VIEWS_CHECK_DIR)/ports_$(corner).txt) \
 	  || { grep -h "^FAIL" $(VIEWS_CHECK_DIR)/ports_$(corner).txt | head -20; tail -3 $(VIEWS_CHECK_DIR)/ports_$(corner).log; exit 1; };)
 	timeout $(VIEWS_TIMEOUT) klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/prach_fe.gds \
@@ -153,14 +179,15 @@ views-check: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	  || { tail -20 $(VIEWS_CHECK_DIR)/slices_check.log; exit 1; }
 	$(call check_spare_maps,$(VIEWS_DIR)/prach_fe_spares.csv,$(VIEWS_CHECK_DIR)/spares_check.txt,$(VIEWS_CHECK_DIR)/spares_check.log) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/spares_check.log; exit 1; }
-	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt \
+	cat $(VIEWS_CHECK_DIR)/views_check.txt $(VIEWS_CHECK_DIR)/netlist_check.txt $(VIEWS_CHECK_DIR)/chains_check.txt \
 	  $(VIEWS_CHECK_DIR)/ports_ss.txt $(VIEWS_CHECK_DIR)/ports_ff.txt $(VIEWS_CHECK_DIR)/gds_check.txt $(VIEWS_CHECK_DIR)/slices_check.txt \
 	  $(VIEWS_CHECK_DIR)/spares_check.txt
 
 # The check must fail on a fast view that has the slow numbers, on a Liberty
 # file that is cut short, on a slow SDC with one budget shifted by twice the
 # tolerance, one port without budgets and the sign-off's helper, on the
-# router's own SPEF, and on a slice or spare map with one fault of each kind.
+# router's own SPEF, and on a chain file, slice map or spare map with one fault
+# of each kind.
 views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	mkdir -p $(VIEWS_CHECK_DIR)
 	sed 's/^library (prach_fe_ss)/library (prach_fe_ff)/' $(VIEWS_DIR)/prach_fe_ss.lib > $(VIEWS_CHECK_DIR)/slow_as_fast.lib
@@ -186,6 +213,15 @@ views-check-selftest: $(VIEWS_FILES) $(VIEWS_CHECK_DIR)/signoff.log
 	  echo "the port check passed the router's own SPEF"; exit 1; fi
 	grep -m 5 "^FAIL port_slack_diff ss " $(VIEWS_CHECK_DIR)/check_router_spef.txt
 	grep "^largest gap " $(VIEWS_CHECK_DIR)/check_router_spef.txt
+	$(foreach fault,$(CHAIN_FAULTS),awk -F, -v OFS=, '$(chain_fault_edit.$(fault)) { print }' \
+	  $(VIEWS_DIR)/prach_fe_chains.csv > $(VIEWS_CHECK_DIR)/chains_$(fault).csv;)
+	if $(call check_chains,$(chain_files),$(chain_reports),$(VIEWS_CHECK_DIR)/check_chains_faults.log); then \
+	  echo "the chain check passed a faulty chain file"; exit 1; fi
+	grep -q "^PASS chains_links " $(VIEWS_CHECK_DIR)/check_chains_intact.txt && ! grep "^FAIL" $(VIEWS_CHECK_DIR)/check_chains_intact.txt \
+	  || { echo "the intact chain file did not pass"; exit 1; }
+	$(foreach fault,$(CHAIN_FAULTS),grep -q "^FAIL $(chain_fault_check.$(fault)) " $(VIEWS_CHECK_DIR)/check_chains_$(fault).txt \
+	  || { echo "chain file fault $(fault) was not found"; exit 1; };)
+	grep -H "^FAIL" $(wordlist 2,99,$(chain_reports)) | cut -c1-220
 	@test -s $(VIEWS_DEF) || { echo "$(VIEWS_DEF) is missing: make eco writes it"; exit 1; }
 	$(foreach fault,$(SLICE_FAULTS),awk -F, -v OFS=, '$(slice_fault_edit.$(fault)) { print }' \
 	  $(VIEWS_DIR)/prach_fe_slices.csv > $(VIEWS_CHECK_DIR)/slices_$(fault).csv;)
@@ -234,6 +270,21 @@ slice_fault_check.other_pin = slices_pins
 slice_fault_check.other_macro = slices_pins
 slice_maps = $(VIEWS_DIR)/prach_fe_slices.csv $(foreach fault,$(SLICE_FAULTS),$(VIEWS_CHECK_DIR)/slices_$(fault).csv)
 slice_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_slices_,$(addsuffix .txt,intact $(SLICE_FAULTS)))
+
+# The same for the chain file: two neighbours of chain 1 swapped, one flop of
+# chain 4 dropped, chain 2 joined to another scan output, and the ring chain
+# put on the core clock.
+CHAIN_FAULTS = swapped dropped other_port other_clock
+chain_fault_edit.swapped = $$1 == 1 && ($$3 == 3 || $$3 == 4) { $$3 = 7 - $$3 }
+chain_fault_edit.dropped = $$1 == 4 && $$3 == 10 { next }
+chain_fault_edit.other_port = $$1 == 2 { $$6 = "scan_out[5]" }
+chain_fault_edit.other_clock = $$1 == 7 { $$2 = "core_clk" }
+chain_fault_check.swapped = chains_links
+chain_fault_check.dropped = chains_complete
+chain_fault_check.other_port = chains_ports
+chain_fault_check.other_clock = chains_clocks
+chain_files = $(VIEWS_DIR)/prach_fe_chains.csv $(foreach fault,$(CHAIN_FAULTS),$(VIEWS_CHECK_DIR)/chains_$(fault).csv)
+chain_reports = $(addprefix $(VIEWS_CHECK_DIR)/check_chains_,$(addsuffix .txt,intact $(CHAIN_FAULTS)))
 
 # The same for the spare map, whose first lines are the first cluster's.
 SPARE_FAULTS = moved turned other_master other_kind other_region bad_line dropped empty renamed use_flipped
