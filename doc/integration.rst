@@ -15,16 +15,20 @@ Views
 The views of release 1.2 are written into ``build/eco1/views`` by ``make
 signoff``, from the database of ECO 1 (see Spare cells). ``make views`` alone
 writes those of release 1.1 into ``build/views`` from the routed database
-after the ECO rounds. Unless marked, the figures below come from the views of
-release 1.1 (commit ``b45f6a5``, run record Release 1.1). The port checks
-of the release 1.2 views are in the run record Release 1.2. The views only read
-the database, the register map of the slice stage and the list of the spares
-stage, so ``make eco`` (or ``make eco1``) must have run first. ``make views-check`` reads
-every view back in sessions of its own and fails when one does not load, when
-the FF view is not faster than the SS one, when the slack of a port path
-timed from the netlist, SPEF and SDC strays from the sign-off's (see Hand-off
-SDC), or when a register of the slice map or a spare cell of the spare map is
-not where the map puts it.
+after the ECO rounds. The figures on the SPEF, the hand-off SDC, the timing
+views and the scan chains come from the views that the present scripts write
+from the release 1.1 layout (run record Hand-off SPEF and scan chains). Unless
+marked, the others come from the views of release 1.1 (commit ``b45f6a5``,
+run record Release 1.1). The port checks of the release 1.2 views are in the
+run record Release 1.2. The views only read the database and its DEF, the
+register map of the slice stage, the list of the spares stage and the chain
+file of the flow's last stage, so ``make eco`` (or ``make eco1``) must have
+run first. ``make views-check`` reads every view back in sessions of its own
+and fails when one does not load, when the FF view is not faster than the SS
+one, when the slack of a port path timed from the netlist, SPEF and SDC
+strays from the sign-off's (see Hand-off SDC), when the chain file does not
+match the netlist (see Scan chains), or when a register of the slice map or a
+spare cell of the spare map is not where the map puts it.
 
 =======================  ==============================================================
 file                     content
@@ -34,19 +38,23 @@ file                     content
 ``prach_fe_ss.lib``      timing model at SS, library ``prach_fe_ss``, cell ``prach_fe``
 ``prach_fe_ff.lib``      timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
 ``prach_fe.v``           routed netlist, without fill and tap cells
-``prach_fe.spef``        parasitics of the routed database, for both corners
+``prach_fe.spef``        parasitics of the routed layout as sign-off extracts them
 ``prach_fe_ss.sdc``      functional constraints at SS, port budgets in ps (see Hand-off SDC)
 ``prach_fe_ff.sdc``      functional constraints at FF, port budgets in ps
 ``prach_fe_slices.csv``  sites of the 624 sliced registers and the macro pins they face
 ``prach_fe_spares.csv``  sites and use of the 570 spare cells (see Spare cells)
+``prach_fe_chains.csv``  the eight scan chains in shift order, with clocks and ports
 =======================  ==============================================================
 
 The SRAM macros ship no layout of their own, so the GDS holds their LEF
-shapes. The kit has one set of extraction rules, so one SPEF serves both
-corners. The SPEF is the router's own extraction of the routed database,
-while sign-off extracts the layout again in OpenROAD and adds the kit's via
-resistances. Timed from the views, internal paths therefore read 75.7 ps of
-setup slack at SS against the sign-off's 84.7 ps (run record Hand-off SDC).
+shapes. The SPEF is extracted from the routed DEF in OpenROAD with the kit's
+extraction rules and via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7, 6.3 on V8), as sign-off extracts the layout. The
+kit has one set of rules, so sign-off writes the same SPEF for every corner,
+and one file serves both. On the release 1.1 layout the views' SPEF equals
+the sign-off's but for its date line, so the views read the sign-off's slack
+on internal paths too (setup 84.7 ps and hold 28.8 ps at SS). The router's
+own extraction, which earlier views carried, read 75.7 ps of setup there.
 
 Outline and pins
 ----------------
@@ -159,10 +167,10 @@ and the SDC does the same:
 ==========  ======  ============  =============  ============
 clock       corner  mean arrival  early arrival  late arrival
 ==========  ======  ============  =============  ============
-core_clk    SS      232.1 ps      212.8 ps       251.5 ps
-ring_clk    SS      185.4 ps      173.3 ps       195.7 ps
-core_clk    FF      138.4 ps      128.5 ps       148.2 ps
-ring_clk    FF      111.9 ps      104.7 ps       118.3 ps
+core_clk    SS      232.1 ps      215.5 ps       248.7 ps
+ring_clk    SS      185.7 ps      174.7 ps       197.4 ps
+core_clk    FF      138.7 ps      129.3 ps       148.1 ps
+ring_clk    FF      112.9 ps      106.6 ps       120.3 ps
 ==========  ======  ============  =============  ============
 
 The early and late arrivals are those of the register nearest the mean,
@@ -171,11 +179,11 @@ SS as
 
 .. code-block:: text
 
-    set_input_delay 212.7697 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
-    set_input_delay 607.5261 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
+    set_input_delay 215.5074 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
+    set_input_delay 604.7094 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
 
-and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 251.5 =
-192.5 ps, with a minimum of -212.8 ps. A top that clocks the DDC's and the
+and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 248.7 =
+195.3 ps, with a minimum of -215.5 ps. A top that clocks the DDC's and the
 framer's registers at the block's mean arrival, as Clocks and port budgets
 asks, meets the same budgets as sign-off. The SDC of one corner must not be
 used at the other, because the FF tree is about 90 ps faster. The timing
@@ -187,28 +195,17 @@ views come from (the configuration is ``VIEWS_SIGNOFF_CONFIG``, by default
 endpoint. It then times the netlist, SPEF and SDC at each corner and compares
 every endpoint whose worst path starts or ends at a port, in either table,
 on the sign-off's path to it. The check fails on a difference of more than
-20 ps, on negative slack, and on a path that one side lacks. The differences
-come from the SPEF alone: read with the sign-off's own SPEF, the same netlist
-and SDC give the sign-off's slack on all 403 port paths at SS and 394 at FF
-to within 0.05 ps. The tolerance covers the largest difference measured on
-the release 1.1 database with a few picoseconds to spare:
+1 ps, on negative slack, and on a path that one side lacks. On the release
+1.1 layout the largest difference over the 403 port paths at SS and the 394
+at FF is 0.001 ps, which is the rounding of the sign-off's table (slack in ns
+to six places), and the tolerance is that plus a step of 1 ps. Read with the
+router's own extraction instead, the same netlist and SDC stray by up to
+15.1 ps at SS and 10.8 ps at FF, and the check fails on 286 port paths at
+SS. Its self-test runs that case.
 
-==============================  ===============  ===============  ==============  ==============
-ports                           setup, SS (ps)   hold, SS (ps)    setup, FF (ps)  hold, FF (ps)
-==============================  ===============  ===============  ==============  ==============
-``s_axis_*``, ``sf_strobe``     -5.6 to -2.6     -2.8 to +6.3     -5.6 to -0.3    -0.5 to +4.3
-``m_axis_tready``               -6.9 to -3.4     -2.2 to +5.5     -2.1 to -0.6    -0.3 to +2.0
-``m_axis_*`` outputs            -7.4 to +12.9    -6.2 to +11.1    -3.8 to +7.3    -5.5 to +4.4
-``ring_*``                      -16.8 to +14.6   -8.9 to +15.5    -8.4 to +12.8   -4.9 to +7.4
-``scan_*``                      -5.4 to +8.3     -10.6 to +6.3    -2.0 to +7.4    -7.4 to +1.9
-``core_rst_n``, ``ring_rst_n``  -3.7                              -1.7
-==============================  ===============  ===============  ==============  ==============
-
-A positive difference means that the views read more slack than sign-off
-(run record Hand-off SDC). The least hold slack on a port path at SS is
-18.2 ps from the views, from ``scan_in[2]`` into the first flop of its chain,
-where sign-off reads 28.8 ps. At FF the views read 16.3 ps on the scan inputs
-and sign-off 16.6 ps.
+The least hold slack on a port path is 28.8 ps at SS, from ``scan_in[2]``
+into the first flop of its chain, and 16.6 ps at FF, also on a scan input,
+in the views and in sign-off alike.
 
 Timing views
 ------------
@@ -223,8 +220,8 @@ temperature       100 C                 0 C
 SRAM models       typical only          typical only
 ================  ====================  ====================
 
-Each view is written from the routed database with its extracted parasitics,
-in a session that has only its own corner's libraries. It holds, for every
+Each view is written from the routed database with the views' SPEF, in a
+session that has only its own corner's libraries. It holds, for every
 input, setup and hold against its clock, and for every output a late and an
 early clock-to-output (the early one in the group that has an ``sdf_cond``).
 Each clock pin also carries the block's own tree delay, its minimum pulse
@@ -235,21 +232,21 @@ with propagated clocks, at zero input slew and 5 fF:
 ===============  ===================  ============  =======  =======
 arc              pin                  clock         SS (ps)  FF (ps)
 ===============  ===================  ============  =======  =======
-clock to output  ``m_axis_tvalid``    ``core_clk``  377.1    217.1
-clock to output  ``m_axis_tdata[0]``  ``core_clk``  423.1    239.8
-clock to output  ``ring_out_frame``   ``ring_clk``  312.6    178.2
-clock to output  ``scan_out[0]``      ``core_clk``  450.0    250.1
-setup            ``s_axis_tvalid``    ``core_clk``  -31.2    -26.8
-hold             ``s_axis_tvalid``    ``core_clk``  110.1    72.9
-setup            ``sf_strobe``        ``core_clk``  -62.7    -44.8
-hold             ``sf_strobe``        ``core_clk``  134.4    88.2
-setup            ``m_axis_tready``    ``core_clk``  101.9    41.8
-hold             ``m_axis_tready``    ``core_clk``  124.4    86.5
-setup            ``ring_in_frame``    ``ring_clk``  329.8    167.5
-hold             ``ring_in_frame``    ``ring_clk``  -30.1    -4.1
+clock to output  ``m_axis_tvalid``    ``core_clk``  377.0    217.8
+clock to output  ``m_axis_tdata[0]``  ``core_clk``  418.8    238.6
+clock to output  ``ring_out_frame``   ``ring_clk``  310.0    178.2
+clock to output  ``scan_out[0]``      ``core_clk``  455.4    253.3
+setup            ``s_axis_tvalid``    ``core_clk``  -41.8    -32.3
+hold             ``s_axis_tvalid``    ``core_clk``  119.2    78.1
+setup            ``sf_strobe``        ``core_clk``  -65.6    -46.2
+hold             ``sf_strobe``        ``core_clk``  136.6    89.6
+setup            ``m_axis_tready``    ``core_clk``  100.7    41.1
+hold             ``m_axis_tready``    ``core_clk``  126.1    87.8
+setup            ``ring_in_frame``    ``ring_clk``  321.6    163.3
+hold             ``ring_in_frame``    ``ring_clk``  -24.0    -0.8
 ===============  ===================  ============  =======  =======
 
-Every one of the 68 outputs is faster at FF, by a factor of 0.56 to 0.60. The
+Every one of the 68 outputs is faster at FF, by a factor of 0.56 to 0.61. The
 block's clock tree is inside these numbers, which is why the setup times at the
 sample inputs are negative and their hold times large.
 
@@ -273,6 +270,59 @@ A few things are worth knowing before the views are used at the top:
   sign-off.
 - The Liberty area (36,697 um2) is not the outline's area. The outline is
   in the LEF.
+
+Scan chains
+-----------
+
+The block has eight scan chains, seven on ``core_clk`` and one on
+``ring_clk``. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and
+``prach_fe_chains.csv`` lists its flops in shift order, from the one whose
+``SI`` the scan input drives to the one that drives the scan output. The
+first line names the script, the database and the chain order that it was
+written from, and the second holds the column names:
+
+=================  =========================================================
+column             content
+=================  =========================================================
+``chain``          chain number, 0 to 7
+``clock``          clock of every flop on the chain
+``position``       place in the shift order, 0 at the scan input
+``instance``       instance name in ``prach_fe.v``, without the escape
+``scan_in_port``   input port that feeds the chain (``scan_in[3]``)
+``scan_out_port``  output port that the chain drives (``scan_out[3]``)
+=================  =========================================================
+
+For example, the line
+
+.. code-block:: text
+
+    0,core_clk,0,u_cic_decim/g_comb[1].g_ant[4].stored_i[23]$_DFF_P_,scan_in[0],scan_out[0]
+
+makes that register the first flop of chain 0. Chains 0 to 6 hold 1,546 to
+1,549 flops each and chain 7 holds 175, 11,002 in all. The order is that of
+the last stage of the flow that orders the chains, whose file
+``VIEWS_CHAINS`` names: the stitch stage's for release 1.1, and ECO 1's for
+release 1.2, which puts the eight held flops into chain 7 (183 flops). A
+later stage that reorders the chains after the clock tree writes its own
+file, and ``VIEWS_CHAINS`` will then name it. The scan flops
+(``SDFHx1``) have only ``QN``, so every flop inverts the bit that it passes
+on, and a tester must count the inversions by position.
+
+``make views-check`` reads the file back against ``prach_fe.v``. It fails
+unless every scan flop of the netlist stands on exactly one chain, each
+chain counts from position 0 without a gap and has one clock and one pair
+of ports, and every flop's ``SI`` is driven by the ``QN`` of the flop before
+it, or by the chain's scan input for the first. The last flop's ``QN`` must
+reach the chain's scan output, and every flop must be a register of the
+chain's clock in the SS constraints. A link may pass through buffers and
+inverters, hold buffers included, as the cells' Liberty functions mark them,
+and through nothing else. Free spare flops (``spare_*``) stand on no chain
+and are not asked for, while a spare flop that an ECO puts on a chain is
+checked like any other. On the views above the 11,002 links pass through
+7,591 buffers and no inverter. The self-test reads four faulty copies of the
+file, with two neighbours of chain 1 swapped, one flop of chain 4 dropped,
+chain 2 given ``scan_out[5]`` and the ring chain put on ``core_clk``, and
+each must fail.
 
 Sliced registers
 ----------------
@@ -491,8 +541,8 @@ A spare flop needs more care:
   it. It wires ``SE`` from the nearest net of the scan enable, ``SI`` from
   the flop before it, and the next flop's ``SI`` from the new flop's ``QN``.
   The chains then differ from the stitch stage's, so the ECO writes a chain
-  file of its own for ``make scan-shift``, and the base's file is left as it
-  is.
+  file of its own for ``make scan-shift`` and the views, and the base's file
+  is left as it is.
 - Its clock pin is tied, so the ECO must cut ``CLK`` from the tie net and
   wire it from a leaf net of the clock tree that clocks the registers around
   the fixed logic, of the same clock and behind the same clock gate, if
@@ -600,11 +650,13 @@ eco1``, give ``make views`` the ECO's variables as the signoff target does:
         VIEWS_SLICE_MAP=build/flow/slice/prach_fe_slices.csv \
         VIEWS_SPARE_LIST=build/flow/spares/prach_fe_spares.csv \
         VIEWS_SPARE_USED=build/eco1/flow/eco1/spares_used.csv \
-        VIEWS_SIGNOFF_CONFIG=signoff/prach_fe_eco1.toml
+        VIEWS_SIGNOFF_CONFIG=signoff/prach_fe_eco1.toml \
+        VIEWS_CHAINS=build/eco1/flow/eco1/prach_fe_chains.csv
 
 The slice map and the spares stage's list are the base's, because the ECO
-moved no cell. The views' netlist then holds the new logic, and the spare map
-marks the 65 spares in use with their functions.
+moved no cell, while the chain file is the ECO's. The views' netlist then
+holds the new logic, and the spare map marks the 65 spares in use with their
+functions.
 
 Power
 -----
@@ -708,6 +760,9 @@ The views were read back, and the numbers above come from those reads. The
 abstract has not been placed in a top and routed to, the supply alignment
 above has not been tried with a top grid, and the views were not compared with
 flat timing of the block inside a top. No top's placer has read the slice
-map. The GDS is the ECO's, as handed to sign-off, and its DRC, LVS and IR
-drop are judged there, not by the views check. ECO 1 is the only ECO so far
-that has followed the steps under Using a spare on this block.
+map, and no tester has read the chain file. Patterns are shifted through the
+chains in simulation by ``make scan-shift``, which reads the flow's own chain
+file, not the views'. The GDS is the ECO's, as handed to sign-off, and its
+DRC, LVS and IR drop are judged there, not by the views check. ECO 1 is the
+only ECO so far that has followed the steps under Using a spare on this
+block.

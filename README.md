@@ -152,10 +152,11 @@ whole sign-off and counts the checked DRC windows over the rerouted nets.
 does the same for release 1.1 alone, with its own configuration.
 
 `make views` writes the hand-off views (GDS, abstract LEF, Liberty and SDC at
-SS and FF, netlist, SPEF and the maps of the sliced registers and of the spare
-cells) into `build/views`, or into `build/eco1/views` for release 1.2 as
-`make signoff` calls it, and `make views-check` reads them back and holds the
-slack of every port path to the sign-off's. `make layout-report` counts each
+SS and FF, netlist, SPEF, the scan chains and the maps of the sliced registers
+and of the spare cells) into `build/views`, or into `build/eco1/views` for
+release 1.2 as `make signoff` calls it, and `make views-check` reads them back,
+holds the slack of every port path to the sign-off's within 1 ps and the chain
+file to the netlist. `make layout-report` counts each
 unit's cells by channel and strip, the spares in use and free, and walks the
 clock tree level by level. `make power-report POWER_RUN=DIR` splits the power
 of a sign-off run by kind, unit and macro, as in
@@ -220,10 +221,11 @@ What is open:
   the die has not been checked. On release 1.2's layout it ran on the default
   draw only. The 129 nets that ECO 1 routed again cross 160 windows, and 110
   of them were not checked.
-- The views' SPEF is the router's own extraction, so the views' port paths
-  differ from the sign-off's by up to 16.7 ps, and `make views-check` allows
-  20 ps. An extraction as the sign-off makes it matched within 0.05 ps in a
-  trial, and is not adopted (run record Hand-off SDC).
+- The release 1.2 views as signed off carry the router's own SPEF, whose port
+  paths differ from the sign-off's by up to 16.7 ps, and no chain file. The
+  views that the present scripts write carry an SPEF extracted as the
+  sign-off extracts it, which matches on every port path within 0.001 ps, and
+  `make views-check` allows 1 ps (run record Hand-off SPEF and scan chains).
 - The proof of the ECO netlist needs the held flops' register names in its
   copy of the netlist. Without them it gave no answer in four tries.
 - ECO 1 took 65 spares. 423 spare gates and 22 spare flops stay free.
