@@ -24,7 +24,7 @@ help:
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
 	@echo "make signoff       layout to GDS, the own checks, the hand-off views and the sign-off command"
-	@echo "make views         hand-off views: GDS, LEF, Liberty and SDC at SS and FF, netlist, SPEF, slice and spare maps"
+	@echo "make views         hand-off views: GDS, LEF, Liberty and SDC at SS and FF, netlist, SPEF, slice and spare maps, chains"
 	@echo "make power-report  power of a sign-off run (POWER_RUN) by kind, unit and macro"
 	@echo "make rvt-leakage   leakage saved if every standard cell of an SS power run (POWER_RUN) were RVT"
 	@echo "make drc-windows   distinct DRC windows over the drc folders in DRC_RUNS"

@@ -137,8 +137,8 @@ $(FLOW_DIR)/%/prach_fe.gds: $(FLOW_DIR)/%/prach_fe.def flow/gds.py
 
 # parasitics of a routed stage, extracted as the sign-off extracts them
 $(FLOW_DIR)/%/prach_fe.spef: $(FLOW_DIR)/%/prach_fe.def flow/extract.tcl flow/settings.tcl
-	EXTRACT_DEF=$< EXTRACT_SPEF=$@.new timeout $(FLOW_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit \
-	  flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.new timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
 	mv $@.new $@
 
 # timing of a routed stage in one mode on those parasitics

@@ -181,9 +181,3 @@ set macro_hold_uncertainty 15
 set route_seed 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Routed stages are timed on an extraction made as the sign-off makes it, in
-# OpenROAD with the kit's via resistances (the platform's setRC.tcl, in ohm a
-# cut). The router's own extraction read port paths up to 16.8 ps and hold
-# ends at FF up to 3.6 ps away from the sign-off's.
-set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
-
