@@ -23,3 +23,12 @@ eco1_first_hold_buffer,"ECO 1, first change list, 61 spares, a spare buffer for 
 eco1_second,"ECO 1, second change list, 64 spares, decode beside the node, reset through three spare buffers",eco1 (sign-off slack),84.7,0.0,11.8,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
 eco1_final,"ECO 1, final change list, 65 spares, a second spare buffer for hold into ring_out_data[6]",eco1 (own extraction),75.7,0.0,13.0,,0 (router),8490.0,61697,52412,,,eco1_layout.rst
 release_1_2,"release 1.1 layout with ECO 1 (SAT_HELD and REVISION on 65 spares, metal only), 39,474 cells in the patched synthesis",eco1 (whole sign-off),84.7,0.0,13.1,0,"0 (default draw of 140 of 696 windows; 50 of the 160 windows that the rerouted nets cross)",8490.0,61697,52412,,0.38,release_1_2.rst
+hold_a1,"release 1.3 netlist, seed 1, chains ordered on the tree, margins of 11 ps on the sign-off extraction",eco (own timing on the sign-off extraction),59.9,0.0,11.1,,,7879.7,54354,45069,,,hold_repair.rst
+hold_a2,"release 1.3 netlist, seed 2, chains ordered on the tree, margins of 11 ps on the sign-off extraction",eco (own timing on the sign-off extraction),50.5,0.0,11.1,,,7866.8,53755,44470,,,hold_repair.rst
+hold_a3,"release 1.3 netlist, seed 3, chains ordered on the tree, margins of 11 ps on the sign-off extraction",eco (own timing on the sign-off extraction),58.7,0.0,11.1,,,7907.5,54145,44860,,,hold_repair.rst
+hold_b1,"release 1.3 netlist, seed 1, as a, with misses-only hold repair behind the tree (not kept)",eco (own timing on the sign-off extraction),61.3,0.0,11.1,,,7879.9,54392,45107,,,hold_repair.rst
+hold_b2,"release 1.3 netlist, seed 2, as a, with misses-only hold repair behind the tree (not kept)",eco (own timing on the sign-off extraction),57.9,0.0,11.1,,,7885.2,53812,44527,,,hold_repair.rst
+hold_b3,"release 1.3 netlist, seed 3, as a, with misses-only hold repair behind the tree (not kept)",eco (own timing on the sign-off extraction),42.9,0.0,11.1,,,7867.9,54205,44920,,,hold_repair.rst
+hold_c1,"release 1.3 netlist, seed 1, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),62.3,0.0,11.1,,,7792.6,53555,44270,,,hold_repair.rst
+hold_c2,"release 1.3 netlist, seed 2, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),58.7,0.0,11.0,,,7806.2,52916,43631,,,hold_repair.rst
+hold_c3,"release 1.3 netlist, seed 3, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),43.3,0.0,11.1,,,7775.9,53240,43955,,,hold_repair.rst
