@@ -298,15 +298,19 @@ For example, the line
 
     0,core_clk,0,u_cic_decim/g_comb[1].g_ant[4].stored_i[23]$_DFF_P_,scan_in[0],scan_out[0]
 
-makes that register the first flop of chain 0. Chains 0 to 6 hold 1,546 to
-1,549 flops each and chain 7 holds 175, 11,002 in all. The order is that of
-the last stage of the flow that orders the chains, whose file
-``VIEWS_CHAINS`` names: the stitch stage's for release 1.1, and ECO 1's for
-release 1.2, which puts the eight held flops into chain 7 (183 flops). A
-later stage that reorders the chains after the clock tree writes its own
-file, and ``VIEWS_CHAINS`` will then name it. The scan flops
+makes that register the first flop of chain 0. From release 1.3 chains 0 to 6
+hold 1,546 to 1,549 flops each and chain 7 holds 183, the eight flops of
+SAT_HELD among them, 11,010 in all. The chains are stitched by location after
+global placement, and once the clock tree stands each one is ordered again
+within itself (stage ``chain_order``): leaf by leaf down the clock tree, so
+that about nine links in ten join two flops on one leaf buffer and most of the
+rest flops on neighbouring leaves, and nearest first within a leaf. The file
+is that stage's, and ``VIEWS_CHAINS`` names it. Releases 1.1 and 1.2 carried
+the stitch stage's order and ECO 1's. The scan flops
 (``SDFHx1``) have only ``QN``, so every flop inverts the bit that it passes
-on, and a tester must count the inversions by position.
+on, and a tester must count the inversions by position. A link that still
+fell short of the hold margin carries one hold cell, a buffer or one of the
+kit's delay cells, which shifts like a wire.
 
 ``make views-check`` reads the file back against ``prach_fe.v``. It fails
 unless every scan flop of the netlist stands on exactly one chain, each
