@@ -154,24 +154,34 @@ set dline_top $y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# pins
-set mid_y [expr {$die_height / 2}]
-set west_low [expr {$dline_top + $macro_halo_y + $pin_corner_avoidance}]
-set west_high [expr {$die_height - $pin_corner_avoidance}]
-set clock_names [port_names $clock_pin]
-set west_names {}
-foreach name [port_names $pins_west] {
-    if {$name ni $clock_names} {
-        lappend west_names $name
+# The pins stand where release 1.2 placed them, so that a top built on its
+# views needs no change. The table lists every pin's layer and rectangle.
+set dbu [$block getDbUnitsPerMicron]
+set pin_file [open $pin_table]
+set placed {}
+foreach line [split [read $pin_file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+        continue
     }
+    lassign [split $line ,] name layer_name x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+        error "pin table line $line names no port or no layer"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
 }
-set_io_pin_constraint -pin_names $clock_names \
-    -region [format "left:%.3f-%.3f" [expr {$mid_y - $clock_pin_span / 2}] [expr {$mid_y + $clock_pin_span / 2}]]
-set_io_pin_constraint -pin_names $west_names -region [format "left:%.3f-%.3f" $west_low $west_high]
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
-set_io_pin_constraint -pin_names [port_names $pins_north] -region top:*
-set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:*
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance $pin_corner_avoidance
+close $pin_file
+set ports [llength [$block getBTerms]]
+if {[llength [lsort -unique $placed]] != $ports || [llength $placed] != $ports} {
+    error "the pin table places [llength $placed] pins, the block has $ports ports"
+}
 
 # generated outline record
 set outline [open [file join [stage_dir floorplan] outline.tcl] w]

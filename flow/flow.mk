@@ -21,7 +21,7 @@ $(FLOW_DIR)/$(1)/prach_fe.odb: $(2) flow/$(1).tcl $(FLOW_COMMON)
 endef
 
 $(eval $(call flow_stage,setup,$(FLOW_NETLIST)))
-$(eval $(call flow_stage,floorplan,$(FLOW_DIR)/setup/prach_fe.odb))
+$(eval $(call flow_stage,floorplan,$(FLOW_DIR)/setup/prach_fe.odb flow/prach_fe_pins.csv))
 $(eval $(call flow_stage,power_grid,$(FLOW_DIR)/floorplan/prach_fe.odb))
 $(eval $(call flow_stage,scan,$(FLOW_DIR)/power_grid/prach_fe.odb))
 $(eval $(call flow_stage,global_place,$(FLOW_DIR)/scan/prach_fe.odb $(FLOW_SDC)))

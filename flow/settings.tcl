@@ -43,15 +43,15 @@ set macro_halo_y 0.54
 # macros that stand back to back or stacked are kept that far apart.
 set macro_spacing 0.072
 set tap_distance 25
-set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5 M7}
-set pin_corner_avoidance 4.0
+
+# Pins stand as in release 1.2 (the table's first line names its source), on
+# the edges below.
+set pin_table flow/prach_fe_pins.csv
 set pins_west {core_clk core_rst_n s_axis_* sf_strobe}
 set pins_east {m_axis_*}
 set pins_north {ring_clk ring_rst_n ring_*}
 set pins_south {scan_en scan_mode scan_in* scan_out*}
 set clock_pin core_clk
-set clock_pin_span 4.0
 
 # power grid
 set power_net VDD
