@@ -72,17 +72,30 @@ foreach clock [all_clocks] {
         $verdict $corner $clock_name $insertion $clock_insertion_limit $skew $clock_skew_limit]
 }
 
-# the net that a pin's signal starts on, before any buffers or the hold
-# repair's delay cells
+# The net that a pin's signal starts on, before any buffers, inverters that
+# repair put in pairs, or the hold repair's delay cells: the farthest net back
+# through them that an even number of inverters separates from the pin.
 proc source_net {net} {
+    set source $net
+    set inverted 0
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9]xp)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL"} {
             break
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^(BUF|HB[0-9]xp)} $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+        if {!$inverted && $net ne "NULL"} {
+            set source $net
+        }
     }
-    return $net
+    return $source
 }
 
 proc net_name {net} {
