@@ -808,11 +808,18 @@ mostly on M3 and M4 (2.4 mm of M2, 6.7 mm of M3, 6.7 mm of M4, 3.1 mm of M5 and
 3.0 mm of M6 and M7). The whole tree has 25.8 mm of wire, and the longest path
 from the port covers 439 um to a flop and 465 um to a macro.
 
-``ring_clk`` enters on the north edge above B1. Its tree has four levels, 18
-buffers and two clock gates, most of them in c1, for 175 flops. In release
-1.2 it also clocks the eight SAT_HELD flops on five of its leaves, which
-raised its skew at SS from 14.8 to 23.5 ps and its insertion to 214.0 ps
-(ECO 1 stage).
+``ring_clk`` enters on the north edge above B1. Up to release 1.2 its tree had
+four levels, 18 buffers and two clock gates, most of them in c1, for 175
+flops, and in release 1.2 it also clocked the eight SAT_HELD flops on five of
+its leaves, which raised its skew at SS from 14.8 to 23.5 ps and its insertion
+to 214.0 ps (ECO 1 stage). In release 1.3 the placer puts the ring node and
+the configuration crossing in the north strip, under the ring pins, so the
+tree has three levels, 15 buffers and two clock gates for 183 flops, and its
+longest path from the port is 37 um. It reaches its flops within 86.2 ps at SS
+with 14.6 ps of skew (``make check-clock`` on the release 1.3 database).
+The mode ``shift`` times the configuration crossing across the two trees, and
+the core tree's flops arrive about 190 ps later at SS, so the ring to core
+data ends there take four or five hold cells each.
 
 ``make check-clock`` reads the late arrivals, derate included, at every flop
 and macro clock pin of the routed database with its own extraction. It also
