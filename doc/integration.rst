@@ -12,28 +12,24 @@ specification (PRACH receive front end: specification).
 Views
 -----
 
-The views of release 1.2 are written into ``build/eco1/views`` by ``make
-signoff``, from the database of ECO 1 (see Spare cells). ``make views`` alone
-writes those of release 1.1 into ``build/views`` from the routed database
-after the ECO rounds. The figures on the SPEF, the hand-off SDC, the timing
-views and the scan chains come from the views that the present scripts write
-from the release 1.1 layout (run record Hand-off SPEF and scan chains). Unless
-marked, the others come from the views of release 1.1 (commit ``b45f6a5``,
-run record Release 1.1). The port checks of the release 1.2 views are in the
-run record Release 1.2. The views only read the database and its DEF, the
-register map of the slice stage, the list of the spares stage and the chain
-file of the flow's last stage, so ``make eco`` (or ``make eco1``) must have
-run first. ``make views-check`` reads every view back in sessions of its own
-and fails when one does not load, when the FF view is not faster than the SS
-one, when the slack of a port path timed from the netlist, SPEF and SDC
-strays from the sign-off's (see Hand-off SDC), when the chain file does not
-match the netlist (see Scan chains), or when a register of the slice map or a
-spare cell of the spare map is not where the map puts it.
+The views of release 1.3 are written into ``build/views`` by ``make views``,
+which ``make signoff`` also runs as one of its steps, from the flow's final
+database (``build/flow/eco``). Every figure in these notes comes from the
+release 1.3 views and their checks unless it names another release or run.
+The views only read the database and its DEF, the register map of the slice
+stage, the list of the spares stage and the chain file of the chain order
+stage, so ``make eco`` must have run first. ``make views-check`` reads every
+view back in sessions of its own and fails when one does not load, when the
+FF view is not faster than the SS one, when the slack of a port path timed
+from the netlist, SPEF and SDC strays from the sign-off's by more than 1 ps
+(see Hand-off SDC), when the chain file does not match the netlist (see Scan
+chains), or when a register of the slice map or a spare cell of the spare map
+is not where the map puts it.
 
 =======================  ==============================================================
 file                     content
 =======================  ==============================================================
-``prach_fe.gds``         layout, top cell ``prach_fe``, a copy of the ECO's GDS
+``prach_fe.gds``         layout, top cell ``prach_fe``, the final database's GDS
 ``prach_fe.lef``         abstract, ``CLASS BLOCK``, 288.900 x 231.120 um
 ``prach_fe_ss.lib``      timing model at SS, library ``prach_fe_ss``, cell ``prach_fe``
 ``prach_fe_ff.lib``      timing model at FF, library ``prach_fe_ff``, cell ``prach_fe``
@@ -51,10 +47,13 @@ shapes. The SPEF is extracted from the routed DEF in OpenROAD with the kit's
 extraction rules and via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4
 and V5, 8.2 on V6 and V7, 6.3 on V8), as sign-off extracts the layout. The
 kit has one set of rules, so sign-off writes the same SPEF for every corner,
-and one file serves both. On the release 1.1 layout the views' SPEF equals
-the sign-off's but for its date line, so the views read the sign-off's slack
-on internal paths too (setup 84.7 ps and hold 28.8 ps at SS). The router's
-own extraction, which earlier views carried, read 75.7 ps of setup there.
+and one file serves both. The flow's routed stages are timed on the same
+extraction. On release 1.3 the views' SPEF differs from the one that the
+sign-off's slack check in ``make views-check`` extracts only in its date
+line, so the views read the sign-off's slack on internal paths too (setup
+62.7 ps and hold 27.9 ps at SS, setup 234.3 ps and hold 11.1 ps at FF). The
+router's own extraction, which the views carried up to release 1.2, reads
+54.7 ps of setup at SS there (the views check's self-test).
 
 Outline and pins
 ----------------
@@ -68,18 +67,22 @@ the top's router reaches them from outside.
 =====  ==========  ===========  ==============================================
 edge   layers      pins         ports
 =====  ==========  ===========  ==============================================
-west   M4, M6      21, 18       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
+west   M4, M6      28, 11       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
                                 ``sf_strobe``
-east   M4, M6      33, 19       ``m_axis_*``
-north  M5, M7      11, 9        ``ring_clk``, ``ring_rst_n``, ``ring_*``
-south  M5, M7      12, 6        ``scan_en``, ``scan_mode``, ``scan_in``,
+east   M4, M6      34, 18       ``m_axis_*``
+north  M5, M7      13, 7        ``ring_clk``, ``ring_rst_n``, ``ring_*``
+south  M5, M7      11, 7        ``scan_en``, ``scan_mode``, ``scan_in``,
                                 ``scan_out``
 =====  ==========  ===========  ==============================================
 
 That is 129 signal pins. ``core_clk`` enters on M4 at y = 113.58 um, near the
-middle of the west edge, and ``ring_clk`` on M5 at x = 90.64 um on the north
+middle of the west edge, and ``ring_clk`` on M7 at x = 107.79 um on the north
 edge. The facing blocks are expected on the same sides: the DDC on the west,
-the framer on the east and the ring on the north.
+the framer on the east and the ring on the north. The flow fixes each pin's
+edge and the place of ``core_clk``, and its pin placer chooses the other
+positions and layers from the netlist. The pins of release 1.3 therefore do
+not stand where those of release 1.2 stood (``ring_clk`` was on M5 at
+x = 90.64 um), and a top must take them from the release 1.3 LEF.
 
 Supply
 ------
@@ -111,22 +114,23 @@ The two clocks are asynchronous. The only paths between them are the two
 handshakes of the configuration, which cross through synchronizers inside the
 block (see the specification, section Clocks, resets and test).
 
-============  ========  =====================  ==================================
-clock         period    uncertainty            insertion at the ECO database, SS
-============  ========  =====================  ==================================
-``core_clk``  889 ps    25 ps setup, 10 hold   236 to 276 ps at the flops,
-                                               255 to 281 ps at the SRAMs
-``ring_clk``  10 ns     300 ps setup, 10 hold  189 to 204 ps
-============  ========  =====================  ==================================
+============  ========  =====================  ==============================
+clock         period    uncertainty            insertion at SS
+============  ========  =====================  ==============================
+``core_clk``  889 ps    25 ps setup, 10 hold   238 to 271 ps at the flops,
+                                               251 to 274 ps at the SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  73 to 87 ps
+============  ========  =====================  ==============================
 
-These figures include the 5% derate. At FF the core tree reaches the flops
-between 141 and 181 ps. The port
-budgets below count from the mean clock arrival at the block's registers
-(232 ps behind the ``core_clk`` pin at SS in sign-off), so they hold only if
-the DDC's and the framer's registers are clocked at that same moment. The
-top's tree must therefore balance those registers against the block's
-registers, not against its pin, and feed the pin earlier by the block's own
-insertion. The timing views carry that insertion on each clock pin.
+The insertions are late arrivals with the 5% derate, from ``make check-clock``
+on the release 1.3 database. At FF the core tree reaches the flops between 144
+and 165 ps, and the ring tree between 43 and 52 ps. The port budgets below
+count from the mean clock arrival at the block's registers (234 ps behind the
+``core_clk`` pin at SS in the release 1.3 views), so they hold only if the
+DDC's and the framer's registers are clocked at that same moment. The top's
+tree must therefore balance those registers against the block's registers, not
+against its pin, and feed the pin earlier by the block's own insertion. The
+timing views carry that insertion on each clock pin.
 
 ===================================  ======  ======  ============
 ports                                input   output  clock
@@ -167,10 +171,10 @@ and the SDC does the same:
 ==========  ======  ============  =============  ============
 clock       corner  mean arrival  early arrival  late arrival
 ==========  ======  ============  =============  ============
-core_clk    SS      232.1 ps      215.5 ps       248.7 ps
-ring_clk    SS      185.7 ps      174.7 ps       197.4 ps
-core_clk    FF      138.7 ps      129.3 ps       148.1 ps
-ring_clk    FF      112.9 ps      106.6 ps       120.3 ps
+core_clk    SS      234.3 ps      213.5 ps       255.1 ps
+ring_clk    SS      74.3 ps       68.8 ps        84.1 ps
+core_clk    FF      142.4 ps      132.3 ps       152.5 ps
+ring_clk    FF      44.3 ps       41.4 ps        49.7 ps
 ==========  ======  ============  =============  ============
 
 The early and late arrivals are those of the register nearest the mean,
@@ -179,14 +183,14 @@ SS as
 
 .. code-block:: text
 
-    set_input_delay 215.5074 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
-    set_input_delay 604.7094 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
+    set_input_delay 213.4866 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
+    set_input_delay 611.0877 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
 
-and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 248.7 =
-195.3 ps, with a minimum of -215.5 ps. A top that clocks the DDC's and the
+and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 255.1 =
+188.9 ps, with a minimum of -213.5 ps. A top that clocks the DDC's and the
 framer's registers at the block's mean arrival, as Clocks and port budgets
 asks, meets the same budgets as sign-off. The SDC of one corner must not be
-used at the other, because the FF tree is about 90 ps faster. The timing
+used at the other, because the FF core tree is about 90 ps faster. The timing
 views do not depend on it, since the model writer sets port delays aside.
 
 ``make views-check`` runs the sign-off's slack check on the database that the
@@ -195,17 +199,19 @@ views come from (the configuration is ``VIEWS_SIGNOFF_CONFIG``, by default
 endpoint. It then times the netlist, SPEF and SDC at each corner and compares
 every endpoint whose worst path starts or ends at a port, in either table,
 on the sign-off's path to it. The check fails on a difference of more than
-1 ps, on negative slack, and on a path that one side lacks. On the release
-1.1 layout the largest difference over the 403 port paths at SS and the 394
-at FF is 0.001 ps, which is the rounding of the sign-off's table (slack in ns
-to six places), and the tolerance is that plus a step of 1 ps. Read with the
+1 ps, on negative slack, and on a path that one side lacks. On release 1.3
+the largest difference over the 505 port paths at SS and the 475 at FF is
+0.001 ps, which is the rounding of the sign-off's table (slack in ns to six
+places), and the tolerance is that plus a step of 1 ps. Read with the
 router's own extraction instead, the same netlist and SDC stray by up to
-15.1 ps at SS and 10.8 ps at FF, and the check fails on 286 port paths at
-SS. Its self-test runs that case.
+22.4 ps at SS, and the check fails on 283 port paths there. Its self-test runs
+that case, and also shifts the maximum input delay of ``sf_strobe`` by 2 ps,
+which the check reads as 2.0 ps apart.
 
-The least hold slack on a port path is 28.8 ps at SS, from ``scan_in[2]``
-into the first flop of its chain, and 16.6 ps at FF, also on a scan input,
-in the views and in sign-off alike.
+The least hold slack on a port path is 27.9 ps at SS, from
+``s_axis_tuser[2]`` into its register in the sample input, and 11.3 ps at FF,
+from ``ring_in_frame`` into the ring node's frame flop, in the views and in
+sign-off alike.
 
 Timing views
 ------------
@@ -229,26 +235,30 @@ width and its minimum period. ``make views-check`` reads both views into one
 session with the LEF, ties a top's ports straight to the pins and times them
 with propagated clocks, at zero input slew and 5 fF:
 
-===============  ===================  ============  =======  =======
-arc              pin                  clock         SS (ps)  FF (ps)
-===============  ===================  ============  =======  =======
-clock to output  ``m_axis_tvalid``    ``core_clk``  377.0    217.8
-clock to output  ``m_axis_tdata[0]``  ``core_clk``  418.8    238.6
-clock to output  ``ring_out_frame``   ``ring_clk``  310.0    178.2
-clock to output  ``scan_out[0]``      ``core_clk``  455.4    253.3
-setup            ``s_axis_tvalid``    ``core_clk``  -41.8    -32.3
-hold             ``s_axis_tvalid``    ``core_clk``  119.2    78.1
-setup            ``sf_strobe``        ``core_clk``  -65.6    -46.2
-hold             ``sf_strobe``        ``core_clk``  136.6    89.6
-setup            ``m_axis_tready``    ``core_clk``  100.7    41.1
-hold             ``m_axis_tready``    ``core_clk``  126.1    87.8
-setup            ``ring_in_frame``    ``ring_clk``  321.6    163.3
-hold             ``ring_in_frame``    ``ring_clk``  -24.0    -0.8
-===============  ===================  ============  =======  =======
+===============  ====================  ============  =======  =======
+arc              pin                   clock         SS (ps)  FF (ps)
+===============  ====================  ============  =======  =======
+clock to output  ``m_axis_tvalid``     ``core_clk``  384.8    218.8
+clock to output  ``m_axis_tdata[0]``   ``core_clk``  381.3    220.2
+clock to output  ``m_axis_tuser[16]``  ``core_clk``  426.3    240.7
+clock to output  ``ring_out_frame``    ``ring_clk``  173.9    94.5
+clock to output  ``scan_out[0]``       ``core_clk``  437.0    252.0
+setup            ``s_axis_tvalid``     ``core_clk``  -48.3    -47.5
+hold             ``s_axis_tvalid``     ``core_clk``  134.0    93.1
+setup            ``s_axis_tdata[0]``   ``core_clk``  -73.5    -60.0
+hold             ``s_axis_tdata[0]``   ``core_clk``  143.0    99.6
+setup            ``sf_strobe``         ``core_clk``  -84.7    -59.5
+hold             ``sf_strobe``         ``core_clk``  153.6    101.2
+setup            ``m_axis_tready``     ``core_clk``  69.9     37.0
+hold             ``m_axis_tready``     ``core_clk``  132.5    85.5
+setup            ``ring_in_frame``     ``ring_clk``  286.6    151.7
+hold             ``ring_in_frame``     ``ring_clk``  15.9     15.7
+===============  ====================  ============  =======  =======
 
-Every one of the 68 outputs is faster at FF, by a factor of 0.56 to 0.61. The
+Every one of the 68 outputs is faster at FF, by a factor of 0.54 to 0.61. The
 block's clock tree is inside these numbers, which is why the setup times at the
-sample inputs are negative and their hold times large.
+sample inputs are negative and their hold times large. The views hold 68
+clock to output, 57 setup and 55 hold arcs at each corner.
 
 A few things are worth knowing before the views are used at the top:
 
@@ -268,7 +278,7 @@ A few things are worth knowing before the views are used at the top:
   one-period exception to the synchronizer cannot be carried into the model,
   so the setup arc is the plain one to their clock, which is tighter than
   sign-off.
-- The Liberty area (36,697 um2) is not the outline's area. The outline is
+- The Liberty area (35,999 um2) is not the outline's area. The outline is
   in the LEF.
 
 Scan chains
@@ -296,37 +306,38 @@ For example, the line
 
 .. code-block:: text
 
-    0,core_clk,0,u_cic_decim/g_comb[1].g_ant[4].stored_i[23]$_DFF_P_,scan_in[0],scan_out[0]
+    0,core_clk,0,u_cic_decim/g_integ[0].integ_i[76]$_DFF_P_,scan_in[0],scan_out[0]
 
-makes that register the first flop of chain 0. From release 1.3 chains 0 to 6
+makes that register the first flop of chain 0. In release 1.3 chains 0 to 6
 hold 1,546 to 1,549 flops each and chain 7 holds 183, the eight flops of
 SAT_HELD among them, 11,010 in all. The chains are stitched by location after
 global placement, and once the clock tree stands each one is ordered again
-within itself (stage ``chain_order``): leaf by leaf down the clock tree, so
-that about nine links in ten join two flops on one leaf buffer and most of the
-rest flops on neighbouring leaves, and nearest first within a leaf. The file
-is that stage's, and ``VIEWS_CHAINS`` names it. Releases 1.1 and 1.2 carried
-the stitch stage's order and ECO 1's. The scan flops
-(``SDFHx1``) have only ``QN``, so every flop inverts the bit that it passes
-on, and a tester must count the inversions by position. A link that still
-fell short of the hold margin carries one hold cell, a buffer or one of the
-kit's delay cells, which shifts like a wire.
+within itself (stage ``chain_order``), leaf by leaf down the clock tree and
+nearest first within a leaf. Of the 11,002 links, 10,018 join two flops on one
+leaf buffer and 566 more join flops on two leaves of one parent (``make
+hold-report`` on the release 1.3 build, at the chain order stage). The file is
+that stage's, and ``VIEWS_CHAINS`` names it. Releases 1.1 and 1.2 carried the
+stitch stage's order and ECO 1's. The scan flops (``SDFHx1``) have only
+``QN``, so every flop inverts the bit that it passes on, and a tester must
+count the inversions by position. The 470 links that still fell short of the
+hold margin carry a hold cell, nine of them two, nearly all of them
+``HB1xp67`` delay cells, which shift like a wire.
 
 ``make views-check`` reads the file back against ``prach_fe.v``. It fails
-unless every scan flop of the netlist stands on exactly one chain, each
-chain counts from position 0 without a gap and has one clock and one pair
-of ports, and every flop's ``SI`` is driven by the ``QN`` of the flop before
-it, or by the chain's scan input for the first. The last flop's ``QN`` must
-reach the chain's scan output, and every flop must be a register of the
-chain's clock in the SS constraints. A link may pass through buffers and
-inverters, hold buffers included, as the cells' Liberty functions mark them,
-and through nothing else. Free spare flops (``spare_*``) stand on no chain
-and are not asked for, while a spare flop that an ECO puts on a chain is
-checked like any other. On the views above the 11,002 links pass through
-7,591 buffers and no inverter. The self-test reads four faulty copies of the
-file, with two neighbours of chain 1 swapped, one flop of chain 4 dropped,
-chain 2 given ``scan_out[5]`` and the ring chain put on ``core_clk``, and
-each must fail.
+unless every scan flop of the netlist stands on exactly one chain, each chain
+counts from position 0 without a gap and has one clock and one pair of ports,
+and every flop's ``SI`` is driven by the ``QN`` of the flop before it, or by
+the chain's scan input for the first. The last flop's ``QN`` must reach the
+chain's scan output, and every flop must be a register of the chain's clock in
+the SS constraints. A link may pass through buffers and inverters, hold
+buffers included, as the cells' Liberty functions mark them, and through
+nothing else. Free spare flops (``spare_*``) stand on no chain and are not
+asked for, while a spare flop that an ECO puts on a chain is checked like any
+other. On the release 1.3 views the links pass through 504 buffers and
+inverters between flops, and none of them inverts the bit on the way. The
+self-test reads four faulty copies of the file, with two neighbours of chain 1
+swapped, one flop of chain 4 dropped, chain 2 given ``scan_out[5]`` and the
+ring chain put on ``core_clk``, and each must fail.
 
 Sliced registers
 ----------------
@@ -390,10 +401,11 @@ database, which is also the source of the GDS. It passes only when every
 line parses, every register is at its listed site and orientation, the map
 names every sliced flop once and nothing else, and every register is level
 with its listed pin and stands beside that macro. The netlist check
-also finds each listed register as a flop of ``prach_fe.v``. On the views
-above, all 624 registers were at their sites. Repair left four tie cells
-named after registers, such as
-``g_engine[0].u_engine/g_pair_0.pair_wdata_q_0[38]$_DFF_P__2678``, which ties
+also finds each listed register as a flop of ``prach_fe.v``. On the release
+1.3 views all 624 registers were at their sites. Repair left 27 tie cells in
+the netlist that are named after registers, four of them after sliced ones,
+such as
+``g_engine[0].u_engine/g_pair_0.pair_wdata_q_0[38]$_DFF_P__2595``, which ties
 that register's input low. A top that finds the registers by a name pattern
 must therefore keep to flops.
 
@@ -408,8 +420,8 @@ each kind below, a ``TIELOx1`` in its middle that ties every input of the
 cluster low, and, in every second cluster, a spare flop at its east end. A
 spare's output is left open until an ECO takes it into use. The cells are
 fixed in place, so detailed placement and the flow's ECO rounds move the
-logic around them. Release 1.2 has taken 65 of them (see ECO 1 in release
-1.2).
+logic around them. All 570 are free in release 1.3, because the change that
+release 1.2 made on spares is now in the RTL (see ECO 1).
 
 =========================  ===============================  ======
 master                     function                         count
@@ -426,11 +438,11 @@ master                     function                         count
 ``TIELOx1_ASAP7_75t_L``    ``L = 0``, the cluster's tie     60
 =========================  ===============================  ======
 
-That makes 480 gates and 30 flops, about 1% of the 49,236 cells of the ECO
-database, and 570 cells with the ties. All are LVT, and none is on the
-flow's dont-use list. The kit has no 2:1 mux, so the AO22 stands in for one:
-the select goes to ``A1``, its inverse from the cluster's inverter to ``B1``,
-and the two data inputs to ``A2`` and ``B2``.
+That makes 480 gates and 30 flops, about 1% of the 44,270 cells of the release
+1.3 database without taps and fill, and 570 cells with the ties. All are LVT,
+and none is on the flow's dont-use list. The kit has no 2:1 mux, so the AO22
+stands in for one: the select goes to ``A1``, its inverse from the cluster's
+inverter to ``B1``, and the two data inputs to ``A2`` and ``B2``.
 
 The clusters are shared over the logic areas by their free row area. They
 never stand in a macro's halo, nor in a row of the same area that holds a
@@ -441,22 +453,22 @@ stay as short as before.
 area                            clusters  gates  flops  mean / largest
                                                         distance (um)
 ==============================  ========  =====  =====  ==============
-front end                       12        96     6      14.1 / 30.1
-south strip                     14        112    7      12.3 / 32.2
-north strip                     14        112    7      10.8 / 28.2
-channel c0                      6         48     3      9.7 / 21.8
-channel c1                      4         32     2      14.1 / 28.4
-channel c2                      6         48     3      10.7 / 23.8
-channel c3                      4         32     2      11.9 / 26.9
+front end                       12        96     6      13.4 / 30.1
+south strip                     14        112    7      14.7 / 32.8
+north strip                     14        112    7      10.1 / 29.1
+channel c0                      6         48     3      10.8 / 23.2
+channel c1                      4         32     2      11.9 / 28.2
+channel c2                      6         48     3      11.1 / 23.8
+channel c3                      4         32     2      13.4 / 28.1
 ==============================  ========  =====  =====  ==============
 
 The distances run from the centre of each cell of the area to the tie of
 the nearest cluster, Manhattan, as ``make layout-report`` gives them for the
-ECO database built on commit ``79f65ad`` (run record Spare cells). The 57
-port buffers of the east strip are up to 45.1 um from a cluster. A cluster's
-cells are named ``spare_<n>_<function>``, for example ``spare_20_nand2``,
-``spare_20_tielo`` and ``spare_20_sdfh``, and its tie net is
-``spare_20_tie``.
+release 1.3 database. The 115 cells of the east strip, nearly all of them
+port and repair buffers, are up to 52.6 um from a cluster. A cluster's
+cells are named ``spare_<n>_<function>``, for example ``spare_21_nand2``,
+``spare_21_tielo`` and ``spare_21_sdfh``, and its tie net is
+``spare_21_tie``. The odd clusters hold the flops.
 
 The gates, the ties and the tie nets are dont_touch, so repair and the ECO
 rounds leave them alone. The flops are not, because the tree builder stops
@@ -490,23 +502,25 @@ For example, the lines
 .. code-block:: text
 
     spare_20_nand2,NAND2x1_ASAP7_75t_L,gate,south,239.112,9.450,MX,free
-    spare_15_sdfh,SDFHx1_ASAP7_75t_L,flop,south,125.064,9.450,MX,sat_held[0]
+    spare_15_sdfh,SDFHx1_ASAP7_75t_L,flop,south,125.064,9.450,MX,free
 
-of the release 1.2 map place the NAND2 of cluster 20 in the south strip,
-below buffer 7, flipped and free, and the flop of cluster 15, which holds
-bit 0 of SAT_HELD. ``make views-check`` reads the map back against the DEF of
+of the release 1.3 map place the NAND2 of cluster 20 in the south strip, below
+buffer 7, flipped, and the flop of cluster 15 in the same row, both free. On
+the release 1.2 map the flop's use read ``sat_held[0]``, the bit of SAT_HELD
+that ECO 1 gave it. ``make views-check`` reads the map back against the DEF of
 the routed database. It passes only when every line parses, every spare is at
 its listed site and orientation and on its listed master, the map names every
 spare of the DEF once, the kinds, regions and counts agree with the flow's
 settings and the floorplan, and every gate or flop marked in use drives a net
 while every one marked free drives none. Its self-test flips the use of one
 spare (``use_flipped``) and must see the check fail. ``make layout-report``
-fails when a spare that the spares stage placed is missing from the
-database, is on another master or has an input on no net or an undriven net.
-It counts the spares in use and free by kind, and, given an ECO's list of the
-spares it takes (``SPARES_USED``), fails when the spares in use differ from
-that list. ``make eco1-layout-report-selftest`` feeds it a list that leaves
-out one spare in use and names a free one, and the report must fail on both.
+fails when a spare that the spares stage placed is missing from the database,
+is on another master or has an input on no net or an undriven net. It counts
+the spares in use and free by kind, and, given an ECO's list of the spares it
+takes (``SPARES_USED``), fails when the spares in use differ from that list.
+On the release 1.3 database it counts all 480 gates and 30 flops free. Its
+self-test removes one spare gate, puts a second on a larger master and takes
+the inputs of a third off their net, and the report must fail on each.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -517,10 +531,11 @@ near x = 130 um, y = 110 um in channel c1:
 .. code-block:: text
 
     awk -F, '$2 ~ /^NAND2/ && $8 == "free" { d = ($5 > 130 ? $5 - 130 : 130 - $5) + ($6 > 110 ? $6 - 110 : 110 - $6);
-        print d, $1, $4 }' build/eco1/views/prach_fe_spares.csv | sort -n | head -3
+        print d, $1, $4 }' build/views/prach_fe_spares.csv | sort -n | head -3
 
-On the release 1.2 map this names ``spare_47_nand2`` in c1, 16.2 um away,
-then ``spare_48_nand2`` at 26.4 um, the same two as on release 1.1's.
+On the release 1.3 map this names ``spare_47_nand2`` in c1, 16.2 um away,
+then ``spare_48_nand2`` at 26.4 um, the same two as on the maps of releases
+1.1 and 1.2.
 
 A metal-only ECO then takes the spare's inputs that it needs off the
 cluster's tie net, wires them and the output to the logic being fixed, and
@@ -544,9 +559,9 @@ A spare flop needs more care:
   puts it on a chain of its own clock, or scan neither loads nor observes
   it. It wires ``SE`` from the nearest net of the scan enable, ``SI`` from
   the flop before it, and the next flop's ``SI`` from the new flop's ``QN``.
-  The chains then differ from the stitch stage's, so the ECO writes a chain
-  file of its own for ``make scan-shift`` and the views, and the base's file
-  is left as it is.
+  The chains then differ from the chain order stage's, so the ECO writes a
+  chain file of its own for ``make scan-shift`` and the views
+  (``VIEWS_CHAINS``), and the stage's file is left as it is.
 - Its clock pin is tied, so the ECO must cut ``CLK`` from the tie net and
   wire it from a leaf net of the clock tree that clocks the registers around
   the fixed logic, of the same clock and behind the same clock gate, if
@@ -558,122 +573,53 @@ A spare flop needs more care:
 - ``SDFHx1`` has only an inverted output, so the logic that it feeds takes
   ``QN``, or the spare inverter of the same cluster.
 
-ECO 1 in release 1.2
-~~~~~~~~~~~~~~~~~~~~
+ECO 1
+~~~~~
 
-Release 1.2 adds SAT_HELD and REVISION to the ring node (see the interface
+Release 1.2 added SAT_HELD and REVISION to the ring node (see the interface
 specification, section Reading SAT) as a metal-only ECO of the release 1.1
-layout. It takes 65 spares from 16 of the 60 clusters, 57 gates and 8 flops,
-47 of them in the south strip around the ring node, and leaves 423 gates and
-22 flops free. ``eco/eco1/changes.txt`` lists every spare that it takes, with
-its function and the net on each pin, and every pin of the frozen design
-that it moves to another net.
+layout. It took 65 spares from 16 of the 60 clusters, 57 gates and 8 flops,
+47 of them in the south strip around the ring node as it was placed then.
+Each held bit took a flop, an AO22, a NOR2, an inverter and an AO21, the
+read strobe and address decode 19 gates, REVISION bit 0 one AO21, and five
+spare buffers carried the ring reset to the held flops and delayed two scan
+links for hold. Every cell kept its site and master, and only metal and vias
+changed (run record Release 1.2).
 
-=============================================  ======================================
-function                                       spares
-=============================================  ======================================
-held flops ``sat_held[7:0]``                   8 SDFHx1
-hold or load of each bit, inverted             8 AO22
-next state of each bit, with the ring reset    8 NOR2
-true value of each bit                         8 INV
-each bit into the read data                    8 AO21
-read strobe and address decode                 7 NOR2, 3 NAND2, 8 OA21 as AND2, 1 INV
-REVISION bit 0                                 1 AO21 as OR2
-ring reset to the held flops                   3 BUFx2
-hold delay on the ring chain                   2 BUFx2
-=============================================  ======================================
+Three things learned there apply to the next ECO on this block. The gates
+that read a ring flop were taken from the clusters nearest it, so that the
+flop's output kept its slew, and the ring reset was taken from the ring's
+own inverter beside the node, because a reset taken from the synchronizer at
+the north edge failed sign-off on capacitance and slew. The held flops
+loaded five leaves of the ``ring_clk`` tree, which raised its skew at SS
+from 14.8 to 23.5 ps and cost two scan links of the ring chain their hold
+margin, so two spare buffers delayed them. The equivalence proof of the ECO
+netlist gave no answer until each held flop carried the name of its
+register, because a register that only a SAT_LO read loads is never loaded
+by the random runs that pair registers by behaviour. The run record ECO 1
+layout has the layouts that led to the final one.
 
-The held flops are those of clusters 15, 17, 51, 47, 41, 1, 13 and 23, in bit
-order. Each held bit is a 2:1 mux on inverted values. The AO22 passes the
-status copy's ``QN`` on a SAT_LO read and the flop's own ``QN`` otherwise, the
-NOR2 beside the flop adds the ring reset and gives ``D``, the INV gives the
-true value, and the AO21 ORs it into the ``D`` of ``ring_out_data`` when
-SAT_HELD is read. The decode builds the read strobe from the ring node's
-frame flops and the frame marker, and takes the address from
-``ring_out_data``, as the RTL does. Every gate that reads a ring flop sits in
-one of the clusters nearest the node (18 to 51 um away), so those flops'
-outputs keep their slew. The ring reset is taken from the ring's own
-inverter beside the node (``rebuffer3099``) and reaches the eight NOR2 cells
-through three spare buffers. The first layout took it from the reset
-synchronizer at the north edge, and sign-off then failed that NAND2 on
-capacitance (70 fF) and the NOR2 inputs on slew (1.04 ns). The run record
-ECO 1 layout has the three layouts that led here.
-
-``make eco1`` starts from the rebuilt release 1.1 database, and stops unless
-its DEF has the MD5 of the signed-off one. It rewires the spares, removes the
-wires of every touched net and routes them again, and fails if any cell was
-added, removed, moved, turned or resized. The router ended with 0
-violations, and sign-off's frozen check finds placement, base layers, pins,
-pin order and outline unchanged and 0 cells added, removed, moved or
-resized. The nets routed again are counted in the run record Release 1.2.
-
-The held flops stand 19 to 93 um from the ring node. Their clock pins hang
-on leaves 2, 3, 4, 5 and 7 of the ``ring_clk`` tree, and none on leaf 0,
-which feeds the ring's two clock gates. The new sinks raised the tree's skew
-at SS from 14.8 to 23.5 ps (16.9 ps at FF), at an insertion of 214.0 ps,
-against the specification's 80 and 350 ps (``make check-clock`` on the ECO
-database). The farthest held flop's clock pin sees 65 ps of slew at SS.
-
-The held flops join chain 7 on ``ring_clk`` between ``status_copy[12]`` and
-``status_copy[9]``, in bit order, each with ``SE`` from the nearest scan
-enable net. The ECO's chain file (``build/eco1/flow/eco1/prach_fe_chains.csv``)
-holds 183 flops in chain 7. ``make scan-shift`` on the ECO netlist with that
-file passed all 8 chains with 0 mismatches. With the base's file, chain 7
-failed, with ``scan_out`` at x from cycle 175.
-
-Loading a leaf with a far flop clocks its other sinks later, which cost two
-scan links of the ring chain their hold margin. Two spare buffers delay
-them: ``spare_15_buf`` on the link from ``status_copy[15]`` into
-``status_copy[4]``, and ``spare_22_buf`` on the link from ``shadow[3][1]``
-into ``ring_out_data[6]``. On our own extraction (``make eco1``) the ECO
-database reads, in the functional mode, setup +75.7 ps at SS and hold
-+17.0 ps at SS and +13.0 ps at FF, and in shift setup +1,888.6 ps at SS.
-The ring paths through the new logic have at least 4.39 ns of setup at SS
-and 19.0 ps of hold at FF. Sign-off's figures are in the run record
-Release 1.2.
-
-On the ECO database ``make layout-report`` counts 65 spares in use and 505
-free, and finds the ones in use to be exactly those of the ECO's list
-(``build/eco1/flow/eco1/spares_used.csv``). ``make eco1-equivalence-final``
-proves the ECO netlist against the synthesis of the patched RTL and fails on
-an undecided point. The proof reads a copy of the netlist in which each held
-flop carries the name of its register (``flow/eco_proof_names.py``), because
-a register that only a SAT_LO read loads is never loaded by the random runs
-that pair registers by behaviour, and without the names the proof gave no
-answer. Its self-test swaps the names of two held flops, and the proof then
-does not pass.
-
-``make signoff`` builds the views of release 1.2 into ``build/eco1/views`` as
-one of its steps, while ``make signoff-base`` builds those of release 1.1
-into ``build/views``. To build the release 1.2 views alone after ``make
-eco1``, give ``make views`` the ECO's variables as the signoff target does:
-
-.. code-block:: text
-
-    make views views-check VIEWS_DIR=build/eco1/views VIEWS_FROM=build/eco1/flow/eco1 \
-        VIEWS_SLICE_MAP=build/flow/slice/prach_fe_slices.csv \
-        VIEWS_SPARE_LIST=build/flow/spares/prach_fe_spares.csv \
-        VIEWS_SPARE_USED=build/eco1/flow/eco1/spares_used.csv \
-        VIEWS_SIGNOFF_CONFIG=signoff/prach_fe_eco1.toml \
-        VIEWS_CHAINS=build/eco1/flow/eco1/prach_fe_chains.csv
-
-The slice map and the spares stage's list are the base's, because the ECO
-moved no cell, while the chain file is the ECO's. The views' netlist then
-holds the new logic, and the spare map marks the 65 spares in use with their
-functions.
+From release 1.3 the same change is in the RTL and is synthesized, placed
+and routed with the rest of the block, so no spare is in use. The eight
+SAT_HELD flops are ordinary scan flops of chain 7, placed with the ring
+node, which in release 1.3 stands in the north strip near the ring pins
+(``make layout-report``). ``REVISION`` still reads 0x01. Release 1.2 and its
+views, with the ECO's own targets, build only from the release 1.2 commit
+(``e709659``).
 
 Power
 -----
 
 The specification's IR budget (section Floorplan) assumes 3 mW for each
 2048x39 SRAM and 1.5 mW for each 256x64 SRAM, and sign-off takes the same
-figures. On the testbench's workload run at TT, sign-off puts the block at
-47.9 mW, so four blocks draw about 0.19 W. The block's own static drop is
-2.68 mV (0.38%) on ``VDD`` and 2.19 mV (0.31%) on ``VSS``, at the first
-delay-line SRAM, with a source on
-every M9 strap. The drop of the top's grid at the block's straps comes on top
-of that, and the chip's budget must allow for both. The SRAM models carry no
-power of their own, so every power figure here is an estimate.
+figures. On the testbench's workload run at TT, the sign-off of release 1.2
+put the block at 47.9 mW, so four blocks draw about 0.19 W. Its static drop
+there was 2.68 mV (0.38%) on ``VDD`` and 2.19 mV (0.31%) on ``VSS``, at the
+first delay-line SRAM, with a source on every M9 strap. These notes carry no
+power or IR figure of release 1.3, a new layout, so both stand for release 1.2
+alone. The drop of the top's grid at the block's straps comes on top of the
+block's own, and the chip's budget must allow for both. The SRAM models carry
+no power of their own, so every power figure here is an estimate.
 
 Bring-up
 --------
@@ -692,7 +638,8 @@ low (see the interface specification, section Resets). In functional mode
    ``ring_out_frame`` low until then, so one low cycle at the start of the
    ring lets every block join.
 4. Read ``ID`` (0xA7) from each block to see that the ring is whole.
-   ``REVISION`` reads 0x01 on a block of release 1.2 and 0 on earlier ones.
+   ``REVISION`` reads 0x01 on a block of release 1.2 or 1.3 and 0 on earlier
+   ones.
 5. Write ``PERIOD``, ``FORMAT``, ``SKIP_LO``, ``SKIP_HI`` and ``FREQ_0`` to
    ``FREQ_3``, then write ``COMMIT``.
 6. The block loads the new settings at the first strobe that finds the commit
@@ -760,13 +707,19 @@ strobe.
 What was not checked
 --------------------
 
-The views were read back, and the numbers above come from those reads. The
-abstract has not been placed in a top and routed to, the supply alignment
-above has not been tried with a top grid, and the views were not compared with
-flat timing of the block inside a top. No top's placer has read the slice
-map, and no tester has read the chain file. Patterns are shifted through the
-chains in simulation by ``make scan-shift``, which reads the flow's own chain
-file, not the views'. The GDS is the ECO's, as handed to sign-off, and its
-DRC, LVS and IR drop are judged there, not by the views check. ECO 1 is the
-only ECO so far that has followed the steps under Using a spare on this
-block.
+The views of release 1.3 were read back, and the numbers above come from
+those reads and from the flow's own reports on the same database, unless
+they name another release. The abstract has not been placed in a top and
+routed to, the supply alignment above has not been tried with a top grid,
+and the views were not compared with flat timing of the block inside a top.
+No top's placer has read the slice map, and no tester has read the chain
+file. Patterns are shifted through the chains in simulation by ``make
+scan-shift``, which reads the chain order stage's file, not the views'. The
+GDS is the final database's, as handed to sign-off, and its DRC, LVS and IR
+drop are judged there, not by the views check. Of the sign-off's checks on
+release 1.3 only the slack check that ``make views-check`` runs is quoted
+here. ECO 1 of release 1.2 is the only ECO that has followed the steps under
+Using a spare on this block. Since its own targets left the flow, the layout
+report's comparison with an ECO's list of the spares it takes and the views'
+marking of spares in use have not run, because no spare of release 1.3 is in
+use.
