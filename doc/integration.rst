@@ -51,9 +51,10 @@ and one file serves both. The flow's routed stages are timed on the same
 extraction. On release 1.3 the views' SPEF differs from the one that the
 sign-off's slack check in ``make views-check`` extracts only in its date
 line, so the views read the sign-off's slack on internal paths too (setup
-62.7 ps and hold 27.9 ps at SS, setup 234.3 ps and hold 11.1 ps at FF). The
-router's own extraction, which the views carried up to release 1.2, reads
-54.7 ps of setup at SS there (the views check's self-test).
+65.2 ps and hold 25.9 ps at SS, setup 215.8 ps and hold 10.8 ps at FF). The
+router's own extraction, which the views carried up to release 1.2, read
+75.7 ps of setup at SS on the release 1.1 layout, where sign-off read 84.7 ps
+(run record Hand-off SPEF and scan chains).
 
 Outline and pins
 ----------------
@@ -67,22 +68,26 @@ the top's router reaches them from outside.
 =====  ==========  ===========  ==============================================
 edge   layers      pins         ports
 =====  ==========  ===========  ==============================================
-west   M4, M6      28, 11       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
+west   M4, M6      21, 18       ``core_clk``, ``core_rst_n``, ``s_axis_*``,
                                 ``sf_strobe``
-east   M4, M6      34, 18       ``m_axis_*``
-north  M5, M7      13, 7        ``ring_clk``, ``ring_rst_n``, ``ring_*``
-south  M5, M7      11, 7        ``scan_en``, ``scan_mode``, ``scan_in``,
+east   M4, M6      32, 20       ``m_axis_*``
+north  M5, M7      10, 10       ``ring_clk``, ``ring_rst_n``, ``ring_*``
+south  M5, M7      12, 6        ``scan_en``, ``scan_mode``, ``scan_in``,
                                 ``scan_out``
 =====  ==========  ===========  ==============================================
 
-That is 129 signal pins. ``core_clk`` enters on M4 at y = 113.58 um, near the
-middle of the west edge, and ``ring_clk`` on M7 at x = 107.79 um on the north
-edge. The facing blocks are expected on the same sides: the DDC on the west,
-the framer on the east and the ring on the north. The flow fixes each pin's
-edge and the place of ``core_clk``, and its pin placer chooses the other
-positions and layers from the netlist. The pins of release 1.3 therefore do
-not stand where those of release 1.2 stood (``ring_clk`` was on M5 at
-x = 90.64 um), and a top must take them from the release 1.3 LEF.
+That is 129 signal pins. ``core_clk`` enters on M6 at y = 117.52 um, near the
+middle of the west edge, and ``ring_clk`` on M5 at x = 116.65 um on the north
+edge, beside the other ring pins. The facing blocks are expected on the same
+sides: the DDC on the west, the framer on the east and the ring on the north.
+
+The pins of release 1.3 are those of release 1.2, on the same layers and at
+the same positions, so a top built on the release 1.2 views needs no change at
+the block's edge. The floorplan places every pin from a pin table
+(``flow/prach_fe_pins.csv``) that ``flow/pin_table.py`` generates from the
+release 1.2 DEF, and it stops unless the table places each port once. All 129
+pins of the release 1.3 LEF have the table's layer and rectangle, and ``make
+views-check`` finds none of them off its planned edge.
 
 Supply
 ------
@@ -117,14 +122,14 @@ block (see the specification, section Clocks, resets and test).
 ============  ========  =====================  ==============================
 clock         period    uncertainty            insertion at SS
 ============  ========  =====================  ==============================
-``core_clk``  889 ps    25 ps setup, 10 hold   238 to 271 ps at the flops,
-                                               251 to 274 ps at the SRAMs
-``ring_clk``  10 ns     300 ps setup, 10 hold  73 to 87 ps
+``core_clk``  889 ps    25 ps setup, 10 hold   239 to 271 ps at the flops,
+                                               253 to 280 ps at the SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  72 to 86 ps
 ============  ========  =====================  ==============================
 
 The insertions are late arrivals with the 5% derate, from ``make check-clock``
-on the release 1.3 database. At FF the core tree reaches the flops between 144
-and 165 ps, and the ring tree between 43 and 52 ps. The port budgets below
+on the release 1.3 database. At FF the core tree reaches the flops between 143
+and 163 ps, and the ring tree between 42 and 52 ps. The port budgets below
 count from the mean clock arrival at the block's registers (234 ps behind the
 ``core_clk`` pin at SS in the release 1.3 views), so they hold only if the
 DDC's and the framer's registers are clocked at that same moment. The top's
@@ -171,10 +176,10 @@ and the SDC does the same:
 ==========  ======  ============  =============  ============
 clock       corner  mean arrival  early arrival  late arrival
 ==========  ======  ============  =============  ============
-core_clk    SS      234.3 ps      213.5 ps       255.1 ps
-ring_clk    SS      74.3 ps       68.8 ps        84.1 ps
-core_clk    FF      142.4 ps      132.3 ps       152.5 ps
-ring_clk    FF      44.3 ps       41.4 ps        49.7 ps
+core_clk    SS      234.4 ps      215.3 ps       253.5 ps
+ring_clk    SS      73.4 ps       68.4 ps        83.9 ps
+core_clk    FF      141.1 ps      130.1 ps       152.1 ps
+ring_clk    FF      44.2 ps       41.4 ps        49.9 ps
 ==========  ======  ============  =============  ============
 
 The early and late arrivals are those of the register nearest the mean,
@@ -183,11 +188,11 @@ SS as
 
 .. code-block:: text
 
-    set_input_delay 213.4866 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
-    set_input_delay 611.0877 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
+    set_input_delay 215.2784 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
+    set_input_delay 609.5170 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
 
-and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 255.1 =
-188.9 ps, with a minimum of -213.5 ps. A top that clocks the DDC's and the
+and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 253.5 =
+190.5 ps, with a minimum of -215.3 ps. A top that clocks the DDC's and the
 framer's registers at the block's mean arrival, as Clocks and port budgets
 asks, meets the same budgets as sign-off. The SDC of one corner must not be
 used at the other, because the FF core tree is about 90 ps faster. The timing
@@ -200,18 +205,20 @@ endpoint. It then times the netlist, SPEF and SDC at each corner and compares
 every endpoint whose worst path starts or ends at a port, in either table,
 on the sign-off's path to it. The check fails on a difference of more than
 1 ps, on negative slack, and on a path that one side lacks. On release 1.3
-the largest difference over the 505 port paths at SS and the 475 at FF is
+the largest difference over the 475 port paths at SS and the 463 at FF is
 0.001 ps, which is the rounding of the sign-off's table (slack in ns to six
 places), and the tolerance is that plus a step of 1 ps. Read with the
-router's own extraction instead, the same netlist and SDC stray by up to
-22.4 ps at SS, and the check fails on 283 port paths there. Its self-test runs
-that case, and also shifts the maximum input delay of ``sf_strobe`` by 2 ps,
-which the check reads as 2.0 ps apart.
+router's own extraction instead, the same netlist and SDC strayed by up to
+15.1 ps at SS and 10.8 ps at FF on the release 1.1 layout, and the check
+failed on 286 port paths at SS (run record Hand-off SPEF and scan chains).
+Its self-test runs that case, and a copy of the SS file with the maximum
+input delay of ``sf_strobe`` shifted by 2 ps, and the check must fail on
+both.
 
-The least hold slack on a port path is 27.9 ps at SS, from
-``s_axis_tuser[2]`` into its register in the sample input, and 11.3 ps at FF,
-from ``ring_in_frame`` into the ring node's frame flop, in the views and in
-sign-off alike.
+The least hold slack on a port path is 25.9 ps at SS, from ``scan_in[2]``
+into the first flop of its chain, and 10.8 ps at FF, from ``ring_in_data[7]``
+into its shadow register in the ring node, in the views and in sign-off
+alike.
 
 Timing views
 ------------
@@ -238,21 +245,21 @@ with propagated clocks, at zero input slew and 5 fF:
 ===============  ====================  ============  =======  =======
 arc              pin                   clock         SS (ps)  FF (ps)
 ===============  ====================  ============  =======  =======
-clock to output  ``m_axis_tvalid``     ``core_clk``  384.8    218.8
-clock to output  ``m_axis_tdata[0]``   ``core_clk``  381.3    220.2
-clock to output  ``m_axis_tuser[16]``  ``core_clk``  426.3    240.7
-clock to output  ``ring_out_frame``    ``ring_clk``  173.9    94.5
-clock to output  ``scan_out[0]``       ``core_clk``  437.0    252.0
-setup            ``s_axis_tvalid``     ``core_clk``  -48.3    -47.5
-hold             ``s_axis_tvalid``     ``core_clk``  134.0    93.1
-setup            ``s_axis_tdata[0]``   ``core_clk``  -73.5    -60.0
-hold             ``s_axis_tdata[0]``   ``core_clk``  143.0    99.6
-setup            ``sf_strobe``         ``core_clk``  -84.7    -59.5
-hold             ``sf_strobe``         ``core_clk``  153.6    101.2
-setup            ``m_axis_tready``     ``core_clk``  69.9     37.0
-hold             ``m_axis_tready``     ``core_clk``  132.5    85.5
-setup            ``ring_in_frame``     ``ring_clk``  286.6    151.7
-hold             ``ring_in_frame``     ``ring_clk``  15.9     15.7
+clock to output  ``m_axis_tvalid``     ``core_clk``  390.3    225.3
+clock to output  ``m_axis_tdata[0]``   ``core_clk``  403.2    230.9
+clock to output  ``m_axis_tuser[16]``  ``core_clk``  401.4    231.7
+clock to output  ``ring_out_frame``    ``ring_clk``  169.5    92.4
+clock to output  ``scan_out[0]``       ``core_clk``  442.7    257.1
+setup            ``s_axis_tvalid``     ``core_clk``  -45.5    -48.5
+hold             ``s_axis_tvalid``     ``core_clk``  134.1    95.8
+setup            ``s_axis_tdata[0]``   ``core_clk``  -53.5    -51.2
+hold             ``s_axis_tdata[0]``   ``core_clk``  132.9    92.7
+setup            ``sf_strobe``         ``core_clk``  -29.4    -40.2
+hold             ``sf_strobe``         ``core_clk``  117.0    85.9
+setup            ``m_axis_tready``     ``core_clk``  109.8    58.4
+hold             ``m_axis_tready``     ``core_clk``  132.9    92.5
+setup            ``ring_in_frame``     ``ring_clk``  279.5    147.7
+hold             ``ring_in_frame``     ``ring_clk``  14.3     14.6
 ===============  ====================  ============  =======  =======
 
 Every one of the 68 outputs is faster at FF, by a factor of 0.54 to 0.61. The
@@ -278,7 +285,7 @@ A few things are worth knowing before the views are used at the top:
   one-period exception to the synchronizer cannot be carried into the model,
   so the setup arc is the plain one to their clock, which is tighter than
   sign-off.
-- The Liberty area (35,999 um2) is not the outline's area. The outline is
+- The Liberty area (36,072 um2) is not the outline's area. The outline is
   in the LEF.
 
 Scan chains
@@ -306,22 +313,22 @@ For example, the line
 
 .. code-block:: text
 
-    0,core_clk,0,u_cic_decim/g_integ[0].integ_i[76]$_DFF_P_,scan_in[0],scan_out[0]
+    0,core_clk,0,u_cic_decim/g_integ[4].integ_i[78]$_DFF_P_,scan_in[0],scan_out[0]
 
 makes that register the first flop of chain 0. In release 1.3 chains 0 to 6
 hold 1,546 to 1,549 flops each and chain 7 holds 183, the eight flops of
 SAT_HELD among them, 11,010 in all. The chains are stitched by location after
 global placement, and once the clock tree stands each one is ordered again
 within itself (stage ``chain_order``), leaf by leaf down the clock tree and
-nearest first within a leaf. Of the 11,002 links, 10,018 join two flops on one
-leaf buffer and 566 more join flops on two leaves of one parent (``make
-hold-report`` on the release 1.3 build, at the chain order stage). The file is
-that stage's, and ``VIEWS_CHAINS`` names it. Releases 1.1 and 1.2 carried the
+nearest first within a leaf. Of the 11,002 links, 10,061 join two flops on
+one leaf buffer, and the clock paths of 506 more part one level above the
+leaves (``make hold-report`` on the release 1.3 database, at the chain order
+stage). The file is that stage's, and ``VIEWS_CHAINS`` names it. Releases 1.1 and 1.2 carried the
 stitch stage's order and ECO 1's. The scan flops (``SDFHx1``) have only
 ``QN``, so every flop inverts the bit that it passes on, and a tester must
-count the inversions by position. The 470 links that still fell short of the
-hold margin carry a hold cell, nine of them two, nearly all of them
-``HB1xp67`` delay cells, which shift like a wire.
+count the inversions by position. The 401 links that still fell short of the
+hold margin carry 420 hold cells, one each on all but 12 of them. Of those
+cells 384 are ``HB1xp67`` delay cells, which shift like a wire.
 
 ``make views-check`` reads the file back against ``prach_fe.v``. It fails
 unless every scan flop of the netlist stands on exactly one chain, each chain
@@ -333,7 +340,7 @@ the SS constraints. A link may pass through buffers and inverters, hold
 buffers included, as the cells' Liberty functions mark them, and through
 nothing else. Free spare flops (``spare_*``) stand on no chain and are not
 asked for, while a spare flop that an ECO puts on a chain is checked like any
-other. On the release 1.3 views the links pass through 504 buffers and
+other. On the release 1.3 views the links pass through 608 buffers and
 inverters between flops, and none of them inverts the bit on the way. The
 self-test reads four faulty copies of the file, with two neighbours of chain 1
 swapped, one flop of chain 4 dropped, chain 2 given ``scan_out[5]`` and the
@@ -405,7 +412,7 @@ also finds each listed register as a flop of ``prach_fe.v``. On the release
 1.3 views all 624 registers were at their sites. Repair left 27 tie cells in
 the netlist that are named after registers, four of them after sliced ones,
 such as
-``g_engine[0].u_engine/g_pair_0.pair_wdata_q_0[38]$_DFF_P__2595``, which ties
+``g_engine[0].u_engine/g_pair_0.pair_wdata_q_0[38]$_DFF_P__2710``, which ties
 that register's input low. A top that finds the registers by a name pattern
 must therefore keep to flops.
 
@@ -438,7 +445,7 @@ master                     function                         count
 ``TIELOx1_ASAP7_75t_L``    ``L = 0``, the cluster's tie     60
 =========================  ===============================  ======
 
-That makes 480 gates and 30 flops, about 1% of the 44,270 cells of the release
+That makes 480 gates and 30 flops, about 1% of the 44,166 cells of the release
 1.3 database without taps and fill, and 570 cells with the ties. All are LVT,
 and none is on the flow's dont-use list. The kit has no 2:1 mux, so the AO22
 stands in for one: the select goes to ``A1``, its inverse from the cluster's
@@ -453,19 +460,19 @@ stay as short as before.
 area                            clusters  gates  flops  mean / largest
                                                         distance (um)
 ==============================  ========  =====  =====  ==============
-front end                       12        96     6      13.4 / 30.1
-south strip                     14        112    7      14.7 / 32.8
-north strip                     14        112    7      10.1 / 29.1
-channel c0                      6         48     3      10.8 / 23.2
-channel c1                      4         32     2      11.9 / 28.2
+front end                       12        96     6      13.5 / 29.8
+south strip                     14        112    7      13.2 / 32.5
+north strip                     14        112    7      12.2 / 28.5
+channel c0                      6         48     3      11.8 / 23.7
+channel c1                      4         32     2      13.3 / 28.4
 channel c2                      6         48     3      11.1 / 23.8
-channel c3                      4         32     2      13.4 / 28.1
+channel c3                      4         32     2      11.9 / 23.0
 ==============================  ========  =====  =====  ==============
 
 The distances run from the centre of each cell of the area to the tie of
 the nearest cluster, Manhattan, as ``make layout-report`` gives them for the
-release 1.3 database. The 115 cells of the east strip, nearly all of them
-port and repair buffers, are up to 52.6 um from a cluster. A cluster's
+release 1.3 database. The 55 cells of the east strip, nearly all of them
+port and repair buffers, are up to 47.2 um from a cluster. A cluster's
 cells are named ``spare_<n>_<function>``, for example ``spare_21_nand2``,
 ``spare_21_tielo`` and ``spare_21_sdfh``, and its tie net is
 ``spare_21_tie``. The odd clusters hold the flops.
@@ -602,8 +609,11 @@ layout has the layouts that led to the final one.
 From release 1.3 the same change is in the RTL and is synthesized, placed
 and routed with the rest of the block, so no spare is in use. The eight
 SAT_HELD flops are ordinary scan flops of chain 7, placed with the ring
-node, which in release 1.3 stands in the north strip near the ring pins
-(``make layout-report``). ``REVISION`` still reads 0x01. Release 1.2 and its
+node. In release 1.3 the ring node stands in the north strip under the ring
+pins, all 571 of its cells above the columns of pairs 0 and 1, and the
+``ring_clk`` tree has three levels, 15 buffers and two clock gates
+(``make layout-report``). It reaches its 183 flops with 14.6 ps of skew at SS
+(``make check-clock``). ``REVISION`` still reads 0x01. Release 1.2 and its
 views, with the ECO's own targets, build only from the release 1.2 commit
 (``e709659``).
 
@@ -718,8 +728,12 @@ scan-shift``, which reads the chain order stage's file, not the views'. The
 GDS is the final database's, as handed to sign-off, and its DRC, LVS and IR
 drop are judged there, not by the views check. Of the sign-off's checks on
 release 1.3 only the slack check that ``make views-check`` runs is quoted
-here. ECO 1 of release 1.2 is the only ECO that has followed the steps under
-Using a spare on this block. Since its own targets left the flow, the layout
-report's comparison with an ECO's list of the spares it takes and the views'
-marking of spares in use have not run, because no spare of release 1.3 is in
-use.
+here. The self-tests of the views check (the router's extraction, the
+shifted ``sf_strobe`` delay and the faulty chain, slice and spare maps) have
+not been run on the release 1.3 database, which is why the router's figures
+above are release 1.1's. The release 1.3 pins were compared with the table
+taken from the release 1.2 DEF, not with the release 1.2 LEF. ECO 1 of release
+1.2 is the only ECO that has followed the steps under Using a spare on this
+block. Since its own targets left the flow, the layout report's comparison
+with an ECO's list of the spares it takes and the views' marking of spares in
+use have not run, because no spare of release 1.3 is in use.
