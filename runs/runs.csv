@@ -32,3 +32,4 @@ hold_b3,"release 1.3 netlist, seed 3, as a, with misses-only hold repair behind 
 hold_c1,"release 1.3 netlist, seed 1, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),62.3,0.0,11.1,,,7792.6,53555,44270,,,hold_repair.rst
 hold_c2,"release 1.3 netlist, seed 2, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),58.7,0.0,11.0,,,7806.2,52916,43631,,,hold_repair.rst
 hold_c3,"release 1.3 netlist, seed 3, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),43.3,0.0,11.1,,,7775.9,53240,43955,,,hold_repair.rst
+release_1_3,"new layout from the RTL with ECO 1, chains ordered on the clock tree, hold margins on the sign-off extraction, delay cells in the hold repair; 39,474 cells in synthesis",eco (whole sign-off),65.2,0.0,10.8,10 (global route),"0 (three draws of 140 of 696 windows, 238 distinct)",7865.5,53451,44166,,0.38,release_1_3.rst
