@@ -39,11 +39,13 @@ final chain file. The pins stand where release 1.2 put them.
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `92cd0d1`, with
 an empty build folder, rebuilt the layout, ran every own check and the views'
 checks, and ended in `SIGNOFF PASS` (27 checks passed, 7 not applicable, the
-lock among them, since the clone had no copy of it beside it) in 75 minutes. The same build also passed the sign-off's release bars (29 checks
-passed, the specification's lock and the recorded figures among them), and
-DRC ran on two further draws of windows, with no violation. `.ci/run` passed
-all 25 targets on a clean checkout of the same commit in 17 minutes, with
-nothing else running. The record is
+lock among them, since the clone had no copy of it beside it) in 75 minutes.
+The same build also passed the sign-off's release bars (29 checks passed, the
+specification's lock and the recorded figures among them), and DRC ran on two
+further draws of windows, with no violation. `.ci/run` passed all 25 targets
+on a clean checkout of the same commit in 17 minutes, with nothing else
+running. Release 1.2 stays described below and buildable from its commit. The
+record is
 [runs/release_1_3.rst](runs/release_1_3.rst), the cause of the hold cells
 [runs/hold_cause.rst](runs/hold_cause.rst), the changes tried on three
 placement seeds [runs/hold_repair.rst](runs/hold_repair.rst), and the views
