@@ -12,6 +12,9 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
 
+# The core clock's period is set in design.json alone, and the SDC is generated from it.
+CORE_PERIOD_PS := $(shell python3 constraints/gen_sdc.py --print-period-ps)
+
 .PHONY: help test ci-targets lock function model-check cases-check unit-tests unit-tests-selftest check-vt check-vt-selftest \
         check-slices-selftest signoff power-report rvt-leakage power-report-selftest drc-windows drc-windows-selftest
 
@@ -43,6 +46,35 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out build/signoff/function \
 	  | tee build/function.log
 	tail -1 build/function.log | grep -q "SIGNOFF PARTIAL"
+
+# functional SDC from its template at design.json's core period
+.PHONY: sdc sdc-check sdc-check-selftest
+sdc:
+	$(PYTHON) constraints/gen_sdc.py
+
+sdc-check:
+	$(PYTHON) constraints/gen_sdc.py --check
+
+# The check must fail on an SDC made for another period.
+sdc-check-selftest:
+	mkdir -p build/sdc_selftest
+	$(PYTHON) constraints/gen_sdc.py --period-ns 0.889 --out build/sdc_selftest
+	if $(PYTHON) constraints/gen_sdc.py --check --out build/sdc_selftest > build/sdc_selftest/check.log; then \
+	  echo "the SDC check passed an SDC at another period"; exit 1; fi
+	grep "^FAIL" build/sdc_selftest/check.log
+
+# The sign-off's slack check on the built layout at another period (the 1.125 GHz
+# part by default). Its sdc check holds the SDC to design.json's target, so only
+# the slack check runs here, on a copy of design.json and the SDC at that period.
+GRADE_PERIOD_NS ?= 0.889
+GRADE_DIR = build/grade_$(subst .,p,$(GRADE_PERIOD_NS))
+.PHONY: grade-timing
+grade-timing:
+	$(PYTHON) constraints/gen_sdc.py --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DIR)/constraints \
+	  --design-out $(GRADE_DIR)/design.json
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack -D grade=$(GRADE_DIR) -j 4 --out $(GRADE_DIR)/signoff \
+	  | tee $(GRADE_DIR)/signoff.log
+	tail -1 $(GRADE_DIR)/signoff.log | grep -q "SIGNOFF PARTIAL"
 
 # reference model and the expected outputs generated from it
 model-check:
@@ -136,7 +168,7 @@ signoff: eco
 	tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
 
 # CI: each target runs alone and is counted
-CI_TARGETS = lock model-check cases-check unit-tests unit-tests-selftest function synth equivalence ci-flow check-flow-selftest \
+CI_TARGETS = lock sdc-check sdc-check-selftest model-check cases-check unit-tests unit-tests-selftest function synth equivalence ci-flow check-flow-selftest \
              place check-floorplan check-floorplan-selftest check-slices check-slices-selftest early-placed equivalence-layout \
              check-vt check-vt-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
              power-report-selftest drc-windows-selftest

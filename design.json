@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ring_clk",

@@ -243,10 +243,10 @@ LAYOUT_REPORT_DEF ?= $(FLOW_DIR)/eco/prach_fe.def
 SPARE_LIST = $(FLOW_DIR)/spares/prach_fe_spares.csv
 SPARES_USED ?=
 
-# Hold repair cells at most half of release 1.2's, in count and in area: 9,267
-# cells of 732.7 um2 (7,308 BUFx2 of 0.0729 um2 and 1,959 BUFx4 of 0.1021 um2).
-HOLD_CELLS_MAX ?= 4600
-HOLD_AREA_MAX_UM2 ?= 366.3
+# Hold repair cells of the 1.25 GHz grade: at most 2,000 cells and 150 um2, against
+# release 1.3's 1,319 cells of 99.1 um2 at 1.125 GHz.
+HOLD_CELLS_MAX ?= 2000
+HOLD_AREA_MAX_UM2 ?= 150.0
 layout_report = REPORT_DEF=$(1) REPORT_SPARES=$(SPARE_LIST) REPORT_SPARES_USED=$(SPARES_USED) REPORT_FILE=$(2) \
 	  REPORT_HOLD_MAX_CELLS=$(or $(3),$(HOLD_CELLS_MAX)) REPORT_HOLD_MAX_AREA_UM2=$(or $(4),$(HOLD_AREA_MAX_UM2)) \
 	  timeout $(FLOW_TIMEOUT) $(VIEW_SCRIPT) flow/layout_report.tcl > $(basename $(2)).log 2>&1

@@ -116,7 +116,7 @@ check_slice_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_RE
 check_spare_maps = rm -f $(2); CHECK_DEF=$(VIEWS_DEF) CHECK_MAPS="$(1)" CHECK_REPORTS="$(2)" \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_spares_check.tcl > $(3) 2>&1
 
-check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) \
+check_libraries = CHECK_SS_LIB=$(1) CHECK_FF_LIB=$(2) CHECK_REPORT=$(3) VIEWS_DIR=$(VIEWS_DIR) CHECK_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	  timeout $(VIEWS_TIMEOUT) $(VIEW_SCRIPT) flow/views_check.tcl > $(basename $(3)).log 2>&1
 
 # The sign-off's slack check runs on the layout that the views come from, and

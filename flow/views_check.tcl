@@ -171,7 +171,7 @@ link_design views_top
 # asynchronous, so each arc is timed against its own clock. The clocks are
 # propagated as at a top. With ideal clocks the model's own tree delay is taken
 # off its arcs, and with both corners loaded the fast arcs lost the slow tree.
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $::env(CHECK_CORE_PERIOD) [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_groups -asynchronous -group core_clk -group ring_clk
 set_propagated_clock [all_clocks]

@@ -1,5 +1,10 @@
 include = "signoff/prach_fe.limits.toml"
-design = "design.json"
+design = "$grade/design.json"
+
+# The same layout is timed at another period with -D grade=FOLDER, which holds
+# that period's design.json and constraints/func.sdc (make grade-timing).
+[vars]
+grade = "."
 
 [files]
 synth = "build/synth/prach_fe.v"
@@ -8,7 +13,7 @@ gds = "build/flow/eco/prach_fe.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$grade/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -52,13 +57,18 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode reset_sync hands the pins straight to the logic, and the tester drives them against their own clocks"
 
-# Release 1.3 cuts the hold repair at its cause, and may not spend more cell
-# area or power than release 1.2 (8,490.0 um2 and 47.91 mW at TT), although
-# ECO 1's logic now comes as synthesized cells beside all 570 spares.
+# Release 1.4 is the 1.25 GHz grade of release 1.3. The locked limits allow
+# periods up to 889 ps, so the grade is a goal of its own. Power follows the
+# clock: release 1.3's 42.25 pJ a cycle is 52.8 mW at 1.25 GHz, plus 5% for the
+# timing repair. Cell area may grow 8% over release 1.3's 7,865.5 um2.
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
 [[goal]]
 figure = "cell_area_um2"
 max = 8490.0
 
 [[goal]]
 figure = "power_mw"
-max = 47.91
+max = 55.5
