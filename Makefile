@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/hold.mk
+include flow/paths.mk
 include flow/views.mk
 include tools/checks.mk
 
