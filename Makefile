@@ -22,7 +22,7 @@ help:
 	@echo "make test          every check that CI runs, in order"
 	@echo "make function      sign-off of the design, testbench and mutants on the RTL"
 	@echo "make unit-tests    unit testbenches against the reference model"
-	@echo "make unit-tests-selftest  the clock gate checks of the unit tests on faulty copies of the RTL"
+	@echo "make unit-tests-selftest  the unit tests on faulty copies of the RTL"
 	@echo "make model-check   self-checks of the reference model and its cases"
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
@@ -87,7 +87,7 @@ cases-check:
 # unit testbenches
 # The benches and their self-tests write folders of their own, so they run side by side.
 UNIT_TESTS = front_end xform_engine capture_output cfg sram_gate
-UNIT_SELFTESTS = sram_gate capture_output
+UNIT_SELFTESTS = sram_gate capture_output front_end
 .PHONY: $(addprefix unit-test-,$(UNIT_TESTS)) $(addprefix unit-selftest-,$(UNIT_SELFTESTS))
 unit-tests:
 	$(MAKE) -j $(words $(UNIT_TESTS)) --output-sync=target $(addprefix unit-test-,$(UNIT_TESTS))
@@ -100,7 +100,7 @@ $(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
 sat-read-selftest:
 	bash tests/unit/cfg/sat_selftest.sh
 
-# the clock gate checks must fail on units with a faulty gate enable
+# the unit benches must fail on faulty copies of their units
 unit-tests-selftest:
 	$(MAKE) -j $(words $(UNIT_SELFTESTS)) --output-sync=target $(addprefix unit-selftest-,$(UNIT_SELFTESTS))
 

@@ -6,13 +6,34 @@ module cic_decim_tb;
     localparam SAMPLES = 8192;
     localparam OUTPUTS = SAMPLES / 8;
     localparam CASES = 4;
-    localparam SEGMENTS = 5;
+    localparam SEGMENTS = 11;
 
-    // segment order: f0 cut short by the next opening, then f3, a1, f0 and
-    // the ties and full-scale values of the edge case
-    int segment_case [SEGMENTS] = '{0, 1, 2, 0, 3};
-    int segment_cut [SEGMENTS] = '{SAMPLES / 2, SAMPLES, SAMPLES, SAMPLES, SAMPLES};
-    string case_name [CASES] = '{"f0", "f3", "a1", "edge"};
+    // An output must leave within this many cycles of its eighth sample, or
+    // an opening after that is allowed to drop it. It only bounds the wait
+    // before a segment is closed; the decimator's latency is not checked.
+    localparam DRAIN = 32;
+
+    // antenna orders
+    typedef enum int {RANDOM, RUNS, PAIRS, REPEATS, BURSTS} order_t;
+    string order_name [5] = '{"random", "runs of one antenna", "pairs alternating",
+                              "random with repeats", "bursts between others"};
+
+    // The first five segments are f0 cut short by the next opening, then f3,
+    // a1, f0 and the ties and full-scale values of the edge case, in random
+    // order. The others keep to one order each, stop after a number of
+    // cycles whatever each antenna's count, and meet the next opening in the
+    // following cycle, mostly with a sample. The last one drains.
+    int     segment_case [SEGMENTS] = '{0, 1, 2, 0, 3, 1, 0, 2, 3, 0, 1};
+    int     segment_cut [SEGMENTS] = '{SAMPLES / 2, SAMPLES, SAMPLES, SAMPLES, SAMPLES,
+                                       SAMPLES, SAMPLES, SAMPLES, SAMPLES, SAMPLES, SAMPLES};
+    order_t segment_order [SEGMENTS] = '{RANDOM, RANDOM, RANDOM, RANDOM, RANDOM,
+                                         RUNS, RUNS, PAIRS, REPEATS, BURSTS, PAIRS};
+    int     segment_cycles [SEGMENTS] = '{0, 0, 0, 0, 0, 9000, 9000, 7000, 7000, 7000, 6000};
+    int     segment_idle [SEGMENTS] = '{13, 13, 13, 13, 13, 0, 40, 0, 20, 10, 25};
+    bit     segment_drains [SEGMENTS] = '{0, 1, 1, 1, 1, 0, 0, 0, 0, 0, 1};
+    // a sample in the opening cycle: never, always or at random
+    int     segment_open_sample [SEGMENTS] = '{2, 2, 2, 2, 2, 1, 1, 1, 0, 1, 2};
+    string  case_name [CASES] = '{"f0", "f3", "a1", "edge"};
 
     logic [35:0] stimulus [CASES*8*SAMPLES];
     logic [31:0] expected [CASES*8*OUTPUTS];
@@ -64,22 +85,38 @@ module cic_decim_tb;
 
     // samples fed per segment and antenna, outputs seen in the current one
     int fed [SEGMENTS][8];
+    int required [SEGMENTS][8];
     int seen [8];
     int out_segment = -1;
     int repeats = 0;
+    int cycle = 0;
 
+    // per segment: mismatches, samples that follow one of the same antenna in
+    // the cycle before, the longest run of one antenna with only idle cycles
+    // between, and antennas opened part way through a decimation period
+    int mismatches [SEGMENTS];
+    int segment_repeats [SEGMENTS];
+    int longest_run [SEGMENTS];
+    int partial_opens [SEGMENTS];
+    int run_length = 0;
+    int run_antenna = -1;
+
+    // cycle of each antenna's decimating samples in the segment being driven
+    int decimated_at [8][OUTPUTS];
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // Outputs of the segment that an opening cut short may be dropped if
+    // they were not due DRAIN cycles before it.
     function automatic void close_segment(input int segment);
-        for (int a = 0; a < 8; a++) begin
-            if (segment_cut[segment] == SAMPLES)
-                check(seen[a] == fed[segment][a] / 8,
-                      $sformatf("segment %0d antenna %0d: %0d outputs for %0d samples",
-                                segment, a, seen[a], fed[segment][a]));
-            else
-                check(seen[a] > 0 && seen[a] <= fed[segment][a] / 8,
-                      $sformatf("cut segment %0d antenna %0d: %0d outputs", segment, a, seen[a]));
-        end
+        for (int a = 0; a < 8; a++)
+            check(seen[a] >= required[segment][a] && seen[a] <= fed[segment][a] / 8,
+                  $sformatf("segment %0d antenna %0d: %0d outputs for %0d samples, %0d of them due",
+                            segment, a, seen[a], fed[segment][a], required[segment][a]));
     endfunction
 
+    // outputs of every antenna in order, whatever the latency
     always @(posedge clk) begin
         if (out_open) begin
             if (out_segment >= 0)
@@ -95,10 +132,12 @@ module cic_decim_tb;
             else begin
                 automatic int c = segment_case[out_segment];
                 automatic int index = c * 8 * OUTPUTS + out_ant * OUTPUTS + seen[out_ant];
-                check(seen[out_ant] < OUTPUTS && {out_q, out_i} == expected[index],
-                      $sformatf("%s antenna %0d output %0d: got %04x %04x, expected %04x %04x",
-                                case_name[c], out_ant, seen[out_ant], out_i, out_q,
-                                expected[index][15:0], expected[index][31:16]));
+                automatic bit ok = seen[out_ant] < OUTPUTS && {out_q, out_i} == expected[index];
+                if (!ok)
+                    mismatches[out_segment]++;
+                check(ok, $sformatf("segment %0d %s antenna %0d output %0d: got %04x %04x, expected %04x %04x",
+                                    out_segment, case_name[c], out_ant, seen[out_ant], out_i, out_q,
+                                    expected[index][15:0], expected[index][31:16]));
                 seen[out_ant]++;
             end
         end
@@ -122,9 +161,73 @@ module cic_decim_tb;
         return 1'b1;
     endfunction
 
+    // state of the ordered segments
+    int antenna = -1;
+    int run_left = 0;
+    int partner = 0;
+    int burst_left = 0;
+
+    function automatic int other(input int a);
+        return (a + $urandom_range(1, 7)) % 8;
+    endfunction
+
+    // next antenna of an ordered segment
+    function automatic int next_antenna(input int segment, input int last);
+        int choice;
+        if (last < 0)
+            last = $urandom_range(0, 7);
+        case (segment_order[segment])
+            RUNS: begin
+                // many decimation periods of one antenna, off the period's edge
+                if (run_left == 0) begin
+                    last = other(last);
+                    run_left = 8 * $urandom_range(4, 40) + $urandom_range(0, 7);
+                end
+                run_left--;
+                choice = last;
+            end
+            PAIRS: begin
+                // two antennas in turn, a new pair now and then
+                if (run_left == 0) begin
+                    partner = other(last);
+                    run_left = $urandom_range(16, 200);
+                end
+                run_left--;
+                choice = partner;
+                partner = last;
+            end
+            REPEATS:
+                choice = $urandom_range(0, 99) < 50 ? last : $urandom_range(0, 7);
+            default: begin
+                // antennas in turn, with bursts of one antenna between them
+                if (burst_left > 0) begin
+                    burst_left--;
+                    choice = last;
+                end
+                else begin
+                    choice = (last + 1) % 8;
+                    if ($urandom_range(0, 99) < 15)
+                        burst_left = $urandom_range(1, 23);
+                end
+            end
+        endcase
+        if (fed[segment][choice] >= segment_cut[segment])
+            choice = pick(segment, -1);
+        return choice;
+    endfunction
+
     task automatic drive_sample(input int segment, input int a);
         automatic int c = segment_case[segment];
-        automatic logic [35:0] word = stimulus[c * 8 * SAMPLES + a * SAMPLES + fed[segment][a]];
+        automatic int count = fed[segment][a];
+        automatic logic [35:0] word = stimulus[c * 8 * SAMPLES + a * SAMPLES + count];
+        if (in_valid && int'(in_ant) == a && count > 0)
+            segment_repeats[segment]++;
+        run_length = (a == run_antenna && count > 0) ? run_length + 1 : 1;
+        run_antenna = a;
+        if (run_length > longest_run[segment])
+            longest_run[segment] = run_length;
+        if (count % 8 == 7)
+            decimated_at[a][count / 8] = cycle;
         in_valid = 1'b1;
         in_ant = a[2:0];
         in_i = word[17:0];
@@ -136,6 +239,18 @@ module cic_decim_tb;
         in_valid = 1'b0;
         in_i = 18'hxxxxx;
         in_q = 18'hxxxxx;
+    endtask
+
+    // outputs due by now: their eighth sample went in DRAIN cycles ago
+    task automatic settle(input int segment);
+        for (int a = 0; a < 8; a++) begin
+            automatic int due = fed[segment][a] / 8;
+            while (due > 0 && decimated_at[a][due - 1] > cycle - DRAIN)
+                due--;
+            required[segment][a] = due;
+            if (fed[segment][a] % 8 != 0)
+                partial_opens[segment]++;
+        end
     endtask
 
     string folder;
@@ -157,52 +272,87 @@ module cic_decim_tb;
         repeat (4) @(negedge clk);
 
         for (int s = 0; s < SEGMENTS; s++) begin
-            automatic int last = -1;
+            automatic int cycles = 0;
+            automatic bit ordered = segment_order[s] != RANDOM;
+            automatic bit with_sample = segment_open_sample[s] == 2 ? $urandom_range(0, 1) == 1
+                                                                  : segment_open_sample[s] == 1;
 
-            // opening, with or without the segment's first sample
+            // Opening, with or without the segment's first sample. An ordered
+            // stream goes on through it in the same order.
             @(negedge clk);
+            if (s > 0)
+                settle(s - 1);
             in_open = 1'b1;
-            if ($urandom_range(0, 1) == 1) begin
-                last = $urandom_range(0, 7);
-                drive_sample(s, last);
+            if (!ordered)
+                antenna = -1;
+            else if (segment_order[s] != segment_order[s - 1]) begin
+                run_left = 0;
+                burst_left = 0;
+            end
+            if (with_sample) begin
+                antenna = ordered ? next_antenna(s, antenna) : $urandom_range(0, 7);
+                drive_sample(s, antenna);
             end
             else begin
                 idle();
             end
 
-            while (!segment_fed(s)) begin
+            while (ordered ? cycles < segment_cycles[s] : !segment_fed(s)) begin
                 @(negedge clk);
                 in_open = 1'b0;
-                if ($urandom_range(0, 99) < 87) begin
-                    last = pick(s, last);
-                    if (fed[s][last] > 0 && last == int'(in_ant) && in_valid)
-                        repeats++;
-                    drive_sample(s, last);
+                cycles++;
+                if (ordered && $urandom_range(0, 999) < 3) begin
+                    // now and then a long pause
+                    idle();
+                    repeat ($urandom_range(5, 40)) @(negedge clk);
+                end
+                if ($urandom_range(0, 99) < segment_idle[s]) begin
+                    idle();
                 end
                 else begin
-                    idle();
+                    antenna = ordered ? next_antenna(s, antenna) : pick(s, antenna);
+                    if (!ordered && fed[s][antenna] > 0 && antenna == int'(in_ant) && in_valid)
+                        repeats++;
+                    drive_sample(s, antenna);
                 end
             end
 
             // A cut segment meets the next opening straight away, a full one
             // lets its last outputs leave first.
-            if (segment_cut[s] == SAMPLES) begin
+            if (segment_drains[s]) begin
                 @(negedge clk);
                 idle();
                 in_open = 1'b0;
-                repeat ($urandom_range(5, 12)) @(negedge clk);
+                repeat (DRAIN + $urandom_range(0, 7)) @(negedge clk);
             end
         end
 
         @(negedge clk);
         idle();
         in_open = 1'b0;
-        repeat (20) @(negedge clk);
+        repeat (DRAIN) @(negedge clk);
+        settle(SEGMENTS - 1);
+        @(negedge clk);
 
         close_segment(SEGMENTS - 1);
         check(out_segment == SEGMENTS - 1, $sformatf("%0d openings seen", out_segment + 1));
         check(repeats > 100, $sformatf("only %0d samples followed one of the same antenna", repeats));
         $display("%0d samples of the same antenna in consecutive cycles", repeats);
+
+        // the orders that each segment was meant to cover
+        for (int s = 0; s < SEGMENTS; s++) begin
+            automatic int outputs = 0;
+            for (int a = 0; a < 8; a++)
+                outputs += fed[s][a] / 8;
+            $display("segment %0d (%s, %s): %0d outputs, %0d mismatched, %0d repeats, longest run %0d, %0d antennas opened mid-period",
+                     s, order_name[segment_order[s]], case_name[segment_case[s]], outputs,
+                     mismatches[s], segment_repeats[s], longest_run[s], partial_opens[s]);
+        end
+        check(longest_run[5] >= 8 * 20 && longest_run[6] >= 8 * 20,
+              "runs of one antenna shorter than twenty decimation periods");
+        for (int s = 5; s < SEGMENTS - 1; s++)
+            check(partial_opens[s] > 0, $sformatf("segment %0d ended on every antenna's period edge", s));
+
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "cic_decim mismatches");
