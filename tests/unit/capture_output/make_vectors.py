@@ -62,7 +62,8 @@ def bin_packets(out, seed):
         saturated = 0
         packets = 9
         for packet in range(packets):
-            length = 139 if packet == 0 else int(rng.integers(1, 48))
+            # a short and a long format packet, then short ones
+            length = (139, 839)[packet] if packet < 2 else int(rng.integers(1, 48))
             # mostly within the transform's bound, some beyond, some edges
             inside = rng.integers(-(1 << 17), (1 << 17) + 1, size=(length, 2))
             full = rng.integers(-(1 << 18), 1 << 18, size=(length, 2))

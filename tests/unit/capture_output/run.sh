@@ -1,7 +1,8 @@
 #!/bin/bash
 # Lint and unit tests of seq_capture and bin_out
 # RTL_DIR may name a folder with other copies of seq_capture.v, bin_out.v,
-# seq_buffer.v and clock_gate.v, and OUT another build folder.
+# seq_buffer.v and clock_gate.v, OUT another build folder and BENCHES one of
+# the two benches.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -37,9 +38,14 @@ build() {
         --top-module "$1" -Mdir "$out/obj_$1" "${@:2}" > "$out/build_$1.log"
 }
 
-build tb_bin_out $here/tb_bin_out.sv $rtl/bin_out.v $gate
-build tb_seq_capture $here/tb_seq_capture.sv $rtl/seq_capture.v $rtl/seq_buffer.v $gate \
-    tb/models/fakeram7_2048x39.v
+declare -A sources=(
+    [tb_bin_out]="$here/tb_bin_out.sv $rtl/bin_out.v $gate"
+    [tb_seq_capture]="$here/tb_seq_capture.sv $rtl/seq_capture.v $rtl/seq_buffer.v $gate tb/models/fakeram7_2048x39.v"
+)
+benches=${BENCHES:-tb_bin_out tb_seq_capture}
+for bench in $benches; do
+    build $bench ${sources[$bench]}
+done
 
 status=0
 run() {
@@ -47,6 +53,7 @@ run() {
     timeout 60 "$out/obj_$1/V$1" +verilator+rand+reset+2 "+verilator+seed+$2" \
         "+vectors=$vectors" | tee "$out/$1.log" || status=1
 }
-run tb_bin_out 1
-run tb_seq_capture 1
+for bench in $benches; do
+    run $bench 1
+done
 exit $status

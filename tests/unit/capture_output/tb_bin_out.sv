@@ -1,9 +1,10 @@
-// bin_out against two fake engines and a random TREADY.
+// bin_out against two fake engines, copies of itself and several TREADY patterns.
 
 module tb_bin_out;
 
     localparam NUM = 2;
-    localparam MAX_BINS = 1024;
+    localparam MAX_BINS = 2048;
+    localparam COPIES = 7;
 
     reg clk = 1'b0;
     always #1 clk = ~clk;
@@ -64,6 +65,54 @@ module tb_bin_out;
         .release_region (release_region),
         .sat_count      (sat_count)
     );
+
+    // Copies on the same inputs start from other random flop values, so a
+    // control output that depends on a flop without reset differs between
+    // them where a four-state simulator would show X.
+    wire [COPIES-1:0]     copy_tvalid;
+    wire [COPIES-1:0]     copy_tlast;
+    wire [COPIES-1:0]     copy_release;
+    wire [NUM*COPIES-1:0] copy_grant;
+
+    genvar gc;
+    generate
+        for (gc = 0; gc < COPIES; gc = gc + 1) begin : g_copy
+            wire [31:0] tdata;
+            wire [16:0] tuser;
+            wire [2:0]  release_ant;
+            wire [1:0]  release_region;
+            wire [15:0] sat_count;
+
+            bin_out #(
+                .NUM_ENGINES (NUM)
+            ) copy (
+                .clk            (clk),
+                .reset          (reset),
+                .test_en        (test_en),
+                .bin_pending    (bin_pending),
+                .bin_grant      (copy_grant[NUM*gc +: NUM]),
+                .bin_issue      (bin_issue),
+                .bin_issue_last (bin_issue_last),
+                .bin_valid      (bin_valid),
+                .bin_i          (bin_i),
+                .bin_q          (bin_q),
+                .bin_ant        (bin_ant),
+                .bin_index      (bin_index),
+                .bin_exp        (bin_exp),
+                .bin_last       (bin_last),
+                .bin_region     (bin_region),
+                .m_axis_tdata   (tdata),
+                .m_axis_tuser   (tuser),
+                .m_axis_tvalid  (copy_tvalid[gc]),
+                .m_axis_tlast   (copy_tlast[gc]),
+                .m_axis_tready  (m_axis_tready),
+                .release_valid  (copy_release[gc]),
+                .release_ant    (release_ant),
+                .release_region (release_region),
+                .sat_count      (sat_count)
+            );
+        end
+    endgenerate
 
     // vectors: seven fields a bin, three an expected beat
     reg [31:0] bins_0 [0:7*MAX_BINS-1];
@@ -235,32 +284,82 @@ module tb_bin_out;
     integer packets;
     integer order [0:63];
     integer outstanding;
-    reg     expect_release;
-    reg [2:0] expect_release_ant;
-    reg [1:0] expect_release_region;
-    reg     held_valid;
-    reg [31:0] held_data;
-    reg [16:0] held_user;
-    reg     held_last;
     integer owner;
     reg     last_issue_seen [0:NUM-1];
+
+    // AXI4-Stream rules, counted over every phase
+    reg        stalled = 1'b0;
+    reg [31:0] held_data;
+    reg [16:0] held_user;
+    reg        held_last;
+    integer    stalled_cycles = 0;
+    integer    valid_dropped = 0;
+    integer    held_changed = 0;
+    integer    beats = 0;
+    integer    beats_wrong = 0;
+
+    // releases in the order of the last bins' handshakes, each in a later cycle
+    reg [4:0]  release_queue [$];
+    integer    releases = 0;
+    integer    releases_wrong = 0;
+    integer    releases_left = 0;
+
+    // cycles without a beat between a packet's first and last beat while the
+    // output runs at full rate
+    reg        full_rate = 1'b0;
+    integer    full_rate_beats = 0;
+    integer    bubbles = 0;
+    integer    packet_gaps = 0;
+    integer    longest_gap = 0;
+    integer    beatless = 0;
+
+    // TLAST and the other control outputs against the copies from reset on
+    reg        reset_seen = 1'b0;
+    integer    control_cycles = 0;
+    integer    tlast_unknown = 0;
+    integer    copies_differ = 0;
+
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            control_cycles = control_cycles + 1;
+            if ($isunknown(m_axis_tlast) || copy_tlast != {COPIES{m_axis_tlast}})
+                tlast_unknown = tlast_unknown + 1;
+            if (copy_tvalid != {COPIES{m_axis_tvalid}} || copy_release != {COPIES{release_valid}}
+                || copy_grant != {COPIES{bin_grant}})
+                copies_differ = copies_differ + 1;
+        end
+        if (reset)
+            reset_seen <= 1'b1;
+    end
 
     always @(posedge clk) begin
         if (reset) begin
             for (int e = 0; e < NUM; e++) begin
                 last_issue_seen[e] <= 1'b0;
             end
-            held_valid <= 1'b0;
-            expect_release <= 1'b0;
+            stalled <= 1'b0;
             outstanding <= 0;
             owner = -1;
+            release_queue.delete();
+            beatless = 0;
         end
         else begin
-            // AXI4-Stream: held while valid and not ready
-            if (held_valid)
-                watch(m_axis_tvalid && m_axis_tdata == held_data && m_axis_tuser == held_user
-                      && m_axis_tlast == held_last, "output changed while stalled");
-            held_valid <= m_axis_tvalid && !m_axis_tready;
+            // TVALID stays up and the beat unchanged until the handshake
+            if (stalled) begin
+                stalled_cycles = stalled_cycles + 1;
+                if (!m_axis_tvalid) begin
+                    valid_dropped = valid_dropped + 1;
+                    watch(1'b0, "TVALID fell without a handshake");
+                end
+                else if (m_axis_tdata != held_data || m_axis_tuser != held_user
+                         || m_axis_tlast != held_last) begin
+                    held_changed = held_changed + 1;
+                    watch(1'b0, $sformatf("beat changed while stalled: %08x %05x %0d after %08x %05x %0d",
+                                          m_axis_tdata, m_axis_tuser, m_axis_tlast,
+                                          held_data, held_user, held_last));
+                end
+            end
+            stalled <= m_axis_tvalid && !m_axis_tready;
             held_data <= m_axis_tdata;
             held_user <= m_axis_tuser;
             held_last <= m_axis_tlast;
@@ -285,18 +384,45 @@ module tb_bin_out;
                            - (m_axis_tvalid && m_axis_tready);
             watch(outstanding <= 9, "more bins in flight than the FIFO holds");
 
-            // releases come the cycle after the last beat
-            if (expect_release)
-                watch(release_valid && release_ant == expect_release_ant
-                      && release_region == expect_release_region, "release after last beat");
-            else
-                watch(!release_valid, "release without a last beat");
-            expect_release <= 1'b0;
+            // a release answers a last beat of an earlier cycle
+            if (release_valid) begin
+                releases = releases + 1;
+                if (release_queue.size() == 0) begin
+                    releases_wrong = releases_wrong + 1;
+                    watch(1'b0, "release before the handshake of a last bin");
+                end
+                else begin
+                    reg [4:0] due;
+                    due = release_queue.pop_front();
+                    if ({release_ant, release_region} != due) begin
+                        releases_wrong = releases_wrong + 1;
+                        watch(1'b0, $sformatf("release of antenna %0d region %0d, expected %0d and %0d",
+                                              release_ant, release_region, due[4:2], due[1:0]));
+                    end
+                end
+            end
+
+            // bubbles at full rate
+            if (full_rate && m_axis_tvalid && m_axis_tready) begin
+                full_rate_beats = full_rate_beats + 1;
+                if (beatless > 0 && current != -1)
+                    bubbles = bubbles + beatless;
+                else if (beatless > 0) begin
+                    packet_gaps = packet_gaps + 1;
+                    if (beatless > longest_gap)
+                        longest_gap = beatless;
+                end
+                beatless = 0;
+            end
+            else if (full_rate && full_rate_beats > 0)
+                beatless = beatless + 1;
 
             cycle <= cycle + 1;
             if (m_axis_tvalid && m_axis_tready) begin
                 int e;
+                bit ok;
                 e = m_axis_tuser[2] ? 1 : 0;
+                beats = beats + 1;
                 if (current == -1) begin
                     current = e;
                     order[packets] = e;
@@ -308,21 +434,25 @@ module tb_bin_out;
                     first_end = cycle;
                 watch(current == e, "packets interleaved");
                 if (out_ptr[e] < total[e]) begin
-                    check(m_axis_tdata == expect_field(e, out_ptr[e], 0)
-                          && m_axis_tuser == expect_field(e, out_ptr[e], 1)
-                          && m_axis_tlast == expect_field(e, out_ptr[e], 2),
-                          $sformatf("engine %0d beat %0d: got %08x %05x %0d, expected %08x %05x %0d",
-                                    e, out_ptr[e], m_axis_tdata, m_axis_tuser, m_axis_tlast,
-                                    expect_field(e, out_ptr[e], 0), expect_field(e, out_ptr[e], 1),
-                                    expect_field(e, out_ptr[e], 2)));
+                    ok = m_axis_tdata == expect_field(e, out_ptr[e], 0)
+                         && m_axis_tuser == expect_field(e, out_ptr[e], 1)
+                         && m_axis_tlast == expect_field(e, out_ptr[e], 2);
+                    if (!ok)
+                        beats_wrong = beats_wrong + 1;
+                    check(ok, $sformatf("engine %0d beat %0d: got %08x %05x %0d, expected %08x %05x %0d",
+                                        e, out_ptr[e], m_axis_tdata, m_axis_tuser, m_axis_tlast,
+                                        expect_field(e, out_ptr[e], 0), expect_field(e, out_ptr[e], 1),
+                                        expect_field(e, out_ptr[e], 2)));
                     if (m_axis_tlast) begin
-                        expect_release <= 1'b1;
-                        expect_release_ant <= m_axis_tuser[2:0];
-                        expect_release_region <= bin_field(e, out_ptr[e], 6);
+                        reg [31:0] region;
+                        region = bin_field(e, out_ptr[e], 6);
+                        release_queue.push_back({m_axis_tuser[2:0], region[1:0]});
                     end
                 end
-                else
+                else begin
+                    beats_wrong = beats_wrong + 1;
                     check(1'b0, "beat beyond the last bin");
+                end
                 out_ptr[e] = out_ptr[e] + 1;
                 if (m_axis_tlast)
                     current = -1;
@@ -330,19 +460,77 @@ module tb_bin_out;
         end
     end
 
-    // TREADY: mostly random, with a few long stalls
+    // TREADY patterns
+    typedef enum int {MOSTLY, SHORT_STALLS, LONG_STALLS, TOGGLE, ON_NEW_BIN, HIGH} ready_t;
+    ready_t ready_mode = MOSTLY;
     integer stall = 0;
+    reg     was_valid = 1'b0;
+    reg     was_taken = 1'b0;
+    integer stalls_on_new_bin = 0;
+    integer toggles = 0;
+
+    always @(posedge clk) begin
+        was_valid <= m_axis_tvalid;
+        was_taken <= m_axis_tvalid && m_axis_tready;
+    end
+
+    // The pattern reacts at the falling edge, so a stall can start in the
+    // very cycle in which a new bin appears on the output.
     always @(negedge clk) begin
-        if (stall > 0) begin
-            stall = stall - 1;
-            m_axis_tready <= 1'b0;
-        end
-        else if (($urandom % 500) == 0) begin
-            stall = 50 + $urandom % 150;
-            m_axis_tready <= 1'b0;
-        end
-        else
-            m_axis_tready <= ($urandom % 10) < 7;
+        case (ready_mode)
+            MOSTLY:
+                if (stall > 0) begin
+                    stall = stall - 1;
+                    m_axis_tready <= 1'b0;
+                end
+                else if (($urandom % 500) == 0) begin
+                    stall = 50 + $urandom % 150;
+                    m_axis_tready <= 1'b0;
+                end
+                else
+                    m_axis_tready <= ($urandom % 10) < 7;
+            SHORT_STALLS:
+                if (stall > 0) begin
+                    stall = stall - 1;
+                    m_axis_tready <= 1'b0;
+                end
+                else if (($urandom % 4) == 0) begin
+                    stall = $urandom % 3;
+                    m_axis_tready <= 1'b0;
+                end
+                else
+                    m_axis_tready <= 1'b1;
+            LONG_STALLS:
+                if (stall > 0) begin
+                    stall = stall - 1;
+                    m_axis_tready <= 1'b0;
+                end
+                else if (($urandom % 40) == 0) begin
+                    stall = 20 + $urandom % 300;
+                    m_axis_tready <= 1'b0;
+                end
+                else
+                    m_axis_tready <= 1'b1;
+            TOGGLE: begin
+                if (m_axis_tready != (cycle % 2 == 0))
+                    toggles = toggles + 1;
+                m_axis_tready <= cycle % 2 == 0;
+            end
+            ON_NEW_BIN:
+                if (stall > 0) begin
+                    stall = stall - 1;
+                    m_axis_tready <= 1'b0;
+                end
+                else if (m_axis_tvalid && (!was_valid || was_taken) && ($urandom % 3) != 0) begin
+                    stall = $urandom % 4;
+                    stalls_on_new_bin = stalls_on_new_bin + 1;
+                    m_axis_tready <= 1'b0;
+                end
+                else
+                    m_axis_tready <= 1'b1;
+            default:
+                m_axis_tready <= 1'b1;
+        endcase
     end
 
     task automatic start_phase();
@@ -367,6 +555,9 @@ module tb_bin_out;
         check(sat_count == saturated_total,
               $sformatf("%s: sat_count %0d, expected %0d", name, sat_count, saturated_total));
         check(packets > 0 && order[0] == 0, {name, ": first packet from engine 0"});
+        releases_left = releases_left + release_queue.size();
+        check(release_queue.size() == 0,
+              $sformatf("%s: %0d regions not released 20 cycles after the end", name, release_queue.size()));
         if (alternate) begin
             // both engines stay pending, so packets alternate while both have some
             for (int p = 1; p < 2 * 9; p++)
@@ -422,7 +613,20 @@ module tb_bin_out;
         check(m_axis_tvalid == 1'b0, "no stale bin after reset");
         finish_phase("gaps", 1'b0);
 
-        check(violations == 0, $sformatf("%0d per-cycle violations", violations));
+        // TREADY with short and long stalls, toggling, and stalls that begin
+        // with a new bin, engines pausing between packets in every other run
+        for (int mode = SHORT_STALLS; mode <= ON_NEW_BIN; mode++) begin
+            reset <= 1'b1;
+            repeat (2) @(posedge clk);
+            ready_mode = ready_t'(mode);
+            stall = 0;
+            gaps_on = mode % 2 == 0;
+            start_phase();
+            reset <= 1'b0;
+            finish_phase(ready_mode.name(), !gaps_on);
+        end
+        ready_mode = MOSTLY;
+        gaps_on = 1'b0;
 
         // test_en pulses of one to five cycles with no bin in flight
         // test_en is driven on the falling edge. Set by a nonblocking write on
@@ -448,18 +652,43 @@ module tb_bin_out;
         @(negedge clk);
         test_en = 1'b0;
 
-        // one bin a cycle with TREADY high and no holds
+        // one bin a cycle with TREADY high and no holds, 139 and 839 bin packets among them
         reset <= 1'b1;
+        ready_mode = HIGH;
         force m_axis_tready = 1'b1;
         holds_on = 1'b0;
         gaps_on = 1'b0;
         repeat (2) @(posedge clk);
         start_phase();
+        full_rate = 1'b1;
         reset <= 1'b0;
         finish_phase("full rate", 1'b1);
+        full_rate = 1'b0;
         check(first_end - first_start == 138,
               $sformatf("full rate: first packet of 139 bins took %0d cycles", first_end - first_start + 1));
         release m_axis_tready;
+
+        $display("handshake: %0d stalled cycles, %0d with TVALID dropped, %0d with the beat changed",
+                 stalled_cycles, valid_dropped, held_changed);
+        $display("bins: %0d beats, %0d wrong, repeated or out of order", beats, beats_wrong);
+        $display("full rate: %0d beats, %0d bubbles inside packets, %0d gaps between packets, longest %0d",
+                 full_rate_beats, bubbles, packet_gaps, longest_gap);
+        $display("release: %0d releases, %0d early or wrong, %0d never given", releases, releases_wrong,
+                 releases_left);
+        $display("TLAST: %0d cycles from reset, %0d with TLAST unknown, %0d with another control output unknown",
+                 control_cycles, tlast_unknown, copies_differ);
+        $display("TREADY: %0d stalls begun with a new bin, %0d toggles", stalls_on_new_bin, toggles);
+        check(valid_dropped == 0, "TVALID fell without a handshake");
+        check(held_changed == 0, "TDATA, TUSER or TLAST changed while stalled");
+        check(beats_wrong == 0, "bins wrong, repeated or out of order");
+        check(bubbles == 0, "bubbles inside packets at full rate");
+        check(full_rate_beats == total[0] + total[1], "full rate: not every bin counted");
+        check(releases_wrong == 0 && releases_left == 0, "releases early, wrong or missing");
+        check(tlast_unknown == 0, "TLAST unknown after reset");
+        check(copies_differ == 0, "control outputs unknown after reset");
+        check(stalled_cycles > 1000 && stalls_on_new_bin > 100 && toggles > 1000,
+              "TREADY patterns went unexercised");
+        check(violations == 0, $sformatf("%0d per-cycle violations", violations));
 
         $display("FIFO gate: %0d arrive cycles, %0d with no single edge", write_cycles, write_missed);
         $display("FIFO gate: %0d idle cycles, %0d with an edge", idle_cycles, idle_passed);
