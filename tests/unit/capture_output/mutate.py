@@ -1,4 +1,4 @@
-"""Copies of seq_capture and bin_out with a faulty FIFO clock gate, for the self-test."""
+"""Copies of seq_capture and bin_out with a faulty FIFO clock gate or output handshake, for the self-test."""
 
 import argparse
 import pathlib
@@ -22,12 +22,58 @@ def late(name):
             f"        enable_late <= {WRITE[name]};\n\n" + GATE)
 
 
+# Faults of bin_out's output handshake, each with its pattern and replacement
+TVALID_HOLD = r"        else if \(m_axis_tready\)\n            m_axis_tvalid <= 1'b0;"
+HANDSHAKE = {
+    # TDATA follows the FIFO head while the output is stalled
+    "tdata_stalled": [
+        (r"            m_axis_tdata <= head\[31:0\];\n", ""),
+        (r"    // TLAST is a control output",
+         "    always @(posedge clk)\n"
+         "        if (pop | (m_axis_tvalid & ~m_axis_tready))\n"
+         "            m_axis_tdata <= head[31:0];\n\n"
+         "    // TLAST is a control output"),
+    ],
+    # TVALID falls in the third cycle of a stall
+    "valid_dropped": [
+        (TVALID_HOLD, "        else if (m_axis_tready | stalled_before)\n"
+                      "            m_axis_tvalid <= 1'b0;"),
+        (r"    // output flops\n",
+         "    // output flops\n"
+         "    reg stalled_before;\n\n"
+         "    always @(posedge clk)\n"
+         "        stalled_before <= m_axis_tvalid & ~m_axis_tready;\n\n"),
+    ],
+    # a bin read out of the FIFO while TREADY is high and a new bin arrives
+    # leaves with TVALID low
+    "pop_lost": [
+        (r"        else if \(pop\)\n            m_axis_tvalid <= 1'b1;",
+         "        else if (pop & ~(arrive & m_axis_tready))\n            m_axis_tvalid <= 1'b1;"),
+    ],
+    # the FIFO is read only while the output is empty, a bubble after each beat
+    "bubble": [
+        (r"\(~m_axis_tvalid \| m_axis_tready\);", "~m_axis_tvalid;"),
+    ],
+    # the region is freed when the last bin is read out of the FIFO
+    "release_early": [
+        (r"release_valid <= m_axis_tvalid & m_axis_tready & m_axis_tlast;",
+         "release_valid <= pop & head[49];"),
+    ],
+    # TLAST without reset
+    "tlast_unreset": [
+        (r"        if \(reset\)\n            m_axis_tlast <= 1'b0;\n        else if \(pop\)",
+         "        if (pop)"),
+    ],
+}
+
 MUTANTS = {
     "enable_high": lambda name: [(enable(name), r"\1(1'b1)")],
     "enable_late": lambda name: [(enable(name), r"\1(enable_late)"),
                                  (re.escape(GATE), late(name))],
     "test_en_ignored": lambda name: [(TEST_EN, r"\1(1'b0)")],
 }
+for fault, changes in HANDSHAKE.items():
+    MUTANTS[fault] = lambda name, changes=changes: changes if name == "bin_out.v" else []
 FILES = ["seq_capture.v", "bin_out.v"]
 
 
