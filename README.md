@@ -165,8 +165,8 @@ an estimate. Release 1.2's figures and release 1.3's side by side are in
 The test command is `make test`, which `.ci/run` calls on a clean checkout. It
 runs, in order: the locked-limits check, the model's self-checks and its
 regenerated expected outputs, the unit testbenches (the ring node's SAT read
-bench among them) and the self-tests of their SRAM and FIFO clock gate
-checks, the sign-off of the design, testbench, coverage and mutants on the
+bench among them) and their self-tests on faulty copies of the SRAM and FIFO
+clock gates, the output handshake and the CIC, the sign-off of the design, testbench, coverage and mutants on the
 RTL, synthesis with its equivalence proof, the flow through global placement
 with its constraint checks, detailed placement with the floorplan, slice and
 SLVT checks and their self-tests, early sign-off on the placed DEF, the
