@@ -190,12 +190,66 @@ the CIC's last comb stage (43.2 ps, depth 19). The integrators, the phase
 accumulator, the ports, the SRAM paths, the clock gate enables and the
 crossing bounds keep 70 ps or more.
 
+Against release 1.3's layout, and at sign-off
+---------------------------------------------
+
+Release 1.3's own layout, built at 889 ps, misses 800 ps at sign-off by
+23.8 ps (``make grade-timing GRADE_PERIOD_NS=0.8`` on the release 1.3 build,
+15 of 22,656 endpoints, 142.4 ps in all), on the path that the plan expected:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.023814 ns (at least 0), u_cic_decim/stage_ant[11]$_DFF_P_/QN
+        to u_cic_decim/out_i[14]$_DFF_P_/D; 15 of 22656 endpoints miss, by 0.1424 ns in all
+
+Built at 800 ps, the same RTL meets it. Synthesis reads the period from the
+constraints and trades less slack for area, and the repair after the tree
+works to the new period, so the long paths come out 60 to 90 ps faster than in
+the layout built at 889 ps. Seed 1's flow (the default) was taken on through
+detailed route and the ECO, and the sign-off's slack, clocks, electrical and
+sdc checks passed on it (``signoff run ... --only slack,clocks,electrical,sdc``):
+
+======================== ========= ========= =========
+figure                   SS        TT        FF
+======================== ========= ========= =========
+setup, mode func         +35.2 ps  +117.1 ps +159.5 ps
+hold, both modes         +29.8 ps  +17.4 ps  +11.0 ps
+======================== ========= ========= =========
+
+TREADY's worst end there is ``u_bin_out/reserved[2]`` at +41.2 ps, and the
+port registers' clock arrivals lie within 34.4 ps of their mean, against the
+sign-off's 40 ps (5% of the period). The hold repair took 1,361 cells of
+99.6 um2.
+
+Two changes were tried at placement before these results were in, and neither
+was kept, since no class fails and the RTL stays frozen unless the table gives
+a reason:
+
+============================================ ================== ==================
+change                                       class at placement  before (seeds 1, 2)
+============================================ ================== ==================
+CIC comb stages: the one-hot antenna select  59.5, 72.3 ps      61.1, 47.4 ps
+registered as the sample enters the comb
+and shifted with it
+bin_out: two output entries behind a         TREADY 119.3,      48.1 ps (seed 1)
+registered select, so that TREADY reaches    168.2 ps
+four flops instead of 62
+============================================ ================== ==================
+
+The comb select's gain, 12 ps on average, is within the 23.8 ps spread of the
+seeds at placement, because synthesis turned the freed time back into a
+smaller subtractor. The output stage gains 71 to 120 ps on TREADY at
+placement, but TREADY already keeps 32 ps at global route and 41 ps at
+sign-off without it. A register after the last differentiator (one more cycle
+of latency) gained nothing, since comb stages 0 to 2 have the same select, mux
+and subtract as the last one.
+
 Not checked
 -----------
 
-These figures come from the stages' own estimates. The detailed route, the
-extraction and the sign-off's slack check were not run on these layouts, and
-neither were hold, the FF corner or the shift mode. The count and TNS of a
+The tables come from the stages' own estimates. Only seed 1's layout was
+routed and taken to the sign-off's timing checks, and the changes tried were
+judged at placement on two seeds, not three. The count and TNS of a
 class count each endpoint once, under the class of its worst path, while a
 named class's worst slack comes from its own timing. A path of a named class
 that is never the worst into its endpoint therefore shows in the class's worst
