@@ -204,8 +204,8 @@ Release 1.3's own layout, built at 889 ps, misses 800 ps at sign-off by
 
 Built at 800 ps, the same RTL meets it. Synthesis reads the period from the
 constraints and trades less slack for area, and the repair after the tree
-works to the new period, so the long paths come out 60 to 90 ps faster than in
-the layout built at 889 ps. Seed 1's flow (the default) was taken on through
+works to the new period, so the worst setup slack at SS is 59 ps better than
+on the layout built at 889 ps. Seed 1's flow (the default) was taken on through
 detailed route and the ECO, and the sign-off's slack, clocks, electrical and
 sdc checks passed on it (``signoff run ... --only slack,clocks,electrical,sdc``):
 
