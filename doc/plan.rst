@@ -5,7 +5,8 @@ PRACH receive front end: specification
 PRACH band to DC, decimates it to 1.92, 3.84 or 7.68 Msps, removes the cyclic
 prefix, combines the repetitions of each antenna into its own sequence buffer,
 and transforms each buffer in place to select the PRACH bins. It is one flat
-hard macro on ASAP7, closed at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. A chip
+hard macro on ASAP7, closed in release 1.4 at 1.25 GHz (800 ps) at SS, 0.63 V,
+100 C. Release 1.3 is the same design signed off at 1.125 GHz (889 ps). A chip
 carries four of them, so everything here is for one block serving eight
 receive paths. The ports, the configuration ring and the registers are in the
 interface specification (PRACH receive front end: interface).
@@ -17,7 +18,7 @@ Data flow
 ---------
 
 Samples arrive in any antenna order, at most one per cycle. At 122.88 Msps for
-each of eight antennas they fill 87% of the core cycles. Every stage up to the
+each of eight antennas they fill 79% of the core cycles. Every stage up to the
 buffers is shared by the antennas in time and keeps a state for each antenna.
 
 .. code-block:: text
@@ -183,14 +184,14 @@ samples apart for HB1, HB2 and HB3, and the droop filter by 4 output samples.
 Each stage produces an output right after the input that completes it, so the
 delays add without rounding. The stage columns and the total are in input
 samples at 122.88 Msps, and the total is then given in microseconds, in output
-samples and in core cycles at 1.125 GHz:
+samples and in core cycles at 1.25 GHz:
 
 =====  ===  ===  ===  ===  =====  =====  ====  ==============  ===========
 RATE   CIC  HB1  HB2  HB3  droop  total  us    output samples  core cycles
 =====  ===  ===  ===  ===  =====  =====  ====  ==============  ===========
-0      17   72   144  288  256    777    6.32  12.14           7,114
-1      17   72   144       128    361    2.94  11.28           3,305
-2      17   72             64     153    1.25  9.56            1,401
+0      17   72   144  288  256    777    6.32  12.14           7,904
+1      17   72   144       128    361    2.94  11.28           3,672
+2      17   72             64     153    1.25  9.56            1,556
 =====  ===  ===  ===  ===  =====  =====  ====  ==============  ===========
 
 For example, at RATE 0 the output sample that completes after input sample
@@ -340,23 +341,39 @@ cycles a pass and 18,432 for the six passes of a long transform. With a
 pipeline drain at each pass boundary (about 30 cycles) and 839 bin reads, one
 antenna takes about 19,500 cycles. A short transform takes four passes of 512
 cycles and 139 reads, about 2,300 cycles. Capture takes at most two port
-cycles a sample (a read and a write), which at 7.68 Msps is one cycle in 73 of a
+cycles a sample (a read and a write), which at 7.68 Msps is one cycle in 81 of a
 buffer, so it slows an engine by under 3%.
 
-One engine needs ``8 * 19,500 = 156,000`` cycles (139 us) for the eight
-antennas of a long occasion, after the capture completes. Two engines would
-halve that. The deadline is 180 us (202,500 cycles) from a long sequence's last
-sample at the antenna. Because SKIP includes the filter chain's group delay,
-the capture's last output sample has the sequence's last sample at its centre,
-and it is complete only once the input has run on by that delay. At RATE 0,
-the longest, that is about 7,100 cycles (see Halfband and droop filters). One
-engine therefore leaves about ``202,500 - 156,000 - 7,100 = 39,400`` cycles,
-19% of the deadline, and the block uses one (``NUM_ENGINES = 1``), because one
-engine comes nearest the planned 50,000 placed cells (see the run record on
-the engine count). The testbench's workload run measures the same interval,
-from the cycle in which the sample one group delay before the end of the
-capture window is at the pins to the acceptance of the eighth antenna's last
-bin.
+One engine needs ``8 * 19,500 = 156,000`` cycles (125 us at 1.25 GHz) for
+the eight antennas of a long occasion, after the capture completes. Two engines
+would halve that. The deadline is 180 us from a long sequence's last sample at
+the antenna, which is 225,000 cycles at 1.25 GHz. Because SKIP includes the
+filter chain's group delay, the capture's last output sample has the
+sequence's last sample at its centre, and it is complete only once the input
+has run on by that delay. At RATE 0, the longest, that is about 7,900 cycles
+(see Halfband and droop filters). One engine therefore leaves about
+``225,000 - 156,000 - 7,900 = 61,100`` cycles, 27% of the deadline. The block
+uses one (``NUM_ENGINES = 1``), the count that came nearest the planned size
+(see the run record on the engine count).
+
+The testbench counts in cycles and keeps the 202,500 cycles that were 180 us
+at 1.125 GHz. At 1.25 GHz that is 162 us, stricter than the deadline, and one
+engine still leaves about ``202,500 - 156,000 - 7,900 = 38,600`` cycles, 19%
+of the testbench's count. Its workload run measures the same interval, from
+the cycle in which the sample one group delay before the end of the capture
+window is at the pins to the acceptance of the eighth antenna's last bin. On
+release 1.3's RTL, which release 1.4 keeps, it reads 161,762 cycles, 129.4 us
+at 1.25 GHz. The testbench's stream idles one cycle in eight, which at
+1.25 GHz is 1.094 G samples a second, 11% more than eight paths at
+122.88 Msps, and its strobe comes every 1,125,000 cycles (900 us at 1.25 GHz).
+Both are stricter than the air interface.
+
+The plan's size was about 50,000 placed cells with one engine, several
+thousand of them hold cells. Release 1.3 measures 44,166 placed cells
+(``NUM_ENGINES = 1``, sign-off's placement check), because the hold repair no
+longer adds the cells that the estimate assumed (1,319 hold cells against
+release 1.2's 9,267), and the layout built at 800 ps has 44,629 with 1,361
+hold cells (``make layout-report``). Nothing is added to reach a size.
 
 ``bin_out`` grants one engine at a time for a whole antenna (one packet), in
 turn between engines with bins ready. It issues a bin read only when its output
@@ -467,7 +484,7 @@ ring of 32 samples (16 words) is 512 words, exactly the two macros.
 Clocks, resets and test
 -----------------------
 
-``core_clk`` (889 ps) clocks everything but the ring node, which runs on
+``core_clk`` (800 ps) clocks everything but the ring node, which runs on
 ``ring_clk`` (10 ns). The two are asynchronous, and the only paths between them
 are the two handshakes of the configuration (see the interface specification,
 section Commit handshake). Each handshake's request and acknowledge pass
@@ -501,9 +518,9 @@ clocked through a gate of its own (``u_seqbuf_<n>/u_clock_gate``,
 ``u_dline_<n>/u_clock_gate``). Its enable is the registered chip enable, the
 same flop that drives the macro's ``ce_in`` (``pair_ctrl_q_<p>`` in the engine,
 ``dline_ctrl_q_<n>`` in the filter array), and ``scan_en`` holds it open in
-shift. On the workload the gates took the block's power at TT from 77.9 to
-49.3 mW, and the ten macros' own power by their Liberty from 32.4 to 5.1 mW
-(see the run record SRAM clock gates and hold margin).
+shift. On the workload at 1.125 GHz the gates took the block's power at TT
+from 77.9 to 49.3 mW, and the ten macros' own power by their Liberty from 32.4
+to 5.1 mW (see the run record SRAM clock gates and hold margin).
 
 The same power record showed ``seq_capture`` and ``bin_out`` clocked on every
 cycle, about 2.1 mW at TT, while their FIFOs, 384 and 416 of their flops, take
@@ -523,24 +540,40 @@ register, at which it still samples the old ``ce_in``, and miss the edge of
 the access. A lone capture write would be lost, and every engine burst would
 start with an idle edge and lose its last access.
 
+Power follows the clock. Release 1.3 drew 42.25 pJ a cycle on the workload at
+TT, which comes to 52.8 mW at 1.25 GHz, and the grade's goal is 55.5 mW at TT,
+5% above that for the timing repair. The measured figure is in the release
+record.
+
 Timing budgets
 --------------
 
 Every path is register to register within one cycle at SS with 5% OCV, 25 ps
-of setup uncertainty and scan flops in place. The binding ones:
+of setup uncertainty and scan flops in place. The DDC and the framer keep
+their timing at 1.25 GHz, so the port budgets outside the block stay those of
+release 1.3, and the block's own share of every core port path is what the
+800 ps period leaves after the outside budget and the 25 ps uncertainty. Each
+share is therefore 89 ps smaller than at 889 ps. The test ports take 40% of
+the period outside the block (320 ps), and the crossing and reset bounds one
+period (800 ps). The binding paths:
 
 =========================  ============================================================
 path                       budget
 =========================  ============================================================
-sample bus and strobe      356 ps of input delay. The data flops stand at the west
-                           pins, the valid, antenna and strobe flops 62 to 84 um
+sample bus and strobe      356 ps of input delay, which leaves ``800 - 356 - 25 =
+                           419`` ps from the mean clock arrival to the first flop,
+                           less its setup and the derate. The data flops stand at the
+                           west pins, the valid, antenna and strobe flops 62 to 84 um
                            inside, with only the reset gate ahead of valid and strobe
-bins and TREADY            444 ps each way, buffers at the east pins and the flops
-                           48 to 79 um inside. TREADY drives only the FIFO read side
-                           and the output flops' enable
-buffer read                218 ps plus 10% derate (240 ps), a 2:1 mux in the channel,
-                           into the pair's capture register; the engine's core selects
-                           between pairs in the next cycle
+bins                       444 ps of output delay, which leaves ``800 - 444 - 25 =
+                           331`` ps for clock to Q, buffer and wire. Buffers stand at
+                           the east pins and the flops 48 to 79 um inside
+TREADY                     444 ps of input delay, so 331 ps from the pin to its flops.
+                           TREADY drives only the FIFO read side and the output
+                           flops' enable
+buffer read                218 ps plus 10% derate (240 ps) and a 2:1 mux in the
+                           channel, into the pair's capture register within 775 ps;
+                           the engine's core selects between pairs in the next cycle
 buffer write               pair registers at the pins, 50 ps setup plus derate
 delay-line read            captured at the macro pins, pre-add in the next cycle
 multipliers                three stages: partial products, compression, final add
@@ -557,16 +590,19 @@ The chip enable reaches each SRAM gate from the same flop and inverter that
 drive the macro's ``ce_in``. The gate stands beside the macro, and its clock
 leaves the tree a stage before the flops' clocks do, so the enable has most of
 a cycle for setup and about 100 ps for hold at FF. ``make check-clock`` gives
-the ten gates' checks on its own extraction. On the release 1.1 database they
-are 485.2 to 558.1 ps of setup at SS and 89.3 to 122.3 ps of hold at FF. On
-the layout built from commit ``b283d97`` sign-off read 510.7 to 587.2 ps and
-84.5 to 112.5 ps in mode ``func``, within 4 ps of the flow, and the same hold
-in mode ``shift``.
+the ten gates' checks on its own extraction. On the release 1.1 database, at
+889 ps, they are 485.2 to 558.1 ps of setup at SS and 89.3 to 122.3 ps of hold
+at FF. On the layout built from commit ``b283d97`` sign-off read 510.7 to
+587.2 ps and 84.5 to 112.5 ps in mode ``func``, within 4 ps of the flow, and
+the same hold in mode ``shift``.
 
-Beyond the specification's limits we keep margins of our own at sign-off: hold
-at least +10 ps at SS and FF in both modes, and setup at SS at least +25 ps. A
-top that times the block flat reads hold inside it 4 to 6 ps worse than the
-block alone, and the hold margin covers that. The routed stages are timed on
+The 1.25 GHz grade is signed off at the specification's uncertainty and
+derates, with setup and hold slack of at least 0 at SS, TT and FF. Our own
+setup margin of +25 ps at SS belongs to the 1.125 GHz part, and a slack run
+of the same layout at 889 ps (``make grade-timing``) shows it. The release
+record gives its figure. For both we keep our own hold margin of +10 ps at SS
+and FF in both modes, because a top that times the block flat reads hold
+inside it 4 to 6 ps worse than the block alone. The routed stages are timed on
 parasitics extracted as the sign-off extracts them, in OpenROAD with the kit's
 via resistances, and there our timer reads every hold end of the release 1.2
 layout at FF within 0.2 ps of the sign-off, and SRAM inputs within 0.7 ps.
