@@ -11,7 +11,7 @@ Ports
 =====  ===================  ====  =====  ========================================================
 edge   port                 dir   width  function
 =====  ===================  ====  =====  ========================================================
-west   ``core_clk``         in    1      core clock, 1.125 GHz
+west   ``core_clk``         in    1      core clock, 1.25 GHz (the 1.125 GHz part is release 1.3)
 west   ``core_rst_n``       in    1      core reset, active low, synchronized inside
 west   ``s_axis_tdata``     in    32     sample, I in [15:0], Q in [31:16], two's complement
 west   ``s_axis_tuser``     in    3      antenna of the sample
