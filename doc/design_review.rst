@@ -593,3 +593,106 @@ run that covers it.
        hold cells' count and area, with a line in the layout report. The
        views carry the final chain file and views-check reads it back.
      - sign-off goals, ``make layout-report``, ``make views-check``
+
+Release 1.3 and the release 1.4 plan
+------------------------------------
+
+Release 1.3 as built, and the plan for release 1.4 (the 1.25 GHz grade of the
+same RTL, with the core period set in one place), were read for cases that
+would break the block, its sign-off or its hand-off. Each finding below
+changed the plan before the work, and the last column names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R48
+     - The specification still sizes the block at about 50,000 placed cells,
+       while release 1.3 measures 44,166 with one engine, since the hold
+       repair no longer adds the cells that the estimate counted. A reader
+       takes the block as short of its size, or pads it.
+     - minor
+     - The size paragraph gives the count measured with ``NUM_ENGINES`` at 1
+       and why it is under the estimate. Nothing is added to reach a size.
+     - sign-off's placement count, ``make layout-report``
+   * - R49
+     - The pins come from a table generated from release 1.2's DEF. On a new
+       outline the table would put pins off their edges or outside the die.
+     - minor
+     - Kept for this outline, which release 1.4 does not change. A new
+       outline needs the pins placed by query again and a new table.
+     - ``make check-floorplan``, pin sides
+   * - R50
+     - The ring tree reaches its flops within 86 ps at SS and the core tree
+       within about 280 ps, so the 63 ring to core data ends that mode
+       ``shift`` times take four or five hold cells each, about 300 of the
+       hold cells.
+     - minor
+     - Delaying the ring tree at the tree stage is allowed within the
+       specification's insertion and skew limits. With 1,361 hold cells
+       against the target of 2,000 at 800 ps it is not needed and was not
+       done.
+     - ``make hold-report``, hold cells by class
+   * - R51
+     - The grade asks for setup slack of at least 0 at 800 ps, while our own
+       margin is +25 ps at SS. A layout with 10 ps would pass the
+       specification, fail the margin, and leave the grade without a rule of
+       its own.
+     - serious
+     - The grade is signed off at the specification's uncertainty with slack
+       of at least 0. The +25 ps margin belongs to the 1.125 GHz part and is
+       shown by a slack run of the same layout at 889 ps.
+     - sign-off slack at 800 ps, ``make grade-timing`` at 889 ps
+   * - R52
+     - Release 1.3's worst path is the CIC's last comb stage
+       (``stage_ant[11]`` to ``out_i[14]``), not the integrator loop. A fix
+       aimed at the loop would leave the grade's worst path as it was.
+     - minor
+     - The path table names the last comb stage and the integrator loops as
+       separate classes, each timed on its own.
+     - the path table at 800 ps on three seeds (run record Setup paths of
+       release 1.3's RTL at 800 ps, by class)
+   * - R53
+     - Release 1.3's timing view put ``m_axis_tready`` about 32 ps short at
+       800 ps, which would call for a change at the AXI ports.
+     - serious
+     - TREADY is a class of its own in the path table. A two-entry output
+       stage in ``bin_out`` that leaves TREADY on four flops was tried at
+       placement and not adopted. Correction: on the layout built at 800 ps
+       the path table reads +32.3 to +54.7 ps at global route and sign-off
+       +41.2 ps, so no change at the AXI ports was needed.
+     - the path table, sign-off's input slack of ``m_axis_tready``, the
+       setup arc of the rebuilt timing view
+   * - R54
+     - A DRC coverage goal of 90% cannot be reached by draws of windows.
+       Each draw takes 140 of the 696 windows at random, so 90% would take
+       about eleven draws, and three covered 238 windows on release 1.3.
+     - minor
+     - No coverage goal. The default draw and two further seeds run, the
+       distinct windows are counted, and the README gives the share left
+       unchecked.
+     - the DRC draws and ``make drc-windows``
+   * - R55
+     - The fallback could not close while the period goal was pending. A
+       grade that missed 800 ps would have no rule for when to stop.
+     - minor
+     - After three attempts the SDC would take the shortest period that signs
+       off. Not needed, since 800 ps signed off.
+     - README, Status, and the sign-off's pending list
+   * - R56
+     - The locked testbench sends the antennas in turn, so forwarding between
+       consecutive samples of one antenna in the CIC is never exercised. A
+       forwarding change that broke it would pass, and its mutants would
+       survive unseen.
+     - serious
+     - A forwarding change would have to list its survivors. None was made.
+       The CIC unit bench now drives one antenna on consecutive cycles and
+       the other orders the stream allows, and its self-test must fail on an
+       integrator written a cycle late without a forward.
+     - the unit bench ``front_end`` and its self-test
