@@ -9,22 +9,34 @@ register does is in the interface specification (PRACH receive front end:
 interface), and the reasons behind the floorplan and the budgets are in the
 specification (PRACH receive front end: specification).
 
+Release 1.4 is the 1.25 GHz grade of release 1.3. ``core_clk`` runs at
+800 ps instead of 889 ps, from the same RTL. A top gets the same outline,
+pins, function and register map, so nothing changes at the block's edge, and
+the port budgets outside the block stay as they were. Inside, at 800 ps, the
+block keeps 419 ps of each sample bus and strobe path and 331 ps of each bin
+and TREADY path (see Clocks and port budgets). The 1.125 GHz part remains
+release 1.3 (commit ``92cd0d1``).
+
 Views
 -----
 
-The views of release 1.3 are written into ``build/views`` by ``make views``,
-which ``make signoff`` also runs as one of its steps, from the flow's final
-database (``build/flow/eco``). Every figure in these notes comes from the
-release 1.3 views and their checks unless it names another release or run.
-The views only read the database and its DEF, the register map of the slice
-stage, the list of the spares stage and the chain file of the chain order
-stage, so ``make eco`` must have run first. ``make views-check`` reads every
-view back in sessions of its own and fails when one does not load, when the
-FF view is not faster than the SS one, when the slack of a port path timed
-from the netlist, SPEF and SDC strays from the sign-off's by more than 1 ps
-(see Hand-off SDC), when the chain file does not match the netlist (see Scan
-chains), or when a register of the slice map or a spare cell of the spare map
-is not where the map puts it.
+The views are written into ``build/views`` by ``make views``, which ``make
+signoff`` also runs as one of its steps, from the flow's final database
+(``build/flow/eco``). The views only read the database and its DEF, the
+register map of the slice stage, the list of the spares stage and the chain
+file of the chain order stage, so ``make eco`` must have run first. ``make
+views-check`` reads every view back in sessions of its own and fails when one
+does not load, when the FF view is not faster than the SS one, when the slack
+of a port path timed from the netlist, SPEF and SDC strays from the sign-off's
+by more than 1 ps (see Hand-off SDC), when the chain file does not match the
+netlist (see Scan chains), or when a register of the slice map or a spare cell
+of the spare map is not where the map puts it.
+
+The figures of the clocks, the port budgets, the hand-off SDC and the timing
+views come from the views of the layout built at 800 ps with the flow's
+default placement seed and from their checks (``make views-check`` and ``make
+check-clock``). Every other figure in these notes comes from the release 1.3
+views and their checks unless it names another release or run.
 
 =======================  ==============================================================
 file                     content
@@ -119,44 +131,53 @@ The two clocks are asynchronous. The only paths between them are the two
 handshakes of the configuration, which cross through synchronizers inside the
 block (see the specification, section Clocks, resets and test).
 
-============  ========  =====================  ==============================
-clock         period    uncertainty            insertion at SS
-============  ========  =====================  ==============================
-``core_clk``  889 ps    25 ps setup, 10 hold   239 to 271 ps at the flops,
-                                               253 to 280 ps at the SRAMs
-``ring_clk``  10 ns     300 ps setup, 10 hold  72 to 86 ps
-============  ========  =====================  ==============================
+============  ========  =====================  =================  =================
+clock         period    uncertainty            insertion at SS    insertion at FF
+============  ========  =====================  =================  =================
+``core_clk``  800 ps    25 ps setup, 10 hold   250 to 300 ps at   152 to 197 ps at
+                                               the flops, 266 to  the flops, 158 to
+                                               303 ps at the      191 ps at the
+                                               SRAMs              SRAMs
+``ring_clk``  10 ns     300 ps setup, 10 hold  168 to 180 ps      107 to 116 ps
+============  ========  =====================  =================  =================
 
 The insertions are late arrivals with the 5% derate, from ``make check-clock``
-on the release 1.3 database. At FF the core tree reaches the flops between 143
-and 163 ps, and the ring tree between 42 and 52 ps. The port budgets below
-count from the mean clock arrival at the block's registers (234 ps behind the
-``core_clk`` pin at SS in the release 1.3 views), so they hold only if the
-DDC's and the framer's registers are clocked at that same moment. The top's
-tree must therefore balance those registers against the block's registers, not
-against its pin, and feed the pin earlier by the block's own insertion. The
-timing views carry that insertion on each clock pin.
+on the database of the layout built at 800 ps. The core tree's skew is 52.8 ps
+at SS and 44.6 ps at FF, and the ring tree's 12.3 and 8.9 ps. The ring tree is
+longer than release 1.3's (72 to 86 ps at SS). The placer put the ring node in
+the south strip again, and its tree has six levels and reaches 259 um from the
+north pin (``make layout-report``). The port budgets below count from the mean
+clock arrival at the block's registers (241.7 ps behind the ``core_clk`` pin
+at SS in these views), so they hold only if the DDC's and the framer's
+registers are clocked at that same moment. The top's tree must therefore
+balance those registers against the block's registers, not against its pin,
+and feed the pin earlier by the block's own insertion. The timing views carry
+that insertion on each clock pin.
 
-===================================  ======  ======  ============
-ports                                input   output  clock
-===================================  ======  ======  ============
-``s_axis_*``, ``sf_strobe``          356 ps          ``core_clk``
-``m_axis_*`` outputs                         444 ps  ``core_clk``
-``m_axis_tready``                    444 ps          ``core_clk``
-``ring_in_*``, ``ring_out_*``        4.5 ns  4.5 ns  ``ring_clk``
-``scan_in[6:0]``, ``scan_out[6:0]``  356 ps  356 ps  ``core_clk``
-``scan_in[7]``, ``scan_out[7]``      4.0 ns  4.0 ns  ``ring_clk``
-===================================  ======  ======  ============
+===================================  ======  ======  ============  ================
+ports                                input   output  clock         inside at 800 ps
+===================================  ======  ======  ============  ================
+``s_axis_*``, ``sf_strobe``          356 ps          ``core_clk``  419 ps
+``m_axis_*`` outputs                         444 ps  ``core_clk``  331 ps
+``m_axis_tready``                    444 ps          ``core_clk``  331 ps
+``ring_in_*``, ``ring_out_*``        4.5 ns  4.5 ns  ``ring_clk``  5.2 ns
+``scan_in[6:0]``, ``scan_out[6:0]``  320 ps  320 ps  ``core_clk``  455 ps
+``scan_in[7]``, ``scan_out[7]``      4.0 ns  4.0 ns  ``ring_clk``  5.7 ns
+===================================  ======  ======  ============  ================
 
-The figures are the maximum delays outside the block, and every minimum is 0.
-Sign-off drives every input from a ``BUFx4_ASAP7_75t_L`` and loads every
-output with 5 fF, or 10 fF on ``m_axis_tdata``, ``m_axis_tuser``,
-``m_axis_tvalid`` and ``m_axis_tlast``. The driving cells are left out of the
-constraints that the timing views are written from, because a timing model
-writer may count a port's driver into its arcs, the clock port's too. The
-hand-off SDC keeps them. ``core_rst_n`` and ``ring_rst_n`` are asynchronous
-and reach only their synchronizers, where they get one core period and no
-hold check.
+The input and output figures are the maximum delays outside the block, and
+every minimum is 0. The last column is what the period leaves inside the block
+after the outside delay and the setup uncertainty, counted from the mean clock
+arrival. For ``sf_strobe`` that is ``800 - 356 - 25 = 419`` ps to the first
+flop, less its setup and the derate, and for a bin output it is the clock to
+Q, the buffer and the wire. Sign-off drives every input from a
+``BUFx4_ASAP7_75t_L`` and loads every output with 5 fF, or 10 fF on
+``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid`` and ``m_axis_tlast``.
+The driving cells are left out of the constraints that the timing views are
+written from, because a timing model writer may count a port's driver into its
+arcs, the clock port's too. The hand-off SDC keeps them. ``core_rst_n`` and
+``ring_rst_n`` are asynchronous and reach only their synchronizers, where they
+get one core period and no hold check.
 
 Hand-off SDC
 ------------
@@ -176,10 +197,10 @@ and the SDC does the same:
 ==========  ======  ============  =============  ============
 clock       corner  mean arrival  early arrival  late arrival
 ==========  ======  ============  =============  ============
-core_clk    SS      234.4 ps      215.3 ps       253.5 ps
-ring_clk    SS      73.4 ps       68.4 ps        83.9 ps
-core_clk    FF      141.1 ps      130.1 ps       152.1 ps
-ring_clk    FF      44.2 ps       41.4 ps        49.9 ps
+core_clk    SS      241.7 ps      222.6 ps       260.7 ps
+ring_clk    SS      164.3 ps      151.3 ps       177.3 ps
+core_clk    FF      149.4 ps      138.2 ps       160.5 ps
+ring_clk    FF      106.3 ps      98.4 ps        114.2 ps
 ==========  ======  ============  =============  ============
 
 The early and late arrivals are those of the register nearest the mean,
@@ -188,11 +209,11 @@ SS as
 
 .. code-block:: text
 
-    set_input_delay 215.2784 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
-    set_input_delay 609.5170 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
+    set_input_delay 222.6376 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {sf_strobe}]
+    set_input_delay 616.6675 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {sf_strobe}]
 
-and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 253.5 =
-190.5 ps, with a minimum of -215.3 ps. A top that clocks the DDC's and the
+and ``m_axis_tdata[0]`` its 444 ps as an output delay of 444 - 260.7 =
+183.3 ps, with a minimum of -222.6 ps. A top that clocks the DDC's and the
 framer's registers at the block's mean arrival, as Clocks and port budgets
 asks, meets the same budgets as sign-off. The SDC of one corner must not be
 used at the other, because the FF core tree is about 90 ps faster. The timing
@@ -204,21 +225,23 @@ views come from (the configuration is ``VIEWS_SIGNOFF_CONFIG``, by default
 endpoint. It then times the netlist, SPEF and SDC at each corner and compares
 every endpoint whose worst path starts or ends at a port, in either table,
 on the sign-off's path to it. The check fails on a difference of more than
-1 ps, on negative slack, and on a path that one side lacks. On release 1.3
-the largest difference over the 475 port paths at SS and the 463 at FF is
-0.001 ps, which is the rounding of the sign-off's table (slack in ns to six
-places), and the tolerance is that plus a step of 1 ps. Read with the
-router's own extraction instead, the same netlist and SDC strayed by up to
-15.1 ps at SS and 10.8 ps at FF on the release 1.1 layout, and the check
-failed on 286 port paths at SS (run record Hand-off SPEF and scan chains).
+1 ps, on negative slack, and on a path that one side lacks. On the views of
+the layout built at 800 ps the largest difference over the 428 port paths at
+SS and the 413 at FF is 0.001 ps, as on release 1.3, which is the rounding of
+the sign-off's table (slack in ns to six places), and the tolerance is that
+plus a step of 1 ps. Read with the router's own extraction instead, the
+same netlist and SDC strayed by up to 15.1 ps at SS and 10.8 ps at FF on the
+release 1.1 layout, and the check failed on 286 port paths at SS (run record
+Hand-off SPEF and scan chains).
 Its self-test runs that case, and a copy of the SS file with the maximum
 input delay of ``sf_strobe`` shifted by 2 ps, and the check must fail on
 both.
 
-The least hold slack on a port path is 25.9 ps at SS, from ``scan_in[2]``
-into the first flop of its chain, and 10.8 ps at FF, from ``ring_in_data[7]``
-into its shadow register in the ring node, in the views and in sign-off
-alike.
+The least setup slack on a port path is 41.2 ps at SS, from
+``m_axis_tready`` into ``u_bin_out``'s ``reserved[2]``. The least hold slack
+on a port path is 31.1 ps at SS, from ``scan_in[3]`` into the first flop of
+its chain, and 13.1 ps at FF, from ``s_axis_tuser[1]`` into its pin register
+in ``sample_in``, in the views and in sign-off alike.
 
 Timing views
 ------------
@@ -245,27 +268,29 @@ with propagated clocks, at zero input slew and 5 fF:
 ===============  ====================  ============  =======  =======
 arc              pin                   clock         SS (ps)  FF (ps)
 ===============  ====================  ============  =======  =======
-clock to output  ``m_axis_tvalid``     ``core_clk``  390.3    225.3
-clock to output  ``m_axis_tdata[0]``   ``core_clk``  403.2    230.9
-clock to output  ``m_axis_tuser[16]``  ``core_clk``  401.4    231.7
-clock to output  ``ring_out_frame``    ``ring_clk``  169.5    92.4
-clock to output  ``scan_out[0]``       ``core_clk``  442.7    257.1
-setup            ``s_axis_tvalid``     ``core_clk``  -45.5    -48.5
-hold             ``s_axis_tvalid``     ``core_clk``  134.1    95.8
-setup            ``s_axis_tdata[0]``   ``core_clk``  -53.5    -51.2
-hold             ``s_axis_tdata[0]``   ``core_clk``  132.9    92.7
-setup            ``sf_strobe``         ``core_clk``  -29.4    -40.2
-hold             ``sf_strobe``         ``core_clk``  117.0    85.9
-setup            ``m_axis_tready``     ``core_clk``  109.8    58.4
-hold             ``m_axis_tready``     ``core_clk``  132.9    92.5
-setup            ``ring_in_frame``     ``ring_clk``  279.5    147.7
-hold             ``ring_in_frame``     ``ring_clk``  14.3     14.6
+clock to output  ``m_axis_tvalid``     ``core_clk``  366.6    216.2
+clock to output  ``m_axis_tdata[0]``   ``core_clk``  394.9    231.1
+clock to output  ``m_axis_tuser[16]``  ``core_clk``  412.2    256.5
+clock to output  ``ring_out_frame``    ``ring_clk``  287.5    167.0
+clock to output  ``scan_out[0]``       ``core_clk``  462.4    268.1
+setup            ``s_axis_tvalid``     ``core_clk``  -76.9    -61.7
+hold             ``s_axis_tvalid``     ``core_clk``  154.5    106.3
+setup            ``s_axis_tdata[0]``   ``core_clk``  -79.0    -67.2
+hold             ``s_axis_tdata[0]``   ``core_clk``  156.2    111.3
+setup            ``sf_strobe``         ``core_clk``  -93.7    -60.9
+hold             ``sf_strobe``         ``core_clk``  169.6    103.6
+setup            ``m_axis_tready``     ``core_clk``  30.3     11.9
+hold             ``m_axis_tready``     ``core_clk``  150.0    104.7
+setup            ``ring_in_frame``     ``ring_clk``  319.3    166.6
+hold             ``ring_in_frame``     ``ring_clk``  -3.0     12.8
 ===============  ====================  ============  =======  =======
 
-Every one of the 68 outputs is faster at FF, by a factor of 0.54 to 0.61. The
+Every one of the 68 outputs is faster at FF, by a factor of 0.57 to 0.64. The
 block's clock tree is inside these numbers, which is why the setup times at the
 sample inputs are negative and their hold times large. The views hold 68
-clock to output, 57 setup and 55 hold arcs at each corner.
+clock to output, 57 setup and 55 hold arcs at each corner. TREADY's setup arc
+at SS is 30.3 ps, within the grade's target of at most 77.5 ps (109.8 ps in
+the release 1.3 views).
 
 A few things are worth knowing before the views are used at the top:
 
@@ -285,7 +310,7 @@ A few things are worth knowing before the views are used at the top:
   one-period exception to the synchronizer cannot be carried into the model,
   so the setup arc is the plain one to their clock, which is tighter than
   sign-off.
-- The Liberty area (36,072 um2) is not the outline's area. The outline is
+- The Liberty area (36,037 um2) is not the outline's area. The outline is
   in the LEF.
 
 Scan chains
@@ -626,9 +651,12 @@ figures. On the testbench's workload run at TT, the sign-off of release 1.2
 put the block at 47.9 mW, so four blocks draw about 0.19 W. Its static drop
 there was 2.68 mV (0.38%) on ``VDD`` and 2.19 mV (0.31%) on ``VSS``, at the
 first delay-line SRAM, with a source on every M9 strap. These notes carry no
-power or IR figure of release 1.3, a new layout, so both stand for release 1.2
-alone. The drop of the top's grid at the block's straps comes on top of the
-block's own, and the chip's budget must allow for both. The SRAM models carry
+power or IR figure of release 1.3 or 1.4, so both stand for release 1.2
+alone. Power follows the clock: release 1.3's 42.25 pJ a cycle on the same
+run comes to 52.8 mW a block at 1.25 GHz, about 0.21 W for four, and the
+release record holds the figure measured on release 1.4. The drop of the
+top's grid at the block's straps comes on top of the block's own, and the
+chip's budget must allow for both. The SRAM models carry
 no power of their own, so every power figure here is an estimate.
 
 Bring-up
@@ -714,14 +742,30 @@ change their settings at the same strobe, the controller writes the four
 1 ms), then checks that ``STATUS`` bit 0 of each has fallen before the next
 strobe.
 
+Changes from release 1.3
+------------------------
+
+Only the core period changed, from 889 to 800 ps. The DDC and the framer keep
+their timing, so the outside budgets of the sample bus, the bins and TREADY
+are the same, and the block's own share of each is 89 ps smaller. The core
+test ports follow the period at 40% of it (320 ps, from 356 ps), and the
+crossing and reset bounds at one period (800 ps). The pins, the outline, the
+supply straps, the register map and the function are those of release 1.3. The
+views are new, because the layout was built again at 800 ps, so the clock
+insertion, the arcs and the hand-off SDC of release 1.3 must not be mixed with
+those of release 1.4.
+
 What was not checked
 --------------------
 
-The views of release 1.3 were read back, and the numbers above come from
-those reads and from the flow's own reports on the same database, unless
-they name another release. The abstract has not been placed in a top and
-routed to, the supply alignment above has not been tried with a top grid,
-and the views were not compared with flat timing of the block inside a top.
+The views of release 1.3 and those of the layout built at 800 ps were read
+back, and the numbers above come from those reads and from the flow's own
+reports on the same databases, as each passage says. On the layout built at
+800 ps only the sign-off's slack, clocks, electrical and SDC checks ran, and
+the release run is still to come. The abstract has not been placed in a top
+and routed to, the supply alignment above has not been tried with a top
+grid, and the views were not compared with flat timing of the block inside a
+top.
 No top's placer has read the slice map, and no tester has read the chain
 file. Patterns are shifted through the chains in simulation by ``make
 scan-shift``, which reads the chain order stage's file, not the views'. The
