@@ -596,23 +596,24 @@ at FF. On the layout built from commit ``b283d97`` sign-off read 510.7 to
 587.2 ps and 84.5 to 112.5 ps in mode ``func``, within 4 ps of the flow, and
 the same hold in mode ``shift``.
 
-The 1.25 GHz grade is signed off at the specification's uncertainty and
-derates, with setup and hold slack of at least 0 at SS, TT and FF. Our own
-setup margin of +25 ps at SS belongs to the 1.125 GHz part, and a slack run
-of the same layout at 889 ps (``make grade-timing``) shows it. The release
-record gives its figure. For both we keep our own hold margin of +10 ps at SS
-and FF in both modes, because a top that times the block flat reads hold
-inside it 4 to 6 ps worse than the block alone. The routed stages are timed on
-parasitics extracted as the sign-off extracts them, in OpenROAD with the kit's
-via resistances, and there our timer reads every hold end of the release 1.2
-layout at FF within 0.2 ps of the sign-off, and SRAM inputs within 0.7 ps.
-The router's own extraction, which the flow used up to release 1.2, read them
-up to 3.6 and 6.4 ps better, so the margin then had to be 14 ps. The ECO
-rounds therefore mend every end below 11 ps, and the global route repair aims
-at the same 11 ps on its own estimates, with the macros' clock pins timed with
-15 ps of hold uncertainty instead of the constraints' 10 ps, because the
-estimates read SRAM inputs up to 14 ps better than the final extraction (run
-record Hold repair at its cause).
+The specification's limit allows core periods up to 889 ps, so the 800 ps of
+the grade is a goal of our own sign-off configuration. The grade is signed off
+at the specification's uncertainty and derates, with setup and hold slack of at
+least 0 at SS, TT and FF. Our own setup margin of +25 ps at SS belongs to the
+1.125 GHz part, and a slack run of the same layout at 889 ps
+(``make grade-timing``) shows it. The release record gives its figure. For both
+we keep our own hold margin of +10 ps at SS and FF in both modes, because a top
+that times the block flat reads hold inside it 4 to 6 ps worse than the block
+alone. The routed stages are timed on parasitics extracted as the sign-off
+extracts them, in OpenROAD with the kit's via resistances, and there our timer
+reads every hold end of the release 1.2 layout at FF within 0.2 ps of the
+sign-off, and SRAM inputs within 0.7 ps. The router's own extraction, which the
+flow used up to release 1.2, read them up to 3.6 and 6.4 ps better, so the
+margin then had to be 14 ps. The ECO rounds therefore mend every end below
+11 ps, and the global route repair aims at the same 11 ps on its own estimates,
+with the macros' clock pins timed with 15 ps of hold uncertainty instead of the
+constraints' 10 ps, because the estimates read SRAM inputs up to 14 ps better
+than the final extraction (run record Hold repair at its cause).
 
 Hold repair uses BUFx2, BUFx4 and the kit's delay cells HB1xp67 to HB4xp67,
 which every other step leaves alone. At FF HB4xp67 delays 44 ps in the area
