@@ -676,8 +676,8 @@ low (see the interface specification, section Resets). In functional mode
    ``ring_out_frame`` low until then, so one low cycle at the start of the
    ring lets every block join.
 4. Read ``ID`` (0xA7) from each block to see that the ring is whole.
-   ``REVISION`` reads 0x01 on a block of release 1.2 or 1.3 and 0 on earlier
-   ones.
+   ``REVISION`` reads 0x01 on a block of release 1.2, 1.3 or 1.4 and 0 on
+   earlier ones.
 5. Write ``PERIOD``, ``FORMAT``, ``SKIP_LO``, ``SKIP_HI`` and ``FREQ_0`` to
    ``FREQ_3``, then write ``COMMIT``.
 6. The block loads the new settings at the first strobe that finds the commit
@@ -753,7 +753,8 @@ crossing and reset bounds at one period (800 ps). The pins, the outline, the
 supply straps, the register map and the function are those of release 1.3. The
 views are new, because the layout was built again at 800 ps, so the clock
 insertion, the arcs and the hand-off SDC of release 1.3 must not be mixed with
-those of release 1.4.
+those of release 1.4. ``REVISION`` reads 0x01 on both grades, so software
+cannot tell them apart over the ring.
 
 What was not checked
 --------------------
