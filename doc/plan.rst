@@ -550,12 +550,13 @@ Timing budgets
 
 Every path is register to register within one cycle at SS with 5% OCV, 25 ps
 of setup uncertainty and scan flops in place. The DDC and the framer keep
-their timing at 1.25 GHz, so the port budgets outside the block stay those of
-release 1.3, and the block's own share of every core port path is what the
-800 ps period leaves after the outside budget and the 25 ps uncertainty. Each
-share is therefore 89 ps smaller than at 889 ps. The test ports take 40% of
-the period outside the block (320 ps), and the crossing and reset bounds one
-period (800 ps). The binding paths:
+their timing at 1.25 GHz, so the budgets outside the block for the sample bus,
+the bins and TREADY stay those of release 1.3. The block's own share of each
+of these paths is what the 800 ps period leaves after the outside budget and
+the 25 ps uncertainty, and it is therefore 89 ps smaller than at 889 ps. The
+test ports follow the period, with 40% of it outside the block (320 ps), and
+so do the crossing and reset bounds, with one period (800 ps). The binding
+paths:
 
 =========================  ============================================================
 path                       budget
