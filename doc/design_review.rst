@@ -679,12 +679,14 @@ that covers it.
        unchecked.
      - the DRC draws and ``make drc-windows``
    * - R55
-     - The fallback could not close while the period goal was pending. A
-       grade that missed 800 ps would have no rule for when to stop.
+     - The fallback could not close. With the period goal pending the run
+       ends in ``SIGNOFF OPEN``, and the release bars allow nothing open.
      - minor
      - After three attempts the SDC would take the shortest period that signs
-       off. Not needed, since 800 ps signed off.
-     - README, Status, and the sign-off's pending list
+       off, the goal would stay pending with it, and the README would say
+       that the 1.25 GHz grade is not signed off. Not needed, since 800 ps
+       signed off.
+     - the release run's ``SIGNOFF PASS`` at 800 ps; README, Status
    * - R56
      - The locked testbench sends the antennas in turn, so forwarding between
        consecutive samples of one antenna in the CIC is never exercised. A
