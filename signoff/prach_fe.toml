@@ -60,7 +60,7 @@ reason = "in test mode reset_sync hands the pins straight to the logic, and the 
 # Release 1.4 is the 1.25 GHz grade of release 1.3. The locked limits allow
 # periods up to 889 ps, so the grade is a goal of its own. Power follows the
 # clock: release 1.3's 42.25 pJ a cycle is 52.8 mW at 1.25 GHz, plus 5% for the
-# timing repair. Cell area may grow by about 8% over release 1.3's 7,865.5 um2.
+# timing repair. Cell area may grow 8% over release 1.3's 7,865.5 um2.
 [[goal]]
 figure = "period_ns"
 max = 0.800
