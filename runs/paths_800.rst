@@ -205,20 +205,24 @@ Release 1.3's own layout, built at 889 ps, misses 800 ps at sign-off by
 Built at 800 ps, the same RTL meets it. Synthesis reads the period from the
 constraints and trades less slack for area, and the repair after the tree
 works to the new period, so the worst setup slack at SS is 59 ps better than
-on the layout built at 889 ps. Seed 1's flow (the default) was taken on through
-detailed route and the ECO, and the sign-off's slack, clocks, electrical and
-sdc checks passed on it (``signoff run ... --only slack,clocks,electrical,sdc``):
+on the layout built at 889 ps. Each seed's flow was then taken on through
+detailed route and the ECO, and the sign-off's slack and clocks checks passed
+on all three (``signoff run ... --only slack,clocks``, with electrical and sdc
+as well on seed 1, the flow's default and the release's layout):
 
 ======================== ========= ========= =========
-figure                   SS        TT        FF
+figure                   seed 1    seed 2    seed 3
 ======================== ========= ========= =========
-setup, mode func         +35.2 ps  +117.1 ps +159.5 ps
-hold, both modes         +29.8 ps  +17.4 ps  +11.0 ps
+setup at SS, mode func   +35.2 ps  +42.1 ps  +23.7 ps
+hold at FF, both modes   +11.0 ps  +11.1 ps  +10.8 ps
 ======================== ========= ========= =========
 
-TREADY's worst end there is ``u_bin_out/reserved[2]`` at +41.2 ps, and the
-port registers' clock arrivals lie within 34.4 ps of their mean, against the
-sign-off's 40 ps (5% of the period). The hold repair took 1,361 cells of
+On seed 1 setup is +117.1 ps at TT and +159.5 ps at FF, and hold +29.8 ps at
+SS and +17.4 ps at TT. The three seeds spread by 18.4 ps in setup at sign-off.
+
+On seed 1 TREADY's worst end is ``u_bin_out/reserved[2]`` at +41.2 ps, and
+in mode ``func`` at SS the 113 port registers' clock arrivals lie within
+7.7 ps of their mean, against the sign-off's 40 ps (5% of the period). The hold repair took 1,361 cells of
 99.6 um2.
 
 Two changes were tried at placement before these results were in, and neither
@@ -247,9 +251,9 @@ and subtract as the last one.
 Not checked
 -----------
 
-The tables come from the stages' own estimates. Only seed 1's layout was
-routed and taken to the sign-off's timing checks, and the changes tried were
-judged at placement on two seeds, not three. The count and TNS of a
+The tables come from the stages' own estimates. The sign-off's timing checks
+ran on the three routed layouts, and the changes tried were judged at
+placement on two seeds, not three. The count and TNS of a
 class count each endpoint once, under the class of its worst path, while a
 named class's worst slack comes from its own timing. A path of a named class
 that is never the worst into its endpoint therefore shows in the class's worst
