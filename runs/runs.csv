@@ -33,3 +33,10 @@ hold_c1,"release 1.3 netlist, seed 1, as a, with delay cells in the hold repair 
 hold_c2,"release 1.3 netlist, seed 2, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),58.7,0.0,11.0,,,7806.2,52916,43631,,,hold_repair.rst
 hold_c3,"release 1.3 netlist, seed 3, as a, with delay cells in the hold repair (kept)",eco (own timing on the sign-off extraction),43.3,0.0,11.1,,,7775.9,53240,43955,,,hold_repair.rst
 release_1_3,"new layout from the RTL with ECO 1, chains ordered on the clock tree, hold margins on the sign-off extraction, delay cells in the hold repair; 39,474 cells in synthesis",eco (whole sign-off),65.2,0.0,10.8,10 (global route),"0 (three draws of 140 of 696 windows, 238 distinct)",7865.5,53451,44166,,0.38,release_1_3.rst
+rel13_at_800,"release 1.3 layout (built at 889 ps), timed at 800 ps",eco (sign-off slack only),-23.8,-142.4,10.8,,,7865.5,53451,44166,,,paths_800.rst
+paths_800_s1,"release 1.3 RTL at 800 ps, seed 1",global_route,21.3,0.0,11.0,6,not routed,7826.0,53842,44557,,,paths_800.rst
+paths_800_s2,"release 1.3 RTL at 800 ps, seed 2",global_route,29.9,0.0,10.9,1,not routed,7828.9,53587,44302,,,paths_800.rst
+paths_800_s3,"release 1.3 RTL at 800 ps, seed 3",global_route,26.8,0.0,11.0,2,not routed,7808.5,53628,44343,,,paths_800.rst
+paths_800_s2_eco,"release 1.3 RTL at 800 ps, seed 2",eco (sign-off slack and clocks),42.1,0.0,11.1,1 (global route),,7830.8,53621,44336,,,paths_800.rst
+paths_800_s3_eco,"release 1.3 RTL at 800 ps, seed 3",eco (sign-off slack and clocks),23.7,0.0,10.8,2 (global route),,7811.1,53675,44390,,,paths_800.rst
+release_1_4,"1.25 GHz grade: release 1.3 RTL built at 800 ps, seed 1; 40,019 cells in synthesis",eco (whole sign-off),35.2,0.0,11.0,6 (global route),"0 (three draws of 140 of 696 windows, 237 distinct)",7830.1,53914,44629,,0.41,release_1_4.rst
