@@ -647,17 +647,16 @@ Power
 
 The specification's IR budget (section Floorplan) assumes 3 mW for each
 2048x39 SRAM and 1.5 mW for each 256x64 SRAM, and sign-off takes the same
-figures. On the testbench's workload run at TT, the sign-off of release 1.2
-put the block at 47.9 mW, so four blocks draw about 0.19 W. Its static drop
-there was 2.68 mV (0.38%) on ``VDD`` and 2.19 mV (0.31%) on ``VSS``, at the
-first delay-line SRAM, with a source on every M9 strap. These notes carry no
-power or IR figure of release 1.3 or 1.4, so both stand for release 1.2
-alone. Power follows the clock: release 1.3's 42.25 pJ a cycle on the same
-run comes to 52.8 mW a block at 1.25 GHz, about 0.21 W for four, and the
-release record holds the figure measured on release 1.4. The drop of the
-top's grid at the block's straps comes on top of the block's own, and the
-chip's budget must allow for both. The SRAM models carry
-no power of their own, so every power figure here is an estimate.
+figures. On the testbench's workload run at TT and 1.25 GHz, the sign-off of
+release 1.4 puts the block at 49.58 mW, so four blocks draw about 0.20 W. Its
+static drop there is 2.84 mV (0.41%) on ``VDD`` and 2.32 mV (0.33%) on
+``VSS``, at the first delay-line SRAM, with a source on every M9 strap. The
+power is less than release 1.3's 42.25 pJ a cycle would give at 1.25 GHz
+(52.8 mW), because most of the SRAMs' power in the sign-off is the fixed
+assumption above, which does not follow the clock (run record Release 1.4).
+The drop of the top's grid at the block's straps comes on top of the block's
+own, and the chip's budget must allow for both. The SRAM models carry no power
+of their own, so every power figure here is an estimate.
 
 Bring-up
 --------

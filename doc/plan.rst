@@ -542,8 +542,10 @@ start with an idle edge and lose its last access.
 
 Power follows the clock. Release 1.3 drew 42.25 pJ a cycle on the workload at
 TT, which comes to 52.8 mW at 1.25 GHz, and the grade's goal is 55.5 mW at TT,
-5% above that for the timing repair. The measured figure is in the release
-record.
+5% above that for the timing repair. Release 1.4 measures 49.58 mW, less than
+that, because most of the SRAMs' power in the sign-off is the specification's
+fixed assumption per macro, which does not follow the clock (run record
+Release 1.4).
 
 Timing budgets
 --------------
@@ -602,7 +604,7 @@ the grade is a goal of our own sign-off configuration. The grade is signed off
 at the specification's uncertainty and derates, with setup and hold slack of at
 least 0 at SS, TT and FF. Our own setup margin of +25 ps at SS belongs to the
 1.125 GHz part, and a slack run of the same layout at 889 ps
-(``make grade-timing``) shows it. The release record gives its figure. For both
+(``make grade-timing``) shows it, with 124.2 ps on release 1.4. For both
 we keep our own hold margin of +10 ps at SS and FF in both modes, because a top
 that times the block flat reads hold inside it 4 to 6 ps worse than the block
 alone. The routed stages are timed on parasitics extracted as the sign-off
