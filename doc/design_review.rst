@@ -637,7 +637,9 @@ that covers it.
      - Delaying the ring tree at the tree stage is allowed within the
        specification's insertion and skew limits. With 1,361 hold cells
        against the target of 2,000 at 800 ps it is not needed and was not
-       done.
+       done. On the release 1.4 layout the ring tree reaches its flops at
+       179.9 ps at SS, and flop data pins carry 286 hold cells (384 in
+       release 1.3).
      - ``make hold-report``, hold cells by class
    * - R51
      - The grade asks for setup slack of at least 0 at 800 ps, while our own

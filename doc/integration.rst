@@ -758,11 +758,10 @@ cannot tell them apart over the ring.
 What was not checked
 --------------------
 
-The views of release 1.3 and those of the layout built at 800 ps were read
-back, and the numbers above come from those reads and from the flow's own
-reports on the same databases, as each passage says. On the layout built at
-800 ps only the sign-off's slack, clocks, electrical and SDC checks ran, and
-the release run is still to come. The abstract has not been placed in a top
+The views of release 1.3 and release 1.4 were read back, and the numbers
+above come from those reads and from the flow's own reports on the same
+databases, as each passage says. Release 1.4's views come from its release
+run (``SIGNOFF PASS`` on a clean checkout, run record Release 1.4). The abstract has not been placed in a top
 and routed to, the supply alignment above has not been tried with a top
 grid, and the views were not compared with flat timing of the block inside a
 top.
