@@ -760,9 +760,9 @@ What was not checked
 
 The views of release 1.3 and release 1.4 were read back, and the numbers above
 come from those reads and from the flow's own reports on the same databases,
-as each passage says. Release 1.4's views come from its release run (``SIGNOFF
-PASS`` on a clean checkout, run record Release 1.4). The abstract has not been
-placed in a top and routed to, the supply alignment above has not been tried
+as each passage says. Release 1.4's views come from its release run
+(``SIGNOFF PASS`` on a clean checkout, run record Release 1.4). The abstract
+has not been placed in a top and routed to, the supply alignment above has not been tried
 with a top grid, and the views were not compared with flat timing of the block
 inside a top.
 No top's placer has read the slice map, and no tester has read the chain
