@@ -9,8 +9,9 @@ SRAM buffer, transforms the buffer in place (1536 or 256 points, mixed radix,
 block floating point) and sends the 839 or 139 PRACH bins of every antenna out
 on AXI4-Stream, bit-exact against the reference model. It is configured over a
 byte-wide daisy-chained ring on its own 100 MHz clock. The block is flat, on
-ASAP7, closed at 1.125 GHz (889 ps) at the SS corner, with ten SRAM macros and
-one transform engine.
+ASAP7, with ten SRAM macros and one transform engine. Release 1.4 is its
+1.25 GHz grade, closed at 800 ps at the SS corner, and release 1.3 is the same
+design signed off at 1.125 GHz (889 ps).
 
 ![routed layout of prach_fe](runs/prach_fe_route.png)
 
@@ -20,9 +21,46 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 in [doc/integration.rst](doc/integration.rst), and the run records in
 [runs/](runs/).
 
+## Release 1.4
+
+Release 1.4 is commit `22abef7`, the 1.25 GHz grade of the block. It keeps
+release 1.3's RTL, function, register map, outline, pins and the
+specification's limits, and is built and signed off with the core clock at
+800 ps in mode `func`. The period is set in `design.json` alone:
+`constraints/func.sdc` is generated from its template at that period
+(`make sdc`, checked in CI by `make sdc-check`), so the crossing and reset
+bounds follow it and the test ports take 40% of it. The port budgets stay as
+the specification gives them in picoseconds, so the block's own share of each
+core port path is 89 ps smaller than at 889 ps. The specification's limit
+allows periods up to 889 ps, so the grade is a goal of the project's own
+configuration (`period_ns` at most 0.800).
+
+Before any change, the setup paths of release 1.3's RTL at 800 ps were tabled
+by class on three placement seeds ([runs/paths_800.rst](runs/paths_800.rst)).
+Release 1.3's own layout, built at 889 ps, misses 800 ps by 23.8 ps at the
+CIC's last comb stage, but built at 800 ps the same RTL has no failing class
+after the tree or at global route, and all three routed seeds passed the
+sign-off's timing (+35.2, +42.1 and +23.7 ps of setup at SS). The RTL
+therefore stays as frozen, and the two changes tried (a registered comb select
+in the CIC and a two-entry output stage behind TREADY) were not kept.
+
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `22abef7`, with
+an empty build folder and the specification's lock beside it, rebuilt the
+layout, ran every own check and the views' checks, and ended in `SIGNOFF PASS`
+(28 checks passed, 6 not applicable) in 72 minutes, with setup +35.2 ps at SS
+and hold +11.0 ps at FF. The same build passed the sign-off's release bars (29
+checks passed, the specification's lock and the recorded figures among them).
+The same layout timed at 889 ps (`make grade-timing`, the sign-off's slack
+check alone) keeps +124.2 ps of setup at SS, over our own margin of 25 ps for
+the 1.125 GHz part. DRC ran on two further draws with no violation. `.ci/run`
+passed all 27 targets on a clean checkout of the same commit in 18 min 39 s,
+with nothing else running. The record is
+[runs/release_1_4.rst](runs/release_1_4.rst).
+
 ## Release 1.3
 
-Release 1.3 is commit `92cd0d1`. It is a new layout of the block, with the
+Release 1.3 is commit `92cd0d1`, the 1.125 GHz part, and stays buildable
+from it. It is a new layout of the block, with the
 function, register map, outline, pins and limits of release 1.2. ECO 1's
 change (SAT_HELD and REVISION) is now in the RTL and synthesized, so all 570
 spare cells are free again. The release cuts the hold repair at its cause.
@@ -129,52 +167,61 @@ under Status.
 
 ## Targets and results
 
-Every figure below comes from commit `92cd0d1`, from the release run of
-`make signoff` or, where marked, from the CI run on the same commit. The RTL
-was frozen at `d72baf2` and changed four times since, as Status lists. The
+Every figure below comes from commit `22abef7`, from the release run of
+`make signoff` or, where marked, from the CI run on the same commit or the
+slack run at 889 ps on the same layout. The RTL was frozen at `d72baf2` and
+changed four times since, as Status lists, the last time for release 1.3. The
 SRAMs have a typical timing view only, with a 10% derate, so their timing is
-an estimate. Release 1.2's figures and release 1.3's side by side are in
-[runs/release_1_3.rst](runs/release_1_3.rst).
+an estimate. Release 1.3's figures and release 1.4's side by side are in
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
 | target | specification | measured | source | commit |
 |---|---|---|---|---|
-| setup, core clock at SS with 5% OCV and 25 ps uncertainty | 889 ps, slack >= 0 | +65.2 ps (FF +215.8 ps) | sign-off `slack` | `92cd0d1` |
-| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +25.9 ps SS, +10.8 ps FF | sign-off `slack` | `92cd0d1` |
-| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,098 ps, hold +10.8 ps | sign-off `slack` | `92cd0d1` |
-| clock insertion, flops and SRAM clock pins | <= 350 ps | core 279.8 ps SS, 169.5 ps FF; ring 86.2 ps SS | `make check-clock` | `92cd0d1` |
-| clock skew | <= 80 ps | core 41.0 ps SS, 26.8 ps FF; ring 14.6 ps SS | `make check-clock` | `92cd0d1` |
-| all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (180 us) | 161,762 cycles (20% to spare) | testbench run `workload`, sign-off `goals` | `92cd0d1` |
-| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` | `92cd0d1` |
-| coverage of lines and branches | >= 90% | 99.3%, 98.4% | sign-off `coverage` | `92cd0d1` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` | `92cd0d1` |
-| placed cells after the tree, hold repair and ECO | about 50,000 | 44,166, of them 570 spares (all free) | sign-off `placement` | `92cd0d1` |
-| hold repair cells (release 1.3's own target) | at most 4,600 and 366.3 um2, half of release 1.2's | 1,319 cells, 99.1 um2 | `make layout-report` | `92cd0d1` |
-| cell area and power (release 1.3's own goals) | at most 8,490.0 um2 and 47.91 mW, release 1.2's | 7,865.5 um2, 47.53 mW at TT | sign-off `goals` | `92cd0d1` |
-| SLVT share | <= 28% of cells | 5.0% | `make check-vt` | `92cd0d1` |
-| outline and pins | die <= 66,771 um2, width 1.25 x height, 54%; pins as release 1.2 | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um; 129 pins at release 1.2's places | sign-off `goals`; `make check-floorplan` (CI run) | `92cd0d1` |
-| sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `92cd0d1` |
-| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `92cd0d1` |
-| full scan, spares off the chains | every flop on one of 8 chains | 11,010 flops, chains of 1,546 to 1,549 and 183, 0 spares on them | `make scan-shift`, `make views-check` | `92cd0d1` |
-| static IR drop | <= 3% per rail | 0.38% (2.69 mV) VDD, 0.31% (2.2 mV) VSS, fed at every M9 strap | sign-off `ir` | `92cd0d1` |
-| power on the workload run | reported | 47.5 mW at TT (77.9 mW in release 1.0) | sign-off `power` | `92cd0d1` |
-| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `92cd0d1` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on three draws of 140 of 696 windows, 238 distinct | sign-off `drc`, `lvs` | `92cd0d1` |
+| core period of the 1.25 GHz grade (our own goal) | at most 800 ps | 800 ps | sign-off `goals` | `22abef7` |
+| setup, core clock at SS with 5% OCV and 25 ps uncertainty | period at most 889 ps, slack >= 0 | +35.2 ps at 800 ps (TT +117.1 ps, FF +159.5 ps); +124.2 ps at 889 ps | sign-off `slack`; `make grade-timing` | `22abef7` |
+| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +29.8 ps SS, +11.0 ps FF | sign-off `slack` | `22abef7` |
+| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,193 ps, hold +11.0 ps | sign-off `slack` | `22abef7` |
+| clock insertion, flops and SRAM clock pins | <= 350 ps | core 302.7 ps SS, 197.0 ps FF; ring 179.9 ps SS | `make check-clock` | `22abef7` |
+| clock skew | <= 80 ps | core 52.8 ps SS, 44.6 ps FF; ring 12.3 ps SS | `make check-clock` | `22abef7` |
+| all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (162 us at 1.25 GHz, 180 us at 1.125 GHz) | 161,762 cycles (129.4 us at 1.25 GHz, 20% to spare) | testbench run `workload`, sign-off `goals` | `22abef7` |
+| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | sign-off `bench` | `22abef7` |
+| coverage of lines and branches | >= 90% | 99.3%, 98.4% | sign-off `coverage` | `22abef7` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` | `22abef7` |
+| placed cells after the tree, hold repair and ECO | about 50,000 planned; the specification now gives the measured count | 44,629, of them 570 spares (all free) | sign-off `placement` | `22abef7` |
+| hold repair cells (our own target) | at most 2,000 and 150 um2 | 1,361 cells, 99.6 um2 | `make layout-report` | `22abef7` |
+| cell area and power (our own goals) | at most 8,490.0 um2 and 55.5 mW at TT | 7,830.1 um2, 49.58 mW at TT | sign-off `goals` | `22abef7` |
+| SLVT share | <= 28% of cells | 7.1% | `make check-vt` | `22abef7` |
+| outline and pins | die <= 66,771 um2, width 1.25 x height, 54%; pins as release 1.3 | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um; 129 pins at release 1.2's places | sign-off `goals`; `make check-floorplan` (CI run) | `22abef7` |
+| sliced registers at their sites | all | 624 of 624 | `make check-slices`, `make views-check` | `22abef7` |
+| well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | `make check-floorplan` (CI run) | `22abef7` |
+| full scan, spares off the chains | every flop on one of 8 chains | 11,010 flops, chains of 1,546 to 1,549 and 183, 0 spares on them | `make scan-shift`, `make views-check` | `22abef7` |
+| static IR drop | <= 3% per rail | 0.41% (2.84 mV) VDD, 0.33% (2.32 mV) VSS, fed at every M9 strap | sign-off `ir` | `22abef7` |
+| power on the workload run | reported | 49.58 mW at TT at 1.25 GHz (47.53 mW at 1.125 GHz in release 1.3) | sign-off `power` | `22abef7` |
+| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `22abef7` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on three draws of 140 of 696 windows, 237 distinct (34%) | sign-off `drc`, `lvs` | `22abef7` |
+
+The testbench counts in cycles, so at 1.25 GHz its deadline of 202,500
+cycles is stricter than the specification's 180 us (225,000 cycles), its
+stream brings 11% more samples a second than eight paths, and the power
+figure is that of this denser workload.
 
 ## Building and testing
 
 The test command is `make test`, which `.ci/run` calls on a clean checkout. It
-runs, in order: the locked-limits check, the model's self-checks and its
-regenerated expected outputs, the unit testbenches (the ring node's SAT read
-bench among them) and their self-tests on faulty copies of the SRAM and FIFO
-clock gates, the output handshake and the CIC, the sign-off of the design, testbench, coverage and mutants on the
-RTL, synthesis with its equivalence proof, the flow through global placement
-with its constraint checks, detailed placement with the floorplan, slice and
-SLVT checks and their self-tests, early sign-off on the placed DEF, the
-equivalence proof of the placed netlist with its scan flops, the scan shift
-through every chain, the four-state check after reset, and the self-tests of
-the power report and the DRC window count. On a clean checkout of `92cd0d1`
-all 25 targets passed in 17 min 22 s. The sign-off's mutants take the largest
-share, 395 s with the rest of the function checks on 12 threads.
+runs, in order: the locked-limits check, the check that the functional SDC
+matches its template at design.json's period and its self-test, the model's
+self-checks and its regenerated expected outputs, the unit testbenches (the
+ring node's SAT read bench among them) and their self-tests on faulty copies
+of the SRAM and FIFO clock gates, the output handshake and the CIC, the
+sign-off of the design, testbench, coverage and mutants on the RTL, synthesis
+with its equivalence proof, the flow through global placement with its
+constraint checks, detailed placement with the floorplan, slice and SLVT
+checks and their self-tests, early sign-off on the placed DEF, the equivalence
+proof of the placed netlist with its scan flops, the scan shift through every
+chain, the four-state check after reset, and the self-tests of the power
+report and the DRC window count. On a clean checkout of `22abef7` all 27
+targets passed in 18 min 39 s. The sign-off's mutants take the largest share,
+385 s with the rest of the function checks on 12 threads.
 
 `make signoff` builds the layout through routing, its ECO rounds and GDS, and
 runs the project's own checks on the final database: the SAT read bench on
@@ -199,7 +246,12 @@ feeds the views' checks faulty copies, the router's own SPEF among them.
 `make hold-report` sorts
 the hold cells of a flow folder (`HOLD_FLOW_DIR`) by the pin they serve, the
 stage and mode that put them in and the clock relation of the scan links they
-mend, as in [runs/hold_cause.rst](runs/hold_cause.rst). Tool commands and the
+mend, as in [runs/hold_cause.rst](runs/hold_cause.rst). `make path-table`
+tables a stage's setup paths at SS by class (`PATHS_FLOW_DIR`, `PATHS_STAGE`),
+and `make path-table-merge` over several flow folders, as in
+[runs/paths_800.rst](runs/paths_800.rst). `make grade-timing` runs the
+sign-off's slack check on the built layout at another period
+(`GRADE_PERIOD_NS`, 0.889 by default). Tool commands and the
 equivalence targets (`equivalence`, `equivalence-layout`, `equivalence-final`
 with their self-tests) are described in
 [tools/README.rst](tools/README.rst).
@@ -219,7 +271,9 @@ The RTL was frozen at commit `d72baf2`, with the outline above. From there on,
 a change of the RTL needs a reason from a report, a review or a failing test,
 recorded in `runs/`. Three changes followed in `rtl/`, one more as the patch of
 ECO 1, which left `rtl/` as it was, and then the same patch in `rtl/` for
-release 1.3:
+release 1.3. Release 1.4 changes nothing in `rtl/`, because no path class
+fails at 800 ps on any of three placement seeds
+([runs/paths_800.rst](runs/paths_800.rst)):
 
 | commit | change | reason |
 |---|---|---|
@@ -231,10 +285,11 @@ release 1.3:
 
 What is open:
 
-- The testbench's eleven runs take 79 s together in the release sign-off
-  (112 s in release 1.2), against the project's own aim of 40 s for CI, which
-  is not a target of the specification. The simulated design, not the
-  testbench, takes most of the time.
+- The testbench's eleven runs took 114 s together in the release 1.4 sign-off,
+  with other runs on the machine (79 s in release 1.3's), against the
+  project's own aim of 40 s for CI, which is not a target of the
+  specification. The simulated design, not the testbench, takes most of the
+  time.
 - Two mutants in control logic survive (the engine's `running` and
   `job_accept` stuck at 1). Neither changed a pin of the block in any run, as
   [runs/mutants.rst](runs/mutants.rst) shows, but no proof backs that. The
@@ -254,23 +309,30 @@ What is open:
   unit bench, which catches all eleven faulty copies where the top level
   catches two. A SAT_LO read whose data byte arrives in a cycle of ring reset
   is not specified and not tested.
-- Hold at FF has 10.8 ps, 0.8 ps above our own margin of 10 ps for a top that
-  times the block flat, at an SRAM write input. The ECO holds every end to
-  11 ps on an extraction that our timer reads within 0.7 ps of the sign-off's
-  (run record Hold repair at its cause).
-- Setup at SS has 65.2 ps against our own margin of 25 ps (84.7 ps in release
-  1.2).
-- The configuration crossing's ring to core data ends keep four or five hold
-  cells each in mode `shift`, 63 ends, because the ring tree reaches its
-  flops about 190 ps before the core tree at SS. Delaying the ring tree was
-  not tried.
-- Placed cells are 44,166, under the planned 50,000, because the hold cells
-  went. Nothing was added to reach a size.
+- Hold at FF has 11.0 ps, 1.0 ps above our own margin of 10 ps for a top
+  that times the block flat. The ECO holds every end to 11 ps on an
+  extraction that our timer reads within 0.7 ps of the sign-off's (run record
+  Hold repair at its cause).
+- Setup at SS has 35.2 ps at 800 ps. Our own margin of 25 ps belongs to the
+  1.125 GHz part, whose slack run on the same layout at 889 ps reads
+  124.2 ps. The grade is signed off at the specification's uncertainty and
+  derates with slack at least 0.
+- The configuration crossing's ring to core data ends keep hold cells in mode
+  `shift`, because the ring tree reaches its flops before the core tree (at
+  SS 179.9 against 302.7 ps on this layout). Flop data pins carry 286 hold
+  cells in all, against 384 in release 1.3. Delaying the ring tree was not
+  tried, since the hold cells stay under the target.
+- Placed cells are 44,629, under the 50,000 first planned, because the hold
+  repair no longer adds the cells that the estimate assumed. The
+  specification now gives the measured count, and nothing was added to reach
+  a size.
+- REVISION reads 0x01 on both grades, since the register map stays as in
+  release 1.3, so software cannot tell the 1.25 GHz part over the ring.
 - The IR drop is fed at every M9 strap, and the chip's own bumps are not
   modelled.
 - The DRC deck ran on three draws of 140 of the die's 696 windows on the
-  release 1.3 layout, 238 distinct windows, so about 66% of the die has not
-  been checked.
+  release 1.4 layout, 237 distinct windows (34%), so about 66% of the die has
+  not been checked.
 - Release 1.2 as signed off, with its layout from `e709659`, carries the
   router's own SPEF in its views and no chain file, and 110 of the 160 DRC
   windows that ECO 1's rerouted nets cross were not checked there.
