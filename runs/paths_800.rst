@@ -136,6 +136,29 @@ multipliers                21.2 (16)    29.9 (11)    32.0 (17)   699.8   8.7  -4
 butterfly and scaling      35.6 (19)    48.4 (21)    50.4 (14)   681.1  19.5  -43.3
 ========================= ============ ============ ============ ===== ===== ======
 
+The split of each named class's worst path at global route, seed by seed, in
+ps of cell delay, net delay and clock skew (capture less launch; n/a where
+the path starts at a port or ends under a max delay without clocks):
+
+========================= ====================== ====================== ======================
+Class                     seed 1                 seed 2                 seed 3
+========================= ====================== ====================== ======================
+crossing bounds           122.6 / 0.6 / n/a      81.6 / 0.7 / n/a       114.8 / 0.6 / n/a
+SRAM clock gate enables   255.8 / 34.3 / -75.5   148.3 / 3.5 / -78.2    126.6 / 2.9 / -91.8
+unit clock gate enables   368.4 / 29.4 / -158.8  357.7 / 35.3 / -200.1  357.5 / 30.1 / -167.1
+TREADY                    220.7 / 15.9 / n/a     202.9 / 7.2 / n/a      222.1 / 12.3 / n/a
+input ports               145.4 / 2.8 / n/a      128.4 / 13.8 / n/a     145.9 / 39.4 / n/a
+output ports              213.3 / 6.9 / -37.0    214.2 / 14.6 / -41.8   211.3 / 10.3 / -38.3
+buffer write              323.6 / 46.9 / -8.6    366.0 / 5.6 / -11.7    373.4 / 4.1 / -4.0
+buffer read               408.4 / 36.9 / -82.3   348.8 / 26.6 / -60.9   394.0 / 36.9 / -64.2
+delay-line read           239.8 / 0.0 / -55.4    239.8 / 0.1 / -50.9    239.8 / 0.0 / -44.5
+CIC last comb stage       667.6 / 34.4 / -31.6   647.8 / 9.0 / -49.8    658.7 / 7.1 / -39.5
+CIC integrator loops      618.8 / 14.8 / -44.5   617.6 / 33.7 / -41.4   601.0 / 30.4 / -42.2
+phase accumulator         613.6 / 13.1 / -45.1   595.2 / 29.3 / -42.5   621.2 / 8.9 / -42.4
+multipliers               699.8 / 8.7 / -48.0    693.0 / 5.2 / -42.2    710.5 / 5.8 / -42.6
+butterfly and scaling     681.1 / 19.5 / -43.3   678.4 / 15.3 / -49.4   693.3 / 3.8 / -37.5
+========================= ====================== ====================== ======================
+
 No class has a failing endpoint at global route, so the failing count and TNS
 are 0 throughout. The multipliers set the WNS on every seed, through the
 rotator's partial products (``u_rotate/sin_magnitude`` to ``low_q``, 16 cells)
