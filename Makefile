@@ -9,6 +9,7 @@ include flow/hold.mk
 include flow/paths.mk
 include flow/views.mk
 include tools/checks.mk
+include tests/formal/formal.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
@@ -24,6 +25,7 @@ help:
 	@echo "make function      sign-off of the design, testbench and mutants on the RTL"
 	@echo "make unit-tests    unit testbenches against the reference model"
 	@echo "make unit-tests-selftest  the unit tests on faulty copies of the RTL"
+	@echo "make mutant-proof  proof that control mutant 104 changes no port of the transform engine"
 	@echo "make model-check   self-checks of the reference model and its cases"
 	@echo "make synth         synthesis at the slow corner"
 	@echo "make place         floorplan, power grid, scan and placement"
