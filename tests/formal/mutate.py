@@ -7,6 +7,8 @@ import sys
 
 # name: (text in rtl/xform_engine.v, its replacement)
 MUTANTS = {
+    # the engine as it is, for a check's own run
+    "none": ("", ""),
     # control draw 104: running stuck at 1
     "running": ("    wire        running = state == STATE_RUN;\n",
                 "    wire        running = 1'b1;\n"),
@@ -28,14 +30,17 @@ def main():
 
     text = open(args.source).read()
     old, new = MUTANTS[args.mutant]
-    if text.count(old) != 1:
+    if old and text.count(old) != 1:
         sys.exit(f"{args.source}: the text of mutant {args.mutant} occurs {text.count(old)} times, not once")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as out:
         out.write(text.replace(old, new))
-    line = text[:text.index(old)].count("\n") + 1
-    print(f"{args.output}: mutant {args.mutant} at {args.source}:{line}")
+    if old:
+        line = text[:text.index(old)].count("\n") + 1
+        print(f"{args.output}: mutant {args.mutant} at {args.source}:{line}")
+    else:
+        print(f"{args.output}: copy of {args.source}")
 
 
 if __name__ == "__main__":
