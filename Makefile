@@ -10,6 +10,7 @@ include flow/paths.mk
 include flow/views.mk
 include tools/checks.mk
 include tests/formal/formal.mk
+include tools/mutant.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/prach_fe.toml
