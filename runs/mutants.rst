@@ -543,6 +543,105 @@ and no pin of the block does. The fault costs only power. The testbench ties
 Seeing either needs the gated clock inside the block, and the sign-off's
 testbench must not look there. The unit benches catch all three.
 
+Proof of mutant 104
+-------------------
+
+Mutant 104 ties ``running`` to 1 in ``xform_engine``. ``running`` is read only
+by ``read_issue`` and ``write_issue``, and the clock gate's enable does not use
+it, so the mutant changes nothing as long as the other terms of both are 0
+whenever the engine is outside STATE_RUN:
+
+.. code-block:: text
+
+   port_free & ~write_ready & read_ready    (read_issue without running)
+   port_free & write_ready                  (write_issue without running)
+
+We proved this on the RTL, for every input, in every state that the engine
+can reach from reset. In each such state the mutant's ``read_issue`` and
+``write_issue`` then equal the original's. Started from the same power-up
+values, the two engines therefore hold the same registers from the first reset
+on and drive the same ports in every cycle, the gated clock included. Mutant 104 is therefore equivalent, as argued above under
+the survivors 103 and 106.
+
+``make mutant-proof`` runs the proof in SymbiYosys by k-induction (mode prove,
+smtbmc with Yices, depth 6). The property is in ``tests/formal/engine_issue.sv``,
+a checker that is bound into ``xform_engine``, so the RTL is read unchanged. The
+engine has the block's parameters (antennas 0 to 7). Its clock gate is the
+simulation model of the kit cell in ``tb/models``, read with multiclock on, so
+the gated registers lose their edges exactly as in the design. The first cycle
+is held in reset, and every input, ``test_en`` included, is free after that.
+
+The two terms alone are not inductive. Induction needed eleven more
+assertions, each of which it fails without:
+
+===================================  ==========================================================
+assertions                           what they state
+===================================  ==========================================================
+``flight_count``                     ``outstanding`` equals the words in the read flight flags,
+                                     the butterfly, the twiddle multiplier and the write-back
+                                     queue
+``pass_end``                         outside STATE_RUN, ``reads_left`` is low and
+                                     ``outstanding`` is 0
+``collect_range``, ``group_start``,  the butterfly completes a group no earlier than the last
+``group_order``                      output of the one before
+``rounding_idle``                    the radix-3 rounding stages are empty in the other passes
+``read_member``, ``write_member``,   within a pass the write counter trails the read counter
+``reads_to_come``, ``reads_done``,   by ``outstanding``, and ``reads_left`` is high exactly
+``write_trail``                      while the read counter is inside the pass
+===================================  ==========================================================
+
+``make mutant-proof-selftest`` runs the same job on a copy of the engine with
+``rotate_valid`` stuck at 1 at the write-back queue's push, which
+``tests/formal/mutate.py`` writes into ``build/``. That engine changes its
+ports, since it writes back words that it never read, and with ``running`` stuck
+at 1 as well it would write while idle. The proof fails there with a trace from
+reset: two cycles after reset, with ``test_en`` opening the gate, a word sits in
+the queue in STATE_IDLE, and ``write_term`` fails in step 3 (steps are clock
+phases under multiclock), as does ``flight_count``, since that word was never
+read. The self-test passes only when ``write_term`` fails and the proof's
+target fails with it.
+
+The last lines of both runs, on commit ``a9b76bb``:
+
+.. code-block:: text
+
+   $ make mutant-proof
+   SBY 11:24:40 [build/formal/proof] summary: engine_0 (smtbmc --keep-going yices) returned pass for basecase
+   SBY 11:24:40 [build/formal/proof] summary: engine_0 (smtbmc --keep-going yices) returned pass for induction
+   SBY 11:24:40 [build/formal/proof] summary: successful proof by k-induction.
+   SBY 11:24:40 [build/formal/proof] DONE (PASS, rc=0)
+   $ make mutant-proof-selftest
+   SBY 11:24:51 [build/formal/selftest] summary: engine_0 (smtbmc --keep-going yices) returned FAIL for basecase
+   SBY 11:24:51 [build/formal/selftest] summary: engine_0 (smtbmc --keep-going yices) returned FAIL for induction
+   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61 step 3
+   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61 step 3
+   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.write_term at engine_issue.sv:63.17-63.65 step 3
+   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61
+   SBY 11:24:51 [build/formal/selftest] DONE (FAIL, rc=2)
+
+===========================  ========================================  =======
+target                       result                                    time
+===========================  ========================================  =======
+``mutant-proof``             proved by k-induction                     16 s
+``mutant-proof-selftest``    trace from reset, ``write_term`` fails,   11 s
+                             target fails as it must
+===========================  ========================================  =======
+
+Before this, the equivalence checker compared the two engines directly, in its
+sequential mode from reset, with registers paired by behaviour rather than by
+name (tools README, section Mutant equivalence). On an unchanged copy of the
+engine it proves equality in 27 s, and on mutant 107 it finds a difference at
+``bin_q[1]`` six clock edges after reset, in 65 s. 107 therefore does change a
+port of the engine, ``bin_i`` and ``bin_q`` while ``bin_valid`` is low, as the
+lockstep runs above showed. On mutant 104 it found no relation between the
+registers and gave no answer (exit code 2) after 1,057 s of its 1,200 s budget,
+which is why the proof above takes the invariant instead.
+
+104 stays a survivor in the sign-off's own table, whose prover still has no
+answer for it. The proof covers the block's configuration with one engine. The
+unit test's default configuration (antennas 4 to 7) and the builds with two or
+three engines were not proved.
+
 What stays open
 ---------------
 
