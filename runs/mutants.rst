@@ -630,17 +630,20 @@ target                       result                                    time
 Before this, the equivalence checker compared the two engines directly, in its
 sequential mode from reset, with registers paired by behaviour rather than by
 name (tools README, section Mutant equivalence). On an unchanged copy of the
-engine it proves equality in 27 s, and on mutant 107 it finds a difference at
-``bin_q[1]`` six clock edges after reset, in 65 s. 107 therefore does change a
-port of the engine, ``bin_i`` and ``bin_q`` while ``bin_valid`` is low, as the
-lockstep runs above showed. On mutant 104 it found no relation between the
-registers and gave no answer (exit code 2) after 1,057 s of its 1,200 s budget,
-which is why the proof above takes the invariant instead.
+engine it proves equality in 27 to 52 s, and on mutant 107 it finds a
+difference at ``bin_q[1]`` in frame 6 after reset, in 65 to 84 s. 107 therefore
+does change a port of the engine, ``bin_i`` and ``bin_q`` while ``bin_valid`` is
+low, as the lockstep runs above showed. On mutant 104 it found no relation
+between the registers, and its search used up its share of the 1,200 s budget
+at 1,057 s with no answer (exit code 2). The proof above therefore takes the
+invariant instead.
 
 104 stays a survivor in the sign-off's own table, whose prover still has no
-answer for it. The proof covers the block's configuration with one engine. The
-unit test's default configuration (antennas 4 to 7) and the builds with two or
-three engines were not proved.
+answer for it. The target proves the block's configuration with one engine.
+The same job with the parameters of the builds with two engines (antennas 0 to
+3 and 4 to 7) and three engines (0 to 2, 3 to 5 and 6 to 7) passed as well,
+each in under 30 s, with ``-G FIRST_ANT`` and ``-G NUM_ANT`` changed in a copy
+of the job file. No target runs these.
 
 What stays open
 ---------------
