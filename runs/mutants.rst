@@ -601,28 +601,25 @@ phases under multiclock), as does ``flight_count``, since that word was never
 read. The self-test passes only when ``write_term`` fails and the proof's
 target fails with it.
 
-The last lines of both runs, on commit ``a9b76bb``:
+The last lines of both runs, on commit ``bf668ca``:
 
 .. code-block:: text
 
    $ make mutant-proof
-   SBY 11:24:40 [build/formal/proof] summary: engine_0 (smtbmc --keep-going yices) returned pass for basecase
-   SBY 11:24:40 [build/formal/proof] summary: engine_0 (smtbmc --keep-going yices) returned pass for induction
-   SBY 11:24:40 [build/formal/proof] summary: successful proof by k-induction.
-   SBY 11:24:40 [build/formal/proof] DONE (PASS, rc=0)
+   SBY 11:26:44 [build/formal/proof] summary: engine_0 (smtbmc --keep-going yices) returned pass for basecase
+   SBY 11:26:44 [build/formal/proof] summary: engine_0 (smtbmc --keep-going yices) returned pass for induction
+   SBY 11:26:44 [build/formal/proof] summary: successful proof by k-induction.
+   SBY 11:26:44 [build/formal/proof] DONE (PASS, rc=0)
    $ make mutant-proof-selftest
-   SBY 11:24:51 [build/formal/selftest] summary: engine_0 (smtbmc --keep-going yices) returned FAIL for basecase
-   SBY 11:24:51 [build/formal/selftest] summary: engine_0 (smtbmc --keep-going yices) returned FAIL for induction
-   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61 step 3
-   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61 step 3
-   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.write_term at engine_issue.sv:63.17-63.65 step 3
-   SBY 11:24:51 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61
-   SBY 11:24:51 [build/formal/selftest] DONE (FAIL, rc=2)
+   SBY 11:26:55 [build/formal/selftest] summary: engine_0 (smtbmc --keep-going yices) returned FAIL for basecase
+   SBY 11:26:55 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.flight_count at engine_issue.sv:67.13-67.61 step 3
+   SBY 11:26:55 [build/formal/selftest] summary:   failed assertion xform_engine.\u_issue_check.write_term at engine_issue.sv:63.17-63.65 step 3
+   SBY 11:26:55 [build/formal/selftest] DONE (FAIL, rc=2)
 
 ===========================  ========================================  =======
 target                       result                                    time
 ===========================  ========================================  =======
-``mutant-proof``             proved by k-induction                     16 s
+``mutant-proof``             proved by k-induction                     15 s
 ``mutant-proof-selftest``    trace from reset, ``write_term`` fails,   11 s
                              target fails as it must
 ===========================  ========================================  =======
