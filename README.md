@@ -290,13 +290,17 @@ What is open:
   project's own aim of 40 s for CI, which is not a target of the
   specification. The simulated design, not the testbench, takes most of the
   time.
-- Two mutants in control logic survive (the engine's `running` and
-  `job_accept` stuck at 1). Neither changed a pin of the block in any run, as
-  [runs/mutants.rst](runs/mutants.rst) shows, but no proof backs that. The
-  first changes neither a pin nor the clock gate. The second only keeps the
-  engine's clock gate open while the engine is idle, which the engine's unit
-  test now checks. The top-level testbench cannot see the gate, because the
-  sign-off's testbench must not look inside the block.
+- Two mutants in control logic survive the sign-off's mutant check (the
+  engine's `running` and `job_accept` stuck at 1). `make mutant-proof` proves
+  by k-induction from reset that the first changes no port of the transform
+  engine (15 s on `bf668ca`, with a self-test on a broken engine, not in CI),
+  as [runs/mutants.rst](runs/mutants.rst) records, but the sign-off's own
+  prover still has no answer for it. The second only keeps the engine's clock
+  gate open while the engine is idle, which changes the engine's `bin_i` and
+  `bin_q` while `bin_valid` is low and which the engine's unit test checks.
+  It changed no pin of the block in any run, but no proof backs that. The
+  top-level testbench cannot see the gate, because the sign-off's testbench
+  must not look inside the block.
 - The same holds for the clock gates: a gate held open or a test enable
   ignored changes no pin, and only the unit tests catch it. With the SRAMs
   gated, the models' inversion of stale read data no longer reaches the
