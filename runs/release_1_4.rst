@@ -189,24 +189,46 @@ DRC
 ---
 
 The whole run's ``drc`` ran the default draw of 140 of the die's 696 windows,
-with no violation. Two further draws ran on the working build of the same
-layout, each in a folder of its own:
+with no violation. Six further draws ran on the same layout, each in a folder
+of its own:
 
 .. code-block:: text
 
-   signoff run signoff/prach_fe.toml --only drc --seed 53 -j 3 --out build/so_drc_seed53
+   signoff run signoff/prach_fe.toml --only drc --seed 53 -j 3 --out build/so_drc_53
+
+The layout for them was rebuilt with ``make eco`` on a clean clone of
+``22abef7`` on another machine, and its final DEF has the release's MD5
+(``b2d9b8e910d85fae50994de916bd7596``). The default draw and seeds 53 and 67
+ran on it again and gave the same marker counts as on the first build. The
+first five draws ran side by side with 3 threads each, and seeds 83 and 89
+with 4 threads each, so their times are not comparable.
 
 ========  =======  ==========  =======================  ======  ==========
 draw      windows  violations  markers of stock rules   result  time
 ========  =======  ==========  =======================  ======  ==========
-default   140      0           128,422                  PASS    in the run
-seed 53   140      0           129,507                  PASS    31 min
-seed 67   140      0           128,325                  PASS    30 min
+default   140      0           128,422                  PASS    71 min
+seed 53   140      0           129,507                  PASS    71 min
+seed 67   140      0           128,325                  PASS    70 min
+seed 71   140      0           132,015                  PASS    70 min
+seed 79   140      0           126,036                  PASS    67 min
+seed 83   140      0           126,873                  PASS    43 min
+seed 89   140      0           126,449                  PASS    43 min
 ========  =======  ==========  =======================  ======  ==========
 
-``make drc-windows`` over the three folders counts 237 distinct windows of
-696, so 34% of the die's windows were checked on this layout and 459, about
-66%, were not.
+``make drc-windows`` over the seven folders counts 324 distinct windows of
+696, so 47% of the die's windows were checked on this layout and 372, about
+53%, were not. The draws overlap more than independent draws would, and each
+of the last four added 17 to 27 new windows:
+
+========================  =================
+draws                     distinct windows
+========================  =================
+default, 53, 67           237
+and 71                    260
+and 79                    287
+and 83                    307
+and 89                    324
+========================  =================
 
 CI
 --
@@ -237,7 +259,7 @@ What was not run or stays open
 - The grade's setup at SS is +35.2 ps, which also meets the 1.125 GHz part's
   own margin of 25 ps, but the margin was not a target of the grade. Hold at
   FF is 11.0 ps, 1.0 ps above our own margin of 10 ps.
-- DRC ran on 237 of the die's 696 windows (three draws), so about 66% of the
+- DRC ran on 324 of the die's 696 windows (seven draws), so about 53% of the
   die has not been checked by the deck.
 - REVISION reads 0x01 on both grades, since the register map stays as in
   release 1.3, so the grade cannot be told over the ring.

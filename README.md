@@ -52,7 +52,7 @@ and hold +11.0 ps at FF. The same build passed the sign-off's release bars (29
 checks passed, the specification's lock and the recorded figures among them).
 The same layout timed at 889 ps (`make grade-timing`, the sign-off's slack
 check alone) keeps +124.2 ps of setup at SS, over our own margin of 25 ps for
-the 1.125 GHz part. DRC ran on two further draws with no violation. `.ci/run`
+the 1.125 GHz part. DRC ran on six further draws with no violation. `.ci/run`
 passed all 27 targets on a clean checkout of the same commit in 18 min 39 s,
 with nothing else running. The record is
 [runs/release_1_4.rst](runs/release_1_4.rst).
@@ -198,7 +198,7 @@ an estimate. Release 1.3's figures and release 1.4's side by side are in
 | static IR drop | <= 3% per rail | 0.41% (2.84 mV) VDD, 0.33% (2.32 mV) VSS, fed at every M9 strap | sign-off `ir` | `22abef7` |
 | power on the workload run | reported | 49.58 mW at TT at 1.25 GHz (47.53 mW at 1.125 GHz in release 1.3) | sign-off `power` | `22abef7` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | sign-off `routing` | `22abef7` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on three draws of 140 of 696 windows, 237 distinct (34%) | sign-off `drc`, `lvs` | `22abef7` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on seven draws of 140 of 696 windows, 324 distinct (47%) | sign-off `drc`, `lvs` | `22abef7` |
 
 The testbench counts in cycles, so at 1.25 GHz its deadline of 202,500
 cycles is stricter than the specification's 180 us (225,000 cycles), its
@@ -260,7 +260,8 @@ The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
 in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD (pictures
 and view checks), KLayout (GDS), Python 3 with numpy, and the ASAP7 platform
-of OpenROAD-flow-scripts under `$FLOW_HOME`. OpenROAD also extracts the
+of OpenROAD-flow-scripts under `$FLOW_HOME` (`.ci/run` takes /opt/orfs/flow
+where the environment sets none). OpenROAD also extracts the
 parasitics of the routed stages and of the views, since the router's own
 extraction differs from the sign-off's. `build/` holds every generated
 file and is never committed.
@@ -334,8 +335,8 @@ What is open:
   release 1.3, so software cannot tell the 1.25 GHz part over the ring.
 - The IR drop is fed at every M9 strap, and the chip's own bumps are not
   modelled.
-- The DRC deck ran on three draws of 140 of the die's 696 windows on the
-  release 1.4 layout, 237 distinct windows (34%), so about 66% of the die has
+- The DRC deck ran on seven draws of 140 of the die's 696 windows on the
+  release 1.4 layout, 324 distinct windows (47%), so about 53% of the die has
   not been checked.
 - Release 1.2 as signed off, with its layout from `e709659`, carries the
   router's own SPEF in its views and no chain file, and 110 of the 160 DRC
