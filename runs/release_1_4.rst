@@ -253,6 +253,27 @@ everything else                          254 s        294 s
 total                                    17 min 22 s  18 min 39 s
 =======================================  ===========  ===========
 
+The same script ran again on another machine, with nothing else running on
+it, on a clean clone of ``596d6ef`` (release 1.4 with the mutant proof, the
+further DRC draws and the CI preamble that prints the free disk space and
+sets ``FLOW_HOME`` where the environment gives none) and then of ``22abef7``.
+Both passed all 27 targets, in 28 min 51 s and 30 min 54 s. That machine is
+slower, since ``22abef7`` took 12 minutes longer there than on the first, and CI is
+over its 20-minute aim on it:
+
+=======================================  ===========  ===========  ===========
+target                                   ``22abef7``  ``22abef7``  ``596d6ef``
+                                         first        second       second
+                                         machine      machine      machine
+=======================================  ===========  ===========  ===========
+unit benches                             86 s         129 s        112 s
+their self-tests                         219 s        343 s        293 s
+function (lock, design, bench,           385 s        639 s        602 s
+coverage, mutants)
+early sign-off on the placed DEF         132 s        246 s        229 s
+whole run                                18 min 39 s  30 min 54 s  28 min 51 s
+=======================================  ===========  ===========  ===========
+
 What was not run or stays open
 ------------------------------
 

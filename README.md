@@ -220,7 +220,10 @@ checks and their self-tests, early sign-off on the placed DEF, the equivalence
 proof of the placed netlist with its scan flops, the scan shift through every
 chain, the four-state check after reset, and the self-tests of the power
 report and the DRC window count. On a clean checkout of `22abef7` all 27
-targets passed in 18 min 39 s. The sign-off's mutants take the largest share,
+targets passed in 18 min 39 s. On a slower machine, with nothing else running,
+they passed in 28 min 51 s on `596d6ef` and in 30 min 54 s on `22abef7`, so
+CI is over its 20-minute aim there, and every target took longer, not only
+those that later commits touch. The sign-off's mutants take the largest share,
 385 s with the rest of the function checks on 12 threads.
 
 `make signoff` builds the layout through routing, its ECO rounds and GDS, and
@@ -291,6 +294,9 @@ What is open:
   project's own aim of 40 s for CI, which is not a target of the
   specification. The simulated design, not the testbench, takes most of the
   time.
+- CI takes 28 to 31 minutes on the slower of the two machines it ran on,
+  against its 20-minute aim, for the same targets that took 18 min 39 s on
+  the other. No target was shortened for it.
 - Two mutants in control logic survive the sign-off's mutant check (the
   engine's `running` and `job_accept` stuck at 1). `make mutant-proof` proves
   by k-induction from reset that the first changes no port of the transform
