@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=long_repeat",
+      "+test=consecutive",
       "+test=format2",
       "+test=format3_short",
       "+test=full_scale",

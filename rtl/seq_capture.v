@@ -1,9 +1,10 @@
 // Occasion timing, region bookkeeping and capture into the sequence buffers.
-// An occasion opens on the strobe counter, copies its settings and marks the
-// regions it takes busy. Each captured antenna then skips SKIP samples and
-// sums R repetitions of N samples into its region, one read-add-write per
-// sample through the engines' buffer ports. When every captured antenna has
-// filled its region the occasion goes to the engines as a job, and a region
+// An occasion opens on the strobe counter and copies its settings. Each
+// antenna then skips SKIP samples and claims its region with its first write,
+// or is dropped if the region is still busy then. A captured antenna sums R
+// repetitions of N samples into its region, one read-add-write per sample
+// through the engines' buffer ports. When every antenna has filled its region
+// or been dropped, the occasion goes to the engines as a job, and a region
 // stays busy until bin_out releases it.
 
 module seq_capture #(
@@ -77,7 +78,8 @@ module seq_capture #(
     reg [7:0]  busy_first;
     reg [7:0]  busy_second;
 
-    reg [7:0]  open_drops;
+    reg        blocked_drops;
+    reg        busy_drop;
     reg [7:0]  job_drops;
 
     wire       complete;
@@ -126,8 +128,9 @@ module seq_capture #(
                              & ~(full_drop & {8{occ_region == 2'd2}});
 
     wire [1:0] open_region = set_short ? (turn ? 2'd2 : 2'd1) : 2'd0;
-    wire [7:0] open_busy = set_short ? (turn ? kept_second : kept_first) : kept_long;
-    wire [7:0] capture_mask = {8{opening}} & ~open_busy;
+
+    // A claim comes with an antenna's first write, further down.
+    wire [7:0] claim;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -136,9 +139,9 @@ module seq_capture #(
             busy_second <= 8'd0;
         end
         else begin
-            busy_long <= kept_long | (capture_mask & {8{~set_short}});
-            busy_first <= kept_first | (capture_mask & {8{set_short & ~turn}});
-            busy_second <= kept_second | (capture_mask & {8{set_short & turn}});
+            busy_long <= kept_long | (claim & {8{occ_region == 2'd0}});
+            busy_first <= kept_first | (claim & {8{occ_region == 2'd1}});
+            busy_second <= kept_second | (claim & {8{occ_region == 2'd2}});
         end
     end
 
@@ -156,7 +159,7 @@ module seq_capture #(
                 occ_rate <= {set_rate[1], set_rate[0] & ~set_rate[1]};
             if (opening & set_short)
                 turn <= ~turn;
-            if (opening & (capture_mask != 8'd0))
+            if (opening)
                 occ_run <= 1'b1;
             else if (complete)
                 occ_run <= 1'b0;
@@ -171,7 +174,6 @@ module seq_capture #(
             occ_halved <= set_reps > 4'd8;
             occ_skip <= set_skip;
             occ_region <= open_region;
-            occ_mask <= capture_mask;
         end
     end
 
@@ -212,7 +214,25 @@ module seq_capture #(
 
     wire        take = smp_valid & sel_active;
     wire        skip_more = sel_skipping & (sel_count != 16'd0);
-    wire        push = take & ~skip_more;
+    wire        due = take & ~skip_more;
+
+    // Region check at the first write. No antenna can complete while one is
+    // still writing, so the queue-full drop never meets this check and is
+    // left out of it.
+    wire [7:0] region_busy = (occ_region == 2'd0) ? busy_long :
+                             (occ_region == 2'd1) ? busy_first : busy_second;
+    wire       released_now = release_valid & (release_ant == smp_ant) & (release_region == occ_region);
+    wire       refused = due & sel_skipping & region_busy[smp_ant] & ~released_now;
+    wire       push = due & ~refused;
+
+    assign claim = {8{push & sel_skipping}} & (8'd1 << smp_ant);
+
+    always @(posedge clk) begin
+        if (opening)
+            occ_mask <= 8'hFF;
+        else if (refused)
+            occ_mask[smp_ant] <= 1'b0;
+    end
     wire [10:0] position = sel_skipping ? 11'd0 : sel_count[10:0];
     wire        rep_end = position == (occ_short ? 11'd255 : 11'd1535);
     wire        last_rep = sel_rep == occ_last_rep;
@@ -227,7 +247,7 @@ module seq_capture #(
         else begin
             for (a = 0; a < 8; a = a + 1) begin
                 if (take_sel[a])
-                    active[a] <= ~(push & rep_end & last_rep);
+                    active[a] <= ~((push & rep_end & last_rep) | refused);
                 else if (smp_open)
                     active[a] <= occ_run & occ_mask[a];
             end
@@ -452,19 +472,22 @@ module seq_capture #(
     always @* begin
         drop_add = 5'd0;
         for (source = 0; source < 8; source = source + 1) begin
-            drop_add = drop_add + {4'd0, open_drops[source]} + {4'd0, job_drops[source]};
+            drop_add = drop_add + {4'd0, job_drops[source]};
         end
+        drop_add = drop_add + {1'b0, blocked_drops, 3'd0} + {4'd0, busy_drop};
         drop_sum = {1'b0, drop_count} + {4'd0, drop_add};
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            open_drops <= 8'd0;
+            blocked_drops <= 1'b0;
+            busy_drop <= 1'b0;
             job_drops <= 8'd0;
             drop_count <= 8'd0;
         end
         else begin
-            open_drops <= blocked ? 8'hFF : (open_busy & {8{opening}});
+            blocked_drops <= blocked;
+            busy_drop <= refused;
             job_drops <= full_drop;
             drop_count <= drop_sum[8] ? 8'hFF : drop_sum[7:0];
         end

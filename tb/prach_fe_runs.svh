@@ -57,6 +57,36 @@
         expect_sat_run("long_repeat");
     endtask
 
+    // f0 in consecutive subframes. With PERIOD 1, strobe 1 opens the next
+    // occasion while the first one's bins are still leaving. The next
+    // occasion's samples reach its buffers only after SKIP, by which time
+    // they have left, so both occasions keep every antenna.
+    task automatic run_consecutive();
+        watchdog_at = 2600000;
+        load_case(F0);
+        configure(F0, 8'd1);
+        commit_start();
+        plan_case[1] = F0;
+        plan_mask[1] = 8'hFF;
+        strobe_every = STROBE_CYCLES;
+        open_now(F0, 8'hFF);
+        commit_finish();
+
+        wait_strobe(1);
+        strobe_every = 0;
+        strobe_next = -1;
+        checks++;
+        if (occasions != 2 || occ_left[0] == 0)
+            fail("strobe 1 did not come while the first occasion's bins were leaving");
+        wait_cycles(2000);
+        expect_status(REG_DROPS, 8'hFF, 8'd0, "drops after strobe 1");
+        wait_all();
+        report_drain(0, 1'b0);
+        report_drain(1, 1'b0);
+        expect_status(REG_DROPS, 8'hFF, 8'd0, "drops at the end");
+        expect_sat_run("consecutive");
+    endtask
+
     task automatic run_format2();
         watchdog_at = 4300000;
         load_case(F2);

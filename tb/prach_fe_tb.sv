@@ -945,6 +945,7 @@ module prach_fe_tb;
         case (test_name)
             "workload":          run_workload();
             "long_repeat":       run_long_repeat();
+            "consecutive":       run_consecutive();
             "format2":           run_format2();
             "format3_short":     run_format3_short();
             "full_scale":        run_full_scale();

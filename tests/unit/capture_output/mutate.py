@@ -1,4 +1,4 @@
-"""Copies of seq_capture and bin_out with a faulty FIFO clock gate or output handshake, for the self-test."""
+"""Copies of seq_capture and bin_out with a faulty FIFO clock gate, region check or output handshake, for the self-test."""
 
 import argparse
 import pathlib
@@ -66,6 +66,35 @@ HANDSHAKE = {
     ],
 }
 
+# Faults of seq_capture's region check at an antenna's first write
+REFUSED = r"wire       refused = due & sel_skipping & region_busy\[smp_ant\] & ~released_now;"
+CHECK = {
+    # a release in the check cycle comes too late
+    "release_same_cycle_ignored": [
+        (REFUSED, "wire       refused = due & sel_skipping & region_busy[smp_ant];"),
+    ],
+    # a release of any antenna frees the region in the check cycle
+    "release_any_antenna": [
+        (r"release_valid & \(release_ant == smp_ant\) & ", "release_valid & "),
+    ],
+    # a release of any region frees it in the check cycle
+    "release_any_region": [
+        (r" & \(release_region == occ_region\);", ";"),
+    ],
+    # a refused antenna is not counted
+    "refusal_uncounted": [
+        (r"busy_drop <= refused;", "busy_drop <= 1'b0;"),
+    ],
+    # a refused antenna still writes its first sample
+    "refused_writes": [
+        (r"wire       push = due & ~refused;", "wire       push = due;"),
+    ],
+    # a refused antenna stays in the job
+    "refused_in_job": [
+        (r"        else if \(refused\)\n            occ_mask\[smp_ant\] <= 1'b0;\n", ""),
+    ],
+}
+
 MUTANTS = {
     "enable_high": lambda name: [(enable(name), r"\1(1'b1)")],
     "enable_late": lambda name: [(enable(name), r"\1(enable_late)"),
@@ -74,6 +103,8 @@ MUTANTS = {
 }
 for fault, changes in HANDSHAKE.items():
     MUTANTS[fault] = lambda name, changes=changes: changes if name == "bin_out.v" else []
+for fault, changes in CHECK.items():
+    MUTANTS[fault] = lambda name, changes=changes: changes if name == "seq_capture.v" else []
 FILES = ["seq_capture.v", "bin_out.v"]
 
 

@@ -1,7 +1,8 @@
 #!/bin/bash
-# The FIFO clock gate checks of the seq_capture and bin_out benches, and the
-# output handshake checks of the bin_out bench, must fail on every faulty copy
-# of the units, and in the count that the fault breaks.
+# The FIFO clock gate checks of the seq_capture and bin_out benches, the region
+# check of the seq_capture bench and the output handshake checks of the bin_out
+# bench must fail on every faulty copy of the units, and in the count that the
+# fault breaks.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -24,6 +25,10 @@ declare -A counts=(
     [bubbles]='full rate: [0-9]+ beats, ([0-9]+) bubbles inside packets, .*'
     [releases_wrong]='release: [0-9]+ releases, ([0-9]+) early or wrong, .*'
     [tlast_unknown]='TLAST: [0-9]+ cycles from reset, ([0-9]+) with TLAST unknown, .*'
+    [mask_wrong]='region check: [0-9]+ antennas at their first write, [0-9]+ of them dropped, ([0-9]+) with the wrong job mask bit'
+    [drops_wrong]='drop count: [0-9]+ checks, ([0-9]+) wrong'
+    [words_wrong]='buffers: [0-9]+ compares, ([0-9]+) with words wrong'
+    [stray_writes]='writes: [0-9]+, ([0-9]+) by a dropped antenna, outside the region or before the check'
 )
 count() {
     sed -nE "s/^${counts[$1]}$/\1/p" $2
@@ -40,15 +45,24 @@ declare -A expect=(
     [bubble]="bubbles"
     [release_early]="releases_wrong"
     [tlast_unreset]="tlast_unknown"
+    [release_same_cycle_ignored]="mask_wrong"
+    [release_any_antenna]="mask_wrong"
+    [release_any_region]="mask_wrong"
+    [refusal_uncounted]="drops_wrong"
+    [refused_writes]="stray_writes words_wrong"
+    [refused_in_job]="mask_wrong"
 )
 gate_mutants="enable_high enable_late test_en_ignored"
 handshake_mutants="tdata_stalled valid_dropped pop_lost bubble release_early tlast_unreset"
 handshake_counts="valid_dropped held_changed beats_wrong bubbles releases_wrong tlast_unknown"
+check_mutants="release_same_cycle_ignored release_any_antenna release_any_region refusal_uncounted"
+check_mutants+=" refused_writes refused_in_job"
 
 status=0
-for mutant in $gate_mutants $handshake_mutants; do
+for mutant in $gate_mutants $handshake_mutants $check_mutants; do
     benches="tb_seq_capture tb_bin_out"
     case " $handshake_mutants " in *" $mutant "*) benches=tb_bin_out ;; esac
+    case " $check_mutants " in *" $mutant "*) benches=tb_seq_capture ;; esac
     if RTL_DIR=$out/rtl/$mutant OUT=$out/$mutant BENCHES="$benches" bash $here/run.sh > $out/$mutant.log 2>&1; then
         echo "$mutant: the benches passed"
         status=1
