@@ -179,9 +179,12 @@ module cfg_ring (
         .q   (status_req_seen)
     );
 
+    // The acknowledge is held high in reset. The core then withdraws any word
+    // it offered before, and the first word copied after the reset is one
+    // taken after the acknowledge fell.
     always @(posedge clk) begin
         if (reset)
-            status_ack <= 1'b0;
+            status_ack <= 1'b1;
         else
             status_ack <= status_req_seen;
     end
