@@ -85,7 +85,7 @@ proc source_net {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match INV* $master]} {
+        if {[regexp {^(CK)?INV} $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {^(BUF|HB[0-9]xp)} $master]} {
             break
