@@ -59,8 +59,8 @@ the ``+test=`` names of the top-level testbench.
        occasion lets the next capture overwrite bins not yet sent.
      - serious
      - Bin reads issue only with FIFO credit. Each region stays busy until its
-       last bin has left, and an occasion that finds it busy is dropped for
-       that antenna and counted, never written.
+       last bin has left, and an antenna whose first write finds it busy is
+       dropped from its occasion and counted, never written.
      - run ``stalls`` (random TREADY stalls, then a long stall across the next
        occasion with the drops counted)
    * - R6
@@ -801,3 +801,31 @@ covers each fix.
        every M8 strap to a partner of the other net inside the core.
      - the floorplan check's ``pin_spans`` and ``supply_pairs`` items,
        sign-off ``ir`` and ``lvs`` on the derivative
+   * - R63
+     - A long format in every subframe (PERIOD 1, format 0 or 3) loses two or
+       three antennas of every second occasion, with TREADY high. The next
+       strobe comes about 97 us after the sequence's last sample, while the
+       engine still reads out the last antennas, and the region was checked
+       at that strobe although the occasion first writes it about 110 us
+       later.
+     - serious
+     - An antenna claims its region with its first write, after SKIP output
+       samples, and the busy check is made there. An antenna whose region is
+       still busy then is dropped and counted.
+     - run ``consecutive``; the ``seq_capture`` unit bench (regions freed
+       between the strobe and the first write, in the check's cycle and one
+       cycle after it)
+   * - R64
+     - The first status copy after power-up, or after a ring reset alone, is
+       stale. The core's status request and word have no reset, so while the
+       ring is in reset the request stays high with a word from before the
+       reset or from power-up, and the ring copies it when it leaves reset
+       (DROPS reads 0xC3 at power-up from that state, or a count from before
+       the ring reset).
+     - serious
+     - The ring's acknowledge is held high during a ring reset. The core then
+       withdraws its request, and the first word that the ring copies is one
+       taken after the acknowledge fell. The core side keeps no reset on the
+       request, so a core reset still never withdraws a word that the ring
+       may be sampling.
+     - the ``cfg`` unit bench ``status_reset_tb`` (power-up state, ring reset alone, core reset during a held request)

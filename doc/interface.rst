@@ -57,8 +57,9 @@ high and ``m_axis_tready`` is low. Each antenna of an occasion is one packet of
 never interleave. Within an engine they leave in occasion order and then in
 antenna order. Packets of different engines may leave in either order, since
 the engines take turns per packet. ``m_axis_tready`` may stay low for any time
-and no bin is lost or repeated. While bins wait, later occasions that need a
-busy region are dropped (see the specification, section Occasions).
+and no bin is lost or repeated. While bins wait, an antenna of a later
+occasion whose region is still busy at its first write is dropped (see the
+specification, section Occasions).
 
 Configuration ring
 ------------------
@@ -81,11 +82,12 @@ byte  name        meaning
 ====  ==========  ================================================================
 
 Every node forwards the hop byte decremented by one (modulo 256). The node that
-receives a hop of 0 executes the frame. A write stores the data byte in the
-addressed register and forwards the frame unchanged otherwise. A read replaces
-the data byte with the register's value. Because the node forwards a hop of
-255, nodes further on ignore the frame, and the controller sees it come back
-around the ring with the result.
+receives a hop of 0 executes the frame, at the ring clock edge that takes its
+data byte. A write stores the data byte in the addressed register and forwards
+the frame unchanged otherwise. A read replaces the data byte with the
+register's value. Because the node forwards a hop of 255, nodes further on
+ignore the frame, and the controller sees it come back around the ring with the
+result.
 
 After a ring reset the node holds ``ring_out_frame`` low and ignores its input
 until it has seen ``ring_in_frame`` low for one cycle, so it never joins a
@@ -123,6 +125,10 @@ address  name        dir   reset       bits
 0x0F     ID          r     0xA7        block identity
 =======  ==========  ====  ==========  ==================================================
 
+STATUS bit 1, DROPS, SAT_LO and SAT_HI come from the ring's status copy, which
+reads 0 after a ring reset until the first status transfer after it lands,
+four ring cycles after the reset ends.
+
 Reads of PERIOD to FREQ_3 return the shadow registers. Reads of COMMIT and of
 the unused addresses 0x10 to 0xFF return 0, and writes to read-only or unused
 addresses do nothing. Bit 3 of FORMAT is unused and reads as written.
@@ -143,7 +149,8 @@ staging registers into its active registers and raises its acknowledge. That
 strobe is strobe 0 of the new settings: an occasion opens there if PERIOD is
 not zero. The ring side drops its request when it sees the acknowledge, and
 the core drops its acknowledge when it sees the request low. STATUS bit 0 is
-high from the COMMIT write until the ring side has seen the acknowledge fall.
+high from the COMMIT write until the ring side has seen the acknowledge fall,
+at most six ring cycles after the strobe that loads the commit.
 
 A COMMIT write while a commit is in flight is rejected: it changes neither the
 staging registers nor the handshake, and it sets STATUS bit 2. Bit 2 stays set
@@ -156,9 +163,9 @@ change the staging registers.
 
 Status crosses the other way by its own four-phase handshake. The core copies
 DROPS, SAT and its reset flag into status staging registers, raises a request,
-and repeats once the ring has acknowledged and the request has fallen, so the
-ring's copy is at most a few microseconds old. A ring read returns the ring's
-copy.
+and repeats once the ring has acknowledged and the request has fallen. A word
+lands about every six ring cycles, so the ring's copy is at most ten ring
+cycles old. A ring read returns the ring's copy.
 
 Reading SAT
 ~~~~~~~~~~~
@@ -223,7 +230,10 @@ ring write during a commit in flight          goes to the shadow register only
 COMMIT during a commit in flight              rejected, STATUS bit 2 set, staging unchanged
 status update in the cycle of a SAT_LO read   SAT_LO and SAT_HELD both from the copy before
                                               it, the new copy from the next read on
-occasion finds its region busy                not captured for that antenna, one drop counted
+antenna's first write finds its region busy   antenna dropped and one drop counted. A TLAST
+                                              accepted in an earlier cycle than the check
+                                              frees the region (specification, section
+                                              Occasions)
 opening strobe while capturing                no occasion, one drop per antenna counted
 engine queue full at occasion end             that engine's antennas dropped and counted
 ============================================  ==================================================

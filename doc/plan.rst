@@ -306,26 +306,41 @@ PERIOD 0, the value after a core reset, opens none.
 An occasion takes a copy of RATE, SHORT, REPS, SKIP and FREQ at the strobe that
 opens it, so settings loaded at a later strobe only apply to occasions that
 open at that strobe or later. The NCO phases, the CIC and the filter state are
-cleared at that strobe, and the front end then runs until every captured
-antenna has filled its region. A strobe that would open an occasion while the
+cleared at that strobe, and the front end then runs until every antenna has
+filled its region or been dropped. That ends at most N cycles after the last
+input sample that the occasion needs is at the pins, so a strobe within those N
+cycles may find it either way. N is 236 at RATE 0, 177 at RATE 1 and 119 at
+RATE 2, for any sample pattern. A strobe that would open an occasion while the
 previous one is still capturing opens none, and counts as one drop for every
 antenna.
 
 Each antenna's buffer has three regions: the long region (words 0 to 1535) and
 two short halves (1536 to 1791 and 1792 to 2047). A long occasion uses the long
 region. Short occasions take the halves in turn, starting with the first after
-a core reset. A region is busy for an antenna from the occasion's opening until
-the antenna's last bin has left the block (TLAST accepted). An occasion that
-finds its region busy for an antenna does not capture that antenna, never
-writes its region, and counts one drop. The other antennas go ahead.
+a core reset. An antenna claims its region with its first write, which is due
+once the antenna's first SKIP output samples have gone by, and the region stays
+busy until the antenna's last bin has left the block (TLAST accepted). If the
+region is still busy when the first write is due, the antenna is dropped from
+the occasion. It never writes the region, which stays with the earlier
+occasion, and counts one drop. The other antennas go ahead.
 
-When every captured antenna of an occasion has filled its region, the occasion
-is handed to each engine that serves one of them. Each engine keeps a queue of
-four occasions and serves them in order, and within an occasion its antennas in
-ascending order. If an engine's queue is full when an occasion completes, that
-engine's antennas of the occasion are dropped (their regions are freed and each
-counts one drop). This cannot happen while bins leave within the time between
-occasions.
+The check is made L cycles after the last input sample that the antenna's
+output sample SKIP needs is at the pins, where L depends on how the other
+antennas' samples queue in the filter array: 61 to 230 cycles at RATE 0, 49 to
+171 at RATE 1 and 37 to 113 at RATE 2. A TLAST accepted in an earlier cycle
+than the check frees the region for it, and one accepted in the cycle of the
+check or later does not. For example, f0 in every subframe (PERIOD 1, SKIP 210)
+makes its first write about 110 us after the strobe, long after the previous
+occasion's bins have left, so every antenna is kept.
+
+When every antenna of an occasion has filled its region or been dropped, the
+occasion is handed to each engine that serves one of its captured antennas. Each engine keeps a queue of
+four occasions, the one it is serving included, and serves them in order, and
+within an occasion its antennas in ascending order. An occasion leaves the
+queue once its last bin has been read from the buffer. If an engine's queue is
+full when an occasion completes, that engine's antennas of the occasion are
+dropped (their regions are freed and each counts one drop). This cannot happen
+while bins leave within the time between occasions.
 
 Transform engines and the deadline
 ----------------------------------
@@ -399,13 +414,15 @@ when it loaded new ones. ``seq_capture`` decides at ``strobe_d`` and registers
 ``occ_open`` in cycle ``t+3``, so ``occ_open`` is high in the cycle in which
 the sample that came with the opening strobe is on ``smp_*``. ``occ_freq`` and
 ``occ_rate`` change in that cycle and then hold for the occasion. ``occ_run``
-is high from ``occ_open`` until the occasion has filled every captured region,
-and ``nco_mixer`` takes samples only while it is high.
+is high from ``occ_open`` until every antenna has filled its region or been
+dropped, and ``nco_mixer`` takes samples only while it is high.
 
 Settings travel as one 63-bit word: PERIOD [7:0], RATE [9:8], SHORT [10],
 REPS [14:11], SKIP [30:15], FREQ [62:31]. Status travels as 25 bits: the core
 reset flag [0], DROPS [8:1], SAT [24:9]. The ring node keeps the last word it
-received as its status copy. From release 1.2 a read of SAT_LO also holds bits
+received as its status copy. It holds its acknowledge high during a ring
+reset, so the core withdraws any word offered before, and the first word
+copied after the reset is one taken after the acknowledge fell. From release 1.2 a read of SAT_LO also holds bits
 24:17 of that copy for SAT_HELD, so that SAT can be read whole (see the
 interface specification, section Reading SAT).
 
@@ -437,13 +454,14 @@ holds its own access to that pair until a later cycle.
 Jobs
 ~~~~
 
-When an occasion has filled every captured region, ``seq_capture`` raises
-``job_valid`` for one cycle with ``job_region`` (0 long, 1 first short half, 2
-second short half), ``job_halved`` (R > 8), ``job_mask`` (the antennas
-captured) and ``job_bitlen`` (``bits(M0)`` of each antenna, 5 bits at ``5a``).
-An engine with ``job_full`` high has four occasions queued. ``seq_capture``
-drops the antennas of such an engine from the job, frees their regions and
-counts them. An engine ignores a job that holds none of its antennas.
+When every antenna of an occasion has filled its region or been dropped,
+``seq_capture`` raises ``job_valid`` for one cycle with ``job_region`` (0 long,
+1 first short half, 2 second short half), ``job_halved`` (R > 8), ``job_mask``
+(the antennas captured) and ``job_bitlen`` (``bits(M0)`` of each antenna, 5
+bits at ``5a``). An engine with ``job_full`` high has four occasions queued.
+``seq_capture`` drops the antennas of such an engine from the job, frees their
+regions and counts them. An engine ignores a job that holds none of its
+antennas.
 
 Bin readout
 ~~~~~~~~~~~
