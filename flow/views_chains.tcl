@@ -47,9 +47,12 @@ foreach chain [lsort -integer [array names members]] {
         error "the scan input of $first, first of chain $chain, comes from no port"
     }
     set scan_in [lindex $source 1]
-    set scan_outs [scan_link_ports [$inst_of($last) findITerm QN]]
+    # The last flop may also be a port register (m_axis_tdata), so only the
+    # scan-out ports that it reaches count.
+    set reached [scan_link_ports [$inst_of($last) findITerm QN]]
+    set scan_outs [lsearch -all -inline -glob $reached "${scan_out_port}*"]
     if {[llength $scan_outs] != 1} {
-        error "$last, last of chain $chain, reaches [llength $scan_outs] output ports: [join $scan_outs]"
+        error "$last, last of chain $chain, reaches [llength $scan_outs] scan-out ports: [join $reached]"
     }
     set scan_out [lindex $scan_outs 0]
     foreach member $order {

@@ -189,6 +189,7 @@ proc check_chains {chain_file report_file} {
         }
         if {$last ne ""} {
             set reached [scan_link_ports [$inst_of($last) findITerm QN]]
+            set reached [lsearch -all -inline -glob $reached "${::scan_out_port}*"]
             if {$reached ne [list $scan_out]} {
                 lappend wrong_ends "$last/QN->[expr {[llength $reached] ? [join $reached +] : "no port"}]"
             }
