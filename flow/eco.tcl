@@ -25,7 +25,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# The sign-off's extraction gave a scan input 320.3 ps against the 320 ps
+# limit, where ours gave it less, so the repair keeps 5% of each slew limit
+# in hand.
+repair_design -slew_margin 5
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 }
