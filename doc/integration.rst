@@ -702,6 +702,13 @@ alone clears the shadow registers, while the core keeps running on its active
 settings. The registers must then be written again before the next
 ``COMMIT``.
 
+After a ring reset, ``STATUS`` bit 1, ``DROPS`` and ``SAT`` read 0 until the
+core's first status word lands, four ring cycles after the reset ends, and
+then the core's counts, which the ring reset does not clear. An antenna that
+finds its region still busy is counted in ``DROPS`` when its first write is
+due, after SKIP output samples (about 110 us for f0), not at the strobe, so a
+controller that checks for drops reads ``DROPS`` once that time has passed.
+
 Four blocks on one ring
 -----------------------
 

@@ -200,7 +200,8 @@ needs a reason from a report, a review or a failing test, recorded in
 ``runs/``. Three changes followed in ``rtl/``, then ECO 1's patch, which left
 ``rtl/`` as it was, and then the same patch in ``rtl/`` for release 1.3.
 Release 1.4 changes nothing in ``rtl/``, because no path class fails at
-800 ps on any of three placement seeds.
+800 ps on any of three placement seeds. After release 1.5 two faults were
+mended in ``rtl/``, and both outlines were laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,13 @@ Release 1.4 changes nothing in ``rtl/``, because no path class fails at
        reads 0x01.
      - Design review R29 (ECO 1). A new layout is built from the RTL, so the
        patch has no base left to apply to.
+   * - ``cdbc500``
+     - An antenna claims its region with its first write, and the busy check
+       is made there rather than at the opening strobe.
+     - Design review R63, two or three antennas of every second occasion lost
+       with a long format in every subframe (run ``consecutive``, run record
+       Region check at the first write and the status copy after a ring reset)
+   * - ``5650c7e``
+     - The ring holds the status acknowledge high during a ring reset.
+     - Design review R64, a stale status copy after power-up or a ring reset
+       alone (unit bench ``status_reset_tb``, the same run record)

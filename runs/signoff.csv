@@ -28,16 +28,16 @@ prach_fe-eco1,synth_cells,39474
 prach_fe-eco1,timed_endpoints,45448
 prach_fe-eco1,wire_length_um,375415
 prach_fe_compact,bench_drain_cycles,161762
-prach_fe_compact,cell_area_um2,7917.61
+prach_fe_compact,cell_area_um2,7866.36
 prach_fe_compact,core_area_um2,56398.1
 prach_fe_compact,die_area_um2,58502.2
 prach_fe_compact,excepted_endpoints,188
 prach_fe_compact,exceptions,15
-prach_fe_compact,hold_slack_ns,0.010746
+prach_fe_compact,hold_slack_ns,0.009761
 prach_fe_compact,max_delays_ns,0.8
 prach_fe_compact,period_ns,0.8
-prach_fe_compact,power_mw,49.9182
-prach_fe_compact,setup_slack_ns,0.047054
-prach_fe_compact,synth_cells,40019
-prach_fe_compact,timed_endpoints,45448
-prach_fe_compact,wire_length_um,361149
+prach_fe_compact,power_mw,50.0352
+prach_fe_compact,setup_slack_ns,0.032703
+prach_fe_compact,synth_cells,39930
+prach_fe_compact,timed_endpoints,45424
+prach_fe_compact,wire_length_um,363570

@@ -13,7 +13,11 @@ The block is flat, on ASAP7, with ten SRAM macros and one transform engine.
 Release 1.4 is its 1.25 GHz grade, closed at 800 ps at SS on the released
 outline (288.900 x 231.120 um). Release 1.5 builds the same block as a
 derivative on the compact outline (288.900 x 202.500 um) of the cost-down
-chip. The design is described in `doc/` (PRACH receive front end:
+chip. Since release 1.5 two faults have been mended in the RTL (an antenna
+now claims its buffer region at its first write rather than at the opening
+strobe, and the ring's status copy is never stale after a ring reset), and
+both outlines have been laid out again. The compact outline is signed off
+again; the released outline's new layout has not yet passed the sign-off. The design is described in `doc/` (PRACH receive front end:
 specification, interface, integration notes and release notes, and the Design
 review), and its runs in [runs/](runs/).
 
@@ -21,12 +25,12 @@ review), and its runs in [runs/](runs/).
 
 ## Targets and results
 
-Both columns come from release 1.5 (`3ac2f18`), from its release runs of
-`make signoff` on each outline or, where marked, from the CI run on the same
-commit. The released outline's final DEF is release 1.4's, so its figures
-equal release 1.4's, and its slack at 889 ps comes from release 1.4's run on
-the same layout. The SRAMs have a typical timing view only, with a 10%
-derate, so their timing is an estimate.
+The table's figures are release 1.5's (`3ac2f18`), for the RTL before the two
+mends. The figures of the current commit's layouts, the compact outline's
+sign-off included, are in the run record Region check at the first write and
+the status copy after a ring reset. The SRAMs
+have a typical timing view only, with a 10% derate, so their timing is an
+estimate.
 
 | target | specification | released outline | compact outline | source |
 |---|---|---|---|---|
@@ -116,21 +120,35 @@ lacks ECO 1's patch, which the lock's testbench carries. Their sign-off
 records stand as run, and signing one off again would need the lock of its
 time.
 
-Release 1.5 is signed off on both outlines: `make signoff` ended in
-`SIGNOFF PASS` for `prach_fe` and `prach_fe_compact` on a clean checkout of
-`3ac2f18` (run records [runs/release_1_5.rst](runs/release_1_5.rst) and
+The current commit is signed off on the compact outline only: `make signoff
+OUTLINE=compact` ended in `SIGNOFF PASS` for `prach_fe_compact` in a working
+build at `5acbfc5`, and a rebuild from the committed files gives the same DEF.
+On the released outline the first sign-off of the new layout failed its
+electrical check (one slew 0.3 ps over its limit), the ECO now keeps 5% of
+each slew limit in hand, and the sign-off of the mended layout has not run to
+its end. CI passed 32 of 32 targets on `5acbfc5` (run record
+[runs/first_write_and_status_copy.rst](runs/first_write_and_status_copy.rst)).
+No release run (`--release`, clean checkout) was made for it, and no release
+number is given. Release 1.5's own records stand as run
+([runs/release_1_5.rst](runs/release_1_5.rst),
 [runs/compact_outline.rst](runs/compact_outline.rst)). The RTL was frozen at
-`d72baf2` and has changed four times since (PRACH receive front end: release
-notes, RTL changes since the freeze). What is open:
+`d72baf2` and has changed six times since (PRACH receive front end: release
+notes, RTL changes since the freeze). ECO 1's scripts, patches and
+configuration (`eco/`, `flow/eco1*.tcl`, `flow/eco_*.py`,
+`signoff/prach_fe_eco1.toml`, `tools/eco1_proof.mk`) stay in the tree outside
+the build and CI; they run at `8f22d60`, the record of release 1.2, on
+release 1.1's layout. What is open:
 
 - On the compact outline the scan-link limit is the core's height plus the
   front-end width (238.68 um), not the core's height, because the ring chain
   must climb about 210 um to the flops beside the ring pins. Only seed 1 of
-  the derivative was routed, and 66% of its DRC windows are unchecked.
-- The bench's eleven runs took 114 s in the release 1.4 sign-off, against our
-  aim of 40 s. CI takes 40 minutes on this machine with the derivative's
-  placement and checks added (32 targets on `3ac2f18`, with other runs beside
-  it), against its 20-minute aim.
+  the derivative was routed.
+- DRC ran on the sign-off's default draw of windows alone: 122 of 609
+  windows on the compact die (80% unchecked).
+- The released outline's sign-off of the current layout is still to run, so
+  the released column of the table is release 1.5's.
+- The bench's twelve runs take longer than our aim of 40 s. CI takes 40 minutes on this machine (32 targets on
+  `5acbfc5`, with a sign-off beside it), against its 20-minute aim.
 - Two control mutants survive (the engine's `running` and `job_accept` stuck
   at 1). `make mutant-proof` proves the first harmless at the engine's ports
   (not in CI, [runs/mutants.rst](runs/mutants.rst)), but the sign-off's prover
@@ -139,16 +157,25 @@ notes, RTL changes since the freeze). What is open:
   unit tests catch it.
 - Output saturation and SAT_HELD's high byte are checked only by the unit
   benches. A SAT_LO read during ring reset is not specified or tested.
-- Hold at FF has 11.0 ps on the released outline and 10.7 ps on the compact
-  one, 1.0 and 0.7 ps above our own margin. Setup at SS has
-  35.2 ps at 800 ps, and our 25 ps margin is shown only for the 1.125 GHz
-  part (124.2 ps on the same layout).
+- Hold at FF has 9.8 ps on the compact outline in its sign-off, where our
+  own margin is 10 ps (the sign-off's limit is 0 with 10 ps of uncertainty).
+  Setup at SS has 32.7 ps there at 800 ps.
 - The ring-to-core data ends keep hold cells in mode `shift` (286 on flop data
   pins in all), since the ring tree is the faster. Delaying it was not tried.
-- Placed cells are 44,629, under the 50,000 first planned.
-- REVISION reads 0x01 on both grades and both outlines, so software cannot
-  tell them apart.
+- Placed cells are 44,708 on the compact outline, under the 50,000 first
+  planned.
+- REVISION reads 0x01 on both grades and both outlines, and also after the two
+  RTL mends, so software cannot tell them apart from release 1.5.
+- The status copy's first transfer after a ring reset lands four ring cycles
+  after the reset ends only while the core answers within one ring cycle. A
+  ring reset of one or two cycles is not tested, and the acknowledge now rises
+  during a ring reset while the request may be low, which a strict four-phase
+  checker would flag.
+- The specification's bounds on the first-write check (230, 171 and 113
+  cycles by rate) and on the end of the capture come from the filter array's
+  job costs and queue. The worst sample pattern found by search reaches 224
+  and 167 cycles at RATE 0 and 1. An occasion whose regions are all busy now
+  captures until its first writes are due.
 - The IR drop is fed at every M9 strap, without the chip's bumps.
-- About 53% of the released die's DRC windows are unchecked.
 - Release 1.2's views carry the router's own SPEF and no chain file, and 110 of
   the 160 DRC windows that ECO 1's nets cross were not checked.
