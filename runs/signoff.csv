@@ -1,18 +1,18 @@
 name,figure,value
 prach_fe,bench_drain_cycles,161762
-prach_fe,cell_area_um2,7830.13
+prach_fe,cell_area_um2,7864.51
 prach_fe,core_area_um2,64542.7
 prach_fe,die_area_um2,66770.6
 prach_fe,excepted_endpoints,188
 prach_fe,exceptions,15
-prach_fe,hold_slack_ns,0.011037
+prach_fe,hold_slack_ns,0.011059
 prach_fe,max_delays_ns,0.8
 prach_fe,period_ns,0.8
-prach_fe,power_mw,49.58
-prach_fe,setup_slack_ns,0.035188
-prach_fe,synth_cells,40019
-prach_fe,timed_endpoints,45448
-prach_fe,wire_length_um,363163
+prach_fe,power_mw,49.4392
+prach_fe,setup_slack_ns,0.048387
+prach_fe,synth_cells,39930
+prach_fe,timed_endpoints,45424
+prach_fe,wire_length_um,356947
 prach_fe-eco1,bench_drain_cycles,161762
 prach_fe-eco1,cell_area_um2,8489.96
 prach_fe-eco1,core_area_um2,64542.7
