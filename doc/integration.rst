@@ -33,10 +33,12 @@ netlist (see Scan chains), or when a register of the slice map or a spare cell
 of the spare map is not where the map puts it.
 
 The figures of the clocks, the port budgets, the hand-off SDC and the timing
-views come from the views of the layout built at 800 ps with the flow's
-default placement seed and from their checks (``make views-check`` and ``make
-check-clock``). Every other figure in these notes comes from the release 1.3
-views and their checks unless it names another release or run.
+views come from the views of release 1.4's layout, built at 800 ps with the
+flow's default placement seed, and from their checks (``make views-check`` and
+``make check-clock``). Every other figure in these notes comes from the release
+1.3 views and their checks unless it names another release or run. The views
+of the current layouts differ in the figures listed under Views after the RTL
+mends.
 
 =======================  ==============================================================
 file                     content
@@ -822,6 +824,43 @@ compact block's mean arrival, 9.3 ps later than the released block's, and the
 timing views carry it on each clock pin. The chain file, the slice map and the
 spare map list the same 11,010 chain flops, 624 sliced registers and 570
 spares at the derivative's own places.
+
+Views after the RTL mends
+-------------------------
+
+Two RTL changes since release 1.5 (an antenna's buffer region is checked at
+its first write, and the ring holds its status acknowledge high during a ring
+reset) change no port, pin, register or budget. Both outlines were laid out
+again from synthesis, so their views are new, and a top must not mix them with
+release 1.5's. Synthesis keeps 11,004 registers, six fewer than release 1.5,
+and each of them is on a chain. The figures below come from the views of
+commit ``5274626`` on one build: the released outline's from the run of ``make
+signoff SIGNOFF_FLAGS=--record`` (``SIGNOFF PASS prach_fe``), the compact
+outline's from ``make OUTLINE=compact check-clock views views-check`` on a
+final database whose DEF is the one of the compact sign-off at ``5acbfc5``.
+Arrivals are those of the hand-off SDC's header (mean over the clock's
+registers, then the early and late arrival of the register nearest the mean),
+insertions and skews those of ``make check-clock``.
+
+===================================  ========================  ========================
+figure                               released                  compact
+===================================  ========================  ========================
+core clock at its registers, SS      230.1 (212.9, 247.4) ps   250.9 (230.6, 271.1) ps
+core clock at its registers, FF      138.8 (128.3, 149.2) ps   153.8 (141.4, 166.1) ps
+ring clock at its registers, SS      71.5 (66.8, 82.1) ps      96.9 (87.5, 106.2) ps
+ring clock at its registers, FF      43.3 (40.9, 49.5) ps      58.7 (53.3, 64.0) ps
+core insertion, SS / FF              287.7 / 185.5 ps          289.6 / 178.9 ps
+core skew, SS / FF                   60.0 / 51.1 ps            33.9 / 21.8 ps
+ring insertion, SS / FF              84.5 / 51.0 ps            107.9 / 65.1 ps
+ring skew, SS / FF                   15.8 / 10.5 ps            4.2 / 4.1 ps
+chain flops                          11,004                    11,004
+buffers and inverters on the links   729                       623
+port paths held within 1 ps, SS/FF   469 / 463                 505 / 505
+===================================  ========================  ========================
+
+The chain file, slice map (624 registers) and spare map (570 spares, none in
+use) of each outline were read back against its netlist and DEF by ``make
+views-check``, and every check passed.
 
 What was not checked
 --------------------

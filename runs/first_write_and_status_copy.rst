@@ -122,13 +122,86 @@ On the released outline the first sign-off of the new layout failed only its
 electrical check: the scan input's buffer ``load_slew3023`` had a slew of
 320.3 ps against 320 ps. The ECO's design repair now keeps 5% of each slew
 limit in hand (``5acbfc5``), and the shift round resizes that buffer (slew
-111.7 ps); the compact layout is unchanged by it. On the mended released
-layout the own checks passed (core insertion 287.7 ps SS, 185.5 ps FF, skew
-60.0 and 51.1 ps; 1,453 hold cells, 110.7 um2; 9.1% SLVT; 3,950 taps), and
-``make grade-timing`` gave +137.4 ps of setup at 889 ps. The flow's own
-timing on its final database gives setup +40.7 ps at SS and hold +11.1 ps at
-FF at 800 ps, with 44,800 cells beside the taps. Its sign-off has not run to
-its end, so the released outline is not signed off at this commit.
+111.7 ps); the compact layout is unchanged by it.
+
+The mended released layout was signed off on another machine with an empty
+build folder: ``make signoff SIGNOFF_FLAGS=--record`` at ``5274626`` (whose
+RTL, flow and configuration are those of ``5acbfc5``) rebuilt it from
+synthesis, ran every own check on the final database and the views, and
+ended in ``SIGNOFF PASS prach_fe`` with 28 checks passed and frozen, antenna,
+rebuilt, levels, faults and record not applicable, in 118 min 51 s. Its final
+DEF has the MD5 of the earlier rebuild, ``91563707f48265854fe44eeab65538a4``.
+The same build gave the compact DEF above again.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1838 s
+   PASS  ir           2 of 2 items passed, 3384 s
+   PASS  drc          3 of 3 items passed, 4504 s
+   PASS  mutants      2 of 2 items passed, 4632 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS prach_fe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================================  =====================================
+released outline, sign-off                 figure
+=========================================  =====================================
+setup at 800 ps                            SS +48.4 ps, TT +120.3 ps, FF +155.6 ps
+setup at 889 ps (``make grade-timing``)    SS +137.4 ps
+hold, both modes                           SS +23.9 ps, TT +15.9 ps, FF +11.1 ps
+scan shift setup                           +2,266.4 ps
+electrical, worst slew                     244.5 ps at SS (limit 320 ps)
+placed cells, cell area                    44,800, 7,864.5 um2
+power at TT on the workload run            49.44 mW
+static IR drop                             VDD 0.41% (2.84 mV), VSS 0.33% (2.33 mV)
+coverage of lines and branches             99.3%, 98.4%
+mutants caught                             100% and 90% (control 104 and 107 survive)
+drain on the workload run                  161,762 cycles
+wire length                                356,947 um
+DRC                                        default draw, 140 of 696 windows, 0 violations
+=========================================  =====================================
+
+Its own checks in the same run gave core insertion 287.7 ps at SS and
+185.5 ps at FF with skew 60.0 and 51.1 ps, ring insertion 84.5 ps (SS) and
+51.0 ps (FF) with skew 15.8 and 10.5 ps, 1,453 hold cells (110.7 um2), 9.1%
+SLVT, chains of 1,545 to 1,549 flops and 183 (11,004 in all, every bit shifted
+through without a mismatch), and 934 of 934 points proved by ``make
+equivalence-final``. The views check held every port path within 1 ps of the
+sign-off at SS and FF (469 and 463 port paths).
+
+On the released outline the least hold, +11.1 ps at FF in both modes, is on
+the path from ``scan_in[0]`` to the first flop of chain 0, 1.1 ps above our
+own margin of 10 ps; the compact outline's +9.8 ps is 0.2 ps under it.
+
+DRC
+---
+
+Beside the sign-offs' default draws, further draws ran with ``--only drc`` on
+the same build of ``5274626``, three threads each, each in a folder of its
+own, for example
+
+.. code-block:: text
+
+   signoff run signoff/prach_fe.toml --only drc --seed 53 -j 3 --out build/so_drc/seed53
+
+The compact outline's default draw ran the same way, since the build of its
+sign-off at ``5acbfc5`` was not kept. ``make drc-windows`` counted the
+distinct windows.
+
+=========  ================================  ================================
+draw       released (140 of 696 windows)     compact (122 of 609 windows)
+=========  ================================  ================================
+default    0 violations, 127,051 stock       0 violations, 110,655 stock
+seed 53    0, 129,039                        0, 111,190
+seed 67    0, 127,461                        0, 110,983
+seed 71    not run                           0, 112,038
+seed 83    0, 127,443                        not run
+seed 89    0, 125,083                        0, 111,267
+distinct   293 of 696 (42%)                  257 of 609 (42%)
+=========  ================================  ================================
+
+Each draw took 40 to 48 minutes. The stock markers lie in the rules that
+stock blocks break too, which the sign-off counts and does not judge. 403
+windows of the released die and 352 of the compact one were not checked.
 
 CI (``.ci/run`` on a clean clone of ``5acbfc5``, empty HOME) passed 32 of 32
 targets in 40 min 1 s, with the compact sign-off beside it.
@@ -136,7 +209,13 @@ targets in 40 min 1 s, with the compact sign-off beside it.
 What is open
 ------------
 
-- The released outline's sign-off on the mended layout.
+- DRC left 403 of the released die's 696 windows and 352 of the compact
+  die's 609 unchecked.
+- Hold at FF on the compact outline is 9.8 ps, under our own margin of
+  10 ps (the sign-off's limit, 0 ps with 10 ps of uncertainty, holds).
+- No release run (``--release`` on a clean checkout) was made for these
+  layouts.
+
 - The first transfer lands four ring cycles after a ring reset ends only
   while the core answers within one ring cycle, which the 100 MHz ring clock
   and the core clock give by a wide margin. A ring reset of one or two cycles

@@ -45,5 +45,5 @@ compact_s2,"release 1.4 RTL on the compact outline, seed 2",global_route,28.6,0.
 compact_s3,"release 1.4 RTL on the compact outline, seed 3",global_route,24.3,0.0,11.0,34,not routed,7807.8,52641,44172,,,compact_outline.rst
 release_1_5,"release 1.5 on the released outline (release 1.4's layout, same final DEF), seed 1",eco (whole sign-off),35.2,0.0,11.0,6 (global route),"0 (release draw of 140 of 696 windows)",7830.1,53914,44629,,0.41,release_1_5.rst
 release_1_5_compact,"release 1.5 on the compact outline, seed 1; 40,019 cells in synthesis",eco (whole sign-off),47.1,0.0,10.7,1 (global route),"0 (three draws of 122 of 609 windows, 206 distinct)",7917.6,52922,44453,,0.51,compact_outline.rst
-first_write_compact,"5acbfc5 (first-write check, status acknowledge) on the compact outline, seed 1; 39,930 cells in synthesis",eco (whole sign-off),32.7,0.0,9.8,1 (global route),"0 (default draw of 122 of 609 windows)",7866.4,53177,44708,,0.41,first_write_and_status_copy.rst
-first_write_released,"5acbfc5 on the released outline, seed 1; flow's own timing, sign-off not run to its end",eco (flow timing),40.7,0.0,11.1,7 (global route),not signed off,7864.5,54085,44800,,,first_write_and_status_copy.rst
+first_write_compact,"5acbfc5 (first-write check, status acknowledge) on the compact outline, seed 1; 39,930 cells in synthesis",eco (whole sign-off),32.7,0.0,9.8,1 (global route),"0 (five draws of 122 of 609 windows, 257 distinct)",7866.4,53177,44708,,0.41,first_write_and_status_copy.rst
+first_write_released,"5274626 (RTL of 5acbfc5) on the released outline, seed 1; 39,930 cells in synthesis",eco (whole sign-off),48.4,0.0,11.1,7 (global route),"0 (five draws of 140 of 696 windows, 293 distinct)",7864.5,54085,44800,,0.41,first_write_and_status_copy.rst

@@ -16,8 +16,7 @@ derivative on the compact outline (288.900 x 202.500 um) of the cost-down
 chip. Since release 1.5 two faults have been mended in the RTL (an antenna
 now claims its buffer region at its first write rather than at the opening
 strobe, and the ring's status copy is never stale after a ring reset), and
-both outlines have been laid out again. The compact outline is signed off
-again; the released outline's new layout has not yet passed the sign-off. The design is described in `doc/` (PRACH receive front end:
+both outlines have been laid out again and signed off again. The design is described in `doc/` (PRACH receive front end:
 specification, interface, integration notes and release notes, and the Design
 review), and its runs in [runs/](runs/).
 
@@ -25,38 +24,41 @@ review), and its runs in [runs/](runs/).
 
 ## Targets and results
 
-The table's figures are release 1.5's (`3ac2f18`), for the RTL before the two
-mends. The figures of the current commit's layouts, the compact outline's
-sign-off included, are in the run record Region check at the first write and
-the status copy after a ring reset. The SRAMs
+The table's figures are those of the current RTL's layouts. The released
+outline's come from `make signoff SIGNOFF_FLAGS=--record` on an empty build
+of `5274626` (`SIGNOFF PASS prach_fe`), the compact outline's from `make
+signoff OUTLINE=compact` at `5acbfc5` (`SIGNOFF PASS prach_fe_compact`), whose
+final DEF a rebuild of `5274626` gives again; both are described in the run
+record Region check at the first write and the status copy after a ring
+reset. Release 1.5's figures are in its run records. The SRAMs
 have a typical timing view only, with a 10% derate, so their timing is an
 estimate.
 
 | target | specification | released outline | compact outline | source |
 |---|---|---|---|---|
 | core period of the 1.25 GHz grade (our own goal) | at most 800 ps | 800 ps | 800 ps | sign-off `goals` |
-| setup, core clock at SS with 5% OCV and 25 ps uncertainty | period at most 889 ps, slack >= 0 | +35.2 ps at 800 ps (TT +117.1 ps, FF +159.5 ps); +124.2 ps at 889 ps | +47.1 ps at 800 ps (TT +123.6 ps, FF +159.9 ps) | sign-off `slack`; `make grade-timing` |
-| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +29.8 ps SS, +11.0 ps FF | +28.9 ps SS, +10.7 ps FF | sign-off `slack` |
-| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,193 ps, hold +11.0 ps | setup +2,224 ps, hold +10.7 ps | sign-off `slack` |
-| clock insertion, flops and SRAM clock pins | <= 350 ps | core 302.7 ps SS, 197.0 ps FF; ring 179.9 ps SS | core 318.0 ps SS, 206.9 ps FF; ring 184.1 ps SS | `make check-clock` |
-| clock skew | <= 80 ps | core 52.8 ps SS, 44.6 ps FF; ring 12.3 ps SS | core 62.3 ps SS, 50.0 ps FF; ring 10.4 ps SS | `make check-clock` |
+| setup, core clock at SS with 5% OCV and 25 ps uncertainty | period at most 889 ps, slack >= 0 | +48.4 ps at 800 ps (TT +120.3 ps, FF +155.6 ps); +137.4 ps at 889 ps | +32.7 ps at 800 ps (TT +121.4 ps, FF +169.5 ps) | sign-off `slack`; `make grade-timing` |
+| hold at SS and FF, 10 ps uncertainty, both modes | slack >= 0 | +23.9 ps SS, +11.1 ps FF | +25.4 ps SS, +9.8 ps FF | sign-off `slack` |
+| scan shift at 200 MHz (mode `shift`) | slack >= 0 | setup +2,266 ps, hold +11.1 ps | setup +2,099 ps, hold +9.8 ps | sign-off `slack` |
+| clock insertion, flops and SRAM clock pins | <= 350 ps | core 287.7 ps SS, 185.5 ps FF; ring 84.5 ps SS | core 289.6 ps SS, 178.9 ps FF; ring 107.9 ps SS | `make check-clock` |
+| clock skew | <= 80 ps | core 60.0 ps SS, 51.1 ps FF; ring 15.8 ps SS | core 33.9 ps SS, 21.8 ps FF; ring 4.2 ps SS | `make check-clock` |
 | all eight antennas' bins out after a long sequence's last sample | <= 202,500 cycles (162 us at 1.25 GHz, 180 us at 1.125 GHz) | 161,762 cycles (129.4 us at 1.25 GHz, 20% to spare) | 161,762 cycles | testbench run `workload`, sign-off `goals` |
-| bins bit-exact against the model | every bin | 11 of 11 runs, 0 mismatches | 11 of 11 runs, 0 mismatches | sign-off `bench` |
+| bins bit-exact against the model | every bin | 12 of 12 runs, 0 mismatches | 12 of 12 runs, 0 mismatches | sign-off `bench` |
 | coverage of lines and branches | >= 90% | 99.3%, 98.4% | 99.3%, 98.4% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | 100% (30 of 30), 90% (18 of 20) | sign-off `mutants` |
-| placed cells after the tree, hold repair and ECO | about 50,000 planned; the specification now gives the measured count | 44,629, of them 570 spares (all free) | 44,453, of them 570 spares (all free) | sign-off `placement` |
-| hold repair cells (our own target) | at most 2,000 and 150 um2 | 1,361 cells, 99.6 um2 | 1,259 cells, 97.2 um2 | `make layout-report` |
-| cell area and power (our own goals) | at most 8,490.0 um2 and 55.5 mW at TT | 7,830.1 um2, 49.58 mW at TT | 7,917.6 um2, 49.92 mW at TT | sign-off `goals` |
-| SLVT share | <= 28% of cells | 7.1% | 6.2% | `make check-vt` |
+| placed cells after the tree, hold repair and ECO | about 50,000 planned; the specification now gives the measured count | 44,800, of them 570 spares (all free) | 44,708, of them 570 spares (all free) | sign-off `placement` |
+| hold repair cells (our own target) | at most 2,000 and 150 um2 | 1,453 cells, 110.7 um2 | 1,338 cells, 101.3 um2 | `make layout-report` |
+| cell area and power (our own goals) | at most 8,490.0 um2 and 55.5 mW at TT | 7,864.5 um2, 49.44 mW at TT | 7,866.4 um2, 50.04 mW at TT | sign-off `goals` |
+| SLVT share | <= 28% of cells | 9.1% | 10.2% | `make check-vt` |
 | die size and area | at most 66,771 um2 (released), 58,503 um2 (compact) | 288.900 x 231.120 um = 66,770.6 um2 | 288.900 x 202.500 um = 58,502.3 um2 | sign-off `goals` (`die_area_um2`) |
 | outline and pins | die <= 66,771 um2, width 1.25 x height, 54%; pins as release 1.3 (compact: width 1.427 x height, 61.9%, pins on the same edges) | die 288.900 x 231.120 um (66,770.6 um2), core 284.580 x 226.800 um; 129 pins at release 1.2's places | die 288.900 x 202.500 um, core 284.580 x 198.180 um; aspect 1.427, 62.0% from synthesis; 129 pins by interface within the outline table's spans | sign-off `goals`; `make check-floorplan` (CI run) |
 | sliced registers at their sites | all | 624 of 624 | 624 of 624 | `make check-slices`, `make views-check` |
 | well taps | every row segment | 3,950 of 3,950, none over 25 um from a site | 3,834 of 3,834, none over 25 um from a site | `make check-floorplan` (CI run) |
-| full scan, spares off the chains | every flop on one of 8 chains | 11,010 flops, chains of 1,546 to 1,549 and 183, 0 spares on them | 11,010 flops, chains of 1,546 to 1,549 and 183, 0 spares on them | `make scan-shift`, `make views-check` |
-| static IR drop | <= 3% per rail | 0.41% (2.84 mV) VDD, 0.33% (2.32 mV) VSS, fed at every M9 strap | 0.51% (3.58 mV) VDD, 0.37% (2.58 mV) VSS, fed at every M9 strap | sign-off `ir` |
-| power on the workload run | reported | 49.58 mW at TT at 1.25 GHz (47.53 mW at 1.125 GHz in release 1.3) | 49.92 mW at TT at 1.25 GHz | sign-off `power` |
+| full scan, spares off the chains | every flop on one of 8 chains | 11,004 flops, chains of 1,545 to 1,549 and 183, 0 spares on them | 11,004 flops, chains of 1,545 to 1,548 and 183, 0 spares on them | `make scan-shift`, `make views-check` |
+| static IR drop | <= 3% per rail | 0.41% (2.84 mV) VDD, 0.33% (2.33 mV) VSS, fed at every M9 strap | 0.41% (2.87 mV) VDD, 0.34% (2.40 mV) VSS, fed at every M9 strap | sign-off `ir` |
+| power on the workload run | reported | 49.44 mW at TT at 1.25 GHz (47.53 mW at 1.125 GHz in release 1.3) | 50.04 mW at TT at 1.25 GHz | sign-off `power` |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 for signals, no router marker | M2 to M7 for signals, no router marker | sign-off `routing` |
-| DRC and LVS | no marker beyond a stock block's | both pass, DRC on seven draws of 140 of 696 windows, 324 distinct (47%) | both pass, DRC on three draws of 122 of 609 windows, 206 distinct (34%) | sign-off `drc`, `lvs` |
+| DRC and LVS | no marker beyond a stock block's | both pass, DRC on five draws of 140 of 696 windows, 293 distinct (42%) | both pass, DRC on five draws of 122 of 609 windows, 257 distinct (42%) | sign-off `drc`, `lvs` |
 
 The testbench counts in cycles, so at 1.25 GHz its deadline of 202,500 cycles
 is stricter than the specification's 180 us (225,000 cycles), and its denser
@@ -120,13 +122,14 @@ lacks ECO 1's patch, which the lock's testbench carries. Their sign-off
 records stand as run, and signing one off again would need the lock of its
 time.
 
-The current commit is signed off on the compact outline only: `make signoff
-OUTLINE=compact` ended in `SIGNOFF PASS` for `prach_fe_compact` in a working
-build at `5acbfc5`, and a rebuild from the committed files gives the same DEF.
-On the released outline the first sign-off of the new layout failed its
-electrical check (one slew 0.3 ps over its limit), the ECO now keeps 5% of
-each slew limit in hand, and the sign-off of the mended layout has not run to
-its end. CI passed 32 of 32 targets on `5acbfc5` (run record
+The current RTL is signed off on both outlines. `make signoff
+SIGNOFF_FLAGS=--record` on an empty build of `5274626` ended in `SIGNOFF PASS
+prach_fe` (28 checks passed, six not applicable, 118 min 51 s), with the final
+DEF of the earlier rebuild (MD5 `91563707...`). `make signoff OUTLINE=compact`
+ended in `SIGNOFF PASS prach_fe_compact` in a working build at `5acbfc5`, and
+a rebuild of `5274626` gives its final DEF again (MD5 `5cbef65b...`). Later
+commits change records and documents only. CI passed 32 of 32 targets on
+`5acbfc5` (run record
 [runs/first_write_and_status_copy.rst](runs/first_write_and_status_copy.rst)).
 No release run (`--release`, clean checkout) was made for it, and no release
 number is given. Release 1.5's own records stand as run
@@ -143,10 +146,10 @@ release 1.1's layout. What is open:
   front-end width (238.68 um), not the core's height, because the ring chain
   must climb about 210 um to the flops beside the ring pins. Only seed 1 of
   the derivative was routed.
-- DRC ran on the sign-off's default draw of windows alone: 122 of 609
-  windows on the compact die (80% unchecked).
-- The released outline's sign-off of the current layout is still to run, so
-  the released column of the table is release 1.5's.
+- DRC found no violation on five draws of windows on each outline (the
+  sign-off's default draw and `--seed` 53, 67, 83 and 89 released, 53, 67,
+  71 and 89 compact), which cover 293 of 696 windows on the released die and
+  257 of 609 on the compact one, so 58% of each die is unchecked.
 - The bench's twelve runs take longer than our aim of 40 s. CI takes 40 minutes on this machine (32 targets on
   `5acbfc5`, with a sign-off beside it), against its 20-minute aim.
 - Two control mutants survive (the engine's `running` and `job_accept` stuck
@@ -160,10 +163,12 @@ release 1.1's layout. What is open:
 - Hold at FF has 9.8 ps on the compact outline in its sign-off, where our
   own margin is 10 ps (the sign-off's limit is 0 with 10 ps of uncertainty).
   Setup at SS has 32.7 ps there at 800 ps.
-- The ring-to-core data ends keep hold cells in mode `shift` (286 on flop data
-  pins in all), since the ring tree is the faster. Delaying it was not tried.
-- Placed cells are 44,708 on the compact outline, under the 50,000 first
-  planned.
+- The ring-to-core data ends keep hold cells in mode `shift`, since the ring
+  tree is the faster (385 hold cells on flop data pins in all on the released
+  layout, `make hold-report` on the build of `5274626`). Delaying the ring
+  tree was not tried.
+- Placed cells are 44,800 on the released outline and 44,708 on the compact
+  one, under the 50,000 first planned.
 - REVISION reads 0x01 on both grades and both outlines, and also after the two
   RTL mends, so software cannot tell them apart from release 1.5.
 - The status copy's first transfer after a ring reset lands four ring cycles
