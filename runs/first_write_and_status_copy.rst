@@ -204,7 +204,9 @@ stock blocks break too, which the sign-off counts and does not judge. 403
 windows of the released die and 352 of the compact one were not checked.
 
 CI (``.ci/run`` on a clean clone of ``5acbfc5``, empty HOME) passed 32 of 32
-targets in 40 min 1 s, with the compact sign-off beside it.
+targets in 40 min 1 s, with the compact sign-off beside it, and on a clean
+clone of ``51190c5``, which holds these records, in 38 min 37 s with nothing
+beside it.
 
 What is open
 ------------

@@ -129,7 +129,7 @@ DEF of the earlier rebuild (MD5 `91563707...`). `make signoff OUTLINE=compact`
 ended in `SIGNOFF PASS prach_fe_compact` in a working build at `5acbfc5`, and
 a rebuild of `5274626` gives its final DEF again (MD5 `5cbef65b...`). Later
 commits change records and documents only. CI passed 32 of 32 targets on
-`5acbfc5` (run record
+`5acbfc5`, and again on `51190c5` in 38 min 37 s (run record
 [runs/first_write_and_status_copy.rst](runs/first_write_and_status_copy.rst)).
 No release run (`--release`, clean checkout) was made for it, and no release
 number is given. Release 1.5's own records stand as run
@@ -150,8 +150,9 @@ release 1.1's layout. What is open:
   sign-off's default draw and `--seed` 53, 67, 83 and 89 released, 53, 67,
   71 and 89 compact), which cover 293 of 696 windows on the released die and
   257 of 609 on the compact one, so 58% of each die is unchecked.
-- The bench's twelve runs take longer than our aim of 40 s. CI takes 40 minutes on this machine (32 targets on
-  `5acbfc5`, with a sign-off beside it), against its 20-minute aim.
+- The bench's twelve runs take longer than our aim of 40 s. CI takes 38 min 37 s on this
+  machine (32 targets on `51190c5`, alone on the machine), against its
+  20-minute aim.
 - Two control mutants survive (the engine's `running` and `job_accept` stuck
   at 1). `make mutant-proof` proves the first harmless at the engine's ports
   (not in CI, [runs/mutants.rst](runs/mutants.rst)), but the sign-off's prover
